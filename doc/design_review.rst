@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their covering runs
+.. ============================================================================
+
+============================
+Sassolungo-CB design review
+============================
+
+
+1  Findings
+===========
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Concrete cases were worked through it, and only faults that could be
+shown were kept. The first review found D1 to D12, and a
+second review of the same plan found R1 to R6. Every finding held for the plan
+as first written and is fixed in *Sassolungo-CB specification*. A covering
+run marked open is not yet written.
+
+The findings are listed below. Bench runs are named by their test name, and
+the Murphi models are run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - RGBA8, one fragment, all hits, the 16 quads of a tile in 16 clocks. A
+       scoreboard by word stalls the second quad of each pair that shares a
+       word for about 9 cycles, which gives 200 to 667 quads per 1000 cycles
+       and a last write at E23.
+     - high
+     - The scoreboard tracks pixels, the 32-bit half of a word for RGBA8 and
+       the word for RGBA16F.
+     - workload (``quads_per_kcycle`` at least 1000), latency (adjacent
+       quads sharing words)
+   * - D2
+     - Quads A and B of one fast-cleared tile in consecutive clocks. B reads
+       CMask before A's update, both act as the first write, and A's pixel
+       ends with the clear color. FMask fails the same way at distances 1
+       and 2.
+     - high
+     - CMask updates by word and FMask updates by pixel are forwarded to
+       every younger quad in the read and allocation stages.
+     - fastclear (distances 1, 2 and 3), bank pipeline model
+   * - D3
+     - With both port flops of the top-to-compression crossing counted, a
+       blended pixel touching 8 fragments has its last write at E23, against
+       22 allowed.
+     - high
+     - The budget counts the crossing at E2, and the bank takes 9 cycles
+       from its boundary with macro read and unpack in one cycle, so the
+       last write is at E15 + k - 1, at most E22.
+     - latency (LAT_EXPORT_MAX at most 22 and LAT_BANK_MAX at most 12, for 1
+       and 8 fragments)
+   * - D4
+     - Writing fragment 0 of all 16 pixels of a fast-cleared tile before the
+       quads' own writes gives 0.5 to 0.7 quads a clock, and a split quad's
+       last write at E23 to E31. FMask needs 16 zero writes a macro per tile.
+     - high
+     - No materializing writes. Lines of a cleared tile are claimed dirty
+       without a fill, with a written mask. Unwritten pixels read as the
+       clear color and get it at write-back. FMask lines carry a zero mask.
+     - fastclear (memory image after flush), workload (repeated after a fast
+       clear)
+   * - D5
+     - 16-sample EQAA over 8 fragments with every slot used and blending.
+       Every covered sample overflows, the pixel touches no fragment, and its
+       source color is never popped, so the next quad blends with the wrong
+       source or the credits run out.
+     - high
+     - Every bank gets at least one operation per quad, one that only pops
+       the source where its pixel touches no fragment.
+     - eqaa
+   * - D6
+     - ``rst_n`` falls 600 ps before an edge while ``ex_ready`` and
+       ``ex_valid`` are 1. The output flop keeps ``ex_ready`` high to the
+       edge, and the shader counts a quad that the slice drops. AXI valid and
+       ``reg_ack`` do the same.
+     - high
+     - Every handshake output is the AND of its flop and the synchronized
+       reset, whose assertion is asynchronous.
+     - reset
+   * - D7
+     - A write changes target 2 from RGBA8 to RGBA16F two cycles after a
+       quad of target 2 was converted as RGBA8. The bank then addresses and
+       unpacks that quad as RGBA16F.
+     - high
+     - A target register write takes effect only after every accepted quad
+       has drained (see R5), and commands enter the quad stream as tokens.
+     - regs
+   * - D8
+     - Every macro signal pin is on one 33.6 um side. Lying down, four
+       macros need 134 um of a 91 um edge, and a second row faces the first
+       row's back.
+     - medium
+     - Macros stand upright in mirrored pairs whose pin sides face a shared
+       8 um channel. The compression partition's macros stand on its west
+       and east edges.
+     - floorplan check, seen to fail once on a wrong orientation (open)
+   * - D9
+     - Top flops at 320 ps with a short cluster tree against partition flops
+       at 595 ps give 175 to 235 ps of skew, against 100. About 131 ps of
+       hold padding on 1,652 crossing bits puts hold buffers about 17% over
+       their 10% area budget.
+     - high
+     - The top's register clusters get local trees padded to the partitions'
+       latency. Scan chains are stitched within one tree branch, and delay
+       cells are allowed.
+     - skew, insertion-delay and hold-buffer-area scripts, flat timing at
+       both corners (open)
+   * - D10
+     - Top-side flops on every crossing, with the other top flops,
+       converters and write-data multiplexer, give at least 8,700 cells
+       before control and repeaters, and put 1,232 flops in the middle
+       channel.
+     - medium
+     - Crossings use the partitions' own port flops. The top adds a pipeline
+       flop only on a route too long for one cycle, and the skid buffer sits
+       after conversion.
+     - cell count of each level at first synthesis, placement density in the
+       channels (open)
+   * - D11
+     - A bank evicts dirty line L, with AW and W issued, then misses on L
+       and issues AR. AXI does not order the read behind the write, so the
+       L2 can return the old data.
+     - high
+     - A requester never reads a line whose write-back has not had its B
+       response. It serves the line from its eviction buffer or waits.
+     - write-back and fill protocol model, evict (memory answers reads
+       before older writes)
+   * - D12
+     - A requester with no free fill buffer holds ``axi_rready`` low. Read
+       data of every other requester waits behind it, while its buffer waits
+       on a write that needs the arbiter.
+     - medium
+     - A read is issued only with buffer space reserved for all its beats,
+       so ``axi_rready`` is never withheld.
+     - write-back and fill protocol model (deadlock), axi
+   * - R1
+     - Two ways a set, with dirty lines A and B in set S. Operation 0 misses
+       elsewhere and blocks the queue, operation 1 hits A, and operations 2
+       and 3 miss in S and take both ways. A is evicted and refilled, so
+       operation 1 loses A's update and corrupts the new line. Four ways fail
+       the same way with four misses.
+     - high
+     - Each line counts the queued and in-flight operations that hold it. A
+       held line is never a victim, and lookup stalls while every way of the
+       set is held.
+     - evict (queued hit on a line that younger misses compete for), bank
+       pipeline model
+   * - R2
+     - Red is drawn into tile T, and its line stays dirty in a bank. A fast
+       clear to blue and an eliminate write blue to memory. The red line is
+       later evicted over it, and an old FMask line can supply old pointers.
+     - high
+     - FAST_CLEAR discards the target's color, FMask and CMask lines in
+       every partition. A command completes only after all its B responses,
+       and no quad is taken while it runs.
+     - fastclear (dirty lines of the cleared tiles left in the banks)
+   * - R3
+     - Target 0 is moved from surface A to surface B while A's lines are
+       dirty and no quad is in flight. Their write-backs take B's base, so A's
+       pixels overwrite B, and new quads to B hit A's lines. A changed clear
+       color repaints unwritten pixels the same way.
+     - high
+     - Before a changed base, size, format or clear color takes effect, the
+       target's lines in the color, FMask and CMask caches are written back
+       and invalidated, and their B responses are awaited.
+     - regs (rebinding a base address and a clear color with dirty lines)
+   * - R4
+     - All samples of an 8x pixel point to red fragment 0, and a
+       half-transparent blue triangle covers four of them. The new fragment
+       1 must be blue over red, so the bank reads fragment 0 and writes
+       fragment 1, which lie in different lines. An operation with one lookup
+       blends with stale data or changes the uncovered samples.
+     - high
+     - An operation names a source and a destination fragment. Both lines
+       are looked up in one clock and held until the write, and the
+       scoreboard is checked for both.
+     - formats (splits with blending), eqaa
+   * - R5
+     - The shader sends one quad a clock to target 0, so its in-flight count
+       never reaches zero, and a write to its blend field is never
+       acknowledged. A quad taken in the clock the count reaches zero is
+       converted with the old fields and blended with the new ones.
+     - high
+     - ``ex_ready`` is held low from the capture of a target register write
+       until every accepted quad has drained and every partition's copy is
+       updated, and the write is then acknowledged. Later quads use the new
+       value.
+     - regs (target register writes under a continuous quad stream)
+   * - R6
+     - RGBA8 pixels P and Q share a word. Q's read comes seven clocks after
+       P's and meets P's masked write of the same word, which the two-port
+       macro leaves undefined. CMask has the same case for neighbouring
+       tiles. A clean simulation model hides it.
+     - high
+     - A read that matches the full word address of that clock's write is
+       delayed one clock in the color and CMask macros. The simulation models
+       return unknown data on such a read.
+     - latency (a read that meets the write of its word), every run through
+       the macro models, bank pipeline model

@@ -1,0 +1,811 @@
+.. ============================================================================
+.. spec.rst
+.. Specification of the color render-backend slice
+.. ============================================================================
+
+===========================
+Sassolungo-CB specification
+===========================
+
+
+1  Design
+=========
+
+Sassolungo-CB is one color render-backend slice of a graphics processor that
+carries sixteen of them. It is built in ASAP7 for a 943 ps clock (1.06 GHz).
+The slice accepts one quad a clock from the shader export bus, keeps MSAA and
+EQAA color surfaces in the lossless fragment compression of *Color and Depth
+Compression* (sections Color compression, Color compression scheme and
+Enhanced quality anti-aliasing (EQAA)), blends in FP16 and writes RGBA8 UNORM,
+RGBA8 sRGB and RGBA16F render targets through one 256-bit AXI4 port to the L2
+slice. Eight render-target slots are configured through a request/acknowledge
+register port. A surface has 2, 4, 8 or 16 samples a pixel and stores 2, 4 or
+8 fragments, never more fragments than samples. A surface with fewer
+fragments than samples is an EQAA surface, and 16 samples are used only that
+way.
+
+The slice is built as a top level and two kinds of hardened partition, which
+the following table lists with their first cell estimates.
+
+========  ==========================  ======  ===========  ============================================
+Module    Instance                    Placed  Cells        Contents
+========  ==========================  ======  ===========  ============================================
+cb_top    top level                   1       10,000       export stage, register block, AXI arbiter,
+                                                           reset synchronizer
+cb_comp   ``u_comp``                  1       19,000       CMask and FMask caches, fragment allocator,
+                                                           operation sequencer, fast clear and eliminate
+cb_bank   ``u_bank0`` to ``u_bank3``  4       25,000 each  color cache, blend pipe, scoreboard,
+                                                           memory requester
+========  ==========================  ======  ===========  ============================================
+
+The slice has about 129,000 placed cells, of which 54,000 are unique, and 21
+macros. The top instantiates the partitions without parameter overrides. Bank
+k serves quad position k (pixel k of every 2x2 quad) and takes k from its strap
+input ``position``.
+
+The sizing parameter ``LINES`` is the number of color-cache lines in a bank
+(``CB_LINES`` in the package). It is set to 64. After trial synthesis it may
+be moved in steps of 16 between 32 and 96, to whichever value brings a bank
+nearest 25,000 cells. A bank has ``LINES/16`` data macros, so 2 to 6.
+
+Ports, registers, commands and the arithmetic are specified in the
+*Sassolungo-CB interface specification*. The review findings and the runs
+that cover them are kept in *Sassolungo-CB design review*.
+
+
+2  Units and pipeline
+=====================
+
+2.1  Units
+----------
+
+The units of each level are listed below.
+
+=======  ======================  ================================================
+Level    Unit                    Function
+=======  ======================  ================================================
+top      export stage            port flops, FP32 to FP16 conversion of the 16
+                                 channels with clamping for RGBA8 and sRGB
+                                 targets, target check, two-entry skid buffer
+                                 after conversion, issue with credits into every
+                                 partition queue
+top      register block          architected registers, status and counters,
+                                 command sequencer, configuration broadcast
+                                 (``cfg_``) to the shadow copy in each partition,
+                                 latency figures
+top      AXI arbiter             round robin over five requesters, write-data
+                                 multiplexer, R and B steering by ID, error
+                                 capture, port flops
+top      reset synchronizer      asynchronous assertion, synchronous release,
+                                 bypassed in scan mode
+comp     CMask cache             4 bits a tile, 64 lines of 16 tiles in one
+                                 64x64 macro, tags in flops
+comp     FMask cache             64 bits a pixel, 8 lines of one tile, one
+                                 128x64 macro per quad position, tags and a
+                                 16-bit zero mask a line in flops
+comp     fragment allocator      per pixel, finds the fragments that covered
+                                 samples touch, allocates split fragments,
+                                 marks overflowing EQAA samples unknown
+comp     operation sequencer     one fragment operation a clock to each bank,
+                                 at least one operation per bank for every quad
+comp     forwarding              CMask updates by word and FMask updates by
+                                 pixel to every younger quad in the read and
+                                 allocation stages
+comp     clear engines           fast clear, fast-clear eliminate, write-back of
+                                 the CMask and FMask caches
+bank     source queue            FP16 source colors, popped by the pixel's last
+                                 operation
+bank     operation queue, tags   lookup of both lines of an operation as it
+                                 enters a queue of eight, ``LINES`` tags in
+                                 flops, a written mask and a hold count a line
+bank     data array              ``LINES/16`` 128x64 macros, one way each,
+                                 written under a bit mask
+bank     blend pipe              destination unpack, FP16 blend, raster
+                                 operations, pack and sRGB encode
+bank     scoreboard and buffers  pixel scoreboard, fill and eviction buffers,
+                                 memory requester
+=======  ======================  ================================================
+
+Every partition crossing is flop to flop. The sender's output flop drives the
+pin and the receiver's input pin lands on a flop. The top adds a pipeline flop
+only where a route is too long for one cycle. Queues between levels are flow
+controlled by credits, which the receiver returns one a freed entry and the
+sender loads with the receiver's queue depth at reset.
+
+2.2  Cycle budget
+-----------------
+
+The budget below is for a quad that hits every cache with no contention. Cycle
+E0 is the clock edge at which the quad is captured in the export port flops.
+
+=========  =====  =========================================================
+Cycle      Level  Work
+=========  =====  =========================================================
+E0         top    capture in the export port flops
+E1         top    FP32 to FP16 conversion, target check, skid buffer,
+                  issue flops to the compression partition and the banks
+E2         comp   boundary flop of the quad descriptor (the banks capture
+                  the source colors in the same cycle)
+E3         comp   CMask tag check and macro address
+E4         comp   CMask and FMask macro read
+E5         comp   fragment allocation, pointer update, operation output flop
+E6         bank   boundary flop of the first fragment operation
+E7         bank   tag results of the source and destination lines, line
+                  holds, scoreboard check
+E8         bank   macro read of the source fragment with unpack
+E9 to E14  bank   blend or raster operation, pack, write mask
+E15        bank   macro write of the destination fragment
+E15+k-1    bank   last write of a pixel that touches k fragments (E22 for
+                  k = 8)
+=========  =====  =========================================================
+
+Hazard tracking relies on two latencies, both without contention. A color
+cache hit is read, blended and written within 12 cycles of reaching the bank
+boundary, and the budget uses 9 (E6 to E15). A quad's last write lands within
+22 cycles of the export port, and a pixel that touches eight fragments uses
+all 22. The scoreboards themselves track addresses and assume neither figure,
+so contention lengthens the latency without breaking order.
+
+A quad takes max(1, k) clocks in the compression partition, where k is the
+number of fragments that its busiest pixel touches. A pixel that touches no
+fragment gets one operation that only pops its source color, so every bank
+receives at least one operation for every quad.
+
+2.3  Hazards
+------------
+
+Two quads can meet on one tile, one pixel, one cache line or one memory word.
+The outcome seen at the ports is that of the quads taken one at a time in
+acceptance order. It is reached as follows:
+
+* The compression partition forwards CMask updates by word and FMask updates
+  by pixel from its update stage to every younger quad in its read and
+  allocation stages, so back-to-back quads on one tile or pixel never stall
+  there.
+* The bank scoreboard tracks pixels (the 32-bit half of a word for RGBA8, the
+  whole word for RGBA16F). An operation on a pixel whose earlier write has not
+  landed waits in the scoreboard until it lands. Two RGBA8 pixels that share a
+  word do not wait for each other, because each write is masked to its own
+  half.
+* An operation names a source and a destination fragment. Both lines are
+  looked up in one clock as the operation enters the queue, both are held
+  until its write, and the scoreboard is checked for both addresses.
+* Every line carries a count of queued and in-flight operations that hold it.
+  A line with a nonzero count is never chosen as victim. If every way of a set
+  is held, lookup stalls until one drains.
+* A read of a color or CMask macro word in the clock in which the same word is
+  written is delayed by one clock, because the two-port macros leave such a
+  read undefined. The comparison uses the full word address.
+
+
+3  Floorplan
+============
+
+3.1  Slot grid
+--------------
+
+The die is a landscape rectangle of 300 x 230 um (1.30:1). The slot grid
+follows the data flow. Shader export enters the north edge with the clock pin
+at its centre, the AXI port leaves south, and the register port, scan and
+``rst_n`` sit west. The compression partition sees every quad first and sits
+directly under the export stage, at the centre of the upper row.
+
+::
+
+                     north edge: ex_* pins, clk at x = 150 um
+   +------------------------------------------------------------------+
+   | export strip                                                     |
+   |  +----------+          +----------+          +----------+        |
+   |  | u_bank0  |          |  u_comp  |          | u_bank1  |        |
+   |  +----------+          +----------+          +----------+        |
+   |  ========= middle channel: H bar, partition traffic ==========   |
+   |  +----------+          +----------+          +----------+        |
+ W |  | u_bank2  |          | u_bank3  |          | top core | keep-  | E
+   |  +----------+          +----------+          +----------+ out    |
+   | AXI strip                                                        |
+   +------------------------------------------------------------------+
+                     south edge: axi_* pins
+
+The slots and channels have the coordinates below (x from the west edge, y
+from the south edge, in um).
+
+==================  ================  ==============  ==========
+Region              x                 y               Size
+==================  ================  ==============  ==========
+AXI strip           0 to 300          0 to 24         300 x 24
+row 2 slots         see columns       24 to 113       89 high
+middle channel      0 to 300          113 to 125      12 high
+row 1 slots         see columns       125 to 214      89 high
+export strip        0 to 300          214 to 230      300 x 16
+column A            6.5 to 95.5                       89 wide
+channel A/B         95.5 to 105.5                     10 wide
+column B            105.5 to 194.5                    89 wide
+channel B/C         194.5 to 204.5                    10 wide
+column C            204.5 to 293.5                    89 wide
+u_comp              105.5 to 194.5    125 to 201      89 x 76
+keep-out and halo   262 to 300        57.7 to 95.7    38 x 38
+==================  ================  ==============  ==========
+
+Banks 0 and 1 take columns A and C of row 1, banks 2 and 3 columns A and B of
+row 2, and the top core (arbiter, register block) column C of row 2. The
+compression partition is 13 um lower than a bank and abuts the middle channel,
+which gives the export stage a deeper area above it next to the clock pin. The
+west and east strips are 6.5 um wide.
+
+The thermal and process monitor of the GPU sits on the east edge with its
+centre a third of the way up (y = 76.7 um). Its keep-out is 30 x 30 um with a
+4 um halo, 38 x 38 um in all, and blocks cells and M1 to M7. It takes the
+east 31.5 um of the top-core slot.
+
+3.2  Partition sizes
+--------------------
+
+Partitions are sized at 53% utilization from 0.13 um2 a cell. Utilization is
+the standard-cell area over the core area less the macro footprints. A
+128x64 macro is 8.36 x 33.6 um and a 64x64 macro 8.36 x 28 um, with every
+signal pin on the long side. A mirrored pair with an 8 um shared pin channel
+is 24.72 um wide, and its footprint is taken 35.6 um deep to include a 2 um
+halo on the logic side.
+
+The derivation is shown in the table below.
+
+==============================  ==============  ==============
+Quantity                        cb_bank         cb_comp
+==============================  ==============  ==============
+cells                           25,000          19,000
+cell area (um2)                 3,250           2,470
+placeable area at 53% (um2)     6,132           4,660
+macro pairs                     2               2
+macro footprints (um2)          1,760           2,131
+core area needed (um2)          7,892           6,791
+outline (um)                    89 x 89         89 x 76
+utilization of the outline      52.8%           53.3%
+==============================  ==============  ==============
+
+The compression partition's footprint includes its single CMask macro (371
+um2, 12.36 x 30 um with half a pin channel and its halo).
+
+At ``LINES`` = 96 a bank has three pairs, which take 74.2 um of its 89 um
+edge, so the slot grid holds every setting that trial synthesis may choose.
+The bank outline is then redone from the synthesized cell count.
+
+3.3  Die size
+-------------
+
+The die is set by the slot grid and the aspect ratio, and not by the top's
+logic. Three columns of 89 um with two 10 um channels and two 6.5 um strips
+give 300 um. Two rows of 89 um, the 12 um middle channel, the 16 um export
+strip and the 24 um AXI strip give 230 um. The die area is 69,000 um2. The
+partitions take 38,448 um2 and the keep-out 1,444 um2, which leaves 29,108
+um2 of top area. The top's own 10,000 cells need 2,453 um2 at 53%, so the
+top-core slot (6,724 um2 outside the keep-out) is filled to about a third.
+The remainder of the top area holds the clock tree, repeaters, pipeline flops
+on long crossings and hold buffers.
+
+3.4  Channels
+-------------
+
+Plain channels between partitions are at most 12 um wide. The middle channel
+is 12 um and carries the H bar, the tap buffers beside the partition clock
+pins, and repeaters. The channels between columns are 10 um and carry
+vertical traffic and the top's scan and reset distribution.
+
+Partitions route M1 to M5, so the top has M6 and M7 over every partition and
+all layers in its own area. The densest cut is the boundary of the top core,
+which the memory ports of all five partitions must reach. The top drives the
+five read-data ports from one register, so the 256 read-data bits run as one
+buffered bus. The wires and tracks at that boundary are counted below.
+
+==========================================  ========
+Wires into the top core                     Count
+==========================================  ========
+memory requests (5 x 335)                   1,675
+read data, shared                           256
+read and write responses (5 x 6)            30
+completions and latency figures (4 x 21)    84
+configuration broadcast                     40
+total                                       2,085
+==========================================  ========
+
+================================================  ==========
+Tracks at the top-core boundary                   Count
+================================================  ==========
+M6 over row 2 at its west side (89 um)            1,390
+M2, M4 and M6 in the middle channel               770
+M7 from row 1 across the middle channel (89 um)   1,390
+total, before the grid's straps                   3,550
+================================================  ==========
+
+The boundary is about 59% used before the grid's M6 straps are taken out.
+Without the shared read-data bus it would need 3,109 wires, about 88%, which
+is the reason for the shared bus.
+
+3.5  Pins
+---------
+
+Each interface has its own side. The pin sides are given below.
+
+================================  ==========================  =====  ===========
+Interface                         Side                        Pins   Edge (um)
+================================  ==========================  =====  ===========
+``ex_``, ``clk``                  die north, centred on clk   611    300
+``axi_``                          die south                   698    300
+``reg_``, ``scan_``, ``rst_n``    die west                    130    230
+bank, every port                  edge facing the middle      794    89
+                                  channel
+comp, ``qd_``                     north                       109    89
+comp, all other ports             south, facing the middle    869    89
+                                  channel
+================================  ==========================  =====  ===========
+
+Partition pins alternate between M3 and M5 at 0.144 um on each layer, which
+gives 1,236 places on an 89 um edge. A bank edge is then 64% full and the
+compression partition's south edge 70%. Die pins on the north and south edges
+alternate between M5 and M7 at 0.192 um on each layer (3,125 places), so the
+north edge is 20% full and the south edge 22%. West pins use M4 and M6.
+
+3.6  Macros
+-----------
+
+A macro has every signal pin on one long side. Macros stand upright in
+mirrored pairs on the partition edge away from the middle channel, and the pin
+sides of a pair face a shared 8 um channel that runs from that edge into the
+logic. Row 1 banks are placed R0 or MY and row 2 banks MX or R180, so that
+every bank's pins face the middle channel and its macros face away from it.
+The compression partition's macros stand on its west edge (the FMask pair of
+positions 0 and 1 and the CMask macro) and on its east edge (the FMask pair of
+positions 2 and 3), each with its pin side facing a channel that runs in from
+that edge.
+
+3.7  Routing layers and grid
+----------------------------
+
+Partitions route signals on M1 to M5 and keep their supply straps and supply
+pins on M5. The top routes signals on M1 to M7 and runs wide buses over the
+partitions on M6 and M7, with repeaters and pipeline flops only in its own
+area. The top's grid runs on M6 to M9 and passes over the keep-out on M8 and
+M9 only.
+
+
+4  Clocking
+===========
+
+``clk`` is the only clock. The top's tree is a scripted H-tree. A trunk on M7
+runs from the north pin at x = 150 um over the export strip and the
+compression partition to the centre of the middle channel (about 111 um). An
+H bar on M6 runs along the middle channel to x = 50 um and x = 250 um (the
+column A and C centres), and two legs on M7 run north to the export strip and
+south to the AXI strip. Tap buffers sit in the channels and strips beside each
+partition's clock pin and beside the top's register clusters. The clock pins
+of the compression partition and bank 3 lie at the centre of the bar, and
+their taps are fed back from the bar ends through branches of the same length
+and drive as the others, to keep every tap at one depth.
+
+A symmetric second level would place the east leg's southern branch at
+x = 275 um, inside the keep-out. That branch is bent round the north and south
+sides of the keep-out and its halo, and the matching west branch is given the
+same wire length and buffer sizes, so that every tap arrives within 20 ps of
+the others.
+
+Each partition builds its own tree from its clock pin. The insertion delay is
+budgeted as follows at the slow corner.
+
+==============================  ============
+Section                         Budget (ps)
+==============================  ============
+top, north pin to tap output    320
+partition, clock pin to flop    275
+total insertion delay           595
+==============================  ============
+
+Every register, in the top or in a partition, is clocked within 100 ps of
+every other. The top's register clusters therefore get local trees padded to
+the partitions' internal latency of 275 ps. Macro clock pins are clocked early
+by useful skew, sized at the fast corner, where buffers are about 0.6 times as
+slow and the macros' 50 ps hold is unchanged (the macro timing view is typical
+only). A write path into a macro at the fast corner must cover 50 ps of hold
+and 8 ps of uncertainty, of which a flop's clock-to-output delay covers about
+22 ps. The remaining 36 ps at the fast corner is about 60 ps at the slow
+corner, so the macro clock pins are set about 60 ps early, and what that does
+not cover is closed with delay cells.
+
+
+5  Reset and modes
+==================
+
+``rst_n`` is asynchronous in assertion and is synchronized in the top. Every
+other flop has a synchronous reset, so that every flop can be a scan flop (the
+kit's scan flops have no asynchronous reset). Each partition receives a
+registered, synchronous ``rst_n`` from the top. The slice has one clock
+domain, so a reset always resets the whole slice. Its visible effects are
+given in *Sassolungo-CB interface specification* (section Reset).
+
+The slice has two modes, which are constrained separately.
+
+======  ===========  =========================================
+Mode    Period       Case analysis
+======  ===========  =========================================
+func    943 ps       ``scan_en`` = 0, ``scan_mode`` = 0
+shift   10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
+======  ===========  =========================================
+
+The reset synchronizer is bypassed when ``scan_mode`` is 1, so that the tester
+drives the reset directly.
+
+
+6  Scan
+=======
+
+Each partition owns four scan chains, with ``scan_in[3:0]`` and
+``scan_out[3:0]`` in its RTL, and the top owns four. The 24 top-level chains
+are assigned as follows.
+
+================  ==============================
+Top-level bits    Chains of
+================  ==============================
+[3:0]             top
+[7:4]             ``u_comp``
+[11:8]            ``u_bank0``
+[15:12]           ``u_bank1``
+[19:16]           ``u_bank2``
+[23:20]           ``u_bank3``
+================  ==============================
+
+Chains are of similar length within each level. Flops are swapped for scan
+flops after the floorplan and stitched by location after the first global
+placement, within one branch of the clock tree, so that shift paths need few
+hold buffers. The kit's scan flop has only an inverted output, so the stitch
+keeps track of inversion along each chain. Clock gates and synchronizers are
+instantiated only through wrapper modules.
+
+
+7  Timing budgets
+=================
+
+Timing holds at the slow corner (SS, 0.63 V, 100 C) in both modes, and hold
+also at the fast corner. Uncertainty is 28 ps for setup and 8 ps for hold,
+with 5% OCV on cells and nets. The macros' Liberty is typical only and carries
+a 10% derate. Every top port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with
+5 fF.
+
+Port delays are counted from the mean clock arrival at the registers. Every
+input lands on a flop and every output is driven by a flop, so the inside
+budget is one path between a pin and a flop. The budgets in ``func`` mode are
+listed below.
+
+=========  ============  ==============================
+Prefix     Outside (ps)  Inside, less uncertainty (ps)
+=========  ============  ==============================
+``ex_``    500           415
+``axi_``   380           535
+``reg_``   470           445
+=========  ============  ==============================
+
+The AXI ready inputs drive the load enables of their channel's output flops
+directly, which is the one place where an input passes logic before a flop.
+
+Every partition crossing gives each side about 40% of the period (377 ps) for
+its path between the port flop and the pin. The partition constraints
+therefore set input and output delays of 566 ps (60%), and the top keeps 189
+ps, or 161 ps after uncertainty, for its route between the pins. A route that
+does not fit in 161 ps gets a pipeline flop in the top.
+
+Hold across partitions is closed in flat timing against the tap spread and
+the partitions' own insertion delays. With 5% OCV on 275 ps at each end, a
+crossing can see 27.5 ps of skew from the partitions, 20 ps of tap spread and
+8 ps of uncertainty, 55.5 ps in all at the slow corner. About 3,900 flops
+receive a crossing. One ``HB4xp67`` delay cell (0.10 um2) on each would be
+about 400 um2, 2.4% of the slice's 16,770 um2 of cell area, against a
+hold-buffer budget of 10%, which leaves the rest for scan shift paths and
+macro inputs. The kit's delay cells are allowed for hold. LVT is the main flavour, and SLVT
+cells stay at most 25% of the cells.
+
+
+8  Power
+========
+
+Each SRAM macro is taken at 3.0 mW for IR analysis, 63 mW for the 21 macros.
+The static drop budget is 3% of the supply at every rail (18.9 mV at 0.63 V).
+Drops at the two levels add, so the budget is shared as 2% (12.6 mV) in the
+top and 1% (6.3 mV) in each partition. A partition's supply pins are on M5 and
+are fed from the top's M6 straps above them.
+
+
+9  Memories
+===========
+
+The 21 macros are the kit's two-port register files. Each sits behind a
+wrapper module (``cb_rf128x64``, ``cb_rf64x64``) with the project's own
+simulation model, because the kit's model has other ports. The macros are
+listed below.
+
+=========  ======================  ===============  ===============================
+Partition  Macro                   Count            Use
+=========  ======================  ===============  ===============================
+cb_comp    ``fakeregfile_64x64``   1                CMask cache data
+cb_comp    ``fakeregfile_128x64``  4                FMask cache data, one per quad
+                                                    position
+cb_bank    ``fakeregfile_128x64``  LINES/16 a bank  color cache data, one way each
+                                   (4 at 64 lines)
+=========  ======================  ===============  ===============================
+
+Reads are registered and writes are masked by bit. A read of the word written
+at the same edge is undefined in the macro, and the simulation models return
+unknown data for it. Every figure that rests on the macros' typical-only
+Liberty is an estimate.
+
+
+10  Memory layouts
+==================
+
+10.1  Addressing
+----------------
+
+A quad's tile and position within the tile are taken from its coordinates.
+``pitch`` is the target's width in tiles, F its fragment count and S its
+sample count.
+
+::
+
+   tile_x = quad_x >> 2          tile_y = quad_y >> 2
+   q      = {quad_y[1:0], quad_x[1:0]}        quad within the tile, 0..15
+   T      = (tile_y * pitch + tile_x) mod 2^24 tile index
+
+Addresses follow this formula even for a quad outside the target's size, so
+such a quad lands in whatever tile the formula names. Memory is little
+endian, and bit 8i + j of an AXI beat is bit j of byte i. Beat b of a line
+holds its bytes 32b to 32b + 31.
+
+10.2  Color surfaces
+--------------------
+
+A color line is 64 bytes, one AXI burst of two beats. A surface is stored tile
+by tile, and within a tile by fragment, then quad position, then half. A pixel
+is 4 bytes (RGBA8, sRGB) or 8 bytes (RGBA16F), and L = 1 or 2 lines hold one
+fragment of one position.
+
+::
+
+   line address = COLOR_BASE + T * (F * 4 * L * 64)
+                + ((fragment * 4 + position) * L + half) * 64
+
+In an RGBA8 or sRGB line the pixel of quad q is at byte 4q, with R in byte 0
+and A in byte 3. In RGBA16F, half = q >> 3 and the pixel is at byte 8(q & 7),
+with R in bits [15:0] and A in bits [63:48].
+
+10.3  FMask
+-----------
+
+The cache keeps 64 bits a pixel, 16 sample pointers of 4 bits with sample s in
+bits [4s+3:4s]. Code ``4'hF`` marks an unknown sample. Memory holds FMask by
+pointer bit plane, 512 bytes a tile.
+
+::
+
+   plane p of tile T = FMASK_BASE + T * 512 + 128 * p        p = 0..3
+   position k        = + 32 * k                              one beat
+   bit 16 * q + s    = bit p of the pointer of sample s, quad q
+
+Only planes 0 to n-1 are read and written, where n comes from the tile's CMask
+plane count. The other planes are taken as zero. A tile with no planes reads
+as all pointers zero.
+
+10.4  CMask
+-----------
+
+CMask holds 4 bits a tile. Tile T is at bits [4(T & 15) + 3 : 4(T & 15)] of
+the 64-bit word at ``CMASK_BASE + (T >> 4) * 8``. The word is read as one beat
+at its 32-byte aligned address, with the word in lane (address >> 3) & 3, and
+written with strobes on its 8 bytes only. The fields are given below.
+
+=======  =============================================================
+Bits     Meaning
+=======  =============================================================
+[1:0]    plane count code: 0, 1, 2 or 4 planes for codes 0 to 3
+[2]      1 not cleared, 0 fast-cleared
+[3]      reserved, written 0
+=======  =============================================================
+
+A tile with code ``4'b0000`` is fast-cleared, and every sample of every pixel
+has the target's clear color. A pointer p needs code 0 for p = 0, 1 for p = 1,
+2 for p = 2 or 3, and 3 for p = 4 to 15. An update sets the code to the
+maximum of the old code and the need of every new pointer. The code returns to
+0 only at fast clear and at eliminate. The fast-clear state follows the
+reference document (section Color compression scheme).
+
+
+11  Fragment allocation
+=======================
+
+The compression partition allocates fragments for each pixel of a quad from
+its coverage C (the low S bits) and its pointers P[s]. The rules are applied
+in order.
+
+1. If the tile is fast-cleared, every pointer is taken as 0 and every bank's
+   operations for the quad carry a claim. The tile's code becomes
+   ``4'b0100`` with its plane count.
+2. If C covers all S samples and the target has blending and the logic
+   operation disabled (or the logic operation is COPY) and a write mask of
+   ``4'b1111``, every pointer becomes 0 and the pixel gets one operation from
+   fragment 0 to fragment 0, marked fresh, because the destination is not
+   needed.
+3. Otherwise each fragment f, in ascending order, whose covered set
+   {s : P[s] = f and C[s]} is not empty is handled as follows. If every sample
+   that points to f is covered, the pixel gets one operation from f to f.
+   Otherwise f is split. The lowest free slot g (a slot that no sample below
+   S points to after the updates so far) is taken, the covered samples point
+   to g, and the pixel gets one operation from f to g. If no slot is free (EQAA only),
+   the covered samples become unknown and no operation is issued.
+4. Covered samples that are unknown get the lowest free slot g, and one fresh
+   operation to g, only if blending and the logic operation are disabled. If
+   no slot is free, or if blending or the logic operation is enabled, they
+   stay unknown, because their destination is unknown.
+5. Pointers of uncovered samples never change. Samples s >= S are ignored and
+   keep pointer 0.
+6. A pixel with no operation gets one that only pops its source color. The
+   pixel's last operation is marked last.
+
+Operations of a pixel are issued in the order in which the rules find them.
+A fresh operation takes the destination as zero in every channel. A claim
+makes the bank allocate the tile's fragment-0 lines of its position (both
+halves for RGBA16F) dirty, without a fill and with an empty written mask,
+before the operation. Lines already present are kept.
+
+
+12  Arithmetic
+==============
+
+Colors are converted to FP16 in the top and blended in FP16 in the banks,
+with denormals flushed to zero at every input and output, round to nearest
+even and one NaN code. The conversion, blend, raster operation, pack and sRGB
+rules are bit exact and decide the memory image, so they are given with the
+ports in *Sassolungo-CB interface specification* (section Arithmetic). The
+reference model implements the same rules and generates the sRGB and UNORM
+tables for itself and for the RTL.
+
+
+13  Caches and commands
+=======================
+
+13.1  Caches
+------------
+
+The three caches are organized as follows.
+
+===========  ===============================  =================================
+Cache        Organization                     Line state
+===========  ===============================  =================================
+color, bank  ``LINES`` lines, 16 sets of      tag {target, T, fragment, half},
+             ``LINES/16`` ways, one way per   valid, dirty, written mask of 16
+             data macro                       pixels, hold count
+FMask, comp  8 lines of one tile, one macro   tag, valid, dirty, zero mask of
+             per position                     16 pixels
+CMask, comp  64 lines of one 64-bit word (16  tag, valid, dirty
+             tiles)
+===========  ===============================  =================================
+
+The color set index is T[3:0] ^ T[7:4] ^ {half, fragment} ^ {target, 0},
+which spreads one tile's lines for several targets over different sets. The
+macro word is set * 8 + word within the line. The index affects performance
+only and is not visible at the ports.
+
+A color victim is a way whose hold count is zero, invalid ways first and
+otherwise round robin. A pixel whose written bit is clear reads as the
+target's clear color packed to its format, and a write-back substitutes that
+color for it, which fills in the untouched parts of a fast-cleared tile as the
+reference document describes (section Color block).
+
+A requester never reads a line whose write-back has not had its B response. It
+serves the line from its eviction buffer or waits. It issues a read only with
+buffer space reserved for every beat, so read data is never stalled.
+
+13.2  Commands
+--------------
+
+Commands are written to the COMMAND register and enter the quad stream as
+tokens behind every quad accepted before the write. The compression partition
+completes its own part of a command, forwards the token to every bank as the
+last operation, and the command is complete when all four banks have reported
+it done with their write-backs acknowledged. The slice takes no quad while a
+command runs. The visible effect of each command is given in *Sassolungo-CB
+interface specification* (section Commands).
+
+A token for one target's invalidation is also issued by the register block
+itself before a changed base address, size, format or clear color of that
+target takes effect. It writes back and invalidates that target's lines in the
+color, FMask and CMask caches.
+
+
+14  Verification
+================
+
+14.1  Models
+------------
+
+The specification and a reference model come before the RTL. The reference
+model is written in Python and is bit exact with this specification and the
+interface specification, including rounding and special values. It takes the
+same stimulus as the testbench and gives the final memory image and the
+register read values. It does not model cache timing.
+
+Two Murphi models are checked before the RTL of their units is written, each
+at the smallest size at which requests collide and within five minutes. They
+are run by ``make model`` outside CI.
+
+=====================  ===================================  =====================
+Model                  Scope                                Checks
+=====================  ===================================  =====================
+write-back and fill    two requesters, the AXI arbiter and  ownership, data,
+protocol               the L2 with one colliding line, at   order, deadlock, and
+                       message level, with the L2 free to   every unexpected
+                       answer a read before an older write  message
+bank pipeline          the read-blend-write pipeline cycle  ownership, data,
+                       by cycle with its tag array, hold    order, deadlock
+                       counts, written masks, scoreboard
+                       and operation queue, and only the
+                       stalls and bypasses stated here
+=====================  ===================================  =====================
+
+Each counterexample that a model finds becomes a bench case. What the models
+find, and what their author had to decide, is recorded in this section when
+they have run, together with what a model leaves out.
+
+14.2  Testbench
+---------------
+
+The self-checking top-level testbench is written from the specifications by an
+engineer who wrote none of the RTL. It checks the memory image and register
+reads against the reference model's expected data. Each run has a watchdog
+that fails after 20,000 cycles without progress, and all runs together take
+under 40 s in the simulator. The runs are listed below.
+
+============  ===============================================================
+Run           Coverage
+============  ===============================================================
+workload      at least 4,096 single-fragment RGBA8 quads that hit every cache
+              (repeated blended passes over eight resident tiles), then the
+              same after a fast clear, measuring the sustained throughput and
+              giving the activity for power
+formats       RGBA8, sRGB and RGBA16F at 2x, 4x and 8x MSAA and 16-sample EQAA
+              over 2, 4 and 8 fragments, with blending, logic operations and
+              fragment splits
+eqaa          EQAA overflow to unknown samples, uncovered pixels and pop-only
+              operations
+fastclear     fast clear, the first write into a cleared tile, eliminate and
+              flush, with quads on one tile and one pixel at distances 1, 2
+              and 3, and dirty lines of the cleared tiles left in the banks
+evict         misses with dirty evictions in one set, queued hits on lines
+              that younger misses compete for, and the re-touch of an evicted
+              line while the memory answers reads before older writes
+axi           back-pressure on AW, W and AR, interleaved read data of
+              different IDs, and an error response
+regs          register writes and every command in mid-traffic, rebinding a
+              base address and a clear color while lines are dirty, and an
+              out-of-range target index
+reset         ``rst_n`` asserted mid-cycle in mid-traffic, every handshake
+              output checked low in that cycle, and an access on each port in
+              the first cycle after release
+latency       the latency registers after a lone hit quad and after an
+              8-fragment quad, adjacent RGBA8 quads that share words at full
+              rate, and a read that meets the write of its word
+random        a random mix of quads, register accesses and commands
+============  ===============================================================
+
+The sustained throughput is printed as ``FIGURE quads_per_kcycle N``, with
+N = 1000 x quads / (cycles from the first to the last acceptance + 1) in
+integer division, and must be at least 1000. The runs together must reach 90%
+of the RTL's lines and of its branches, and must catch at least 26 of 30
+mutants drawn over all modules and 14 of 20 more in control logic. A surviving
+mutant is answered with a better test.
+
+14.3  Own checks
+----------------
+
+The project's own scripts cover what the sign-off command does not measure:
+scan shift through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy at both
+corners and in both modes, tap spread, insertion delay, register skew, SLVT
+share, hold-buffer area, utilization and channel widths. A floorplan check in
+CI holds the placed design and the flow's settings to the floorplan and scan
+targets (utilization, keep-out, pin sides, macro orientation, chains and
+routing layers).
