@@ -1,0 +1,8 @@
+# ============================================================================
+# conftest.py
+# Puts the repository root on the import path
+# ============================================================================
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
