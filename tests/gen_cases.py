@@ -1,0 +1,841 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Generates the testbench cases from the reference model
+# ============================================================================
+import argparse
+import pathlib
+import random
+import struct
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import fp16, stimulus  # noqa: E402
+from model import slice as cb  # noqa: E402
+from model.stimulus import encode_record  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+TARGET_BLOCK = 0x100
+
+RGBA8, SRGB, RGBA16F = 0, 1, 2
+
+# Blend factors and operations
+ZERO, ONE, SRC_COLOR, INV_SRC_COLOR, SRC_ALPHA, INV_SRC_ALPHA = 0, 1, 2, 3, 4, 5
+DEST_ALPHA, INV_DEST_ALPHA, DEST_COLOR, INV_DEST_COLOR = 6, 7, 8, 9
+SRC_ALPHA_SAT, BLEND_FACTOR, INV_BLEND_FACTOR = 10, 11, 12
+ADD, SUBTRACT, REV_SUBTRACT, MIN, MAX = 0, 1, 2, 3, 4
+
+# Memory-model flags
+REORDER, BACK_PRESSURE, INTERLEAVE, ERROR = 1, 2, 4, 8
+
+
+def fp32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def fp16_of(value):
+    return fp16.from_fp32(fp32(value))
+
+
+def register(target, word):
+    return TARGET_BLOCK + 0x40 * target + 4 * word
+
+
+def blend_word(enable=1, src=SRC_ALPHA, dst=INV_SRC_ALPHA, op=ADD,
+               src_alpha=ONE, dst_alpha=INV_SRC_ALPHA, op_alpha=ADD, mask=0xF):
+    return (enable | src << 1 | dst << 6 | op << 11 | src_alpha << 14 | dst_alpha << 19
+            | op_alpha << 24 | mask << 28)
+
+
+BLEND_OFF = blend_word(enable=0)
+BLEND_ALPHA = blend_word()
+BLEND_MODES = [
+    BLEND_ALPHA,
+    blend_word(src=ONE, dst=ONE),
+    blend_word(src=DEST_COLOR, dst=ZERO, src_alpha=DEST_ALPHA, dst_alpha=ZERO),
+    blend_word(src=SRC_ALPHA_SAT, dst=ONE, src_alpha=SRC_ALPHA_SAT, dst_alpha=ONE),
+    blend_word(src=BLEND_FACTOR, dst=INV_BLEND_FACTOR, src_alpha=BLEND_FACTOR,
+               dst_alpha=INV_BLEND_FACTOR),
+    blend_word(src=ONE, dst=ONE, op=SUBTRACT, op_alpha=REV_SUBTRACT),
+    blend_word(op=MIN, op_alpha=MAX),
+    blend_word(src=INV_DEST_COLOR, dst=SRC_COLOR, src_alpha=INV_DEST_ALPHA,
+               dst_alpha=INV_SRC_COLOR),
+    blend_word(src=INV_SRC_COLOR, dst=DEST_ALPHA, op=REV_SUBTRACT, mask=0x7),
+    blend_word(src=ONE, dst=INV_SRC_ALPHA, mask=0x9),
+    blend_word(src=20, dst=ONE, op=6, src_alpha=31, dst_alpha=SRC_ALPHA, op_alpha=7),
+]
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+class Case:
+    """Records of one run, applied to the model as they are written."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.image = {}
+        self.records = []
+        self.model = cb.Slice()
+        self.quads = 0
+        self.read(cb.REG_ID)
+
+    def add(self, **fields):
+        self.records.append(encode_record(**fields))
+
+    # Initial image -----------------------------------------------------------
+    # Beats are placed in the model's initial and current memory alike, so a
+    # region must be filled before the model first reads or writes it.
+    def poke(self, address, data, strobe=None):
+        for offset in range(0, len(data), 32):
+            beat = address + offset
+            current = bytearray(self.image.get(beat, bytes(32)))
+            for byte in range(32):
+                if strobe is None or (strobe >> (offset + byte)) & 1:
+                    current[byte] = data[offset + byte]
+            self.image[beat] = bytes(current)
+            self.model.initial.beats[beat] = bytearray(current)
+            self.model.memory.beats[beat] = bytearray(current)
+
+    def peek_word(self, address):
+        beat = self.image.get(address & ~0x1F, bytes(32))
+        lane = (address >> 3) & 3
+        return int.from_bytes(beat[8 * lane:8 * lane + 8], "little")
+
+    def poke_word(self, address, value):
+        lane = (address >> 3) & 3
+        data = bytearray(32)
+        data[8 * lane:8 * lane + 8] = value.to_bytes(8, "little")
+        self.poke(address & ~0x1F, bytes(data), 0xFF << (8 * lane))
+
+    # Records -----------------------------------------------------------------
+    def quad(self, target, quad_x, quad_y, coverage, colors, gap=0):
+        self.add(kind=stimulus.QUAD, flags=1 if gap else 0, count=gap, target=target,
+                 quad_x=quad_x, quad_y=quad_y, coverage=coverage,
+                 color=stimulus.colors_to_field(colors))
+        self.model.quad(target, quad_x, quad_y, coverage, colors)
+        self.quads += 1
+
+    def write(self, address, data):
+        self.add(kind=stimulus.REG_WRITE, reg_addr=address, reg_data=data)
+        self.model.reg_write(address, data)
+
+    def read(self, address, mask=0xFFFFFFFF):
+        value = self.model.reg_read(address)
+        self.add(kind=stimulus.REG_READ, reg_addr=address, reg_data=value & mask, reg_mask=mask)
+        return value
+
+    def read_max(self, address, limit):
+        self.add(kind=stimulus.REG_READ_MAX, reg_addr=address, reg_data=limit)
+
+    def idle(self, cycles):
+        self.add(kind=stimulus.IDLE, count=cycles)
+
+    def wait_idle(self):
+        self.add(kind=stimulus.WAIT_IDLE)
+
+    def reset(self, low_cycles, traffic_cycles, first_cycle_access):
+        flags = traffic_cycles | (0x80 if first_cycle_access else 0)
+        self.add(kind=stimulus.RESET, flags=flags, count=low_cycles)
+        self.model.reset()
+
+    def measure_start(self):
+        self.add(kind=stimulus.MEASURE_START)
+
+    def measure_end(self, minimum):
+        self.add(kind=stimulus.MEASURE_END, count=minimum)
+
+    def mem_mode(self, flags, latency=2, address=0):
+        self.add(kind=stimulus.MEM_MODE, flags=flags, count=latency, address=address)
+        self.model.mem_mode(flags, address)
+
+    def command(self, code, target=0):
+        self.write(cb.REG_COMMAND, code | target << 4)
+
+    # Target set-up -----------------------------------------------------------
+    def configure(self, target, color_base, fmask_base, cmask_base, width, height, fmt,
+                  samples_log2, fragments_log2, blend=BLEND_ALPHA, logic=0,
+                  clear=(0.0, 0.0, 0.0, 0.0), constant=(0.25, 0.5, 0.75, 0.5)):
+        clear16 = [fp16_of(v) for v in clear]
+        constant16 = [fp16_of(v) for v in constant]
+        values = [
+            color_base & 0xFFFFFFFF, color_base >> 32,
+            fmask_base & 0xFFFFFFFF, fmask_base >> 32,
+            cmask_base & 0xFFFFFFFF, cmask_base >> 32,
+            width | height << 16,
+            fmt | samples_log2 << 4 | fragments_log2 << 8,
+            blend, logic,
+            clear16[0] | clear16[1] << 16, clear16[2] | clear16[3] << 16,
+            constant16[0] | constant16[1] << 16, constant16[2] | constant16[3] << 16,
+        ]
+        for word, value in enumerate(values):
+            self.write(register(target, word), value)
+
+    def set_blend(self, target, value):
+        self.write(register(target, cb.BLEND), value)
+
+    def set_logic(self, target, enable, code):
+        self.write(register(target, cb.LOGIC_OP), enable | code << 4)
+
+    def finish(self):
+        self.command(cb.CMD_FLUSH)
+        self.wait_idle()
+        self.read(cb.REG_STATUS, 0x1)
+        self.add(kind=stimulus.END)
+
+    def save(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        stimulus.write_records(folder / "stim.memh", self.records)
+        stimulus.write_memory(folder / "mem_init.memh", self.image)
+        stimulus.write_memory(folder / "mem_expect.memh", self.model.expected_memory())
+        return folder
+
+
+# ----------------------------------------------------------------------------
+# Colours, coverage and surfaces
+# ----------------------------------------------------------------------------
+def unit_colors(generator, count=16):
+    return [fp32(generator.randint(0, 1023) / 1023.0) for _ in range(count)]
+
+
+def wide_colors(generator, count=16):
+    """Values for RGBA16F and for the clamps of the 8-bit formats."""
+    choices = []
+    for _ in range(count):
+        pick = generator.random()
+        if pick < 0.55:
+            choices.append(fp32(generator.uniform(0.0, 1.0)))
+        elif pick < 0.7:
+            choices.append(fp32(generator.uniform(-2.0, 4.0)))
+        elif pick < 0.8:
+            choices.append(fp32(generator.choice((65504.0, 70000.0, -1e6, 3e-5, 6e-8))))
+        elif pick < 0.85:
+            choices.append(generator.choice((0x7FC00000, 0x7F800000, 0xFF800000, 0x00000001,
+                                             0x80000000)))
+        else:
+            choices.append(fp32(generator.randint(0, 255) / 255.0))
+    return choices
+
+
+def full_coverage(samples):
+    mask = (1 << samples) - 1
+    return mask | mask << 16 | mask << 32 | mask << 48
+
+
+def random_coverage(generator, samples, empty_pixels=0.1):
+    coverage = 0
+    for pixel in range(4):
+        if generator.random() < empty_pixels:
+            continue
+        pick = generator.random()
+        if pick < 0.2:
+            bits = (1 << samples) - 1
+        elif pick < 0.5:
+            bits = 1 << generator.randrange(samples)
+        else:
+            bits = generator.getrandbits(samples)
+        coverage |= bits << (16 * pixel)
+    return coverage
+
+
+def resident_surface(case, target, tiles, fragments, fmt, samples, plane_code=0,
+                     generator=None):
+    """Initial image: tiles not cleared, random colour, pointers within plane_code."""
+    config = case.model.target(target)
+    generator = generator or case.random
+    lines = 2 if fmt == RGBA16F else 1
+    for tile in tiles:
+        word_address = config.cmask_word_address(tile)
+        old = case.peek_word(word_address)
+        shift = 4 * (tile & 15)
+        case.poke_word(word_address, (old & ~(0xF << shift)) | ((0x4 | plane_code) << shift))
+        for fragment in range(fragments):
+            for position in range(4):
+                for half in range(lines):
+                    address = config.color_line_address(tile, fragment, position, half)
+                    if fmt == RGBA16F:
+                        data = b"".join(
+                            fp16_of(generator.uniform(0.0, 2.0)).to_bytes(2, "little")
+                            for _ in range(32))
+                    else:
+                        data = bytes(generator.getrandbits(8) for _ in range(64))
+                    case.poke(address, data)
+        planes = cb.plane_count(plane_code)
+        if planes:
+            limit = min(fragments, 1 << planes)
+            pointers = [[[generator.randrange(limit) for _ in range(samples)] + [0] * (16 - samples)
+                         for _ in range(16)] for _ in range(4)]
+            base = config.fmask_address(tile)
+            for plane in range(planes):
+                data = bytearray()
+                for position in range(4):
+                    bits = 0
+                    for quad in range(16):
+                        for sample in range(16):
+                            if (pointers[position][quad][sample] >> plane) & 1:
+                                bits |= 1 << (16 * quad + sample)
+                    data += bits.to_bytes(32, "little")
+                case.poke(base + 128 * plane, bytes(data))
+
+
+def stored_pointers(case, target, tile, position, quad):
+    """Pointers of one pixel as the memory holds them, read without side effects."""
+    config = case.model.target(target)
+    word_address = config.cmask_word_address(tile)
+    beat = case.model.memory.read(word_address & ~0x1F, 32)
+    lane = (word_address >> 3) & 3
+    code = (int.from_bytes(beat[8 * lane:8 * lane + 8], "little") >> (4 * (tile & 15))) & 0xF
+    pointers = [0] * config.samples
+    for plane in range(cb.plane_count(code)):
+        data = case.model.memory.read(config.fmask_address(tile) + 128 * plane + 32 * position, 32)
+        bits = int.from_bytes(data, "little")
+        for sample in range(config.samples):
+            pointers[sample] |= ((bits >> (16 * quad + sample)) & 1) << plane
+    return pointers
+
+
+def tile_quads(tile_x, tile_y):
+    return [(4 * tile_x + (q & 3), 4 * tile_y + (q >> 2)) for q in range(16)]
+
+
+def surface_bases(target, high=0):
+    """Non-overlapping regions for the colour, FMask and CMask of a target."""
+    color = (high << 32) | 0x0100_0000 * (target + 1)
+    fmask = (high << 32) | 0x4000_0000 | 0x0010_0000 * target
+    cmask = (high << 32) | 0x6000_0000 | 0x0001_0000 * target
+    return color, fmask, cmask
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def case_workload():
+    case = Case("workload", 11)
+    color, fmask, cmask = surface_bases(0)
+    case.configure(0, color, fmask, cmask, 4, 2, RGBA8, 1, 1, blend=BLEND_ALPHA,
+                   clear=(0.2, 0.4, 0.6, 0.8))
+    resident_surface(case, 0, range(8), 2, RGBA8, 2)
+
+    coverage = full_coverage(2)
+    tiles = [(x, y) for y in range(2) for x in range(4)]
+
+    def one_pass():
+        for tile_x, tile_y in tiles:
+            for quad_x, quad_y in tile_quads(tile_x, tile_y):
+                case.quad(0, quad_x, quad_y, coverage, unit_colors(case.random))
+
+    # Warm-up, then measured passes on resident lines
+    one_pass()
+    case.wait_idle()
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.measure_start()
+    for _ in range(32):
+        one_pass()
+    case.measure_end(1000)
+    case.wait_idle()
+    case.read(cb.REG_QUAD_COUNT)
+    case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
+    case.read_max(cb.REG_LAT_BANK_MAX, 12)
+
+    # Same stream into freshly cleared tiles
+    case.command(cb.CMD_FLUSH)
+    case.command(cb.CMD_FAST_CLEAR, 0)
+    case.measure_start()
+    for _ in range(32):
+        one_pass()
+    case.measure_end(1000)
+    case.finish()
+    return case
+
+
+def case_formats():
+    case = Case("formats", 12)
+    generator = case.random
+    slot = 0
+    for fmt in (RGBA8, SRGB, RGBA16F):
+        for samples_log2 in (1, 2, 3):
+            target = slot % 8
+            slot += 1
+            samples = 1 << samples_log2
+            color, fmask, cmask = surface_bases(target, high=slot & 1)
+            color += 0x0010_0000 * slot
+            fmask += 0x0001_0000 * slot
+            cmask += 0x0000_1000 * slot
+            case.configure(target, color, fmask, cmask, 2, 1, fmt, samples_log2, samples_log2,
+                           blend=BLEND_MODES[slot % len(BLEND_MODES)],
+                           clear=(0.1 * slot % 1.0, 0.5, 0.9, 1.0))
+            if slot % 2:
+                # Tile 0 starts resident with pointers, tile 1 fast-cleared
+                resident_surface(case, target, [0], samples, fmt, samples,
+                                 plane_code=min(3, samples_log2), generator=generator)
+            for step in range(24):
+                tile_x = generator.randrange(2)
+                quad_x, quad_y = tile_quads(tile_x, 0)[generator.choice((0, 1, 5, 10))]
+                if step % 8 == 7:
+                    case.set_blend(target, generator.choice(BLEND_MODES))
+                if step == 12:
+                    case.set_blend(target, BLEND_OFF)
+                if fmt == RGBA8 and step % 8 == 3:
+                    case.set_logic(target, 1, generator.randrange(16))
+                if fmt == RGBA8 and step % 8 == 5:
+                    case.set_logic(target, 1, 2)
+                if fmt == RGBA8 and step % 8 == 6:
+                    case.set_logic(target, 0, 0)
+                case.quad(target, quad_x, quad_y, random_coverage(generator, samples),
+                          wide_colors(generator))
+    case.finish()
+    return case
+
+
+def case_eqaa():
+    case = Case("eqaa", 13)
+    generator = case.random
+    slot = 0
+    for fmt in (RGBA8, SRGB, RGBA16F):
+        for fragments_log2 in (1, 2, 3):
+            target = slot % 8
+            slot += 1
+            color, fmask, cmask = surface_bases(target)
+            color += 0x0020_0000 * slot
+            fmask += 0x0002_0000 * slot
+            cmask += 0x0000_2000 * slot
+            case.configure(target, color, fmask, cmask, 1, 1, fmt, 4, fragments_log2,
+                           blend=BLEND_ALPHA, clear=(1.0, 0.0, 0.5, 1.0))
+            for step in range(20):
+                if step == 10:
+                    case.set_blend(target, BLEND_OFF)
+                if step == 15:
+                    case.set_blend(target, generator.choice(BLEND_MODES))
+                quad_x, quad_y = generator.choice(((0, 0), (1, 0), (0, 1)))
+                case.quad(target, quad_x, quad_y, random_coverage(generator, 16, 0.15),
+                          wide_colors(generator))
+
+    # Overflow: two slots used, then a blended quad covering a sample of each
+    target = 0
+    color, fmask, cmask = surface_bases(target, high=2)
+    case.configure(target, color, fmask, cmask, 1, 1, RGBA8, 4, 1, blend=BLEND_ALPHA)
+    left = 0x00FF
+    case.quad(target, 0, 0, left | left << 16 | left << 32 | left << 48, unit_colors(generator))
+    both = 0x0101
+    case.quad(target, 0, 0, both | both << 16 | both << 32 | both << 48, unit_colors(generator))
+
+    # Uncovered pixels and a pixel whose covered samples all overflowed
+    case.quad(target, 0, 0, 0x0202, unit_colors(generator))
+    case.quad(target, 1, 0, 0x0000_0000_FFFF_0000, unit_colors(generator))
+    case.quad(target, 0, 0, 0, unit_colors(generator))
+
+    # Unknown samples recoloured once blending is off
+    case.set_blend(target, BLEND_OFF)
+    case.quad(target, 0, 0, 0x0300 | 0x0300 << 16, unit_colors(generator))
+    case.set_blend(target, BLEND_ALPHA)
+    for _ in range(6):
+        case.quad(target, 0, 0, random_coverage(generator, 16), unit_colors(generator))
+    case.finish()
+    return case
+
+
+def case_fastclear():
+    case = Case("fastclear", 14)
+    generator = case.random
+    color, fmask, cmask = surface_bases(0)
+    case.configure(0, color, fmask, cmask, 4, 2, RGBA8, 2, 2, blend=BLEND_ALPHA,
+                   clear=(0.0, 0.0, 1.0, 1.0))
+    resident_surface(case, 0, range(8), 4, RGBA8, 4, plane_code=1)
+
+    # Draw, flush, fast clear
+    for quad_x, quad_y in tile_quads(0, 0)[:6] + tile_quads(1, 1)[:4]:
+        case.quad(0, quad_x, quad_y, random_coverage(generator, 4), unit_colors(generator))
+    case.command(cb.CMD_FLUSH)
+    case.command(cb.CMD_FAST_CLEAR, 0)
+
+    # Back to back into one cleared tile
+    for quad_x, quad_y in tile_quads(0, 0):
+        case.quad(0, quad_x, quad_y, random_coverage(generator, 4, 0.2), unit_colors(generator))
+
+    # One pixel at distances 1, 2 and 3, with splits, in cleared tiles
+    for tile_x, distance in ((1, 1), (2, 2), (3, 3)):
+        pixel_x, pixel_y = 4 * tile_x + 1, 1
+        others = [(4 * tile_x + 2, 2), (4 * tile_x + 3, 3)]
+        for coverage in (0x0003, 0x0006, 0x000C, 0x0009):
+            pattern = coverage | coverage << 16 | coverage << 32 | coverage << 48
+            case.quad(0, pixel_x, pixel_y, pattern, unit_colors(generator))
+            for other in others[:distance - 1]:
+                case.quad(0, other[0], other[1], full_coverage(4), unit_colors(generator))
+
+    # Eliminate the untouched tiles, then blend into one of them
+    case.command(cb.CMD_ELIMINATE, 0)
+    for quad_x, quad_y in tile_quads(2, 1)[:4]:
+        case.quad(0, quad_x, quad_y, random_coverage(generator, 4), unit_colors(generator))
+    case.command(cb.CMD_FLUSH)
+
+    # Old dirty lines must not survive a fast clear
+    case.command(cb.CMD_INVALIDATE)
+    case.write(register(0, cb.CLEAR_LO), fp16_of(1.0))
+    case.quad(0, 4, 4, full_coverage(4), [fp32(1.0)] * 16)
+    case.command(cb.CMD_FAST_CLEAR, 0)
+    case.command(cb.CMD_ELIMINATE, 0)
+    case.quad(0, 4, 4, 0x0001_0001_0001_0001, unit_colors(generator))
+
+    # RGBA16F and sRGB clear colours, claim of two lines per position
+    for target, fmt in ((1, RGBA16F), (2, SRGB)):
+        color, fmask, cmask = surface_bases(target)
+        case.configure(target, color, fmask, cmask, 2, 1, fmt, 3, 3, blend=BLEND_ALPHA,
+                       clear=(0.75, -0.5, 2.5, 0.5))
+        case.command(cb.CMD_FAST_CLEAR, target)
+        for quad_x, quad_y in [(0, 0), (3, 3), (0, 2)]:
+            case.quad(target, quad_x, quad_y, random_coverage(generator, 8),
+                      wide_colors(generator))
+        case.command(cb.CMD_ELIMINATE, target)
+    case.finish()
+    return case
+
+
+def case_evict():
+    case = Case("evict", 15)
+    generator = case.random
+
+    # Diagonal tiles T = 0x11 * k all hash to one set in every bank
+    color, fmask, cmask = surface_bases(0, high=1)
+    case.configure(0, color, fmask, cmask, 16, 16, RGBA8, 2, 2, blend=BLEND_ALPHA)
+    tiles = [0x11 * k for k in range(16)]
+    resident_surface(case, 0, tiles, 4, RGBA8, 4, plane_code=2)
+    color, fmask, cmask = surface_bases(1, high=1)
+    case.configure(1, color, fmask, cmask, 16, 16, RGBA16F, 1, 1, blend=BLEND_MODES[1])
+    resident_surface(case, 1, tiles[:8], 2, RGBA16F, 2, plane_code=1)
+
+    case.mem_mode(REORDER, latency=12)
+    for sweep in range(3):
+        for k in range(16):
+            quad_x, quad_y = 4 * k + (sweep & 1), 4 * k + (k & 3)
+            case.quad(0, quad_x, quad_y, random_coverage(generator, 4, 0.0),
+                      unit_colors(generator))
+            if k < 8:
+                case.quad(1, 4 * k + 2, 4 * k + 1, random_coverage(generator, 2, 0.0),
+                          wide_colors(generator))
+
+    # Five lines cycled through one set: every quad re-touches a line evicted
+    # a few quads earlier, while its write-back can still be unanswered
+    for _ in range(6):
+        for k in range(5):
+            case.quad(0, 4 * k, 4 * k, full_coverage(4), unit_colors(generator))
+    case.mem_mode(REORDER | BACK_PRESSURE, latency=30)
+    for k in range(16):
+        case.quad(0, 4 * k + 3, 4 * k + 3, random_coverage(generator, 4), unit_colors(generator))
+        case.quad(0, 4 * k + 3, 4 * k + 3, random_coverage(generator, 4), unit_colors(generator))
+    case.finish()
+    return case
+
+
+def case_axi():
+    case = Case("axi", 16)
+    generator = case.random
+    color, fmask, cmask = surface_bases(0, high=0x5A)
+    case.configure(0, color, fmask, cmask, 8, 2, RGBA8, 2, 2, blend=BLEND_ALPHA)
+    resident_surface(case, 0, range(16), 4, RGBA8, 4, plane_code=1)
+    color, fmask, cmask = surface_bases(1, high=0x5A)
+    case.configure(1, color, fmask, cmask, 4, 1, RGBA16F, 2, 1, blend=BLEND_MODES[4])
+    resident_surface(case, 1, range(4), 2, RGBA16F, 4, plane_code=1)
+
+    # Fills from every requester under back-pressure and interleaving
+    case.mem_mode(BACK_PRESSURE | INTERLEAVE, latency=6)
+    for tile in range(16):
+        for quad_x, quad_y in tile_quads(tile % 8, tile // 8)[::5]:
+            case.quad(0, quad_x, quad_y, random_coverage(generator, 4, 0.0),
+                      unit_colors(generator))
+        if tile < 4:
+            case.quad(1, 4 * tile + 1, 2, random_coverage(generator, 4, 0.0),
+                      wide_colors(generator))
+    case.mem_mode(BACK_PRESSURE | INTERLEAVE | REORDER, latency=2)
+    case.command(cb.CMD_INVALIDATE)
+    for tile in range(16):
+        quad_x, quad_y = tile_quads(tile % 8, tile // 8)[7]
+        case.quad(0, quad_x, quad_y, full_coverage(4), unit_colors(generator))
+    case.wait_idle()
+
+    # Error response on a fill that is never written back: a split reads
+    # fragment 0 of position 0 and writes fragment 1
+    case.command(cb.CMD_INVALIDATE)
+    case.wait_idle()
+    config = case.model.target(0)
+    tile = 9
+    error_line = config.color_line_address(tile, 0, 0, 0)
+    case.mem_mode(ERROR, latency=4, address=error_line)
+    quad_x, quad_y = tile_quads(tile % 8, tile // 8)[6]
+    pointers = stored_pointers(case, 0, tile, 0, 6)
+    covered = 1 << pointers.index(0)
+    case.quad(0, quad_x, quad_y, covered, unit_colors(generator))
+    case.wait_idle()
+    case.mem_mode(0, latency=4)
+    case.read(cb.REG_STATUS, 0x6)
+    case.read(cb.REG_ERR_ADDR_LO)
+    case.read(cb.REG_ERR_ADDR_HI)
+    case.write(cb.REG_STATUS_CLEAR, 0x4)
+    case.read(cb.REG_STATUS, 0x6)
+    case.finish()
+    return case
+
+
+def case_regs():
+    case = Case("regs", 17)
+    generator = case.random
+
+    # Read-only, write-only and unmapped addresses
+    case.write(cb.REG_ID, 0)
+    case.read(cb.REG_ID)
+    for address in (cb.REG_COMMAND, cb.REG_STATUS_CLEAR, cb.REG_PERF_CLEAR, 0x01C, 0x030,
+                    0x0FC, 0x138, 0x13C, 0x300, 0xFFC):
+        case.read(address)
+    case.write(0x300, 0xFFFFFFFF)
+    case.write(0x138, 0xFFFFFFFF)
+
+    # Every per-target word reads back under its field mask
+    for target in range(8):
+        for word in range(14):
+            case.write(register(target, word), generator.getrandbits(32))
+            case.read(register(target, word))
+    for target in range(8):
+        for word in range(14):
+            case.write(register(target, word), 0)
+
+    color, fmask, cmask = surface_bases(0, high=3)
+    case.configure(0, color, fmask, cmask, 4, 4, RGBA8, 2, 2, blend=BLEND_ALPHA,
+                   clear=(0.5, 0.25, 0.125, 1.0))
+    color1, fmask1, cmask1 = surface_bases(1, high=3)
+    case.configure(1, color1, fmask1, cmask1, 2, 2, SRGB, 3, 2, blend=BLEND_MODES[2],
+                   clear=(0.9, 0.1, 0.3, 0.6))
+
+    def traffic(count, targets=(0, 1)):
+        for _ in range(count):
+            target = generator.choice(targets)
+            samples = 4 if target == 0 else 8
+            size = 4 if target == 0 else 2
+            quad_x = generator.randrange(4 * size)
+            quad_y = generator.randrange(4 * size)
+            case.quad(target, quad_x, quad_y, random_coverage(generator, samples),
+                      unit_colors(generator))
+
+    # Blend fields changed between quads
+    traffic(12)
+    case.set_blend(0, BLEND_MODES[5])
+    traffic(6)
+    case.write(register(0, cb.CONST_LO), fp16_of(0.125) | fp16_of(0.875) << 16)
+    case.set_blend(0, BLEND_MODES[4])
+    traffic(6)
+    case.set_logic(0, 1, 10)
+    traffic(6)
+    case.set_logic(0, 0, 0)
+
+    # Out-of-range targets between valid quads
+    for target in (8, 15, 11):
+        case.quad(target, 1, 1, full_coverage(4), unit_colors(generator))
+        traffic(2)
+    case.wait_idle()
+    case.read(cb.REG_STATUS, 0x6)
+    case.read(cb.REG_BAD_TARGET_COUNT)
+    case.write(cb.REG_STATUS_CLEAR, 0x2)
+    case.read(cb.REG_STATUS, 0x6)
+    case.read(cb.REG_BAD_TARGET_COUNT)
+
+    # Rebinding a base address and a clear colour while lines are dirty
+    traffic(10)
+    case.write(register(0, cb.COLOR_BASE_LO), (color + 0x0080_0000) & 0xFFFFFFFF)
+    traffic(10, (0,))
+    case.write(register(1, cb.CLEAR_HI), fp16_of(0.2) | fp16_of(0.4) << 16)
+    traffic(10)
+    case.write(register(0, cb.FORMAT), RGBA16F | 2 << 4 | 1 << 8)
+    traffic(8, (0,))
+
+    # Every command in mid-traffic, with unused codes
+    for code in (cb.CMD_FLUSH, 0, cb.CMD_INVALIDATE, 5, 6, 7, cb.CMD_ELIMINATE):
+        traffic(4)
+        case.command(code, generator.randrange(2))
+    traffic(4)
+    case.command(cb.CMD_FLUSH)
+    case.command(cb.CMD_FAST_CLEAR, 1)
+    traffic(6)
+    case.command(cb.CMD_ELIMINATE, 1)
+    traffic(4)
+
+    # Quad counter
+    case.wait_idle()
+    case.read(cb.REG_QUAD_COUNT)
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.read(cb.REG_QUAD_COUNT)
+    traffic(3)
+    case.wait_idle()
+    case.read(cb.REG_QUAD_COUNT)
+    case.finish()
+    return case
+
+
+def case_reset():
+    case = Case("reset", 18)
+    generator = case.random
+
+    def setup():
+        color, fmask, cmask = surface_bases(2)
+        case.configure(2, color, fmask, cmask, 2, 2, RGBA8, 1, 1, blend=BLEND_ALPHA,
+                       clear=(0.3, 0.3, 0.3, 1.0))
+
+    def traffic(count):
+        for _ in range(count):
+            case.quad(2, generator.randrange(8), generator.randrange(8),
+                      random_coverage(generator, 2, 0.0), unit_colors(generator))
+
+    setup()
+    traffic(40)
+    case.reset(low_cycles=3, traffic_cycles=5, first_cycle_access=True)
+    case.quad(9, 0, 0, full_coverage(2), unit_colors(generator))
+    case.read(cb.REG_ID)
+    case.wait_idle()
+    case.read(cb.REG_STATUS, 0x6)
+    case.read(cb.REG_BAD_TARGET_COUNT)
+    case.read(cb.REG_QUAD_COUNT)
+    case.read(register(2, cb.COLOR_BASE_LO))
+
+    # Reset while misses and evictions are outstanding
+    color, fmask, cmask = surface_bases(3)
+    case.configure(3, color, fmask, cmask, 16, 16, RGBA16F, 2, 2, blend=BLEND_MODES[1])
+    for k in range(24):
+        case.quad(3, 4 * (k % 16) + 1, 4 * (k % 16) + 2, random_coverage(generator, 4, 0.0),
+                  wide_colors(generator))
+    case.reset(low_cycles=8, traffic_cycles=2, first_cycle_access=False)
+    case.read(cb.REG_ID)
+    setup()
+    traffic(30)
+    case.finish()
+    return case
+
+
+def case_latency():
+    case = Case("latency", 19)
+    generator = case.random
+
+    # Single-fragment hit quad
+    color, fmask, cmask = surface_bases(0)
+    case.configure(0, color, fmask, cmask, 4, 1, RGBA8, 3, 3, blend=BLEND_ALPHA)
+    resident_surface(case, 0, range(4), 8, RGBA8, 8)
+    for quad_x, quad_y in tile_quads(0, 0):
+        case.quad(0, quad_x, quad_y, full_coverage(8), unit_colors(generator))
+    case.wait_idle()
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.quad(0, 1, 1, full_coverage(8), unit_colors(generator), gap=20)
+    case.wait_idle()
+    case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
+    case.read_max(cb.REG_LAT_BANK_MAX, 12)
+
+    # Eight fragments a pixel: split one sample off at a time
+    for sample in range(1, 8):
+        bit = 1 << sample
+        case.quad(0, 2, 2, bit | bit << 16 | bit << 32 | bit << 48, unit_colors(generator))
+    case.quad(0, 2, 2, full_coverage(8), unit_colors(generator))
+    case.wait_idle()
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.quad(0, 2, 2, full_coverage(8), unit_colors(generator), gap=20)
+    case.wait_idle()
+    case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
+    case.read_max(cb.REG_LAT_BANK_MAX, 12)
+
+    # Adjacent quads sharing words, at full rate
+    for tile_x in range(1, 4):
+        for quad_x, quad_y in tile_quads(tile_x, 0):
+            case.quad(0, quad_x, quad_y, full_coverage(8), unit_colors(generator))
+    case.wait_idle()
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.measure_start()
+    for tile_x in range(1, 4):
+        for quad_x, quad_y in tile_quads(tile_x, 0):
+            case.quad(0, quad_x, quad_y, full_coverage(8), unit_colors(generator))
+    case.measure_end(1000)
+    case.wait_idle()
+    case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
+    case.read_max(cb.REG_LAT_BANK_MAX, 12)
+    case.finish()
+    return case
+
+
+def case_random():
+    case = Case("random", 20)
+    generator = case.random
+    layouts = [
+        (0, RGBA8, 2, 2, 3, 2),
+        (3, SRGB, 3, 1, 2, 2),
+        (5, RGBA16F, 4, 3, 2, 1),
+        (7, 3, 4, 2, 1, 2),
+    ]
+    for target, fmt, samples_log2, fragments_log2, width, height in layouts:
+        color, fmask, cmask = surface_bases(target, high=target)
+        case.configure(target, color, fmask, cmask, width, height, fmt, samples_log2,
+                       fragments_log2, blend=generator.choice(BLEND_MODES),
+                       clear=(generator.random(), generator.random(), generator.random(), 1.0))
+        if target in (0, 5):
+            resident_surface(case, target, range(width * height), 1 << fragments_log2, fmt,
+                             1 << samples_log2, plane_code=min(fragments_log2, 2))
+
+    for step in range(220):
+        pick = generator.random()
+        target, fmt, samples_log2, fragments_log2, width, height = generator.choice(layouts)
+        if pick < 0.85:
+            quad_x = generator.randrange(4 * width)
+            quad_y = generator.randrange(4 * height)
+            colors = wide_colors(generator) if fmt == RGBA16F else unit_colors(generator)
+            case.quad(target, quad_x, quad_y,
+                      random_coverage(generator, 1 << samples_log2, 0.1), colors,
+                      gap=generator.choice((0, 0, 0, 3)))
+        elif pick < 0.9:
+            case.set_blend(target, generator.choice(BLEND_MODES + [BLEND_OFF]))
+        elif pick < 0.93 and fmt == RGBA8:
+            case.set_logic(target, generator.randrange(2), generator.randrange(16))
+        elif pick < 0.95:
+            case.quad(8 + generator.randrange(8), 0, 0, full_coverage(2), unit_colors(generator))
+        elif pick < 0.97:
+            case.command(generator.choice((cb.CMD_FLUSH, cb.CMD_INVALIDATE, cb.CMD_ELIMINATE)),
+                         target)
+        elif pick < 0.98:
+            case.command(cb.CMD_FLUSH)
+            case.command(cb.CMD_FAST_CLEAR, target)
+        else:
+            case.write(register(target, cb.CLEAR_LO),
+                       fp16_of(generator.random()) | fp16_of(generator.random()) << 16)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+RUNS = {
+    "workload": case_workload,
+    "formats": case_formats,
+    "eqaa": case_eqaa,
+    "fastclear": case_fastclear,
+    "evict": case_evict,
+    "axi": case_axi,
+    "regs": case_regs,
+    "reset": case_reset,
+    "latency": case_latency,
+    "random": case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write tests/cases/NAME for each run")
+    parser.add_argument("names", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        case = RUNS[name]()
+        folder = case.save()
+        failures = stimulus.check_case(folder)
+        if failures:
+            raise SystemExit(f"{name}: replay differs: {failures[:3]}")
+        changed = len(case.model.expected_memory())
+        print(f"{name:<10} {len(case.records):>6} records {case.quads:>6} quads "
+              f"{changed:>6} beats changed")
+
+
+if __name__ == "__main__":
+    main()
