@@ -1,0 +1,55 @@
+# ============================================================================
+# cb_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/cb_top.limits.toml"
+design  = "designs/cb_top.json"
+
+[files]
+synth = "build/cb_top/synth.v"
+def   = "build/cb_top/final.def"
+gds   = "build/cb_top/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/cb_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cb_top.sdc"]
+
+# ============================================================================
+# Macros and hardened partitions
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "cb_bank"
+lef  = "build/cb_bank/cb_bank.lef"
+gds  = "build/cb_bank/final.gds"
+lib  = { slow = "build/cb_bank/cb_bank_slow.lib", typical = "build/cb_bank/cb_bank_typical.lib", fast = "build/cb_bank/cb_bank_fast.lib" }
+
+[[macro]]
+name = "cb_comp"
+lef  = "build/cb_comp/cb_comp.lef"
+gds  = "build/cb_comp/final.gds"
+lib  = { slow = "build/cb_comp/cb_comp_slow.lib", typical = "build/cb_comp/cb_comp_typical.lib", fast = "build/cb_comp/cb_comp_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained by location after the floorplan; the RTL ties scan_out low"
