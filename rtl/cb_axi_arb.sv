@@ -143,16 +143,21 @@ module cb_axi_arb
     end
   end
 
+  // The sum is a bit wider than the pointer. A three-bit sum wraps at 8 and
+  // then skips a requester.
   always_comb begin
     logic       found;
-    logic [2:0] index;
+    logic [3:0] index;
     grant = '0;
     found = 1'b0;
     for (int i = 0; i < REQUESTERS; i++) begin
-      index = (pointer + 3'(i) >= 3'(REQUESTERS)) ? pointer + 3'(i) - 3'(REQUESTERS) : pointer + 3'(i);
-      if (!found && eligible[index]) begin
-        grant[index] = 1'b1;
-        found        = 1'b1;
+      index = {1'b0, pointer} + 4'(i);
+      if (index >= 4'(REQUESTERS)) begin
+        index = index - 4'(REQUESTERS);
+      end
+      if (!found && eligible[index[2:0]]) begin
+        grant[index[2:0]] = 1'b1;
+        found             = 1'b1;
       end
     end
   end

@@ -183,9 +183,12 @@ module cb_bank
   logic [2:0]         issue_target;
   logic [7:0]         issue_stamp;
   logic [11:0]        issue_time;
-  logic               issue_read;
   logic [WAY_W-1:0]   issue_src_way;
-  logic [6:0]         issue_src_addr;
+  logic               evict_turn;
+  logic               evict_grant;
+  logic               pipe_ready;
+  logic [WAYS-1:0]    read_en;
+  logic [6:0]         read_addr;
   logic               issue_src_half;
   logic               issue_written;
   logic [WAY_W-1:0]   issue_dst_way;
@@ -249,9 +252,7 @@ module cb_bank
     .issue_target    (issue_target),
     .issue_stamp     (issue_stamp),
     .issue_time      (issue_time),
-    .issue_read      (issue_read),
     .issue_src_way   (issue_src_way),
-    .issue_src_addr  (issue_src_addr),
     .issue_src_half  (issue_src_half),
     .issue_written   (issue_written),
     .issue_dst_way   (issue_dst_way),
@@ -263,6 +264,11 @@ module cb_bank
     .issue_line_a    (issue_line_a),
     .issue_hold_b    (issue_hold_b),
     .issue_line_b    (issue_line_b),
+    .evict_turn      (evict_turn),
+    .evict_grant     (evict_grant),
+    .pipe_ready      (pipe_ready),
+    .read_en         (read_en),
+    .read_addr       (read_addr),
     .fill_free       (fill_free),
     .miss_valid      (miss_valid),
     .miss_key        (miss_key),
@@ -384,8 +390,9 @@ module cb_bank
     .push_written    (push_written),
     .queue_space     (queue_space),
     .queue_empty     (queue_empty),
-    .issue_read_en   (issue_read),
-    .issue_read_way  (issue_src_way),
+    .pipe_ready      (pipe_ready),
+    .evict_grant     (evict_grant),
+    .evict_turn      (evict_turn),
     .pipe_write_en   (write_en),
     .pipe_write_way  (write_way),
     .read_data       (read_data),
@@ -422,14 +429,14 @@ module cb_bank
     logic [6:0]  wr_addr;
     logic [63:0] wr_data;
     logic [63:0] wr_mask;
-    logic        issue_here;
+    logic        evict_here;
     logic        pipe_here;
 
     always_comb begin
-      issue_here = issue_read && issue_src_way == WAY_W'(w);
+      evict_here = evict_read_en && evict_read_way == WAY_W'(w);
       pipe_here  = write_en && write_way == WAY_W'(w);
-      rd_en      = issue_here || (evict_read_en && evict_read_way == WAY_W'(w));
-      rd_addr    = issue_here ? issue_src_addr : evict_read_addr;
+      rd_en      = read_en[w] || evict_here;
+      rd_addr    = evict_here ? evict_read_addr : read_addr;
       wr_en      = pipe_here || (fill_write_en && fill_write_way == WAY_W'(w));
       wr_addr    = pipe_here ? write_addr : fill_write_addr;
       wr_data    = pipe_here ? write_data : fill_write_data;

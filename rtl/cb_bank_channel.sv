@@ -56,53 +56,54 @@ module cb_bank_channel
   endfunction
 
   // --------------------------------------------------------------------------
-  // Stages 1 and 2: one minus the factor argument
+  // Stage 1: one minus the factor argument
   // --------------------------------------------------------------------------
   logic [15:0] src_inverse;
   logic [15:0] dst_inverse;
 
-  cb_fp16_add u_src_inverse (
-    .clk (clk),
-    .a   (FP_ONE),
-    .b   (argument(src_code) ^ 16'h8000),
-    .sum (src_inverse)
+  cb_fp16_add #(
+    .STAGES (1)
+  ) u_src_inverse (
+    .clk          (clk),
+    .a            (FP_ONE),
+    .b            (argument(src_code) ^ 16'h8000),
+    .bypass       (1'b0),
+    .bypass_value (16'h0000),
+    .sum          (src_inverse)
   );
 
-  cb_fp16_add u_dst_inverse (
-    .clk (clk),
-    .a   (FP_ONE),
-    .b   (argument(dst_code) ^ 16'h8000),
-    .sum (dst_inverse)
+  cb_fp16_add #(
+    .STAGES (1)
+  ) u_dst_inverse (
+    .clk          (clk),
+    .a            (FP_ONE),
+    .b            (argument(dst_code) ^ 16'h8000),
+    .bypass       (1'b0),
+    .bypass_value (16'h0000),
+    .sum          (dst_inverse)
   );
 
-  logic [15:0] source_q [2];
-  logic [15:0] dest_q [2];
-  logic [15:0] source_alpha_q [2];
-  logic [15:0] dest_alpha_q [2];
-  logic [15:0] constant_q [2];
-  logic [4:0]  src_code_q [2];
-  logic [4:0]  dst_code_q [2];
-  logic [2:0]  operation_q [6];
-  logic        blend_en_q [6];
+  logic [15:0] source_q;
+  logic [15:0] dest_q;
+  logic [15:0] source_alpha_q;
+  logic [15:0] dest_alpha_q;
+  logic [15:0] constant_q;
+  logic [4:0]  src_code_q;
+  logic [4:0]  dst_code_q;
+  logic [2:0]  operation_q [3];
+  logic        blend_en_q [3];
 
   always_ff @(posedge clk) begin
-    source_q[0]       <= source;
-    dest_q[0]         <= dest;
-    source_alpha_q[0] <= source_alpha;
-    dest_alpha_q[0]   <= dest_alpha;
-    constant_q[0]     <= constant;
-    src_code_q[0]     <= src_code;
-    dst_code_q[0]     <= dst_code;
-    source_q[1]       <= source_q[0];
-    dest_q[1]         <= dest_q[0];
-    source_alpha_q[1] <= source_alpha_q[0];
-    dest_alpha_q[1]   <= dest_alpha_q[0];
-    constant_q[1]     <= constant_q[0];
-    src_code_q[1]     <= src_code_q[0];
-    dst_code_q[1]     <= dst_code_q[0];
-    operation_q[0]    <= operation;
-    blend_en_q[0]     <= blend_en;
-    for (int i = 1; i < 6; i++) begin
+    source_q       <= source;
+    dest_q         <= dest;
+    source_alpha_q <= source_alpha;
+    dest_alpha_q   <= dest_alpha;
+    constant_q     <= constant;
+    src_code_q     <= src_code;
+    dst_code_q     <= dst_code;
+    operation_q[0] <= operation;
+    blend_en_q[0]  <= blend_en;
+    for (int i = 1; i < 3; i++) begin
       operation_q[i] <= operation_q[i-1];
       blend_en_q[i]  <= blend_en_q[i-1];
     end
@@ -113,20 +114,20 @@ module cb_bank_channel
   // --------------------------------------------------------------------------
   function automatic logic [15:0] factor(input logic [4:0] code, input logic [15:0] inverse);
     logic [15:0] saturate;
-    if (is_nan(source_alpha_q[1][14:0]) || is_nan(inverse[14:0])) begin
+    if (is_nan(source_alpha_q[14:0]) || is_nan(inverse[14:0])) begin
       saturate = FP_NAN;
-    end else if (not_above(flush(source_alpha_q[1]), inverse)) begin
-      saturate = flush(source_alpha_q[1]);
+    end else if (not_above(flush(source_alpha_q), inverse)) begin
+      saturate = flush(source_alpha_q);
     end else begin
       saturate = inverse;
     end
     case (code)
       BF_ONE:              factor = FP_ONE;
-      BF_SRC_COLOR:        factor = source_q[1];
-      BF_SRC_ALPHA:        factor = source_alpha_q[1];
-      BF_DEST_ALPHA:       factor = dest_alpha_q[1];
-      BF_DEST_COLOR:       factor = dest_q[1];
-      BF_BLEND_FACTOR:     factor = constant_q[1];
+      BF_SRC_COLOR:        factor = source_q;
+      BF_SRC_ALPHA:        factor = source_alpha_q;
+      BF_DEST_ALPHA:       factor = dest_alpha_q;
+      BF_DEST_COLOR:       factor = dest_q;
+      BF_BLEND_FACTOR:     factor = constant_q;
       BF_SRC_ALPHA_SAT:    factor = ALPHA ? FP_ONE : saturate;
       BF_INV_SRC_COLOR,
       BF_INV_SRC_ALPHA,
@@ -143,13 +144,13 @@ module cb_bank_channel
   logic [15:0] dst_operand;
 
   always_comb begin
-    select_min_max = blend_en_q[1] && (operation_q[1] == BOP_MIN || operation_q[1] == BOP_MAX);
-    src_factor     = factor(src_code_q[1], src_inverse);
-    dst_factor     = factor(dst_code_q[1], dst_inverse);
-    dst_operand    = dest_q[1];
+    select_min_max = blend_en_q[0] && (operation_q[0] == BOP_MIN || operation_q[0] == BOP_MAX);
+    src_factor     = factor(src_code_q, src_inverse);
+    dst_factor     = factor(dst_code_q, dst_inverse);
+    dst_operand    = dest_q;
 
     // Unblended pixels pass the source through as source * 1 + (-0)
-    if (!blend_en_q[1]) begin
+    if (!blend_en_q[0]) begin
       src_factor  = FP_ONE;
       dst_factor  = FP_ONE;
       dst_operand = FP_NEG_ZERO;
@@ -160,14 +161,14 @@ module cb_bank_channel
   end
 
   // --------------------------------------------------------------------------
-  // Stages 3 and 4: products
+  // Stages 2 and 3: products
   // --------------------------------------------------------------------------
   logic [15:0] src_term;
   logic [15:0] dst_term;
 
   cb_fp16_mul u_src_term (
     .clk     (clk),
-    .a       (source_q[1]),
+    .a       (source_q),
     .b       (src_factor),
     .product (src_term)
   );
@@ -180,36 +181,37 @@ module cb_bank_channel
   );
 
   // --------------------------------------------------------------------------
-  // Stages 5 and 6: combine
+  // Stages 4 to 6: combine
   // --------------------------------------------------------------------------
   logic [15:0] add_left;
   logic [15:0] add_right;
-  logic [15:0] combined;
   logic        min_max_q [2];
   logic [15:0] min_max_value_q [2];
 
   always_comb begin
     add_left  = src_term;
     add_right = dst_term;
-    if (blend_en_q[3] && operation_q[3] == BOP_SUBTRACT) begin
+    if (blend_en_q[2] && operation_q[2] == BOP_SUBTRACT) begin
       add_right = dst_term ^ 16'h8000;
-    end else if (blend_en_q[3] && operation_q[3] == BOP_REV_SUBTRACT) begin
+    end else if (blend_en_q[2] && operation_q[2] == BOP_REV_SUBTRACT) begin
       add_left = src_term ^ 16'h8000;
     end
   end
 
   cb_fp16_add u_combine (
-    .clk (clk),
-    .a   (add_left),
-    .b   (add_right),
-    .sum (combined)
+    .clk          (clk),
+    .a            (add_left),
+    .b            (add_right),
+    .bypass       (min_max_q[1]),
+    .bypass_value (min_max_value_q[1]),
+    .sum          (result)
   );
 
   always_ff @(posedge clk) begin
-    min_max_q[0] <= blend_en_q[3] && (operation_q[3] == BOP_MIN || operation_q[3] == BOP_MAX);
+    min_max_q[0] <= blend_en_q[2] && (operation_q[2] == BOP_MIN || operation_q[2] == BOP_MAX);
     if (is_nan(src_term[14:0]) || is_nan(dst_term[14:0])) begin
       min_max_value_q[0] <= FP_NAN;
-    end else if ((operation_q[3] == BOP_MIN) == not_above(src_term, dst_term)) begin
+    end else if ((operation_q[2] == BOP_MIN) == not_above(src_term, dst_term)) begin
       min_max_value_q[0] <= src_term;
     end else begin
       min_max_value_q[0] <= dst_term;
@@ -217,7 +219,5 @@ module cb_bank_channel
     min_max_q[1]       <= min_max_q[0];
     min_max_value_q[1] <= min_max_value_q[0];
   end
-
-  assign result = min_max_q[1] ? min_max_value_q[1] : combined;
 
 endmodule

@@ -44,9 +44,7 @@ module cb_bank_ctrl
   output logic [2:0]         issue_target,
   output logic [7:0]         issue_stamp,
   output logic [11:0]        issue_time,
-  output logic               issue_read,
   output logic [WAY_W-1:0]   issue_src_way,
-  output logic [6:0]         issue_src_addr,
   output logic               issue_src_half,
   output logic               issue_written,
   output logic [WAY_W-1:0]   issue_dst_way,
@@ -58,6 +56,13 @@ module cb_bank_ctrl
   output logic [LINE_W-1:0]  issue_line_a,
   output logic               issue_hold_b,
   output logic [LINE_W-1:0]  issue_line_b,
+
+  // Macro read port, shared with the eviction engine
+  input  logic               evict_turn,
+  output logic               evict_grant,
+  output logic               pipe_ready,
+  output logic [WAYS-1:0]    read_en,
+  output logic [6:0]         read_addr,
 
   // Fills and write-backs
   input  logic [1:0]         fill_free,
@@ -124,206 +129,220 @@ module cb_bank_ctrl
   // --------------------------------------------------------------------------
   // Operation queue
   // --------------------------------------------------------------------------
+  // An entry carries the slots of its next lookup pass: the lines that the
+  // pass looks up in slots A and B, planned when the entry is written.
   typedef struct packed {
-    bank_op_t          op;
-    logic [11:0]       time_in;
-    logic              claimed;
-    logic              wide;
-    logic [2:0]        word;
-    logic              half;
-    logic              need_src;
-    logic              need_dst;
-    logic              src_b;
-    logic              dst_b;
-    logic              hold_a;
-    logic [3:0]        set_a;
-    logic [WAY_W-1:0]  way_a;
-    logic              hold_b;
-    logic [3:0]        set_b;
-    logic [WAY_W-1:0]  way_b;
+    logic [1:0]       use_slot;
+    logic [1:0]       claim_slot;
+    logic [1:0]       held_slot;
+    logic [1:0][2:0]  frag_slot;
+    logic [1:0]       half_slot;
+    logic [1:0][3:0]  set_slot;
+    logic             src_b;
+    logic             dst_b;
+    logic             two_pass;
+  } plan_t;
+
+  typedef struct packed {
+    bank_op_t              op;
+    logic [11:0]           time_in;
+    logic                  claimed;
+    logic                  wide;
+    logic [2:0]            word;
+    logic                  half;
+    logic                  need_src;
+    logic                  need_dst;
+    plan_t                 plan;
+    logic [1:0][WAY_W-1:0] way;
   } entry_t;
+
+  function automatic entry_t prepare(input bank_op_t op, input logic [11:0] time_in,
+                                     input logic wide, input logic claimed);
+    entry_t     e;
+    logic       line_half;
+    logic       claim_active;
+    logic [2:0] src_frag;
+    logic [2:0] dst_frag;
+
+    e            = '0;
+    e.op         = op;
+    e.time_in    = time_in;
+    e.claimed    = claimed;
+    e.wide       = wide;
+    e.word       = wide ? op.quad[2:0] : op.quad[3:1];
+    e.half       = wide ? 1'b0 : op.quad[0];
+    e.need_src   = (op.kind == OP_BLEND) && !op.fresh;
+    e.need_dst   = (op.kind == OP_BLEND);
+    line_half    = wide && op.quad[3];
+    src_frag     = op.src_frag;
+    dst_frag     = op.dst_frag;
+    claim_active = op.claim && !claimed && (op.kind != OP_TOKEN);
+
+    // A claim needs the fragment-0 lines, and only a split of a claimed
+    // RGBA16F pixel (or of three distinct RGBA8 lines) needs a second pass.
+    if (wide) begin
+      e.plan.two_pass = claim_active && ((e.need_src && src_frag != 3'd0)
+                                      || (e.need_dst && dst_frag != 3'd0));
+    end else begin
+      e.plan.two_pass = claim_active && e.need_src && src_frag != 3'd0
+                     && e.need_dst && dst_frag != 3'd0 && src_frag != dst_frag;
+    end
+
+    if (claim_active) begin
+      e.plan.use_slot[0]   = 1'b1;
+      e.plan.claim_slot[0] = 1'b1;
+      if (wide) begin
+        e.plan.use_slot[1]   = 1'b1;
+        e.plan.claim_slot[1] = 1'b1;
+        e.plan.half_slot[1]  = 1'b1;
+        e.plan.src_b         = line_half;
+        e.plan.dst_b         = line_half;
+      end else if (!e.plan.two_pass) begin
+        if (e.need_src && src_frag != 3'd0) begin
+          e.plan.use_slot[1]  = 1'b1;
+          e.plan.frag_slot[1] = src_frag;
+        end else if (e.need_dst && dst_frag != 3'd0) begin
+          e.plan.use_slot[1]  = 1'b1;
+          e.plan.frag_slot[1] = dst_frag;
+        end
+        e.plan.src_b = (src_frag != 3'd0);
+        e.plan.dst_b = (dst_frag != 3'd0);
+      end
+    end else begin
+      e.plan.use_slot[0]  = e.need_src;
+      e.plan.frag_slot[0] = src_frag;
+      e.plan.half_slot[0] = line_half;
+      e.plan.use_slot[1]  = e.need_dst && !(e.need_src && src_frag == dst_frag);
+      e.plan.frag_slot[1] = dst_frag;
+      e.plan.half_slot[1] = line_half;
+      e.plan.dst_b        = !(e.need_src && src_frag == dst_frag);
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      e.plan.held_slot[s] = e.plan.use_slot[s] && !e.plan.two_pass
+                         && ((e.need_src && e.plan.src_b == 1'(s))
+                          || (e.need_dst && e.plan.dst_b == 1'(s)));
+      e.plan.set_slot[s]  = op.tile[3:0] ^ op.tile[7:4]
+                         ^ {e.plan.half_slot[s], e.plan.frag_slot[s]} ^ {op.target, 1'b0};
+    end
+    prepare = e;
+  endfunction
 
   entry_t            entry [OP_DEPTH];
   logic [PTR_W-1:0]  write_ptr;
   logic [PTR_W-1:0]  lookup_ptr;
   logic [PTR_W-1:0]  read_ptr;
+  logic              lookup_at_write;
+  logic              read_at_lookup;
 
   // --------------------------------------------------------------------------
   // Lookup candidate
   // --------------------------------------------------------------------------
+  entry_t      arrival;
   logic        from_port;
   logic        candidate_valid;
   entry_t      candidate;
-  logic [1:0]  candidate_format;
-  logic        is_blend;
+  plan_t       plan;
   logic        is_token;
-  logic        claim_active;
   logic        two_pass;
-  logic [2:0]  src_frag;
-  logic [2:0]  dst_frag;
-  logic        line_half;
-
-  // Slots A and B: the lines that this pass looks up
-  logic        use_slot [2];
-  logic [2:0]  frag_slot [2];
-  logic        half_slot [2];
-  logic        claim_slot [2];
-  logic        held_slot [2];
-  logic [3:0]  set_slot [2];
   logic [26:0] key_slot [2];
 
+  assign arrival = prepare(op, op_time, cfg[op.target].format == FMT_RGBA16F, 1'b0);
+
   always_comb begin
-    from_port       = (lookup_ptr == write_ptr);
+    from_port       = lookup_at_write;
     candidate_valid = from_port ? op_valid : 1'b1;
-    candidate       = entry[lookup_ptr[PTR_W-2:0]];
-    if (from_port) begin
-      candidate         = '0;
-      candidate.op      = op;
-      candidate.time_in = op_time;
-    end
-    candidate_format = cfg[candidate.op.target].format;
-
-    candidate.wide     = (candidate_format == FMT_RGBA16F);
-    candidate.word     = candidate.wide ? candidate.op.quad[2:0] : candidate.op.quad[3:1];
-    candidate.half     = candidate.wide ? 1'b0 : candidate.op.quad[0];
-    line_half          = candidate.wide && candidate.op.quad[3];
-    is_blend           = (candidate.op.kind == OP_BLEND);
-    is_token           = (candidate.op.kind == OP_TOKEN);
-    candidate.need_src = is_blend && !candidate.op.fresh;
-    candidate.need_dst = is_blend;
-    src_frag           = candidate.op.src_frag;
-    dst_frag           = candidate.op.dst_frag;
-    claim_active       = candidate.op.claim && !candidate.claimed && !is_token;
-
-    // A claim needs the fragment-0 lines, and only a split of a claimed
-    // RGBA16F pixel (or of three distinct RGBA8 lines) needs a second pass.
-    if (candidate.wide) begin
-      two_pass = claim_active && ((candidate.need_src && src_frag != 3'd0)
-                              || (candidate.need_dst && dst_frag != 3'd0));
-    end else begin
-      two_pass = claim_active && candidate.need_src && src_frag != 3'd0
-              && candidate.need_dst && dst_frag != 3'd0 && src_frag != dst_frag;
-    end
-
-    use_slot[0]      = 1'b0;
-    use_slot[1]      = 1'b0;
-    frag_slot[0]     = 3'd0;
-    frag_slot[1]     = 3'd0;
-    half_slot[0]     = 1'b0;
-    half_slot[1]     = 1'b0;
-    claim_slot[0]    = 1'b0;
-    claim_slot[1]    = 1'b0;
-    candidate.src_b  = 1'b0;
-    candidate.dst_b  = 1'b0;
-
-    if (claim_active) begin
-      use_slot[0]   = 1'b1;
-      claim_slot[0] = 1'b1;
-      if (candidate.wide) begin
-        use_slot[1]     = 1'b1;
-        claim_slot[1]   = 1'b1;
-        half_slot[1]    = 1'b1;
-        candidate.src_b = line_half;
-        candidate.dst_b = line_half;
-      end else if (!two_pass) begin
-        if (candidate.need_src && src_frag != 3'd0) begin
-          use_slot[1]  = 1'b1;
-          frag_slot[1] = src_frag;
-        end else if (candidate.need_dst && dst_frag != 3'd0) begin
-          use_slot[1]  = 1'b1;
-          frag_slot[1] = dst_frag;
-        end
-        candidate.src_b = (src_frag != 3'd0);
-        candidate.dst_b = (dst_frag != 3'd0);
-      end
-    end else begin
-      use_slot[0]     = candidate.need_src;
-      frag_slot[0]    = src_frag;
-      half_slot[0]    = line_half;
-      use_slot[1]     = candidate.need_dst && !(candidate.need_src && src_frag == dst_frag);
-      frag_slot[1]    = dst_frag;
-      half_slot[1]    = line_half;
-      candidate.src_b = 1'b0;
-      candidate.dst_b = !(candidate.need_src && src_frag == dst_frag);
-    end
-
-    held_slot[0] = !two_pass && ((candidate.need_src && !candidate.src_b)
-                             || (candidate.need_dst && !candidate.dst_b));
-    held_slot[1] = !two_pass && ((candidate.need_src && candidate.src_b)
-                             || (candidate.need_dst && candidate.dst_b));
-    held_slot[0] = held_slot[0] && use_slot[0];
-    held_slot[1] = held_slot[1] && use_slot[1];
-
+    candidate       = from_port ? arrival : entry[lookup_ptr[PTR_W-2:0]];
+    plan            = candidate.plan;
+    is_token        = (candidate.op.kind == OP_TOKEN);
+    two_pass        = plan.two_pass;
     for (int s = 0; s < 2; s++) begin
-      set_slot[s] = candidate.op.tile[3:0] ^ candidate.op.tile[7:4]
-                  ^ {half_slot[s], frag_slot[s]} ^ {candidate.op.target, 1'b0};
-      key_slot[s] = {candidate.op.target, candidate.op.tile[23:4], frag_slot[s], half_slot[s]};
+      key_slot[s] = {candidate.op.target, candidate.op.tile[23:4], plan.frag_slot[s],
+                     plan.half_slot[s]};
     end
   end
 
   // --------------------------------------------------------------------------
   // Tag compare and victims
   // --------------------------------------------------------------------------
+  // The two slots of a pass differ in fragment or half, so they never share
+  // a set, and each slot picks its victim alone. Victims depend on the line
+  // state only, so that the compare is the one late input of the commit.
+  logic [15:0]      set_hot [2];
+  logic [WAYS-1:0]  way_valid [2];
+  logic [WAYS-1:0]  way_dirty [2];
+  logic [WAYS-1:0]  way_ready [2];
+  logic [WAYS-1:0]  way_idle [2];
+  logic [26:0]      way_tag [2][WAYS];
+  logic [15:0]      way_written [2][WAYS];
   logic [WAYS-1:0]  hit_ways [2];
   logic             hit [2];
   logic [WAY_W-1:0] hit_way [2];
+  logic [15:0]      hit_written [2];
   logic [WAYS-1:0]  free_ways [2];
   logic [WAYS-1:0]  empty_ways [2];
   logic [WAY_W-1:0] victim [2];
+  logic [WAYS-1:0]  victim_hot [2];
   logic             victim_found [2];
+  logic             victim_was_dirty [2];
+  logic [26:0]      victim_tag [2];
+  logic [15:0]      victim_written [2];
   logic             alloc [2];
   logic             alloc_fill [2];
   logic             victim_dirty [2];
   logic [WAY_W-1:0] slot_way [2];
-  logic [LINE_W-1:0] slot_line [2];
+  logic [WAYS-1:0]  slot_hot [2];
   logic             slot_ready [2];
-  logic             same_set;
   logic [WAY_W-1:0] round_robin;
 
-  // Victim, readiness and line of one slot
-  function automatic void victim_slot(input logic s);
-    for (int w = 0; w < WAYS; w++) begin
-      empty_ways[s][w] = free_ways[s][w] && !line_valid[line_of(set_slot[s], WAY_W'(w))];
-    end
-    victim[s]       = pick(|empty_ways[s] ? empty_ways[s] : free_ways[s], round_robin);
-    victim_found[s] = |free_ways[s];
-    alloc[s]        = use_slot[s] && !hit[s];
-    alloc_fill[s]   = alloc[s] && !claim_slot[s];
-    slot_way[s]     = hit[s] ? hit_way[s] : victim[s];
-    slot_line[s]    = line_of(set_slot[s], slot_way[s]);
-    victim_dirty[s] = alloc[s] && line_valid[slot_line[s]] && line_dirty[slot_line[s]];
-    slot_ready[s]   = hit[s] ? line_ready(slot_line[s]) : (claim_slot[s] && !victim_dirty[s]);
-  endfunction
-
   always_comb begin
-    same_set = use_slot[0] && use_slot[1] && (set_slot[0] == set_slot[1]);
-
     for (int s = 0; s < 2; s++) begin
-      hit_ways[s] = '0;
-      hit_way[s]  = '0;
+      for (int t = 0; t < 16; t++) begin
+        set_hot[s][t] = (plan.set_slot[s] == 4'(t));
+      end
+
+      // Ways of the set
+      hit_ways[s]    = '0;
+      hit_way[s]     = '0;
+      hit_written[s] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        hit_ways[s][w] = line_valid[line_of(set_slot[s], WAY_W'(w))]
-                      && (line_tag[line_of(set_slot[s], WAY_W'(w))] == key_slot[s]);
+        way_valid[s][w]   = line_valid[line_of(plan.set_slot[s], WAY_W'(w))];
+        way_dirty[s][w]   = line_dirty[line_of(plan.set_slot[s], WAY_W'(w))];
+        way_ready[s][w]   = line_ready(line_of(plan.set_slot[s], WAY_W'(w)));
+        way_idle[s][w]    = (line_count[line_of(plan.set_slot[s], WAY_W'(w))] == 5'd0);
+        way_tag[s][w]     = line_tag[line_of(plan.set_slot[s], WAY_W'(w))];
+        way_written[s][w] = line_written[line_of(plan.set_slot[s], WAY_W'(w))];
+        free_ways[s][w]   = way_idle[s][w] && way_ready[s][w];
+        hit_ways[s][w]    = way_valid[s][w] && (way_tag[s][w] == key_slot[s]);
         if (hit_ways[s][w]) begin
           hit_way[s] = WAY_W'(w);
         end
-        free_ways[s][w] = (line_count[line_of(set_slot[s], WAY_W'(w))] == 5'd0)
-                       && line_ready(line_of(set_slot[s], WAY_W'(w)));
+        hit_written[s] = hit_written[s] | (way_written[s][w] & {16{hit_ways[s][w]}});
       end
       hit[s] = |hit_ways[s];
-    end
 
-    // A line that the other slot hits, or has just taken, is no victim
-    if (same_set) begin
-      free_ways[0] = free_ways[0] & ~hit_ways[1];
-      free_ways[1] = free_ways[1] & ~hit_ways[0];
-    end
+      // Victim
+      empty_ways[s]   = free_ways[s] & ~way_valid[s];
+      victim[s]       = pick(|empty_ways[s] ? empty_ways[s] : free_ways[s], round_robin);
+      victim_found[s] = |free_ways[s];
+      victim_tag[s]     = '0;
+      victim_written[s] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        victim_hot[s][w]  = (victim[s] == WAY_W'(w));
+        victim_tag[s]     = victim_tag[s] | (way_tag[s][w] & {27{victim_hot[s][w]}});
+        victim_written[s] = victim_written[s] | (way_written[s][w] & {16{victim_hot[s][w]}});
+      end
+      victim_was_dirty[s] = |(victim_hot[s] & way_valid[s] & way_dirty[s]);
 
-    victim_slot(1'b0);
-    if (same_set && alloc[0]) begin
-      free_ways[1][victim[0]] = 1'b0;
+      // Slot
+      alloc[s]        = plan.use_slot[s] && !hit[s];
+      alloc_fill[s]   = alloc[s] && !plan.claim_slot[s];
+      victim_dirty[s] = alloc[s] && victim_was_dirty[s];
+      slot_way[s]     = hit[s] ? hit_way[s] : victim[s];
+      slot_hot[s]     = hit[s] ? hit_ways[s] : victim_hot[s];
+      slot_ready[s]   = hit[s] ? |(hit_ways[s] & way_ready[s])
+                               : (plan.claim_slot[s] && !victim_was_dirty[s]);
     end
-    victim_slot(1'b1);
   end
 
   // --------------------------------------------------------------------------
@@ -351,8 +370,8 @@ module cb_bank_ctrl
     miss_valid = 2'b00;
     for (int m = 0; m < 2; m++) begin
       miss_key[m] = key_slot[0];
-      miss_set[m] = set_slot[0];
-      miss_way[m] = slot_way[0];
+      miss_set[m] = plan.set_slot[0];
+      miss_way[m] = victim[0];
     end
     if (commit) begin
       if (alloc_fill[0]) begin
@@ -366,13 +385,13 @@ module cb_bank_ctrl
         if (fill_free[0] && !alloc_fill[0]) begin
           miss_valid[0] = 1'b1;
           miss_key[0]   = key_slot[1];
-          miss_set[0]   = set_slot[1];
-          miss_way[0]   = slot_way[1];
+          miss_set[0]   = plan.set_slot[1];
+          miss_way[0]   = victim[1];
         end else begin
           miss_valid[1] = 1'b1;
           miss_key[1]   = key_slot[1];
-          miss_set[1]   = set_slot[1];
-          miss_way[1]   = slot_way[1];
+          miss_set[1]   = plan.set_slot[1];
+          miss_way[1]   = victim[1];
         end
       end
     end
@@ -421,10 +440,10 @@ module cb_bank_ctrl
   always_comb begin
     push_valid = 2'b00;
     for (int p = 0; p < 2; p++) begin
-      push_key[p]     = line_tag[slot_line[p]];
-      push_set[p]     = set_slot[p];
-      push_way[p]     = slot_way[p];
-      push_written[p] = line_written[slot_line[p]];
+      push_key[p]     = victim_tag[p];
+      push_set[p]     = plan.set_slot[p];
+      push_way[p]     = victim[p];
+      push_written[p] = victim_written[p];
     end
     if (token_state == TK_SCAN) begin
       push_valid[0]   = scan_step && scan_write_back;
@@ -451,47 +470,85 @@ module cb_bank_ctrl
   // --------------------------------------------------------------------------
   // Issue
   // --------------------------------------------------------------------------
-  logic        from_lookup;
-  entry_t      head;
-  logic        head_valid;
-  logic        head_blend;
-  logic        src_ready;
-  logic        dst_ready;
-  logic [3:0]  src_set;
+  // The macro read address and enables come from the planned set and the tag
+  // compare alone, never from the issue decision: a read whose operation does
+  // not issue is dropped. The eviction engine gets the read port in a clock
+  // after one in which the pipe had nothing it could issue, so it cannot be
+  // starved while the pipe waits on it. An operation that arrives at an empty
+  // queue keeps the port, so that a hit keeps its 9 clocks.
+  entry_t           queued;
+  logic             from_lookup;
+  entry_t           head;
+  logic             head_valid;
+  logic             head_blend;
+  logic             fresh_head;
+  logic             pipe_port;
+  logic             read_wanted;
+  logic [3:0]       read_set;
+  logic [2:0]       read_word;
+  logic [WAYS-1:0]  read_hot;
+  logic             src_ready;
+  logic             dst_ready;
+  logic [3:0]       src_set;
   logic [WAY_W-1:0] src_way;
-  logic [3:0]  dst_set;
+  logic [3:0]       dst_set;
   logic [WAY_W-1:0] dst_way;
-  logic        src_new;
-  logic        hazard;
-  logic        collision;
-  logic        issue;
-  logic [3:0]  written_bit;
-  logic        unused_head;
+  logic             hazard;
+  logic             collision;
+  logic             ready;
+  logic             issue;
+  logic [3:0]       written_bit;
+  logic             unused_head;
 
+  // Read port
   always_comb begin
-    from_lookup = (read_ptr == lookup_ptr);
-    head        = entry[read_ptr[PTR_W-2:0]];
-    head_valid  = !from_lookup;
+    queued      = entry[read_ptr[PTR_W-2:0]];
+    from_lookup = read_at_lookup;
+    fresh_head  = lookup_at_write && read_at_lookup;
+    pipe_port   = !evict_turn || fresh_head;
+    evict_grant = !pipe_port;
+
+    if (from_lookup) begin
+      read_wanted = candidate_valid && !is_token && candidate.need_src;
+      read_set    = plan.set_slot[plan.src_b];
+      read_word   = candidate.word;
+      read_hot    = hit_ways[plan.src_b] & way_ready[plan.src_b];
+    end else begin
+      read_wanted = queued.need_src;
+      read_set    = queued.plan.set_slot[queued.plan.src_b];
+      read_word   = queued.word;
+      for (int w = 0; w < WAYS; w++) begin
+        read_hot[w] = (queued.way[queued.plan.src_b] == WAY_W'(w))
+                   && line_ready(line_of(read_set, WAY_W'(w)));
+      end
+    end
+
+    // A macro read of the word written in the same clock waits one clock
+    collision = pending_valid[7] && pending_set[7] == read_set && pending_word[7] == read_word;
+
+    read_en   = read_hot & {WAYS{pipe_port && read_wanted && !collision}};
+    read_addr = {read_set, read_word};
+  end
+
+  // Issue decision
+  always_comb begin
+    head       = queued;
+    head_valid = !from_lookup;
     if (from_lookup) begin
       head        = candidate;
-      head.hold_a = held_slot[0];
-      head.set_a  = set_slot[0];
-      head.way_a  = slot_way[0];
-      head.hold_b = held_slot[1];
-      head.set_b  = set_slot[1];
-      head.way_b  = slot_way[1];
+      head.way[0] = slot_way[0];
+      head.way[1] = slot_way[1];
       head_valid  = advance;
     end
 
-    src_set = head.src_b ? head.set_b : head.set_a;
-    src_way = head.src_b ? head.way_b : head.way_a;
-    dst_set = head.dst_b ? head.set_b : head.set_a;
-    dst_way = head.dst_b ? head.way_b : head.way_a;
-    src_new = from_lookup && alloc[head.src_b];
+    src_set = read_set;
+    src_way = head.way[head.plan.src_b];
+    dst_set = head.plan.set_slot[head.plan.dst_b];
+    dst_way = head.way[head.plan.dst_b];
 
     if (from_lookup) begin
-      src_ready = slot_ready[head.src_b];
-      dst_ready = slot_ready[head.dst_b];
+      src_ready = slot_ready[plan.src_b];
+      dst_ready = slot_ready[plan.dst_b];
     end else begin
       src_ready = line_ready(line_of(src_set, src_way));
       dst_ready = line_ready(line_of(dst_set, dst_way));
@@ -507,13 +564,12 @@ module cb_bank_ctrl
       end
     end
 
-    // A macro read of the word written in the same clock waits one clock
-    collision = pending_valid[7] && pending_set[7] == src_set && pending_word[7] == head.word;
-
     head_blend = (head.op.kind == OP_BLEND);
-    issue = head_valid && (head.op.kind != OP_TOKEN) && source_ready
+    ready = head_valid && (head.op.kind != OP_TOKEN) && source_ready
          && (!head.need_src || (src_ready && !hazard && !collision))
          && (!head.need_dst || dst_ready);
+    issue = ready && (!head.need_src || pipe_port);
+    pipe_ready = ready;
 
     written_bit = head.wide ? {head.word, 1'b0} : {head.word, head.half};
 
@@ -524,55 +580,76 @@ module cb_bank_ctrl
     issue_target   = head.op.target;
     issue_stamp    = head.op.stamp;
     issue_time     = head.time_in;
-    issue_read     = issue && head.need_src;
     issue_src_way  = src_way;
-    issue_src_addr = {src_set, head.word};
     issue_src_half = head.half;
-    issue_written  = !src_new && line_written[line_of(src_set, src_way)][written_bit];
+    if (from_lookup) begin
+      issue_written = hit_written[plan.src_b][written_bit];
+    end else begin
+      issue_written = line_written[line_of(src_set, src_way)][written_bit];
+    end
     issue_dst_way  = dst_way;
     issue_dst_set  = dst_set;
     issue_dst_word = head.word;
     issue_dst_half = head.half;
     issue_wide     = head.wide;
-    issue_hold_a   = head.hold_a;
-    issue_line_a   = line_of(head.set_a, head.way_a);
-    issue_hold_b   = head.hold_b;
-    issue_line_b   = line_of(head.set_b, head.way_b);
+    issue_hold_a   = head.plan.held_slot[0];
+    issue_line_a   = line_of(head.plan.set_slot[0], head.way[0]);
+    issue_hold_b   = head.plan.held_slot[1];
+    issue_line_b   = line_of(head.plan.set_slot[1], head.way[1]);
 
-    source_pop = issue && head.op.last;
+    source_pop  = issue && head.op.last;
     unused_head = head.claimed;
-    op_release = issue || token_finish;
+    op_release  = issue || token_finish;
   end
 
   // --------------------------------------------------------------------------
   // Queue and pointer state
   // --------------------------------------------------------------------------
-  entry_t looked_up;
+  // The pointer flags are formed from gaps known early, and the late steps
+  // only select among them.
+  entry_t           looked_up;
+  logic             step_lookup;
+  logic             step_read;
+  logic [PTR_W-1:0] write_gap;
+  logic [PTR_W-1:0] read_gap;
+  logic             lookup_at_write_next;
+  logic             read_at_lookup_next;
 
   always_comb begin
-    looked_up         = candidate;
-    looked_up.claimed = candidate.claimed || two_pass;
-    looked_up.hold_a  = held_slot[0];
-    looked_up.set_a   = set_slot[0];
-    looked_up.way_a   = slot_way[0];
-    looked_up.hold_b  = held_slot[1];
-    looked_up.set_b   = set_slot[1];
-    looked_up.way_b   = slot_way[1];
+    looked_up     = two_pass ? prepare(candidate.op, candidate.time_in, candidate.wide, 1'b1)
+                             : candidate;
+    looked_up.way = {slot_way[1], slot_way[0]};
+
+    step_lookup = advance || token_finish;
+    step_read   = issue || token_finish;
+    write_gap   = write_ptr - lookup_ptr;
+    read_gap    = lookup_ptr - read_ptr;
+
+    case ({step_lookup, op_valid})
+      2'b00, 2'b11: lookup_at_write_next = (write_gap == '0);
+      2'b10:        lookup_at_write_next = (write_gap == PTR_W'(1));
+      default:      lookup_at_write_next = 1'b0;
+    endcase
+    case ({step_read, step_lookup})
+      2'b00, 2'b11: read_at_lookup_next = (read_gap == '0);
+      2'b10:        read_at_lookup_next = (read_gap == PTR_W'(1));
+      default:      read_at_lookup_next = 1'b0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (op_valid) begin
-      entry[write_ptr[PTR_W-2:0]]         <= '0;
-      entry[write_ptr[PTR_W-2:0]].op      <= op;
-      entry[write_ptr[PTR_W-2:0]].time_in <= op_time;
+      entry[write_ptr[PTR_W-2:0]] <= arrival;
     end
     if (commit) begin
       entry[lookup_ptr[PTR_W-2:0]] <= looked_up;
     end
 
-    write_ptr  <= write_ptr + PTR_W'(op_valid);
-    lookup_ptr <= lookup_ptr + PTR_W'(advance || token_finish);
-    read_ptr   <= read_ptr + PTR_W'(issue || token_finish);
+    write_ptr       <= write_ptr + PTR_W'(op_valid);
+    lookup_ptr      <= lookup_ptr + PTR_W'(step_lookup);
+    read_ptr        <= read_ptr + PTR_W'(step_read);
+    lookup_at_write <= lookup_at_write_next;
+    read_at_lookup  <= read_at_lookup_next;
 
     case (token_state)
       TK_IDLE: begin
@@ -601,61 +678,116 @@ module cb_bank_ctrl
     end
 
     if (!rst_n) begin
-      write_ptr   <= '0;
-      lookup_ptr  <= '0;
-      read_ptr    <= '0;
-      token_state <= TK_IDLE;
-      round_robin <= '0;
+      write_ptr       <= '0;
+      lookup_ptr      <= '0;
+      read_ptr        <= '0;
+      lookup_at_write <= 1'b1;
+      read_at_lookup  <= 1'b1;
+      token_state     <= TK_IDLE;
+      round_robin     <= '0;
     end
   end
 
   // --------------------------------------------------------------------------
   // Line state update
   // --------------------------------------------------------------------------
-  logic [LINE_W-1:0] dst_line;
+  // An issued pixel marks its line written and dirty a clock late, from a
+  // flop. Nothing reads the mark sooner: a later read of that pixel waits on
+  // the pipe hazard, and the line is held, so it is neither a victim nor
+  // scanned.
+  logic             mark_valid;
+  logic [3:0]       mark_set;
+  logic [WAY_W-1:0] mark_way;
+  logic [15:0]      mark_bits;
+  logic [15:0]      mark_set_hot;
+  logic [WAYS-1:0]  mark_way_hot;
+  logic [WAYS-1:0]  release_a_hot;
+  logic [WAYS-1:0]  release_b_hot;
+  logic [15:0]      release_a_set;
+  logic [15:0]      release_b_set;
+  logic [WAYS-1:0]  fill_hot;
+  logic [WAYS-1:0]  evict_hot;
+  logic [15:0]      fill_set_hot;
+  logic [15:0]      evict_set_hot;
 
-  assign dst_line = line_of(dst_set, dst_way);
+  always_ff @(posedge clk) begin
+    mark_valid <= issue && head_blend;
+    mark_set   <= dst_set;
+    mark_way   <= dst_way;
+    for (int b = 0; b < 16; b++) begin
+      mark_bits[b] <= head.wide ? (b / 2 == int'(head.word)) : (b == int'(written_bit));
+    end
+    if (!rst_n) begin
+      mark_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      mark_set_hot[t]  = (mark_set == 4'(t));
+      release_a_set[t] = (release_line_a / LINE_W'(WAYS) == LINE_W'(t));
+      release_b_set[t] = (release_line_b / LINE_W'(WAYS) == LINE_W'(t));
+      fill_set_hot[t]  = (fill_done_line / LINE_W'(WAYS) == LINE_W'(t));
+      evict_set_hot[t] = (evict_done_line / LINE_W'(WAYS) == LINE_W'(t));
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      mark_way_hot[w]  = mark_valid && (mark_way == WAY_W'(w));
+      release_a_hot[w] = release_a && (release_line_a % LINE_W'(WAYS) == LINE_W'(w));
+      release_b_hot[w] = release_b && (release_line_b % LINE_W'(WAYS) == LINE_W'(w));
+      fill_hot[w]      = fill_done && (fill_done_line % LINE_W'(WAYS) == LINE_W'(w));
+      evict_hot[w]     = evict_done && (evict_done_line % LINE_W'(WAYS) == LINE_W'(w));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
-      automatic logic [4:0] count = line_count[l];
+      automatic int          set     = l / WAYS;
+      automatic int          way     = l % WAYS;
+      automatic logic [4:0]  count   = line_count[l];
+      automatic logic [15:0] written = line_written[l];
+      automatic logic [1:0]  held    = 2'd0;
+
+      // Releases come from flops, and the late holds of the lookup only
+      // pick one of three sums formed from them
+      if (release_a_hot[way] && release_a_set[set]) begin
+        count = count - 5'd1;
+      end
+      if (release_b_hot[way] && release_b_set[set]) begin
+        count = count - 5'd1;
+      end
+
+      if (mark_way_hot[way] && mark_set_hot[set]) begin
+        line_dirty[l] <= 1'b1;
+        written       = written | mark_bits;
+      end
 
       for (int s = 0; s < 2; s++) begin
-        if (commit && use_slot[s] && slot_line[s] == LINE_W'(l)) begin
-          count = count + 5'(held_slot[s]);
-          if (alloc[s]) begin
-            line_valid[l]   <= 1'b1;
-            line_tag[l]     <= key_slot[s];
-            line_dirty[l]   <= claim_slot[s];
-            line_written[l] <= claim_slot[s] ? 16'h0000 : 16'hFFFF;
-            line_fill[l]    <= !claim_slot[s];
-            line_evict[l]   <= victim_dirty[s];
+        if (commit && set_hot[s][set]) begin
+          if (plan.held_slot[s] && slot_hot[s][way]) begin
+            held = held + 2'd1;
+          end
+          if (alloc[s] && victim_hot[s][way]) begin
+            line_valid[l] <= 1'b1;
+            line_tag[l]   <= key_slot[s];
+            line_dirty[l] <= plan.claim_slot[s];
+            written       = plan.claim_slot[s] ? 16'h0000 : 16'hFFFF;
+            line_fill[l]  <= !plan.claim_slot[s];
+            line_evict[l] <= victim_dirty[s];
           end
         end
       end
+      line_written[l] <= written;
 
-      if (issue && head_blend && dst_line == LINE_W'(l)) begin
-        line_dirty[l] <= 1'b1;
-        if (head.wide) begin
-          line_written[l][2*head.word]   <= 1'b1;
-          line_written[l][2*head.word+1] <= 1'b1;
-        end else begin
-          line_written[l][written_bit] <= 1'b1;
-        end
-      end
+      case (held)
+        2'd0:    line_count[l] <= count;
+        2'd1:    line_count[l] <= count + 5'd1;
+        default: line_count[l] <= count + 5'd2;
+      endcase
 
-      if (release_a && release_line_a == LINE_W'(l)) begin
-        count = count - 5'd1;
-      end
-      if (release_b && release_line_b == LINE_W'(l)) begin
-        count = count - 5'd1;
-      end
-      line_count[l] <= count;
-
-      if (fill_done && fill_done_line == LINE_W'(l)) begin
+      if (fill_hot[way] && fill_set_hot[set]) begin
         line_fill[l] <= 1'b0;
       end
-      if (evict_done && evict_done_line == LINE_W'(l)) begin
+      if (evict_hot[way] && evict_set_hot[set]) begin
         line_evict[l] <= 1'b0;
       end
 

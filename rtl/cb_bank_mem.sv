@@ -32,8 +32,9 @@ module cb_bank_mem
   output logic               queue_empty,
 
   // Macro ports
-  input  logic               issue_read_en,
-  input  logic [WAY_W-1:0]   issue_read_way,
+  input  logic               pipe_ready,
+  input  logic               evict_grant,
+  output logic               evict_turn,
   input  logic               pipe_write_en,
   input  logic [WAY_W-1:0]   pipe_write_way,
   input  logic [63:0]        read_data [WAYS],
@@ -68,6 +69,10 @@ module cb_bank_mem
   // Line addresses
   // --------------------------------------------------------------------------
   function automatic logic [39:0] line_address(input logic [26:0] key, input logic [3:0] set);
+    line_address = {cfg[key[26:24]].color_base, 6'd0} + line_offset(key, set);
+  endfunction
+
+  function automatic logic [39:0] line_offset(input logic [26:0] key, input logic [3:0] set);
     logic        wide;
     logic [23:0] tile;
     logic [5:0]  line_in_tile;
@@ -77,9 +82,7 @@ module cb_bank_mem
     tile[3:0]    = set ^ key[7:4] ^ {key[0], key[3:1]} ^ {key[26:24], 1'b0};
     shift        = 4'(cfg[key[26:24]].frags_log2) + 4'd2 + 4'(wide);
     line_in_tile = wide ? {key[3:1], position, key[0]} : {1'b0, key[3:1], position};
-    line_address = {cfg[key[26:24]].color_base, 6'd0}
-                 + ({16'd0, tile} << (shift + 4'd6))
-                 + {28'd0, line_in_tile, 6'd0};
+    line_offset  = ({16'd0, tile} << (shift + 4'd6)) + {28'd0, line_in_tile, 6'd0};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -132,8 +135,26 @@ module cb_bank_mem
   assign current         = engine_ptr[1:0];
   assign evict_read_way  = queue_way[current];
   assign evict_read_addr = {queue_set[current], read_count[2:0]};
-  assign evict_read_en   = (evict_state == EV_READ) && !read_count[3]
-                        && !(issue_read_en && issue_read_way == queue_way[current]);
+  assign evict_read_en   = (evict_state == EV_READ) && !read_count[3] && evict_grant;
+
+  // The engine asks for the read port a clock ahead, and gets it when the
+  // pipe had nothing it could issue
+  logic read_wanted;
+
+  always_comb begin
+    case (evict_state)
+      EV_IDLE: read_wanted = (engine_ptr != push_ptr);
+      EV_READ: read_wanted = !read_count[3] && !(read_count[2:0] == 3'd7 && evict_read_en);
+      default: read_wanted = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    evict_turn <= read_wanted && !pipe_ready;
+    if (!rst_n) begin
+      evict_turn <= 1'b0;
+    end
+  end
 
   // Unwritten pixels go to memory as the clear colour
   always_comb begin
@@ -150,7 +171,17 @@ module cb_bank_mem
     end
   end
 
-  assign evict_address   = line_address(queue_key[current], queue_set[current]);
+  // The line address is a shifter and two adders deep, so it is formed over
+  // two clocks. The engine reads eight words before it sends, long after the
+  // flops settle.
+  logic [39:0] evict_offset;
+  logic [39:6] evict_base;
+
+  always_ff @(posedge clk) begin
+    evict_offset  <= line_offset(queue_key[current], queue_set[current]);
+    evict_base    <= cfg[queue_key[current][26:24]].color_base;
+    evict_address <= {evict_base, 6'd0} + evict_offset;
+  end
   assign evict_done      = capture && (capture_word == 3'd7);
   assign evict_done_line = LINE_W'(queue_set[current] * WAYS) + LINE_W'(queue_way[current]);
 
@@ -172,13 +203,15 @@ module cb_bank_mem
   logic [3:0]       fill_word [2];
   logic [255:0]     fill_buffer [2][2];
   logic [1:0]       request_ok;
+  logic [39:0]      fill_address [2];
+  logic [1:0]       fill_settled;
   logic [1:0]       write_ok;
 
   // A line whose write-back is still queued or unacknowledged is not read yet
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       fill_free[m]  = (fill_state[m] == FILL_IDLE);
-      request_ok[m] = (fill_state[m] == FILL_REQUEST);
+      request_ok[m] = (fill_state[m] == FILL_REQUEST) && fill_settled[m];
       write_ok[m]   = (fill_state[m] == FILL_WRITE)
                    && !(pipe_write_en && pipe_write_way == fill_way[m]);
       for (int q = 0; q < QUEUE; q++) begin
@@ -235,7 +268,7 @@ module cb_bank_mem
         message.data = {evict_buffer[3], evict_buffer[2], evict_buffer[1], evict_buffer[0]};
       end
     end else begin
-      message.addr = line_address(fill_key[read_pick], fill_set[read_pick]);
+      message.addr = fill_address[read_pick];
       message.len  = 2'd1;
       message.tag  = read_pick;
       message.last = 1'b1;
@@ -324,6 +357,11 @@ module cb_bank_mem
           end
         end
       endcase
+    end
+    // A fill's address is flopped, and its request waits a clock for it
+    for (int m = 0; m < 2; m++) begin
+      fill_address[m] <= line_address(fill_key[m], fill_set[m]);
+      fill_settled[m] <= !miss_valid[m];
     end
     for (int m = 0; m < 2; m++) begin
       if (miss_valid[m]) begin

@@ -194,24 +194,34 @@ module cb_bank_pipe
   logic [15:0] dest_u [4];
   logic [63:0] dest_bits_u;
   logic        blend_u;
+  logic [4:0]  src_code_u [2];
+  logic [4:0]  dst_code_u [2];
+  logic [2:0]  operation_u [2];
+  logic [63:0] constant_u;
 
+  // Blend fields of the target are looked up here, so that the channels
+  // start from flops
   always_ff @(posedge clk) begin
     source_u    <= read_color;
     dest_bits_u <= dest_bits;
     for (int c = 0; c < 4; c++) begin
       dest_u[c] <= dest_value[c];
     end
-    blend_u <= cfg[stage[0].target].blend_en
-            && !(cfg[stage[0].target].logic_op_en && read_format == FMT_RGBA8);
+    src_code_u[0]  <= cfg[stage[0].target].src_color_factor;
+    dst_code_u[0]  <= cfg[stage[0].target].dst_color_factor;
+    operation_u[0] <= cfg[stage[0].target].color_op;
+    src_code_u[1]  <= cfg[stage[0].target].src_alpha_factor;
+    dst_code_u[1]  <= cfg[stage[0].target].dst_alpha_factor;
+    operation_u[1] <= cfg[stage[0].target].alpha_op;
+    constant_u <= cfg[stage[0].target].blend_const;
+    blend_u    <= cfg[stage[0].target].blend_en
+               && !(cfg[stage[0].target].logic_op_en && read_format == FMT_RGBA8);
   end
 
   // --------------------------------------------------------------------------
   // Channels
   // --------------------------------------------------------------------------
-  logic [2:0]  unpack_target;
   logic [15:0] channel_result [4];
-
-  assign unpack_target = stage[1].target;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     cb_bank_channel #(
@@ -219,14 +229,14 @@ module cb_bank_pipe
     ) u_channel (
       .clk          (clk),
       .blend_en     (blend_u),
-      .src_code     (c == 3 ? cfg[unpack_target].src_alpha_factor : cfg[unpack_target].src_color_factor),
-      .dst_code     (c == 3 ? cfg[unpack_target].dst_alpha_factor : cfg[unpack_target].dst_color_factor),
-      .operation    (c == 3 ? cfg[unpack_target].alpha_op : cfg[unpack_target].color_op),
+      .src_code     (src_code_u[c / 3]),
+      .dst_code     (dst_code_u[c / 3]),
+      .operation    (operation_u[c / 3]),
       .source       (source_u[16*c +: 16]),
       .dest         (dest_u[c]),
       .source_alpha (source_u[63:48]),
       .dest_alpha   (dest_u[3]),
-      .constant     (cfg[unpack_target].blend_const[16*c +: 16]),
+      .constant     (constant_u[16*c +: 16]),
       .result       (channel_result[c])
     );
   end
@@ -292,12 +302,20 @@ module cb_bank_pipe
   logic [63:0] new_bits;
   logic [11:0] age;
 
+  // Target fields of the write, looked up a stage ahead
+  logic [1:0] next_format;
+
+  assign next_format = (cfg[stage[6].target].format == 2'd3) ? FMT_RGBA8 : cfg[stage[6].target].format;
+
+  always_ff @(posedge clk) begin
+    write_format   <= next_format;
+    write_logic    <= cfg[stage[6].target].logic_op_en && next_format == FMT_RGBA8;
+    write_logic_op <= cfg[stage[6].target].logic_op;
+    write_channels <= cfg[stage[6].target].write_mask;
+  end
+
   always_comb begin
-    write_format   = (cfg[stage[7].target].format == 2'd3) ? FMT_RGBA8 : cfg[stage[7].target].format;
-    write_logic    = cfg[stage[7].target].logic_op_en && write_format == FMT_RGBA8;
-    write_logic_op = cfg[stage[7].target].logic_op;
-    write_channels = cfg[stage[7].target].write_mask;
-    old_bits     = dest_bits_q[5];
+    old_bits = dest_bits_q[5];
 
     for (int c = 0; c < 4; c++) begin
       if (write_format == FMT_SRGB && c < 3) begin

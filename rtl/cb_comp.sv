@@ -47,6 +47,18 @@ module cb_comp
   localparam int OP_W = $bits(bank_op_t);
 
   // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  // The reset input lands on a flop of its own like every other port, so its
+  // fanout tree starts at the beginning of the clock. The partition leaves
+  // reset one clock after the top, before the top can send it anything.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Port flops
   // --------------------------------------------------------------------------
   logic              cfg_valid_q;
@@ -62,7 +74,7 @@ module cb_comp
   logic              mem_wr_done_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_valid_q      <= 1'b0;
       qd_valid_q       <= 1'b0;
       op_credit_q      <= '0;
@@ -100,7 +112,7 @@ module cb_comp
 
   cb_target_cfg u_cfg (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .cfg_valid  (cfg_valid_q),
     .cfg_target (cfg_target_q),
     .cfg_offset (cfg_offset_q),
@@ -155,7 +167,7 @@ module cb_comp
 
   cb_comp_queue u_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .in_valid   (qd_valid_q),
     .in_desc    (qd_q),
     .head_valid (head_valid),
@@ -166,7 +178,7 @@ module cb_comp
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       qd_credit <= 1'b0;
     end else begin
       qd_credit <= commit;
@@ -178,8 +190,8 @@ module cb_comp
   // --------------------------------------------------------------------------
   logic         lookup_hit;
   logic [2:0]   lookup_line;
+  logic         lookup_zero;
   logic [255:0] fm_data;
-  logic [127:0] fm_zero;
   logic [63:0]  cm_data;
   logic [5:0]   m_cline;
   logic         check_hit;
@@ -200,17 +212,18 @@ module cb_comp
 
   cb_comp_cache u_cache (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg             (cfg),
     .lookup_target   (head.target),
     .lookup_tile_x   (head.tile_x),
     .lookup_tile_y   (head.tile_y),
+    .lookup_quad     (head.quad),
     .lookup_hit      (lookup_hit),
     .lookup_line     (lookup_line),
+    .lookup_zero     (lookup_zero),
     .fm_read         (t_advance),
     .fm_read_addr    ({lookup_line, head.quad}),
     .fm_data         (fm_data),
-    .fm_zero         (fm_zero),
     .cm_read         (m_advance),
     .cm_read_addr    (m_cline),
     .cm_data         (cm_data),
@@ -251,8 +264,56 @@ module cb_comp
   // --------------------------------------------------------------------------
   // Read stage
   // --------------------------------------------------------------------------
+  logic [11:0]  m_pitch;
+  logic [15:0]  m_sample_mask;
+  logic [7:0]   m_slot_mask;
+  logic         m_opaque_ok;
+  logic         m_fresh_ok;
+  logic         m_ffwd;
+  logic         m_zero;
+  logic [15:0]  head_sample_mask;
+  logic [7:0]   head_slot_mask;
+  logic         head_opaque_ok;
+  logic         head_fresh_ok;
+  logic         head_ffwd;
+
+  // Target settings of the head quad
+  // Logic ops exist on RGBA8 UNORM targets only, and there they override
+  // blending, so a COPY logic op lets a full opaque cover collapse.
+  always_comb begin
+    logic [1:0] format;
+    logic       logic_active;
+    logic       blend_active;
+    format       = cfg[head.target].format;
+    logic_active = cfg[head.target].logic_op_en && (format != FMT_SRGB) && (format != FMT_RGBA16F);
+    blend_active = cfg[head.target].blend_en && !logic_active;
+    case (cfg[head.target].samples_log2)
+      3'd0: head_sample_mask = 16'h0001;
+      3'd1: head_sample_mask = 16'h0003;
+      3'd2: head_sample_mask = 16'h000F;
+      3'd3: head_sample_mask = 16'h00FF;
+      default: head_sample_mask = 16'hFFFF;
+    endcase
+    case (cfg[head.target].frags_log2)
+      2'd0: head_slot_mask = 8'h01;
+      2'd1: head_slot_mask = 8'h03;
+      2'd2: head_slot_mask = 8'h0F;
+      default: head_slot_mask = 8'hFF;
+    endcase
+    head_opaque_ok = !blend_active && (!logic_active || (cfg[head.target].logic_op == 4'd2))
+                     && (cfg[head.target].write_mask == 4'hF);
+    head_fresh_ok  = !blend_active && !logic_active;
+  end
+
+  // FMask forwarding
+  // A quad may read its pixel in the clock in which an older quad writes it,
+  // where the macro returns unknown data, so the update register replaces
+  // the read. The flag tracks whether that register holds this pixel.
+  assign head_ffwd = a_done ? ((a_fline == lookup_line) && (a_desc.quad == head.quad))
+                            : (u_valid && (u_fline == lookup_line) && (u_quad == head.quad));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_valid <= 1'b0;
     end else if (flush) begin
       m_valid <= 1'b0;
@@ -265,58 +326,41 @@ module cb_comp
 
   always_ff @(posedge clk) begin
     if (t_advance) begin
-      m_desc  <= head;
-      m_fhit  <= lookup_hit;
-      m_fline <= lookup_line;
+      m_desc        <= head;
+      m_fhit        <= lookup_hit;
+      m_fline       <= lookup_line;
+      m_zero        <= lookup_zero;
+      m_ffwd        <= head_ffwd;
+      m_pitch       <= cfg[head.target].pitch;
+      m_sample_mask <= head_sample_mask;
+      m_slot_mask   <= head_slot_mask;
+      m_opaque_ok   <= head_opaque_ok;
+      m_fresh_ok    <= head_fresh_ok;
+    end else if (a_done) begin
+      m_ffwd        <= (a_fline == m_fline) && (a_desc.quad == m_desc.quad);
     end
   end
 
-  logic [11:0]  m_pitch;
-  logic [2:0]   m_samples_log2;
-  logic [1:0]   m_frags_log2;
-  logic [15:0]  m_sample_mask;
-  logic [7:0]   m_slot_mask;
   logic [23:0]  m_tile;
-  logic         m_ffwd;
-  logic         m_zero;
   logic [63:0]  m_pointers [4];
+  logic [15:0]  m_covered [4];
   logic [7:0]   m_touched [4];
   logic [7:0]   m_all_covered [4];
   logic [7:0]   m_used [4];
   logic [3:0]   m_unknown;
   logic [3:0]   m_nonzero;
   logic [3:0]   m_full;
+  logic [3:0]   m_collapse;
+  logic [7:0]   m_split [4];
+  logic [7:0]   m_avail [4];
+  logic [8:0]   m_list [4];
 
-  assign m_pitch        = cfg[m_desc.target].pitch;
-  assign m_samples_log2 = cfg[m_desc.target].samples_log2;
-  assign m_frags_log2   = cfg[m_desc.target].frags_log2;
-  assign m_tile         = 24'(m_desc.tile_y * m_pitch) + 24'(m_desc.tile_x);
+  assign m_tile  = 24'(m_desc.tile_y * m_pitch) + 24'(m_desc.tile_x);
   assign m_cline = m_tile[9:4] ^ {m_desc.target, 3'b0};
-
-  always_comb begin
-    case (m_samples_log2)
-      3'd0: m_sample_mask = 16'h0001;
-      3'd1: m_sample_mask = 16'h0003;
-      3'd2: m_sample_mask = 16'h000F;
-      3'd3: m_sample_mask = 16'h00FF;
-      default: m_sample_mask = 16'hFFFF;
-    endcase
-    case (m_frags_log2)
-      2'd0: m_slot_mask = 8'h01;
-      2'd1: m_slot_mask = 8'h03;
-      2'd2: m_slot_mask = 8'h0F;
-      default: m_slot_mask = 8'hFF;
-    endcase
-  end
-
-  // FMask forwarding
-  // The last completed quad may have written this pixel in the clock of its
-  // read, where the macro returns unknown data, so its words replace the read.
-  assign m_ffwd = u_valid && (u_fline == m_fline) && (u_quad == m_desc.quad);
-  assign m_zero = fm_zero[{m_fline, m_desc.quad}];
 
   for (genvar p = 0; p < 4; p++) begin : g_scan
     assign m_pointers[p] = m_ffwd ? u_fdata[64*p +: 64] : (m_zero ? 64'h0 : fm_data[64*p +: 64]);
+    assign m_covered[p]  = m_desc.coverage[16*p +: 16] & m_sample_mask;
 
     cb_frag_scan u_scan (
       .pointers        (m_pointers[p]),
@@ -330,24 +374,39 @@ module cb_comp
       .any_nonzero     (m_nonzero[p]),
       .full_cover      (m_full[p])
     );
+
+    // Operation plan of the pixel
+    assign m_collapse[p] = m_full[p] && m_opaque_ok;
+    assign m_split[p]    = m_collapse[p] ? 8'h00 : (m_touched[p] & ~m_all_covered[p]);
+    assign m_avail[p]     = m_slot_mask & ~m_used[p];
+    assign m_list[p]     = m_collapse[p] ? 9'h001 : {m_unknown[p] && m_fresh_ok, m_touched[p]};
   end
 
   // --------------------------------------------------------------------------
   // Allocation stage
   // --------------------------------------------------------------------------
-  logic [15:0]  a_sample_mask;
-  logic [7:0]   a_slot_mask;
   logic [63:0]  a_pointers [4];
-  logic [7:0]   a_touched [4];
-  logic [7:0]   a_all_covered [4];
-  logic [7:0]   a_used [4];
-  logic [3:0]   a_unknown;
+  logic [15:0]  a_covered [4];
+  logic [8:0]   a_remaining [4];
+  logic [7:0]   a_avail [4];
+  logic [7:0]   a_split [4];
+  logic [3:0]   a_sent;
+  logic [3:0]   a_collapse;
   logic [3:0]   a_nonzero;
-  logic [3:0]   a_full;
-  logic [8:0]   issued [4];
+  logic         a_changed;
+  logic [1:0]   a_need;
+
+  logic [63:0]  cword;
+  logic         cleared;
+  logic         a_normal;
+  logic         step_ok;
+  logic [1:0]   need_max;
+  logic [1:0]   count_old;
+  logic [1:0]   count_new;
+  logic [3:0]   code_new;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       a_valid     <= 1'b0;
       token_ready <= 1'b0;
     end else if (flush) begin
@@ -365,105 +424,89 @@ module cb_comp
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_advance) begin
-      a_desc        <= m_desc;
-      a_fhit        <= m_fhit;
-      a_fline       <= m_fline;
-      a_tile        <= m_tile;
-      a_cline       <= m_cline;
-      a_cfwd        <= a_done ? (a_cline == m_cline) : (u_valid && (u_cline == m_cline));
-      a_sample_mask <= m_sample_mask;
-      a_slot_mask   <= m_slot_mask;
-      a_pointers    <= m_pointers;
-      a_touched     <= m_touched;
-      a_all_covered <= m_all_covered;
-      a_used        <= m_used;
-      a_unknown     <= m_unknown;
-      a_nonzero     <= m_nonzero;
-      a_full        <= m_full;
-    end
-  end
-
-  logic         a_blend_en;
-  logic         a_logic_op_en;
-  logic [3:0]   a_logic_op;
-  logic [1:0]   a_format;
-  logic [3:0]   a_write_mask;
-  logic [63:0]  cword;
-  logic         cleared;
-  logic         logic_active;
-  logic         opaque_ok;
-  logic         fresh_ok;
-  logic         a_normal;
-  logic         step_ok;
-  logic [1:0]   need_max;
-  logic [1:0]   count_old;
-  logic [1:0]   count_new;
-  logic [3:0]   code_new;
-
-  logic [63:0]  new_pointers [4];
-  logic [3:0]   pixel_changed;
-  logic [1:0]   need [4];
+  logic [63:0]  step_pointers [4];
+  logic [8:0]   step_remaining [4];
+  logic [7:0]   step_avail [4];
+  logic [3:0]   step_changed;
+  logic [1:0]   step_need [4];
   logic [3:0]   op_pending;
   logic [3:0]   op_pop;
   logic [3:0]   op_fresh;
   logic [3:0]   op_last;
   logic [2:0]   op_src [4];
   logic [2:0]   op_dst [4];
-  logic [8:0]   op_bit [4];
   logic [3:0]   credit_ok;
 
-  assign a_blend_en    = cfg[a_desc.target].blend_en;
-  assign a_logic_op_en = cfg[a_desc.target].logic_op_en;
-  assign a_logic_op    = cfg[a_desc.target].logic_op;
-  assign a_format      = cfg[a_desc.target].format;
-  assign a_write_mask  = cfg[a_desc.target].write_mask;
+  always_ff @(posedge clk) begin
+    if (m_advance) begin
+      a_desc      <= m_desc;
+      a_fhit      <= m_fhit;
+      a_fline     <= m_fline;
+      a_tile      <= m_tile;
+      a_cline     <= m_cline;
+      a_cfwd      <= a_done ? (a_cline == m_cline) : (u_valid && (u_cline == m_cline));
+      a_pointers  <= m_pointers;
+      a_covered   <= m_covered;
+      a_remaining <= m_list;
+      a_avail     <= m_avail;
+      a_split     <= m_split;
+      a_sent      <= 4'h0;
+      a_collapse  <= m_collapse;
+      a_nonzero   <= m_nonzero;
+      a_changed   <= 1'b0;
+      a_need      <= 2'd0;
+    end else if (step_ok) begin
+      for (int p = 0; p < 4; p++) begin
+        if (op_pending[p]) begin
+          a_pointers[p]  <= step_pointers[p];
+          a_remaining[p] <= step_remaining[p];
+          a_avail[p]     <= step_avail[p];
+          a_sent[p]      <= 1'b1;
+        end
+      end
+      a_changed <= fchanged;
+      a_need    <= need_max;
+    end
+  end
+
   // The CMask word is read in the clock in which the previous quad writes it,
   // so a match takes the whole word from the update register.
-  assign cword        = a_cfwd ? u_cword : cm_data;
-  assign code_old     = cword[4*a_tile[3:0] +: 4];
-  assign cleared      = !code_old[2];
-  assign logic_active = a_logic_op_en && (a_format != FMT_SRGB) && (a_format != FMT_RGBA16F);
-  assign opaque_ok    = !a_blend_en && (!logic_active || (a_logic_op == 4'd2)) && (a_write_mask == 4'hF);
-  assign fresh_ok     = !a_blend_en && !logic_active;
+  assign cword    = a_cfwd ? u_cword : cm_data;
+  assign code_old = cword[4*a_tile[3:0] +: 4];
+  assign cleared  = !code_old[2];
 
   for (genvar p = 0; p < 4; p++) begin : g_alloc
     cb_frag_alloc u_alloc (
-      .pointers        (a_pointers[p]),
-      .coverage        (a_desc.coverage[16*p +: 16]),
-      .sample_mask     (a_sample_mask),
-      .slot_mask       (a_slot_mask),
-      .touched         (a_touched[p]),
-      .all_covered     (a_all_covered[p]),
-      .used            (a_used[p]),
-      .unknown_covered (a_unknown[p]),
-      .any_nonzero     (a_nonzero[p]),
-      .full_cover      (a_full[p]),
-      .opaque_ok       (opaque_ok),
-      .fresh_ok        (fresh_ok),
-      .issued          (issued[p]),
-      .new_pointers    (new_pointers[p]),
-      .changed         (pixel_changed[p]),
-      .need            (need[p]),
-      .op_pending      (op_pending[p]),
-      .op_pop          (op_pop[p]),
-      .op_fresh        (op_fresh[p]),
-      .op_last         (op_last[p]),
-      .op_src          (op_src[p]),
-      .op_dst          (op_dst[p]),
-      .op_bit          (op_bit[p])
+      .pointers       (a_pointers[p]),
+      .covered        (a_covered[p]),
+      .remaining      (a_remaining[p]),
+      .free           (a_avail[p]),
+      .split          (a_split[p]),
+      .sent           (a_sent[p]),
+      .collapse       (a_collapse[p]),
+      .nonzero        (a_nonzero[p]),
+      .op_pending     (op_pending[p]),
+      .op_pop         (op_pop[p]),
+      .op_fresh       (op_fresh[p]),
+      .op_last        (op_last[p]),
+      .op_src         (op_src[p]),
+      .op_dst         (op_dst[p]),
+      .remaining_next (step_remaining[p]),
+      .free_next      (step_avail[p]),
+      .new_pointers   (step_pointers[p]),
+      .changed        (step_changed[p]),
+      .need           (step_need[p])
     );
 
-    assign new_fdata[64*p +: 64] = new_pointers[p];
+    assign new_fdata[64*p +: 64] = op_pending[p] ? step_pointers[p] : a_pointers[p];
   end
 
   // Plane count and CMask word update
   always_comb begin
-    need_max = 2'd0;
+    need_max = a_need;
     for (int p = 0; p < 4; p++) begin
-      if (need[p] > need_max) begin
-        need_max = need[p];
+      if (op_pending[p] && (step_need[p] > need_max)) begin
+        need_max = step_need[p];
       end
     end
   end
@@ -473,7 +516,7 @@ module cb_comp
   assign code_new   = {2'b01, count_new};
   assign new_planes = count_new;
   assign cchanged   = (code_new != code_old);
-  assign fchanged   = (pixel_changed != 4'h0);
+  assign fchanged   = a_changed || ((op_pending & step_changed) != 4'h0);
 
   always_comb begin
     new_cword = cword;
@@ -484,16 +527,6 @@ module cb_comp
   assign a_normal = a_valid && !a_desc.token && a_fhit && check_hit;
   assign step_ok  = a_normal && ((op_pending & ~credit_ok) == 4'h0);
   assign a_done   = step_ok && ((op_pending & ~op_last) == 4'h0);
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (m_advance) begin
-        issued[p] <= '0;
-      end else if (step_ok) begin
-        issued[p] <= issued[p] | op_bit[p];
-      end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Misses and commands
@@ -509,7 +542,7 @@ module cb_comp
   // Update register for forwarding
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       u_valid <= 1'b0;
     end else if (flush) begin
       u_valid <= 1'b0;
@@ -561,7 +594,7 @@ module cb_comp
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       op_valid <= '0;
       for (int p = 0; p < 4; p++) begin
         op_credits[p] <= 4'(OP_DEPTH);

@@ -14,14 +14,15 @@ module cb_comp_cache
   input  logic [2:0]        lookup_target,
   input  logic [11:0]       lookup_tile_x,
   input  logic [11:0]       lookup_tile_y,
+  input  logic [3:0]        lookup_quad,
   output logic              lookup_hit,
   output logic [2:0]        lookup_line,
+  output logic              lookup_zero,
 
   // Pipeline reads
   input  logic              fm_read,
   input  logic [6:0]        fm_read_addr,
   output logic [255:0]      fm_data,
-  output logic [127:0]      fm_zero,
   input  logic              cm_read,
   input  logic [5:0]        cm_read_addr,
   output logic [63:0]       cm_data,
@@ -87,6 +88,7 @@ module cb_comp_cache
     S_FC_START,
     S_SIZE,
     S_SIZE_DONE,
+    S_FC_LINES,
     S_FC_SEND,
     S_EL_WORD,
     S_EL_READ,
@@ -116,13 +118,16 @@ module cb_comp_cache
   logic [15:0] fl_zero   [8];
 
   // FMask lookup
+  // The zero mask of a fast-cleared tile's pixel stands in for its read.
   always_comb begin
     lookup_hit  = 1'b0;
     lookup_line = 3'd0;
+    lookup_zero = 1'b0;
     for (int i = 0; i < 8; i++) begin
       if (fl_valid[i] && (fl_target[i] == lookup_target) && (fl_tile_x[i] == lookup_tile_x) && (fl_tile_y[i] == lookup_tile_y)) begin
         lookup_hit  = 1'b1;
         lookup_line = 3'(i);
+        lookup_zero = fl_zero[i][lookup_quad];
       end
     end
   end
@@ -133,16 +138,13 @@ module cb_comp_cache
   logic [2:0]  tag_target;
   logic [19:0] tag_word;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      fm_zero[16*i +: 16] = fl_zero[i];
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Engine registers
   // --------------------------------------------------------------------------
   state_t      state;
+  // A flop of its own mirrors state != S_IDLE, so that the tag check and the
+  // macro port multiplexers do not wait for the state decode.
+  logic        busy;
   state_t      cm_return;
   state_t      fm_return;
   logic [1:0]  credits;
@@ -164,7 +166,7 @@ module cb_comp_cache
   logic [1:0]  beat;
   logic [4:0]  step;
   logic [63:0] word_buffer;
-  logic [255:0] plane_buffer [4];
+  logic [255:0] plane_buffer;
   logic [2:0]  fl_next;
 
   logic        cmd_all;
@@ -205,6 +207,7 @@ module cb_comp_cache
   assign t_clear_packed = cfg[cur_target].clear_packed;
 
   // Current memory addresses
+  logic [19:0] size_words;
   logic [39:0] cm_victim_addr;
   logic [39:0] cm_fill_addr;
   logic [39:0] fm_plane_addr;
@@ -218,6 +221,7 @@ module cb_comp_cache
   assign cm_fill_addr   = {t_cmask_base, 5'b0} + {17'b0, cur_word[19:2], 5'b0};
   assign fm_plane_addr  = {t_fmask_base, 9'b0} + {7'b0, cur_tile, 9'b0} + {31'b0, plane[1:0], 7'b0};
   assign eliminate_tile = {word_index, tile_index};
+  assign size_words     = 20'(({1'b0, size_acc} + 25'd15) >> 4);
   assign wide_format    = (t_format == FMT_RGBA16F);
   assign color_shift    = 5'd8 + 5'(t_frags_log2) + 5'(wide_format);
   assign color_lines    = wide_format ? 4'd8 : 4'd4;
@@ -258,7 +262,7 @@ module cb_comp_cache
   assign tag_word   = {cm_word[tag_index], tag_index ^ {tag_target, 3'b0}};
   // Tag checks answer only while the engine is idle, because the engine moves
   // tags under the quad that waits for it.
-  assign check_hit  = (state == S_IDLE) && tag_valid && (tag_target == check_target) && (tag_word == check_word);
+  assign check_hit  = !busy && tag_valid && (tag_target == check_target) && (tag_word == check_word);
 
   logic credit_ok;
   assign request_done   = (state == S_DONE);
@@ -268,11 +272,14 @@ module cb_comp_cache
 
   always_comb begin
     case (state)
-      S_IDLE: tag_index = check_line;
       S_EL_WORD: tag_index = eliminate_line;
       S_FLUSH_CM: tag_index = scan_index;
+      S_FC_LINES: tag_index = scan_index;
       default: tag_index = cur_cline;
     endcase
+    if (!busy) begin
+      tag_index = check_line;
+    end
   end
   assign credit_ok = (credits != 2'd0);
 
@@ -289,6 +296,7 @@ module cb_comp_cache
   logic         e_cm_read;
   logic [5:0]   e_cm_read_addr;
   logic         e_cm_write;
+  logic [5:0]   e_cm_write_addr;
   logic [63:0]  e_cm_write_data;
 
   logic         fm_rd_en;
@@ -303,7 +311,7 @@ module cb_comp_cache
   logic [5:0]   cm_wr_addr;
   logic [63:0]  cm_wr_data;
 
-  assign engine_active = (state != S_IDLE);
+  assign engine_active = busy;
 
   assign fm_rd_en   = engine_active ? e_fm_read : fm_read;
   assign fm_rd_addr = engine_active ? e_fm_read_addr : fm_read_addr;
@@ -314,7 +322,7 @@ module cb_comp_cache
   assign cm_rd_en   = engine_active ? e_cm_read : cm_read;
   assign cm_rd_addr = engine_active ? e_cm_read_addr : cm_read_addr;
   assign cm_wr_en   = engine_active ? e_cm_write : update;
-  assign cm_wr_addr = engine_active ? cur_cline : update_cline;
+  assign cm_wr_addr = engine_active ? e_cm_write_addr : update_cline;
   assign cm_wr_data = engine_active ? e_cm_write_data : update_cdata;
 
   for (genvar k = 0; k < 4; k++) begin : g_fmask
@@ -341,17 +349,16 @@ module cb_comp_cache
     .wr_mask ({64{1'b1}})
   );
 
-  // Plane bits of one quad index in every position
-  logic [15:0] fill_slice [4];
+  // Plane bits of one quad index
+  // The buffer holds one beat of a plane, which is one position, so a plane
+  // moves in four single-beat transfers.
+  logic [15:0] fill_slice;
   logic [3:0]  plane_select;
+  logic [39:0] fm_beat_addr;
 
   assign plane_select = 4'b0001 << plane[1:0];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      fill_slice[k] = plane_buffer[k][16*step[3:0] +: 16];
-    end
-  end
+  assign fill_slice   = plane_buffer[16*step[3:0] +: 16];
+  assign fm_beat_addr = fm_plane_addr + {33'b0, beat, 5'b0};
 
   // --------------------------------------------------------------------------
   // Engine macro access
@@ -366,6 +373,7 @@ module cb_comp_cache
     e_cm_read       = 1'b0;
     e_cm_read_addr  = cur_cline;
     e_cm_write      = 1'b0;
+    e_cm_write_addr = cur_cline;
     e_cm_write_data = word_buffer;
 
     case (state)
@@ -387,15 +395,20 @@ module cb_comp_cache
       S_EL_STORE: begin
         e_cm_write = 1'b1;
       end
+      S_FC_LINES: begin
+        e_cm_write      = tag_valid && (tag_target == cur_target) && (tag_word < word_total);
+        e_cm_write_addr = scan_index;
+        e_cm_write_data = '0;
+      end
       S_FM_GATHER: begin
         e_fm_read = !step[4];
       end
       S_FM_FILL_WRITE: begin
         e_fm_write      = 1'b1;
-        e_fm_write_mask = (plane == 3'd0) ? {256{1'b1}} : {64{plane_select}};
+        e_fm_write_mask[64*beat +: 64] = (plane == 3'd0) ? {64{1'b1}} : {16{plane_select}};
         for (int k = 0; k < 4; k++) begin
           for (int s = 0; s < 16; s++) begin
-            e_fm_write_data[64*k + 4*s +: 4] = {4{fill_slice[k][s]}} & plane_select;
+            e_fm_write_data[64*k + 4*s +: 4] = {4{fill_slice[s]}} & plane_select;
           end
         end
       end
@@ -424,6 +437,7 @@ module cb_comp_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= S_IDLE;
+      busy         <= 1'b0;
       send         <= 1'b0;
       send_write   <= 1'b0;
       send_last    <= 1'b0;
@@ -471,6 +485,7 @@ module cb_comp_cache
           fill_return <= S_DONE;
           cmd_code   <= request_cmd;
           if (request) begin
+            busy <= 1'b1;
             if (request_kind == KIND_CMASK) begin
               state <= S_CM_CHECK;
             end else if (request_kind == KIND_FMASK) begin
@@ -555,6 +570,7 @@ module cb_comp_cache
           fm_return <= S_FM_FILL;
           plane     <= '0;
           step      <= '0;
+          beat      <= '0;
           if (fl_any_free) begin
             state <= S_FM_FILL;
           end else if (fl_dirty[fl_next] && (fl_planes[fl_next] != 2'd0)) begin
@@ -568,14 +584,11 @@ module cb_comp_cache
         // Each word is taken one clock after its read
         S_FM_GATHER: begin
           if (step != 5'd0) begin
-            for (int k = 0; k < 4; k++) begin
-              for (int s = 0; s < 16; s++) begin
-                plane_buffer[k][16*gather_quad + s] <= fl_zero[cur_fline][gather_quad] ? 1'b0 : fm_data[64*k + 4*s + 32'(plane[1:0])];
-              end
+            for (int s = 0; s < 16; s++) begin
+              plane_buffer[16*gather_quad + s] <= fl_zero[cur_fline][gather_quad] ? 1'b0 : fm_data[64*beat + 4*s + 32'(plane[1:0])];
             end
           end
           step <= step + 5'd1;
-          beat <= '0;
           if (step == 5'd16) begin
             state <= S_FM_WB_SEND;
           end
@@ -585,17 +598,17 @@ module cb_comp_cache
           if (credit_ok) begin
             send          <= 1'b1;
             send_write    <= 1'b1;
-            send_last     <= (beat == 2'd3);
+            send_last     <= 1'b1;
             mem_req.write <= 1'b1;
-            mem_req.addr  <= {cfg[fl_target[cur_fline]].fmask_base, 9'b0} + {7'b0, fl_tile[cur_fline], 9'b0} + {31'b0, plane[1:0], 7'b0};
-            mem_req.len   <= 2'd3;
+            mem_req.addr  <= {cfg[fl_target[cur_fline]].fmask_base, 9'b0} + {7'b0, fl_tile[cur_fline], 9'b0} + {31'b0, plane[1:0], beat, 5'b0};
+            mem_req.len   <= 2'd0;
             mem_req.tag   <= 1'b0;
-            mem_req.last  <= (beat == 2'd3);
-            mem_req.data  <= plane_buffer[beat];
+            mem_req.last  <= 1'b1;
+            mem_req.data  <= plane_buffer;
             mem_req.strb  <= {32{1'b1}};
             beat          <= beat + 2'd1;
+            step          <= '0;
             if (beat == 2'd3) begin
-              step  <= '0;
               plane <= plane + 3'd1;
               if (plane + 3'd1 == plane_count) begin
                 fl_dirty[cur_fline] <= 1'b0;
@@ -603,6 +616,8 @@ module cb_comp_cache
               end else begin
                 state <= S_FM_GATHER;
               end
+            end else begin
+              state <= S_FM_GATHER;
             end
           end
         end
@@ -617,6 +632,7 @@ module cb_comp_cache
           fl_tile[cur_fline]   <= cur_tile;
           plane                <= '0;
           step                 <= '0;
+          beat                 <= '0;
           plane_count          <= planes_of(cur_code[1:0]);
           if (!cur_code[2] || (cur_code[1:0] == 2'd0)) begin
             fl_planes[cur_fline] <= 2'd0;
@@ -630,15 +646,14 @@ module cb_comp_cache
         end
 
         S_FM_FILL_REQ: begin
-          beat <= '0;
           step <= '0;
           if (credit_ok && (writes_open == 4'd0)) begin
             send          <= 1'b1;
             send_write    <= 1'b0;
             send_last     <= 1'b1;
             mem_req.write <= 1'b0;
-            mem_req.addr  <= fm_plane_addr;
-            mem_req.len   <= 2'd3;
+            mem_req.addr  <= fm_beat_addr;
+            mem_req.len   <= 2'd0;
             mem_req.tag   <= 1'b0;
             mem_req.last  <= 1'b1;
             mem_req.data  <= '0;
@@ -649,19 +664,19 @@ module cb_comp_cache
 
         S_FM_FILL_DATA: begin
           if (mem_rd_valid) begin
-            plane_buffer[beat] <= mem_rd_data;
-            beat               <= beat + 2'd1;
-            if (beat == 2'd3) begin
-              state <= S_FM_FILL_WRITE;
-            end
+            plane_buffer <= mem_rd_data;
+            state        <= S_FM_FILL_WRITE;
           end
         end
 
         S_FM_FILL_WRITE: begin
           step <= step + 5'd1;
           if (step == 5'd15) begin
-            plane <= plane + 3'd1;
-            if (plane + 3'd1 == plane_count) begin
+            beat <= beat + 2'd1;
+            if (beat == 2'd3) begin
+              plane <= plane + 3'd1;
+            end
+            if ((beat == 2'd3) && (plane + 3'd1 == plane_count)) begin
               state <= S_DONE;
             end else begin
               state <= S_FM_FILL_REQ;
@@ -674,6 +689,7 @@ module cb_comp_cache
           cur_fline   <= scan_index[2:0];
           plane       <= '0;
           step        <= '0;
+          beat        <= '0;
           plane_count <= planes_of(fl_planes[scan_index[2:0]]);
           fm_return   <= S_FLUSH_FM_NEXT;
           if (fl_valid[scan_index[2:0]] && fl_dirty[scan_index[2:0]] && selected(cmd_all, fl_target[scan_index[2:0]], cmd_target) && (fl_planes[scan_index[2:0]] != 2'd0)) begin
@@ -726,17 +742,7 @@ module cb_comp_cache
           size_acc  <= '0;
           size_step <= '0;
           if (cmd_code == CMD_FAST_CLEAR) begin
-            for (int i = 0; i < 8; i++) begin
-              if (fl_target[i] == cur_target) begin
-                fl_valid[i] <= 1'b0;
-              end
-            end
-            for (int i = 0; i < 64; i++) begin
-              if (cm_target[i] == cur_target) begin
-                cm_valid[i] <= 1'b0;
-              end
-            end
-            size_return <= S_FC_SEND;
+            size_return <= S_FC_LINES;
           end else begin
             size_return <= S_EL_WORD;
           end
@@ -757,9 +763,40 @@ module cb_comp_cache
 
         S_SIZE_DONE: begin
           tile_total <= size_acc;
-          word_total <= 20'(({1'b0, size_acc} + 25'd15) >> 4);
+          word_total <= size_words;
           word_index <= '0;
+          scan_index <= '0;
           state      <= size_return;
+
+          // Cleared FMask lines of the target
+          if (cmd_code == CMD_FAST_CLEAR) begin
+            for (int i = 0; i < 8; i++) begin
+              if (fl_target[i] == cur_target) begin
+                fl_dirty[i]  <= 1'b0;
+                fl_planes[i] <= 2'd0;
+                fl_zero[i]   <= {16{1'b1}};
+                if (fl_tile[i][23:4] >= size_words) begin
+                  fl_valid[i] <= 1'b0;
+                end
+              end
+            end
+          end
+        end
+
+        // The lines of a fast-cleared target stay resident as cleared tiles,
+        // so that drawing into them does not miss. Lines outside the cleared
+        // region are dropped.
+        S_FC_LINES: begin
+          if (tag_valid && (tag_target == cur_target)) begin
+            cm_dirty[scan_index] <= 1'b0;
+            if (tag_word >= word_total) begin
+              cm_valid[scan_index] <= 1'b0;
+            end
+          end
+          scan_index <= scan_index + 6'd1;
+          if (scan_index == 6'd63) begin
+            state <= S_FC_SEND;
+          end
         end
 
         // Fast clear of CMask words
@@ -878,10 +915,12 @@ module cb_comp_cache
 
         S_DONE: begin
           state <= S_IDLE;
+          busy  <= 1'b0;
         end
 
         default: begin
           state <= S_IDLE;
+          busy  <= 1'b0;
         end
       endcase
     end

@@ -28,6 +28,7 @@ module cb_export
   output logic                          token_taken,
   output logic                          accept_good,
   output logic                          accept_bad,
+  output logic [2:0]                    accept_target,
   output logic                          empty,
 
   // Quad stream to the compression partition
@@ -67,8 +68,9 @@ module cb_export
     e0_target   <= ex_target;
   end
 
-  assign accept_good = e0_valid && !e0_target[3];
-  assign accept_bad  = e0_valid && e0_target[3];
+  assign accept_good   = e0_valid && !e0_target[3];
+  assign accept_bad    = e0_valid && e0_target[3];
+  assign accept_target = e0_target[2:0];
 
   // --------------------------------------------------------------------------
   // Conversion

@@ -1,12 +1,16 @@
 // ============================================================================
 // cb_fp16_add.sv
-// FP16 adder, two pipeline stages
+// FP16 adder, one or three pipeline stages
 // ============================================================================
 
-module cb_fp16_add (
+module cb_fp16_add #(
+  parameter int STAGES = 3
+) (
   input  logic        clk,
   input  logic [15:0] a,
   input  logic [15:0] b,
+  input  logic        bypass,
+  input  logic [15:0] bypass_value,
   output logic [15:0] sum
 );
 
@@ -35,7 +39,7 @@ module cb_fp16_add (
   assign b_mag = (b[14:10] == 5'd0) ? 15'd0 : b[14:0];
 
   // --------------------------------------------------------------------------
-  // Stage 1: order, align and add
+  // Order and align
   // --------------------------------------------------------------------------
   logic        swap;
   logic [14:0] big_mag;
@@ -46,10 +50,6 @@ module cb_fp16_add (
   logic [10:0] small_mant;
   logic [4:0]  distance;
   logic [35:0] shifted;
-  logic [13:0] big_ext;
-  logic [13:0] small_ext;
-  logic        subtract;
-  logic [14:0] raw_sum;
 
   always_comb begin
     swap       = (b_mag > a_mag);
@@ -63,35 +63,71 @@ module cb_fp16_add (
     if (distance > 5'd24) begin
       distance = 5'd24;
     end
-    shifted   = {small_mant, 25'd0} >> distance;
-    big_ext   = {big_mant, 3'b000};
-    small_ext = {shifted[35:23], |shifted[22:0]};
-    subtract  = (big_sign != small_sign);
-    raw_sum   = subtract ? 15'(big_ext) - 15'(small_ext) : 15'(big_ext) + 15'(small_ext);
+    shifted = {small_mant, 25'd0} >> distance;
   end
 
-  logic        s1_nan;
-  logic        s1_inf;
-  logic        s1_inf_sign;
-  logic        s1_sign;
-  logic        s1_subtract;
-  logic [4:0]  s1_exp;
-  logic [14:0] s1_sum;
+  typedef struct packed {
+    logic        nan;
+    logic        inf;
+    logic        inf_sign;
+    logic        sign;
+    logic        subtract;
+    logic [4:0]  exp;
+    logic [13:0] big_ext;
+    logic [13:0] small_ext;
+  } aligned_t;
 
-  always_ff @(posedge clk) begin
-    s1_nan      <= a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
-    s1_inf      <= a_inf || b_inf;
-    s1_inf_sign <= a_inf ? a[15] : b[15];
-    s1_sign     <= big_sign;
-    s1_subtract <= subtract;
-    s1_exp      <= big_mag[14:10];
-    s1_sum      <= raw_sum;
+  aligned_t aligned_d;
+  aligned_t aligned;
+
+  always_comb begin
+    aligned_d.nan       = a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
+    aligned_d.inf       = a_inf || b_inf;
+    aligned_d.inf_sign  = a_inf ? a[15] : b[15];
+    aligned_d.sign      = big_sign;
+    aligned_d.subtract  = (big_sign != small_sign);
+    aligned_d.exp       = big_mag[14:10];
+    aligned_d.big_ext   = {big_mant, 3'b000};
+    aligned_d.small_ext = {shifted[35:23], |shifted[22:0]};
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: normalize and round
+  // Add and count leading zeros
   // --------------------------------------------------------------------------
-  logic [3:0]        lead;
+  typedef struct packed {
+    logic        nan;
+    logic        inf;
+    logic        inf_sign;
+    logic        sign;
+    logic        subtract;
+    logic [4:0]  exp;
+    logic [14:0] raw;
+    logic [3:0]  lead;
+  } summed_t;
+
+  summed_t summed_d;
+  summed_t summed;
+
+  always_comb begin
+    summed_d.nan      = aligned.nan;
+    summed_d.inf      = aligned.inf;
+    summed_d.inf_sign = aligned.inf_sign;
+    summed_d.sign     = aligned.sign;
+    summed_d.subtract = aligned.subtract;
+    summed_d.exp      = aligned.exp;
+    summed_d.raw      = aligned.subtract ? 15'(aligned.big_ext) - 15'(aligned.small_ext)
+                                         : 15'(aligned.big_ext) + 15'(aligned.small_ext);
+    summed_d.lead     = 4'd13;
+    for (int i = 0; i <= 13; i++) begin
+      if (summed_d.raw[i]) begin
+        summed_d.lead = 4'(13 - i);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Normalize and round
+  // --------------------------------------------------------------------------
   logic [12:0]       norm;
   logic [9:0]        fraction;
   logic              guard;
@@ -102,47 +138,54 @@ module cb_fp16_add (
   logic [15:0]       result;
 
   always_comb begin
-    lead = 4'd13;
-    for (int i = 0; i <= 13; i++) begin
-      if (s1_sum[i]) begin
-        lead = 4'(13 - i);
-      end
-    end
-
-    norm = 13'(s1_sum[13:0] << lead);
-    if (s1_sum[14]) begin
-      fraction = s1_sum[13:4];
-      guard    = s1_sum[3];
-      sticky   = |s1_sum[2:0];
-      exp_norm = $signed({2'b00, s1_exp}) + 7'sd1;
+    norm = 13'(summed.raw[13:0] << summed.lead);
+    if (summed.raw[14]) begin
+      fraction = summed.raw[13:4];
+      guard    = summed.raw[3];
+      sticky   = |summed.raw[2:0];
+      exp_norm = $signed({2'b00, summed.exp}) + 7'sd1;
     end else begin
       fraction = norm[12:3];
       guard    = norm[2];
       sticky   = |norm[1:0];
-      exp_norm = $signed({2'b00, s1_exp}) - $signed({3'b000, lead});
+      exp_norm = $signed({2'b00, summed.exp}) - $signed({3'b000, summed.lead});
     end
 
     rounded   = {1'b0, fraction} + 11'(guard && (sticky || fraction[0]));
     exp_final = rounded[10] ? exp_norm + 7'sd1 : exp_norm;
 
-    if (s1_nan) begin
+    if (summed.nan) begin
       result = 16'h7E00;
-    end else if (s1_inf) begin
-      result = {s1_inf_sign, 15'h7C00};
-    end else if (s1_sum == 15'd0) begin
+    end else if (summed.inf) begin
+      result = {summed.inf_sign, 15'h7C00};
+    end else if (summed.raw == 15'd0) begin
       // Exact cancellation gives +0, two zeros of one sign keep it
-      result = {s1_sign && !s1_subtract, 15'h0000};
+      result = {summed.sign && !summed.subtract, 15'h0000};
     end else if (exp_final >= 7'sd31) begin
-      result = {s1_sign, 15'h7C00};
+      result = {summed.sign, 15'h7C00};
     end else if (exp_final <= 7'sd0) begin
-      result = {s1_sign, 15'h0000};
+      result = {summed.sign, 15'h0000};
     end else begin
-      result = {s1_sign, exp_final[4:0], rounded[9:0]};
+      result = {summed.sign, exp_final[4:0], rounded[9:0]};
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Stage flops
+  // --------------------------------------------------------------------------
+  if (STAGES == 3) begin : g_three
+    always_ff @(posedge clk) begin
+      aligned <= aligned_d;
+      summed  <= summed_d;
+    end
+  end else begin : g_one
+    assign aligned = aligned_d;
+    assign summed  = summed_d;
+  end
+
+  // The bypass value replaces the sum in the last stage
   always_ff @(posedge clk) begin
-    sum <= result;
+    sum <= bypass ? bypass_value : result;
   end
 
 endmodule

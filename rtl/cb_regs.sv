@@ -27,6 +27,7 @@ module cb_regs
   input  logic                    token_taken,
   input  logic                    accept_good,
   input  logic                    accept_bad,
+  input  logic [2:0]              accept_target,
   input  logic                    export_empty,
 
   // Memory port
@@ -37,6 +38,7 @@ module cb_regs
   // Bank completion and latency
   input  logic [3:0]              done_valid,
   input  logic [3:0]              done_token,
+  input  logic [11:0]             done_target,
   input  logic [31:0]             done_stamp,
   input  logic [31:0]             bank_lat_max,
   output logic                    perf_clear,
@@ -119,6 +121,7 @@ module cb_regs
   // --------------------------------------------------------------------------
   logic [3:0]  done_valid_in;
   logic [3:0]  done_token_in;
+  logic [2:0]  done_target_in [4];
   logic [7:0]  done_stamp_in [4];
   logic [7:0]  bank_lat_in   [4];
 
@@ -133,8 +136,9 @@ module cb_regs
   always_ff @(posedge clk) begin
     done_token_in <= done_token;
     for (int k = 0; k < 4; k++) begin
-      done_stamp_in[k] <= done_stamp[8*k +: 8];
-      bank_lat_in[k]   <= bank_lat_max[8*k +: 8];
+      done_target_in[k] <= done_target[3*k +: 3];
+      done_stamp_in[k]  <= done_stamp[8*k +: 8];
+      bank_lat_in[k]    <= bank_lat_max[8*k +: 8];
     end
   end
 
@@ -164,7 +168,7 @@ module cb_regs
   logic [1:0]  channel;
   logic [2:0]  settle;
   logic [3:0]  token_seen;
-  logic [8:0]  in_flight;
+  logic        drained;
 
   logic        take;
   logic        take_read;
@@ -227,7 +231,7 @@ module cb_regs
         end
       end
       S_DRAIN: begin
-        if (export_empty && (is_command || in_flight == '0)) begin
+        if (export_empty && (is_command || drained)) begin
           state_next = (is_command || op_rebind) ? S_TOKEN : S_UPDATE;
         end
       end
@@ -410,21 +414,40 @@ module cb_regs
     endcase
   end
 
-  // Quads in flight, counted in bank completions
-  logic [2:0] quad_done_count;
+  // Pixels in flight per target
+  // A quad counts four from E0 until every bank has reported its last write.
+  // The drain before a register write still waits for all targets. The
+  // export port is held from the capture of the write, so this only adds the
+  // drain time of quads that were already accepted.
+  logic [8:0] in_flight [CB_TARGETS];
+  logic [2:0] pixels_done [CB_TARGETS];
 
   always_comb begin
-    quad_done_count = '0;
-    for (int k = 0; k < 4; k++) begin
-      quad_done_count = quad_done_count + {2'd0, done_valid_in[k] && !done_token_in[k]};
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      pixels_done[t] = '0;
+      for (int k = 0; k < 4; k++) begin
+        pixels_done[t] = pixels_done[t]
+                         + {2'd0, done_valid_in[k] && !done_token_in[k] && done_target_in[k] == 3'(t)};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_flight <= '0;
-    end else begin
-      in_flight <= in_flight + {6'd0, accept_good, 2'd0} - {6'd0, quad_done_count};
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      if (!rst_n) begin
+        in_flight[t] <= '0;
+      end else begin
+        in_flight[t] <= in_flight[t]
+                        + {6'd0, accept_good && accept_target == 3'(t), 2'd0}
+                        - {6'd0, pixels_done[t]};
+      end
+    end
+  end
+
+  always_comb begin
+    drained = 1'b1;
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      drained = drained && in_flight[t] == '0;
     end
   end
 
@@ -442,7 +465,7 @@ module cb_regs
   logic        clear_bad_target;
   logic        clear_axi_error;
 
-  assign busy             = !export_empty || in_flight != '0 || arb_busy || state != S_IDLE;
+  assign busy             = !export_empty || !drained || arb_busy || state != S_IDLE;
   assign clear_bad_target = status_clear_write && wdata_in[1];
   assign clear_axi_error  = status_clear_write && wdata_in[2];
 

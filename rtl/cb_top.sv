@@ -21,7 +21,9 @@ module cb_top
   // Register port
   input  logic         reg_req,
   input  logic         reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]  reg_wdata,
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
@@ -72,7 +74,9 @@ module cb_top
   // Scan
   input  logic         scan_en,
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [23:0]  scan_out
 );
 
@@ -115,6 +119,7 @@ module cb_top
   logic                    token_taken;
   logic                    accept_good;
   logic                    accept_bad;
+  logic [2:0]              accept_target;
   logic                    export_empty;
 
   logic                    qd_valid;
@@ -143,6 +148,7 @@ module cb_top
     .token_taken   (token_taken),
     .accept_good   (accept_good),
     .accept_bad    (accept_bad),
+    .accept_target (accept_target),
     .empty         (export_empty),
     .qd_valid      (qd_valid),
     .qd            (qd),
@@ -161,6 +167,7 @@ module cb_top
   logic [39:0] err_addr;
   logic [3:0]  done_valid;
   logic [3:0]  done_token;
+  logic [11:0] done_target;
   logic [31:0] done_stamp;
   logic [31:0] bank_lat_max;
   logic        perf_clear;
@@ -187,12 +194,14 @@ module cb_top
     .token_taken   (token_taken),
     .accept_good   (accept_good),
     .accept_bad    (accept_bad),
+    .accept_target (accept_target),
     .export_empty  (export_empty),
     .arb_busy      (arb_busy),
     .err_valid     (err_valid),
     .err_addr      (err_addr),
     .done_valid    (done_valid),
     .done_token    (done_token),
+    .done_target   (done_target),
     .done_stamp    (done_stamp),
     .bank_lat_max  (bank_lat_max),
     .perf_clear    (perf_clear),
@@ -342,7 +351,7 @@ module cb_top
     .op_credit      (op_credit[0]),
     .done_valid     (done_valid[0]),
     .done_token     (done_token[0]),
-    .done_target    (),
+    .done_target    (done_target[3*0 +: 3]),
     .done_stamp     (done_stamp[8*0 +: 8]),
     .perf_clear     (perf_clear),
     .bank_lat_max   (bank_lat_max[8*0 +: 8]),
@@ -378,7 +387,7 @@ module cb_top
     .op_credit      (op_credit[1]),
     .done_valid     (done_valid[1]),
     .done_token     (done_token[1]),
-    .done_target    (),
+    .done_target    (done_target[3*1 +: 3]),
     .done_stamp     (done_stamp[8*1 +: 8]),
     .perf_clear     (perf_clear),
     .bank_lat_max   (bank_lat_max[8*1 +: 8]),
@@ -414,7 +423,7 @@ module cb_top
     .op_credit      (op_credit[2]),
     .done_valid     (done_valid[2]),
     .done_token     (done_token[2]),
-    .done_target    (),
+    .done_target    (done_target[3*2 +: 3]),
     .done_stamp     (done_stamp[8*2 +: 8]),
     .perf_clear     (perf_clear),
     .bank_lat_max   (bank_lat_max[8*2 +: 8]),
@@ -450,7 +459,7 @@ module cb_top
     .op_credit      (op_credit[3]),
     .done_valid     (done_valid[3]),
     .done_token     (done_token[3]),
-    .done_target    (),
+    .done_target    (done_target[3*3 +: 3]),
     .done_stamp     (done_stamp[8*3 +: 8]),
     .perf_clear     (perf_clear),
     .bank_lat_max   (bank_lat_max[8*3 +: 8]),
