@@ -281,7 +281,9 @@ module cb_comp_cache
       tag_index = check_line;
     end
   end
-  assign credit_ok = (credits != 2'd0);
+  // The message in the output flop is not yet taken off the count, so it is
+  // counted here to keep the arbiter's two-entry queue from overflowing.
+  assign credit_ok = (credits != 2'(send));
 
   // --------------------------------------------------------------------------
   // Macros
