@@ -224,13 +224,23 @@ def write_python(path, unorm, srgb, base, slope):
     path.write_text("\n".join(text))
 
 
-def sv_case(name, argument, width, values, digits, default):
-    lines = [f"function automatic logic [{width - 1}:0] {name}(input logic [7:0] {argument});",
-             f"  case ({argument})"]
-    for code, value in enumerate(values):
-        lines.append(f"    8'd{code:<3d} : {name} = {width}'h{value:0{digits}X};")
-    lines.append(f"    default : {name} = {width}'h{default:0{digits}X};")
-    lines.append("  endcase")
+def sv_rom(name, width, values, digits, per_line=8):
+    """A constant vector with entry 0 in the low bits, and a slice of it."""
+    entries = len(values)
+    lines = [f"  {name} = {{"]
+    codes = [f"{width}'h{value:0{digits}X}" for value in reversed(values)]
+    for start in range(0, entries, per_line):
+        tail = "," if start + per_line < entries else ""
+        lines.append("    " + ", ".join(codes[start:start + per_line]) + tail)
+    lines.append("  };")
+    return lines
+
+
+def sv_table(name, argument, width, values, digits):
+    lines = [f"function automatic logic [{width - 1}:0] {name}(input logic [7:0] {argument});"]
+    lines.append(f"  logic [{len(values) * width - 1}:0] rom;")
+    lines += sv_rom("rom", width, values, digits)
+    lines.append(f"  {name} = rom[{argument} * {width} +: {width}];")
     lines.append("endfunction")
     return lines
 
@@ -246,9 +256,9 @@ def write_sv(path, unorm, srgb, base, slope):
         "",
         "// UNORM8 decode",
     ]
-    lines += sv_case("unorm8_decode", "v", 16, unorm, 4, 0)
+    lines += sv_table("unorm8_decode", "v", 16, unorm, 4)
     lines += ["", "// sRGB decode"]
-    lines += sv_case("srgb_decode", "v", 16, srgb, 4, 0)
+    lines += sv_table("srgb_decode", "v", 16, srgb, 4)
     lines += [
         "",
         "// sRGB encode",
@@ -256,14 +266,16 @@ def write_sv(path, unorm, srgb, base, slope):
         f"  logic [{BASE_BITS - 1}:0] base;",
         f"  logic [{SLOPE_BITS - 1}:0] slope;",
         f"  logic [{BASE_BITS}:0] sum;",
-        "  case (h[13:8])",
+        f"  logic [{64 * BASE_BITS - 1}:0] base_rom;",
+        f"  logic [{64 * SLOPE_BITS - 1}:0] slope_rom;",
     ]
-    for index in range(4, 60):
-        lines.append(f"    6'd{index:<2d} : begin base = {BASE_BITS}'d{base[index]:<4d}; "
-                     f"slope = {SLOPE_BITS}'d{slope[index]:<2d}; end")
+    base_rows = [base[index] if 4 <= index < 60 else 0 for index in range(64)]
+    slope_rows = [slope[index] if 4 <= index < 60 else 0 for index in range(64)]
+    lines += sv_rom("base_rom", BASE_BITS, base_rows, 3)
+    lines += sv_rom("slope_rom", SLOPE_BITS, slope_rows, 2)
     lines += [
-        f"    default : begin base = {BASE_BITS}'d0; slope = {SLOPE_BITS}'d0; end",
-        "  endcase",
+        f"  base = base_rom[h[13:8] * {BASE_BITS} +: {BASE_BITS}];",
+        f"  slope = slope_rom[h[13:8] * {SLOPE_BITS} +: {SLOPE_BITS}];",
         f"  sum = {{1'b0, base}} + {BASE_BITS + 1}'(slope * h[7:4]);",
         "  if (h[15] || h[14:10] == 5'd0)",
         "    srgb_encode = 8'd0;",

@@ -6,528 +6,82 @@
 
 // UNORM8 decode
 function automatic logic [15:0] unorm8_decode(input logic [7:0] v);
-  case (v)
-    8'd0   : unorm8_decode = 16'h0000;
-    8'd1   : unorm8_decode = 16'h1C04;
-    8'd2   : unorm8_decode = 16'h2004;
-    8'd3   : unorm8_decode = 16'h2206;
-    8'd4   : unorm8_decode = 16'h2404;
-    8'd5   : unorm8_decode = 16'h2505;
-    8'd6   : unorm8_decode = 16'h2606;
-    8'd7   : unorm8_decode = 16'h2707;
-    8'd8   : unorm8_decode = 16'h2804;
-    8'd9   : unorm8_decode = 16'h2885;
-    8'd10  : unorm8_decode = 16'h2905;
-    8'd11  : unorm8_decode = 16'h2986;
-    8'd12  : unorm8_decode = 16'h2A06;
-    8'd13  : unorm8_decode = 16'h2A87;
-    8'd14  : unorm8_decode = 16'h2B07;
-    8'd15  : unorm8_decode = 16'h2B88;
-    8'd16  : unorm8_decode = 16'h2C04;
-    8'd17  : unorm8_decode = 16'h2C44;
-    8'd18  : unorm8_decode = 16'h2C85;
-    8'd19  : unorm8_decode = 16'h2CC5;
-    8'd20  : unorm8_decode = 16'h2D05;
-    8'd21  : unorm8_decode = 16'h2D45;
-    8'd22  : unorm8_decode = 16'h2D86;
-    8'd23  : unorm8_decode = 16'h2DC6;
-    8'd24  : unorm8_decode = 16'h2E06;
-    8'd25  : unorm8_decode = 16'h2E46;
-    8'd26  : unorm8_decode = 16'h2E87;
-    8'd27  : unorm8_decode = 16'h2EC7;
-    8'd28  : unorm8_decode = 16'h2F07;
-    8'd29  : unorm8_decode = 16'h2F47;
-    8'd30  : unorm8_decode = 16'h2F88;
-    8'd31  : unorm8_decode = 16'h2FC8;
-    8'd32  : unorm8_decode = 16'h3004;
-    8'd33  : unorm8_decode = 16'h3024;
-    8'd34  : unorm8_decode = 16'h3044;
-    8'd35  : unorm8_decode = 16'h3064;
-    8'd36  : unorm8_decode = 16'h3085;
-    8'd37  : unorm8_decode = 16'h30A5;
-    8'd38  : unorm8_decode = 16'h30C5;
-    8'd39  : unorm8_decode = 16'h30E5;
-    8'd40  : unorm8_decode = 16'h3105;
-    8'd41  : unorm8_decode = 16'h3125;
-    8'd42  : unorm8_decode = 16'h3145;
-    8'd43  : unorm8_decode = 16'h3165;
-    8'd44  : unorm8_decode = 16'h3186;
-    8'd45  : unorm8_decode = 16'h31A6;
-    8'd46  : unorm8_decode = 16'h31C6;
-    8'd47  : unorm8_decode = 16'h31E6;
-    8'd48  : unorm8_decode = 16'h3206;
-    8'd49  : unorm8_decode = 16'h3226;
-    8'd50  : unorm8_decode = 16'h3246;
-    8'd51  : unorm8_decode = 16'h3266;
-    8'd52  : unorm8_decode = 16'h3287;
-    8'd53  : unorm8_decode = 16'h32A7;
-    8'd54  : unorm8_decode = 16'h32C7;
-    8'd55  : unorm8_decode = 16'h32E7;
-    8'd56  : unorm8_decode = 16'h3307;
-    8'd57  : unorm8_decode = 16'h3327;
-    8'd58  : unorm8_decode = 16'h3347;
-    8'd59  : unorm8_decode = 16'h3367;
-    8'd60  : unorm8_decode = 16'h3388;
-    8'd61  : unorm8_decode = 16'h33A8;
-    8'd62  : unorm8_decode = 16'h33C8;
-    8'd63  : unorm8_decode = 16'h33E8;
-    8'd64  : unorm8_decode = 16'h3404;
-    8'd65  : unorm8_decode = 16'h3414;
-    8'd66  : unorm8_decode = 16'h3424;
-    8'd67  : unorm8_decode = 16'h3434;
-    8'd68  : unorm8_decode = 16'h3444;
-    8'd69  : unorm8_decode = 16'h3454;
-    8'd70  : unorm8_decode = 16'h3464;
-    8'd71  : unorm8_decode = 16'h3474;
-    8'd72  : unorm8_decode = 16'h3485;
-    8'd73  : unorm8_decode = 16'h3495;
-    8'd74  : unorm8_decode = 16'h34A5;
-    8'd75  : unorm8_decode = 16'h34B5;
-    8'd76  : unorm8_decode = 16'h34C5;
-    8'd77  : unorm8_decode = 16'h34D5;
-    8'd78  : unorm8_decode = 16'h34E5;
-    8'd79  : unorm8_decode = 16'h34F5;
-    8'd80  : unorm8_decode = 16'h3505;
-    8'd81  : unorm8_decode = 16'h3515;
-    8'd82  : unorm8_decode = 16'h3525;
-    8'd83  : unorm8_decode = 16'h3535;
-    8'd84  : unorm8_decode = 16'h3545;
-    8'd85  : unorm8_decode = 16'h3555;
-    8'd86  : unorm8_decode = 16'h3565;
-    8'd87  : unorm8_decode = 16'h3575;
-    8'd88  : unorm8_decode = 16'h3586;
-    8'd89  : unorm8_decode = 16'h3596;
-    8'd90  : unorm8_decode = 16'h35A6;
-    8'd91  : unorm8_decode = 16'h35B6;
-    8'd92  : unorm8_decode = 16'h35C6;
-    8'd93  : unorm8_decode = 16'h35D6;
-    8'd94  : unorm8_decode = 16'h35E6;
-    8'd95  : unorm8_decode = 16'h35F6;
-    8'd96  : unorm8_decode = 16'h3606;
-    8'd97  : unorm8_decode = 16'h3616;
-    8'd98  : unorm8_decode = 16'h3626;
-    8'd99  : unorm8_decode = 16'h3636;
-    8'd100 : unorm8_decode = 16'h3646;
-    8'd101 : unorm8_decode = 16'h3656;
-    8'd102 : unorm8_decode = 16'h3666;
-    8'd103 : unorm8_decode = 16'h3676;
-    8'd104 : unorm8_decode = 16'h3687;
-    8'd105 : unorm8_decode = 16'h3697;
-    8'd106 : unorm8_decode = 16'h36A7;
-    8'd107 : unorm8_decode = 16'h36B7;
-    8'd108 : unorm8_decode = 16'h36C7;
-    8'd109 : unorm8_decode = 16'h36D7;
-    8'd110 : unorm8_decode = 16'h36E7;
-    8'd111 : unorm8_decode = 16'h36F7;
-    8'd112 : unorm8_decode = 16'h3707;
-    8'd113 : unorm8_decode = 16'h3717;
-    8'd114 : unorm8_decode = 16'h3727;
-    8'd115 : unorm8_decode = 16'h3737;
-    8'd116 : unorm8_decode = 16'h3747;
-    8'd117 : unorm8_decode = 16'h3757;
-    8'd118 : unorm8_decode = 16'h3767;
-    8'd119 : unorm8_decode = 16'h3777;
-    8'd120 : unorm8_decode = 16'h3788;
-    8'd121 : unorm8_decode = 16'h3798;
-    8'd122 : unorm8_decode = 16'h37A8;
-    8'd123 : unorm8_decode = 16'h37B8;
-    8'd124 : unorm8_decode = 16'h37C8;
-    8'd125 : unorm8_decode = 16'h37D8;
-    8'd126 : unorm8_decode = 16'h37E8;
-    8'd127 : unorm8_decode = 16'h37F8;
-    8'd128 : unorm8_decode = 16'h3804;
-    8'd129 : unorm8_decode = 16'h380C;
-    8'd130 : unorm8_decode = 16'h3814;
-    8'd131 : unorm8_decode = 16'h381C;
-    8'd132 : unorm8_decode = 16'h3824;
-    8'd133 : unorm8_decode = 16'h382C;
-    8'd134 : unorm8_decode = 16'h3834;
-    8'd135 : unorm8_decode = 16'h383C;
-    8'd136 : unorm8_decode = 16'h3844;
-    8'd137 : unorm8_decode = 16'h384C;
-    8'd138 : unorm8_decode = 16'h3854;
-    8'd139 : unorm8_decode = 16'h385C;
-    8'd140 : unorm8_decode = 16'h3864;
-    8'd141 : unorm8_decode = 16'h386C;
-    8'd142 : unorm8_decode = 16'h3874;
-    8'd143 : unorm8_decode = 16'h387C;
-    8'd144 : unorm8_decode = 16'h3885;
-    8'd145 : unorm8_decode = 16'h388D;
-    8'd146 : unorm8_decode = 16'h3895;
-    8'd147 : unorm8_decode = 16'h389D;
-    8'd148 : unorm8_decode = 16'h38A5;
-    8'd149 : unorm8_decode = 16'h38AD;
-    8'd150 : unorm8_decode = 16'h38B5;
-    8'd151 : unorm8_decode = 16'h38BD;
-    8'd152 : unorm8_decode = 16'h38C5;
-    8'd153 : unorm8_decode = 16'h38CD;
-    8'd154 : unorm8_decode = 16'h38D5;
-    8'd155 : unorm8_decode = 16'h38DD;
-    8'd156 : unorm8_decode = 16'h38E5;
-    8'd157 : unorm8_decode = 16'h38ED;
-    8'd158 : unorm8_decode = 16'h38F5;
-    8'd159 : unorm8_decode = 16'h38FD;
-    8'd160 : unorm8_decode = 16'h3905;
-    8'd161 : unorm8_decode = 16'h390D;
-    8'd162 : unorm8_decode = 16'h3915;
-    8'd163 : unorm8_decode = 16'h391D;
-    8'd164 : unorm8_decode = 16'h3925;
-    8'd165 : unorm8_decode = 16'h392D;
-    8'd166 : unorm8_decode = 16'h3935;
-    8'd167 : unorm8_decode = 16'h393D;
-    8'd168 : unorm8_decode = 16'h3945;
-    8'd169 : unorm8_decode = 16'h394D;
-    8'd170 : unorm8_decode = 16'h3955;
-    8'd171 : unorm8_decode = 16'h395D;
-    8'd172 : unorm8_decode = 16'h3965;
-    8'd173 : unorm8_decode = 16'h396D;
-    8'd174 : unorm8_decode = 16'h3975;
-    8'd175 : unorm8_decode = 16'h397D;
-    8'd176 : unorm8_decode = 16'h3986;
-    8'd177 : unorm8_decode = 16'h398E;
-    8'd178 : unorm8_decode = 16'h3996;
-    8'd179 : unorm8_decode = 16'h399E;
-    8'd180 : unorm8_decode = 16'h39A6;
-    8'd181 : unorm8_decode = 16'h39AE;
-    8'd182 : unorm8_decode = 16'h39B6;
-    8'd183 : unorm8_decode = 16'h39BE;
-    8'd184 : unorm8_decode = 16'h39C6;
-    8'd185 : unorm8_decode = 16'h39CE;
-    8'd186 : unorm8_decode = 16'h39D6;
-    8'd187 : unorm8_decode = 16'h39DE;
-    8'd188 : unorm8_decode = 16'h39E6;
-    8'd189 : unorm8_decode = 16'h39EE;
-    8'd190 : unorm8_decode = 16'h39F6;
-    8'd191 : unorm8_decode = 16'h39FE;
-    8'd192 : unorm8_decode = 16'h3A06;
-    8'd193 : unorm8_decode = 16'h3A0E;
-    8'd194 : unorm8_decode = 16'h3A16;
-    8'd195 : unorm8_decode = 16'h3A1E;
-    8'd196 : unorm8_decode = 16'h3A26;
-    8'd197 : unorm8_decode = 16'h3A2E;
-    8'd198 : unorm8_decode = 16'h3A36;
-    8'd199 : unorm8_decode = 16'h3A3E;
-    8'd200 : unorm8_decode = 16'h3A46;
-    8'd201 : unorm8_decode = 16'h3A4E;
-    8'd202 : unorm8_decode = 16'h3A56;
-    8'd203 : unorm8_decode = 16'h3A5E;
-    8'd204 : unorm8_decode = 16'h3A66;
-    8'd205 : unorm8_decode = 16'h3A6E;
-    8'd206 : unorm8_decode = 16'h3A76;
-    8'd207 : unorm8_decode = 16'h3A7E;
-    8'd208 : unorm8_decode = 16'h3A87;
-    8'd209 : unorm8_decode = 16'h3A8F;
-    8'd210 : unorm8_decode = 16'h3A97;
-    8'd211 : unorm8_decode = 16'h3A9F;
-    8'd212 : unorm8_decode = 16'h3AA7;
-    8'd213 : unorm8_decode = 16'h3AAF;
-    8'd214 : unorm8_decode = 16'h3AB7;
-    8'd215 : unorm8_decode = 16'h3ABF;
-    8'd216 : unorm8_decode = 16'h3AC7;
-    8'd217 : unorm8_decode = 16'h3ACF;
-    8'd218 : unorm8_decode = 16'h3AD7;
-    8'd219 : unorm8_decode = 16'h3ADF;
-    8'd220 : unorm8_decode = 16'h3AE7;
-    8'd221 : unorm8_decode = 16'h3AEF;
-    8'd222 : unorm8_decode = 16'h3AF7;
-    8'd223 : unorm8_decode = 16'h3AFF;
-    8'd224 : unorm8_decode = 16'h3B07;
-    8'd225 : unorm8_decode = 16'h3B0F;
-    8'd226 : unorm8_decode = 16'h3B17;
-    8'd227 : unorm8_decode = 16'h3B1F;
-    8'd228 : unorm8_decode = 16'h3B27;
-    8'd229 : unorm8_decode = 16'h3B2F;
-    8'd230 : unorm8_decode = 16'h3B37;
-    8'd231 : unorm8_decode = 16'h3B3F;
-    8'd232 : unorm8_decode = 16'h3B47;
-    8'd233 : unorm8_decode = 16'h3B4F;
-    8'd234 : unorm8_decode = 16'h3B57;
-    8'd235 : unorm8_decode = 16'h3B5F;
-    8'd236 : unorm8_decode = 16'h3B67;
-    8'd237 : unorm8_decode = 16'h3B6F;
-    8'd238 : unorm8_decode = 16'h3B77;
-    8'd239 : unorm8_decode = 16'h3B7F;
-    8'd240 : unorm8_decode = 16'h3B88;
-    8'd241 : unorm8_decode = 16'h3B90;
-    8'd242 : unorm8_decode = 16'h3B98;
-    8'd243 : unorm8_decode = 16'h3BA0;
-    8'd244 : unorm8_decode = 16'h3BA8;
-    8'd245 : unorm8_decode = 16'h3BB0;
-    8'd246 : unorm8_decode = 16'h3BB8;
-    8'd247 : unorm8_decode = 16'h3BC0;
-    8'd248 : unorm8_decode = 16'h3BC8;
-    8'd249 : unorm8_decode = 16'h3BD0;
-    8'd250 : unorm8_decode = 16'h3BD8;
-    8'd251 : unorm8_decode = 16'h3BE0;
-    8'd252 : unorm8_decode = 16'h3BE8;
-    8'd253 : unorm8_decode = 16'h3BF0;
-    8'd254 : unorm8_decode = 16'h3BF8;
-    8'd255 : unorm8_decode = 16'h3C00;
-    default : unorm8_decode = 16'h0000;
-  endcase
+  logic [4095:0] rom;
+  rom = {
+    16'h3C00, 16'h3BF8, 16'h3BF0, 16'h3BE8, 16'h3BE0, 16'h3BD8, 16'h3BD0, 16'h3BC8,
+    16'h3BC0, 16'h3BB8, 16'h3BB0, 16'h3BA8, 16'h3BA0, 16'h3B98, 16'h3B90, 16'h3B88,
+    16'h3B7F, 16'h3B77, 16'h3B6F, 16'h3B67, 16'h3B5F, 16'h3B57, 16'h3B4F, 16'h3B47,
+    16'h3B3F, 16'h3B37, 16'h3B2F, 16'h3B27, 16'h3B1F, 16'h3B17, 16'h3B0F, 16'h3B07,
+    16'h3AFF, 16'h3AF7, 16'h3AEF, 16'h3AE7, 16'h3ADF, 16'h3AD7, 16'h3ACF, 16'h3AC7,
+    16'h3ABF, 16'h3AB7, 16'h3AAF, 16'h3AA7, 16'h3A9F, 16'h3A97, 16'h3A8F, 16'h3A87,
+    16'h3A7E, 16'h3A76, 16'h3A6E, 16'h3A66, 16'h3A5E, 16'h3A56, 16'h3A4E, 16'h3A46,
+    16'h3A3E, 16'h3A36, 16'h3A2E, 16'h3A26, 16'h3A1E, 16'h3A16, 16'h3A0E, 16'h3A06,
+    16'h39FE, 16'h39F6, 16'h39EE, 16'h39E6, 16'h39DE, 16'h39D6, 16'h39CE, 16'h39C6,
+    16'h39BE, 16'h39B6, 16'h39AE, 16'h39A6, 16'h399E, 16'h3996, 16'h398E, 16'h3986,
+    16'h397D, 16'h3975, 16'h396D, 16'h3965, 16'h395D, 16'h3955, 16'h394D, 16'h3945,
+    16'h393D, 16'h3935, 16'h392D, 16'h3925, 16'h391D, 16'h3915, 16'h390D, 16'h3905,
+    16'h38FD, 16'h38F5, 16'h38ED, 16'h38E5, 16'h38DD, 16'h38D5, 16'h38CD, 16'h38C5,
+    16'h38BD, 16'h38B5, 16'h38AD, 16'h38A5, 16'h389D, 16'h3895, 16'h388D, 16'h3885,
+    16'h387C, 16'h3874, 16'h386C, 16'h3864, 16'h385C, 16'h3854, 16'h384C, 16'h3844,
+    16'h383C, 16'h3834, 16'h382C, 16'h3824, 16'h381C, 16'h3814, 16'h380C, 16'h3804,
+    16'h37F8, 16'h37E8, 16'h37D8, 16'h37C8, 16'h37B8, 16'h37A8, 16'h3798, 16'h3788,
+    16'h3777, 16'h3767, 16'h3757, 16'h3747, 16'h3737, 16'h3727, 16'h3717, 16'h3707,
+    16'h36F7, 16'h36E7, 16'h36D7, 16'h36C7, 16'h36B7, 16'h36A7, 16'h3697, 16'h3687,
+    16'h3676, 16'h3666, 16'h3656, 16'h3646, 16'h3636, 16'h3626, 16'h3616, 16'h3606,
+    16'h35F6, 16'h35E6, 16'h35D6, 16'h35C6, 16'h35B6, 16'h35A6, 16'h3596, 16'h3586,
+    16'h3575, 16'h3565, 16'h3555, 16'h3545, 16'h3535, 16'h3525, 16'h3515, 16'h3505,
+    16'h34F5, 16'h34E5, 16'h34D5, 16'h34C5, 16'h34B5, 16'h34A5, 16'h3495, 16'h3485,
+    16'h3474, 16'h3464, 16'h3454, 16'h3444, 16'h3434, 16'h3424, 16'h3414, 16'h3404,
+    16'h33E8, 16'h33C8, 16'h33A8, 16'h3388, 16'h3367, 16'h3347, 16'h3327, 16'h3307,
+    16'h32E7, 16'h32C7, 16'h32A7, 16'h3287, 16'h3266, 16'h3246, 16'h3226, 16'h3206,
+    16'h31E6, 16'h31C6, 16'h31A6, 16'h3186, 16'h3165, 16'h3145, 16'h3125, 16'h3105,
+    16'h30E5, 16'h30C5, 16'h30A5, 16'h3085, 16'h3064, 16'h3044, 16'h3024, 16'h3004,
+    16'h2FC8, 16'h2F88, 16'h2F47, 16'h2F07, 16'h2EC7, 16'h2E87, 16'h2E46, 16'h2E06,
+    16'h2DC6, 16'h2D86, 16'h2D45, 16'h2D05, 16'h2CC5, 16'h2C85, 16'h2C44, 16'h2C04,
+    16'h2B88, 16'h2B07, 16'h2A87, 16'h2A06, 16'h2986, 16'h2905, 16'h2885, 16'h2804,
+    16'h2707, 16'h2606, 16'h2505, 16'h2404, 16'h2206, 16'h2004, 16'h1C04, 16'h0000
+  };
+  unorm8_decode = rom[v * 16 +: 16];
 endfunction
 
 // sRGB decode
 function automatic logic [15:0] srgb_decode(input logic [7:0] v);
-  case (v)
-    8'd0   : srgb_decode = 16'h0000;
-    8'd1   : srgb_decode = 16'h0CF9;
-    8'd2   : srgb_decode = 16'h10F9;
-    8'd3   : srgb_decode = 16'h1376;
-    8'd4   : srgb_decode = 16'h14F9;
-    8'd5   : srgb_decode = 16'h1637;
-    8'd6   : srgb_decode = 16'h1776;
-    8'd7   : srgb_decode = 16'h185A;
-    8'd8   : srgb_decode = 16'h18F9;
-    8'd9   : srgb_decode = 16'h1998;
-    8'd10  : srgb_decode = 16'h1A37;
-    8'd11  : srgb_decode = 16'h1ADB;
-    8'd12  : srgb_decode = 16'h1B88;
-    8'd13  : srgb_decode = 16'h1C1F;
-    8'd14  : srgb_decode = 16'h1C7F;
-    8'd15  : srgb_decode = 16'h1CE4;
-    8'd16  : srgb_decode = 16'h1D4E;
-    8'd17  : srgb_decode = 16'h1DBD;
-    8'd18  : srgb_decode = 16'h1E32;
-    8'd19  : srgb_decode = 16'h1EAB;
-    8'd20  : srgb_decode = 16'h1F2A;
-    8'd21  : srgb_decode = 16'h1FAE;
-    8'd22  : srgb_decode = 16'h201C;
-    8'd23  : srgb_decode = 16'h2063;
-    8'd24  : srgb_decode = 16'h20AD;
-    8'd25  : srgb_decode = 16'h20FA;
-    8'd26  : srgb_decode = 16'h214A;
-    8'd27  : srgb_decode = 16'h219D;
-    8'd28  : srgb_decode = 16'h21F2;
-    8'd29  : srgb_decode = 16'h224A;
-    8'd30  : srgb_decode = 16'h22A6;
-    8'd31  : srgb_decode = 16'h2304;
-    8'd32  : srgb_decode = 16'h2365;
-    8'd33  : srgb_decode = 16'h23C9;
-    8'd34  : srgb_decode = 16'h2418;
-    8'd35  : srgb_decode = 16'h244D;
-    8'd36  : srgb_decode = 16'h2484;
-    8'd37  : srgb_decode = 16'h24BC;
-    8'd38  : srgb_decode = 16'h24F6;
-    8'd39  : srgb_decode = 16'h2532;
-    8'd40  : srgb_decode = 16'h256F;
-    8'd41  : srgb_decode = 16'h25AD;
-    8'd42  : srgb_decode = 16'h25ED;
-    8'd43  : srgb_decode = 16'h262F;
-    8'd44  : srgb_decode = 16'h2673;
-    8'd45  : srgb_decode = 16'h26B8;
-    8'd46  : srgb_decode = 16'h26FF;
-    8'd47  : srgb_decode = 16'h2747;
-    8'd48  : srgb_decode = 16'h2791;
-    8'd49  : srgb_decode = 16'h27DD;
-    8'd50  : srgb_decode = 16'h2815;
-    8'd51  : srgb_decode = 16'h283D;
-    8'd52  : srgb_decode = 16'h2865;
-    8'd53  : srgb_decode = 16'h288F;
-    8'd54  : srgb_decode = 16'h28B9;
-    8'd55  : srgb_decode = 16'h28E4;
-    8'd56  : srgb_decode = 16'h2910;
-    8'd57  : srgb_decode = 16'h293D;
-    8'd58  : srgb_decode = 16'h296A;
-    8'd59  : srgb_decode = 16'h2999;
-    8'd60  : srgb_decode = 16'h29C9;
-    8'd61  : srgb_decode = 16'h29F9;
-    8'd62  : srgb_decode = 16'h2A2A;
-    8'd63  : srgb_decode = 16'h2A5D;
-    8'd64  : srgb_decode = 16'h2A90;
-    8'd65  : srgb_decode = 16'h2AC4;
-    8'd66  : srgb_decode = 16'h2AF9;
-    8'd67  : srgb_decode = 16'h2B2F;
-    8'd68  : srgb_decode = 16'h2B66;
-    8'd69  : srgb_decode = 16'h2B9E;
-    8'd70  : srgb_decode = 16'h2BD7;
-    8'd71  : srgb_decode = 16'h2C08;
-    8'd72  : srgb_decode = 16'h2C26;
-    8'd73  : srgb_decode = 16'h2C44;
-    8'd74  : srgb_decode = 16'h2C62;
-    8'd75  : srgb_decode = 16'h2C81;
-    8'd76  : srgb_decode = 16'h2CA0;
-    8'd77  : srgb_decode = 16'h2CC0;
-    8'd78  : srgb_decode = 16'h2CE0;
-    8'd79  : srgb_decode = 16'h2D01;
-    8'd80  : srgb_decode = 16'h2D22;
-    8'd81  : srgb_decode = 16'h2D44;
-    8'd82  : srgb_decode = 16'h2D66;
-    8'd83  : srgb_decode = 16'h2D89;
-    8'd84  : srgb_decode = 16'h2DAD;
-    8'd85  : srgb_decode = 16'h2DD0;
-    8'd86  : srgb_decode = 16'h2DF5;
-    8'd87  : srgb_decode = 16'h2E1A;
-    8'd88  : srgb_decode = 16'h2E3F;
-    8'd89  : srgb_decode = 16'h2E65;
-    8'd90  : srgb_decode = 16'h2E8B;
-    8'd91  : srgb_decode = 16'h2EB2;
-    8'd92  : srgb_decode = 16'h2ED9;
-    8'd93  : srgb_decode = 16'h2F01;
-    8'd94  : srgb_decode = 16'h2F2A;
-    8'd95  : srgb_decode = 16'h2F53;
-    8'd96  : srgb_decode = 16'h2F7C;
-    8'd97  : srgb_decode = 16'h2FA7;
-    8'd98  : srgb_decode = 16'h2FD1;
-    8'd99  : srgb_decode = 16'h2FFC;
-    8'd100 : srgb_decode = 16'h3014;
-    8'd101 : srgb_decode = 16'h302A;
-    8'd102 : srgb_decode = 16'h3040;
-    8'd103 : srgb_decode = 16'h3057;
-    8'd104 : srgb_decode = 16'h306E;
-    8'd105 : srgb_decode = 16'h3085;
-    8'd106 : srgb_decode = 16'h309D;
-    8'd107 : srgb_decode = 16'h30B4;
-    8'd108 : srgb_decode = 16'h30CC;
-    8'd109 : srgb_decode = 16'h30E5;
-    8'd110 : srgb_decode = 16'h30FD;
-    8'd111 : srgb_decode = 16'h3116;
-    8'd112 : srgb_decode = 16'h312F;
-    8'd113 : srgb_decode = 16'h3149;
-    8'd114 : srgb_decode = 16'h3162;
-    8'd115 : srgb_decode = 16'h317C;
-    8'd116 : srgb_decode = 16'h3197;
-    8'd117 : srgb_decode = 16'h31B1;
-    8'd118 : srgb_decode = 16'h31CC;
-    8'd119 : srgb_decode = 16'h31E7;
-    8'd120 : srgb_decode = 16'h3203;
-    8'd121 : srgb_decode = 16'h321E;
-    8'd122 : srgb_decode = 16'h323A;
-    8'd123 : srgb_decode = 16'h3257;
-    8'd124 : srgb_decode = 16'h3273;
-    8'd125 : srgb_decode = 16'h3290;
-    8'd126 : srgb_decode = 16'h32AD;
-    8'd127 : srgb_decode = 16'h32CB;
-    8'd128 : srgb_decode = 16'h32E8;
-    8'd129 : srgb_decode = 16'h3306;
-    8'd130 : srgb_decode = 16'h3325;
-    8'd131 : srgb_decode = 16'h3343;
-    8'd132 : srgb_decode = 16'h3362;
-    8'd133 : srgb_decode = 16'h3381;
-    8'd134 : srgb_decode = 16'h33A1;
-    8'd135 : srgb_decode = 16'h33C1;
-    8'd136 : srgb_decode = 16'h33E1;
-    8'd137 : srgb_decode = 16'h3401;
-    8'd138 : srgb_decode = 16'h3411;
-    8'd139 : srgb_decode = 16'h3422;
-    8'd140 : srgb_decode = 16'h3432;
-    8'd141 : srgb_decode = 16'h3443;
-    8'd142 : srgb_decode = 16'h3454;
-    8'd143 : srgb_decode = 16'h3465;
-    8'd144 : srgb_decode = 16'h3476;
-    8'd145 : srgb_decode = 16'h3488;
-    8'd146 : srgb_decode = 16'h3499;
-    8'd147 : srgb_decode = 16'h34AB;
-    8'd148 : srgb_decode = 16'h34BD;
-    8'd149 : srgb_decode = 16'h34CF;
-    8'd150 : srgb_decode = 16'h34E1;
-    8'd151 : srgb_decode = 16'h34F4;
-    8'd152 : srgb_decode = 16'h3506;
-    8'd153 : srgb_decode = 16'h3519;
-    8'd154 : srgb_decode = 16'h352C;
-    8'd155 : srgb_decode = 16'h353F;
-    8'd156 : srgb_decode = 16'h3552;
-    8'd157 : srgb_decode = 16'h3565;
-    8'd158 : srgb_decode = 16'h3578;
-    8'd159 : srgb_decode = 16'h358C;
-    8'd160 : srgb_decode = 16'h35A0;
-    8'd161 : srgb_decode = 16'h35B4;
-    8'd162 : srgb_decode = 16'h35C8;
-    8'd163 : srgb_decode = 16'h35DC;
-    8'd164 : srgb_decode = 16'h35F1;
-    8'd165 : srgb_decode = 16'h3605;
-    8'd166 : srgb_decode = 16'h361A;
-    8'd167 : srgb_decode = 16'h362F;
-    8'd168 : srgb_decode = 16'h3644;
-    8'd169 : srgb_decode = 16'h3659;
-    8'd170 : srgb_decode = 16'h366F;
-    8'd171 : srgb_decode = 16'h3684;
-    8'd172 : srgb_decode = 16'h369A;
-    8'd173 : srgb_decode = 16'h36B0;
-    8'd174 : srgb_decode = 16'h36C6;
-    8'd175 : srgb_decode = 16'h36DC;
-    8'd176 : srgb_decode = 16'h36F2;
-    8'd177 : srgb_decode = 16'h3709;
-    8'd178 : srgb_decode = 16'h3720;
-    8'd179 : srgb_decode = 16'h3736;
-    8'd180 : srgb_decode = 16'h374D;
-    8'd181 : srgb_decode = 16'h3765;
-    8'd182 : srgb_decode = 16'h377C;
-    8'd183 : srgb_decode = 16'h3794;
-    8'd184 : srgb_decode = 16'h37AB;
-    8'd185 : srgb_decode = 16'h37C3;
-    8'd186 : srgb_decode = 16'h37DB;
-    8'd187 : srgb_decode = 16'h37F3;
-    8'd188 : srgb_decode = 16'h3806;
-    8'd189 : srgb_decode = 16'h3812;
-    8'd190 : srgb_decode = 16'h381F;
-    8'd191 : srgb_decode = 16'h382B;
-    8'd192 : srgb_decode = 16'h3838;
-    8'd193 : srgb_decode = 16'h3844;
-    8'd194 : srgb_decode = 16'h3851;
-    8'd195 : srgb_decode = 16'h385E;
-    8'd196 : srgb_decode = 16'h386B;
-    8'd197 : srgb_decode = 16'h3877;
-    8'd198 : srgb_decode = 16'h3885;
-    8'd199 : srgb_decode = 16'h3892;
-    8'd200 : srgb_decode = 16'h389F;
-    8'd201 : srgb_decode = 16'h38AC;
-    8'd202 : srgb_decode = 16'h38BA;
-    8'd203 : srgb_decode = 16'h38C7;
-    8'd204 : srgb_decode = 16'h38D5;
-    8'd205 : srgb_decode = 16'h38E2;
-    8'd206 : srgb_decode = 16'h38F0;
-    8'd207 : srgb_decode = 16'h38FE;
-    8'd208 : srgb_decode = 16'h390C;
-    8'd209 : srgb_decode = 16'h391A;
-    8'd210 : srgb_decode = 16'h3928;
-    8'd211 : srgb_decode = 16'h3936;
-    8'd212 : srgb_decode = 16'h3944;
-    8'd213 : srgb_decode = 16'h3953;
-    8'd214 : srgb_decode = 16'h3961;
-    8'd215 : srgb_decode = 16'h3970;
-    8'd216 : srgb_decode = 16'h397E;
-    8'd217 : srgb_decode = 16'h398D;
-    8'd218 : srgb_decode = 16'h399C;
-    8'd219 : srgb_decode = 16'h39AB;
-    8'd220 : srgb_decode = 16'h39BA;
-    8'd221 : srgb_decode = 16'h39C9;
-    8'd222 : srgb_decode = 16'h39D8;
-    8'd223 : srgb_decode = 16'h39E7;
-    8'd224 : srgb_decode = 16'h39F7;
-    8'd225 : srgb_decode = 16'h3A06;
-    8'd226 : srgb_decode = 16'h3A16;
-    8'd227 : srgb_decode = 16'h3A25;
-    8'd228 : srgb_decode = 16'h3A35;
-    8'd229 : srgb_decode = 16'h3A45;
-    8'd230 : srgb_decode = 16'h3A55;
-    8'd231 : srgb_decode = 16'h3A65;
-    8'd232 : srgb_decode = 16'h3A75;
-    8'd233 : srgb_decode = 16'h3A85;
-    8'd234 : srgb_decode = 16'h3A95;
-    8'd235 : srgb_decode = 16'h3AA5;
-    8'd236 : srgb_decode = 16'h3AB6;
-    8'd237 : srgb_decode = 16'h3AC6;
-    8'd238 : srgb_decode = 16'h3AD7;
-    8'd239 : srgb_decode = 16'h3AE8;
-    8'd240 : srgb_decode = 16'h3AF9;
-    8'd241 : srgb_decode = 16'h3B09;
-    8'd242 : srgb_decode = 16'h3B1A;
-    8'd243 : srgb_decode = 16'h3B2C;
-    8'd244 : srgb_decode = 16'h3B3D;
-    8'd245 : srgb_decode = 16'h3B4E;
-    8'd246 : srgb_decode = 16'h3B5F;
-    8'd247 : srgb_decode = 16'h3B71;
-    8'd248 : srgb_decode = 16'h3B82;
-    8'd249 : srgb_decode = 16'h3B94;
-    8'd250 : srgb_decode = 16'h3BA6;
-    8'd251 : srgb_decode = 16'h3BB8;
-    8'd252 : srgb_decode = 16'h3BCA;
-    8'd253 : srgb_decode = 16'h3BDC;
-    8'd254 : srgb_decode = 16'h3BEE;
-    8'd255 : srgb_decode = 16'h3C00;
-    default : srgb_decode = 16'h0000;
-  endcase
+  logic [4095:0] rom;
+  rom = {
+    16'h3C00, 16'h3BEE, 16'h3BDC, 16'h3BCA, 16'h3BB8, 16'h3BA6, 16'h3B94, 16'h3B82,
+    16'h3B71, 16'h3B5F, 16'h3B4E, 16'h3B3D, 16'h3B2C, 16'h3B1A, 16'h3B09, 16'h3AF9,
+    16'h3AE8, 16'h3AD7, 16'h3AC6, 16'h3AB6, 16'h3AA5, 16'h3A95, 16'h3A85, 16'h3A75,
+    16'h3A65, 16'h3A55, 16'h3A45, 16'h3A35, 16'h3A25, 16'h3A16, 16'h3A06, 16'h39F7,
+    16'h39E7, 16'h39D8, 16'h39C9, 16'h39BA, 16'h39AB, 16'h399C, 16'h398D, 16'h397E,
+    16'h3970, 16'h3961, 16'h3953, 16'h3944, 16'h3936, 16'h3928, 16'h391A, 16'h390C,
+    16'h38FE, 16'h38F0, 16'h38E2, 16'h38D5, 16'h38C7, 16'h38BA, 16'h38AC, 16'h389F,
+    16'h3892, 16'h3885, 16'h3877, 16'h386B, 16'h385E, 16'h3851, 16'h3844, 16'h3838,
+    16'h382B, 16'h381F, 16'h3812, 16'h3806, 16'h37F3, 16'h37DB, 16'h37C3, 16'h37AB,
+    16'h3794, 16'h377C, 16'h3765, 16'h374D, 16'h3736, 16'h3720, 16'h3709, 16'h36F2,
+    16'h36DC, 16'h36C6, 16'h36B0, 16'h369A, 16'h3684, 16'h366F, 16'h3659, 16'h3644,
+    16'h362F, 16'h361A, 16'h3605, 16'h35F1, 16'h35DC, 16'h35C8, 16'h35B4, 16'h35A0,
+    16'h358C, 16'h3578, 16'h3565, 16'h3552, 16'h353F, 16'h352C, 16'h3519, 16'h3506,
+    16'h34F4, 16'h34E1, 16'h34CF, 16'h34BD, 16'h34AB, 16'h3499, 16'h3488, 16'h3476,
+    16'h3465, 16'h3454, 16'h3443, 16'h3432, 16'h3422, 16'h3411, 16'h3401, 16'h33E1,
+    16'h33C1, 16'h33A1, 16'h3381, 16'h3362, 16'h3343, 16'h3325, 16'h3306, 16'h32E8,
+    16'h32CB, 16'h32AD, 16'h3290, 16'h3273, 16'h3257, 16'h323A, 16'h321E, 16'h3203,
+    16'h31E7, 16'h31CC, 16'h31B1, 16'h3197, 16'h317C, 16'h3162, 16'h3149, 16'h312F,
+    16'h3116, 16'h30FD, 16'h30E5, 16'h30CC, 16'h30B4, 16'h309D, 16'h3085, 16'h306E,
+    16'h3057, 16'h3040, 16'h302A, 16'h3014, 16'h2FFC, 16'h2FD1, 16'h2FA7, 16'h2F7C,
+    16'h2F53, 16'h2F2A, 16'h2F01, 16'h2ED9, 16'h2EB2, 16'h2E8B, 16'h2E65, 16'h2E3F,
+    16'h2E1A, 16'h2DF5, 16'h2DD0, 16'h2DAD, 16'h2D89, 16'h2D66, 16'h2D44, 16'h2D22,
+    16'h2D01, 16'h2CE0, 16'h2CC0, 16'h2CA0, 16'h2C81, 16'h2C62, 16'h2C44, 16'h2C26,
+    16'h2C08, 16'h2BD7, 16'h2B9E, 16'h2B66, 16'h2B2F, 16'h2AF9, 16'h2AC4, 16'h2A90,
+    16'h2A5D, 16'h2A2A, 16'h29F9, 16'h29C9, 16'h2999, 16'h296A, 16'h293D, 16'h2910,
+    16'h28E4, 16'h28B9, 16'h288F, 16'h2865, 16'h283D, 16'h2815, 16'h27DD, 16'h2791,
+    16'h2747, 16'h26FF, 16'h26B8, 16'h2673, 16'h262F, 16'h25ED, 16'h25AD, 16'h256F,
+    16'h2532, 16'h24F6, 16'h24BC, 16'h2484, 16'h244D, 16'h2418, 16'h23C9, 16'h2365,
+    16'h2304, 16'h22A6, 16'h224A, 16'h21F2, 16'h219D, 16'h214A, 16'h20FA, 16'h20AD,
+    16'h2063, 16'h201C, 16'h1FAE, 16'h1F2A, 16'h1EAB, 16'h1E32, 16'h1DBD, 16'h1D4E,
+    16'h1CE4, 16'h1C7F, 16'h1C1F, 16'h1B88, 16'h1ADB, 16'h1A37, 16'h1998, 16'h18F9,
+    16'h185A, 16'h1776, 16'h1637, 16'h14F9, 16'h1376, 16'h10F9, 16'h0CF9, 16'h0000
+  };
+  srgb_decode = rom[v * 16 +: 16];
 endfunction
 
 // sRGB encode
@@ -535,65 +89,30 @@ function automatic logic [7:0] srgb_encode(input logic [15:0] h);
   logic [11:0] base;
   logic [4:0] slope;
   logic [12:0] sum;
-  case (h[13:8])
-    6'd4  : begin base = 12'd3   ; slope = 5'd0 ; end
-    6'd5  : begin base = 12'd4   ; slope = 5'd0 ; end
-    6'd6  : begin base = 12'd5   ; slope = 5'd0 ; end
-    6'd7  : begin base = 12'd6   ; slope = 5'd0 ; end
-    6'd8  : begin base = 12'd6   ; slope = 5'd0 ; end
-    6'd9  : begin base = 12'd16  ; slope = 5'd0 ; end
-    6'd10 : begin base = 12'd16  ; slope = 5'd0 ; end
-    6'd11 : begin base = 12'd16  ; slope = 5'd0 ; end
-    6'd12 : begin base = 12'd16  ; slope = 5'd0 ; end
-    6'd13 : begin base = 12'd16  ; slope = 5'd0 ; end
-    6'd14 : begin base = 12'd19  ; slope = 5'd0 ; end
-    6'd15 : begin base = 12'd25  ; slope = 5'd1 ; end
-    6'd16 : begin base = 12'd32  ; slope = 5'd0 ; end
-    6'd17 : begin base = 12'd32  ; slope = 5'd0 ; end
-    6'd18 : begin base = 12'd44  ; slope = 5'd1 ; end
-    6'd19 : begin base = 12'd48  ; slope = 5'd0 ; end
-    6'd20 : begin base = 12'd58  ; slope = 5'd1 ; end
-    6'd21 : begin base = 12'd70  ; slope = 5'd1 ; end
-    6'd22 : begin base = 12'd83  ; slope = 5'd1 ; end
-    6'd23 : begin base = 12'd96  ; slope = 5'd0 ; end
-    6'd24 : begin base = 12'd117 ; slope = 5'd1 ; end
-    6'd25 : begin base = 12'd139 ; slope = 5'd1 ; end
-    6'd26 : begin base = 12'd167 ; slope = 5'd1 ; end
-    6'd27 : begin base = 12'd189 ; slope = 5'd1 ; end
-    6'd28 : begin base = 12'd209 ; slope = 5'd3 ; end
-    6'd29 : begin base = 12'd254 ; slope = 5'd2 ; end
-    6'd30 : begin base = 12'd290 ; slope = 5'd2 ; end
-    6'd31 : begin base = 12'd322 ; slope = 5'd2 ; end
-    6'd32 : begin base = 12'd358 ; slope = 5'd3 ; end
-    6'd33 : begin base = 12'd412 ; slope = 5'd3 ; end
-    6'd34 : begin base = 12'd458 ; slope = 5'd3 ; end
-    6'd35 : begin base = 12'd501 ; slope = 5'd3 ; end
-    6'd36 : begin base = 12'd545 ; slope = 5'd5 ; end
-    6'd37 : begin base = 12'd620 ; slope = 5'd4 ; end
-    6'd38 : begin base = 12'd684 ; slope = 5'd4 ; end
-    6'd39 : begin base = 12'd748 ; slope = 5'd3 ; end
-    6'd40 : begin base = 12'd804 ; slope = 5'd6 ; end
-    6'd41 : begin base = 12'd906 ; slope = 5'd5 ; end
-    6'd42 : begin base = 12'd989 ; slope = 5'd5 ; end
-    6'd43 : begin base = 12'd1064; slope = 5'd5 ; end
-    6'd44 : begin base = 12'd1144; slope = 5'd8 ; end
-    6'd45 : begin base = 12'd1278; slope = 5'd7 ; end
-    6'd46 : begin base = 12'd1389; slope = 5'd7 ; end
-    6'd47 : begin base = 12'd1500; slope = 5'd6 ; end
-    6'd48 : begin base = 12'd1599; slope = 5'd11; end
-    6'd49 : begin base = 12'd1772; slope = 5'd10; end
-    6'd50 : begin base = 12'd1930; slope = 5'd9 ; end
-    6'd51 : begin base = 12'd2072; slope = 5'd8 ; end
-    6'd52 : begin base = 12'd2204; slope = 5'd15; end
-    6'd53 : begin base = 12'd2443; slope = 5'd13; end
-    6'd54 : begin base = 12'd2648; slope = 5'd12; end
-    6'd55 : begin base = 12'd2837; slope = 5'd11; end
-    6'd56 : begin base = 12'd3016; slope = 5'd20; end
-    6'd57 : begin base = 12'd3336; slope = 5'd17; end
-    6'd58 : begin base = 12'd3615; slope = 5'd15; end
-    6'd59 : begin base = 12'd3861; slope = 5'd15; end
-    default : begin base = 12'd0; slope = 5'd0; end
-  endcase
+  logic [767:0] base_rom;
+  logic [319:0] slope_rom;
+  base_rom = {
+    12'h000, 12'h000, 12'h000, 12'h000, 12'hF15, 12'hE1F, 12'hD08, 12'hBC8,
+    12'hB15, 12'hA58, 12'h98B, 12'h89C, 12'h818, 12'h78A, 12'h6EC, 12'h63F,
+    12'h5DC, 12'h56D, 12'h4FE, 12'h478, 12'h428, 12'h3DD, 12'h38A, 12'h324,
+    12'h2EC, 12'h2AC, 12'h26C, 12'h221, 12'h1F5, 12'h1CA, 12'h19C, 12'h166,
+    12'h142, 12'h122, 12'h0FE, 12'h0D1, 12'h0BD, 12'h0A7, 12'h08B, 12'h075,
+    12'h060, 12'h053, 12'h046, 12'h03A, 12'h030, 12'h02C, 12'h020, 12'h020,
+    12'h019, 12'h013, 12'h010, 12'h010, 12'h010, 12'h010, 12'h010, 12'h006,
+    12'h006, 12'h005, 12'h004, 12'h003, 12'h000, 12'h000, 12'h000, 12'h000
+  };
+  slope_rom = {
+    5'h00, 5'h00, 5'h00, 5'h00, 5'h0F, 5'h0F, 5'h11, 5'h14,
+    5'h0B, 5'h0C, 5'h0D, 5'h0F, 5'h08, 5'h09, 5'h0A, 5'h0B,
+    5'h06, 5'h07, 5'h07, 5'h08, 5'h05, 5'h05, 5'h05, 5'h06,
+    5'h03, 5'h04, 5'h04, 5'h05, 5'h03, 5'h03, 5'h03, 5'h03,
+    5'h02, 5'h02, 5'h02, 5'h03, 5'h01, 5'h01, 5'h01, 5'h01,
+    5'h00, 5'h01, 5'h01, 5'h01, 5'h00, 5'h01, 5'h00, 5'h00,
+    5'h01, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00,
+    5'h00, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00, 5'h00
+  };
+  base = base_rom[h[13:8] * 12 +: 12];
+  slope = slope_rom[h[13:8] * 5 +: 5];
   sum = {1'b0, base} + 13'(slope * h[7:4]);
   if (h[15] || h[14:10] == 5'd0)
     srgb_encode = 8'd0;
