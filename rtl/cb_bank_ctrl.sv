@@ -156,7 +156,7 @@ module cb_bank_ctrl
     logic [1:0][WAY_W-1:0] way;
   } entry_t;
 
-  function automatic entry_t prepare(input bank_op_t op, input logic [11:0] time_in,
+  function automatic entry_t prepare(input bank_op_t fragment_op, input logic [11:0] time_in,
                                      input logic wide, input logic claimed);
     entry_t     e;
     logic       line_half;
@@ -165,18 +165,18 @@ module cb_bank_ctrl
     logic [2:0] dst_frag;
 
     e            = '0;
-    e.op         = op;
+    e.op         = fragment_op;
     e.time_in    = time_in;
     e.claimed    = claimed;
     e.wide       = wide;
-    e.word       = wide ? op.quad[2:0] : op.quad[3:1];
-    e.half       = wide ? 1'b0 : op.quad[0];
-    e.need_src   = (op.kind == OP_BLEND) && !op.fresh;
-    e.need_dst   = (op.kind == OP_BLEND);
-    line_half    = wide && op.quad[3];
-    src_frag     = op.src_frag;
-    dst_frag     = op.dst_frag;
-    claim_active = op.claim && !claimed && (op.kind != OP_TOKEN);
+    e.word       = wide ? fragment_op.quad[2:0] : fragment_op.quad[3:1];
+    e.half       = wide ? 1'b0 : fragment_op.quad[0];
+    e.need_src   = (fragment_op.kind == OP_BLEND) && !fragment_op.fresh;
+    e.need_dst   = (fragment_op.kind == OP_BLEND);
+    line_half    = wide && fragment_op.quad[3];
+    src_frag     = fragment_op.src_frag;
+    dst_frag     = fragment_op.dst_frag;
+    claim_active = fragment_op.claim && !claimed && (fragment_op.kind != OP_TOKEN);
 
     // A claim needs the fragment-0 lines, and only a split of a claimed
     // RGBA16F pixel (or of three distinct RGBA8 lines) needs a second pass.
@@ -222,8 +222,8 @@ module cb_bank_ctrl
       e.plan.held_slot[s] = e.plan.use_slot[s] && !e.plan.two_pass
                          && ((e.need_src && e.plan.src_b == 1'(s))
                           || (e.need_dst && e.plan.dst_b == 1'(s)));
-      e.plan.set_slot[s]  = op.tile[3:0] ^ op.tile[7:4]
-                         ^ {e.plan.half_slot[s], e.plan.frag_slot[s]} ^ {op.target, 1'b0};
+      e.plan.set_slot[s]  = fragment_op.tile[3:0] ^ fragment_op.tile[7:4]
+                         ^ {e.plan.half_slot[s], e.plan.frag_slot[s]} ^ {fragment_op.target, 1'b0};
     end
     prepare = e;
   endfunction
@@ -414,19 +414,30 @@ module cb_bank_ctrl
   logic              scan_step;
   logic              token_start;
   logic              token_finish;
+  logic [LINE_W-1:0] scan_next;
+  logic              scan_valid;
+  logic              scan_dirty;
+  logic [26:0]       scan_tag;
+  logic [15:0]       scan_written;
 
   always_comb begin
     scan_match = 1'b0;
     case (candidate.op.cmd)
       CMD_FLUSH, CMD_INVALIDATE: scan_match = 1'b1;
       CMD_FAST_CLEAR, CMD_TARGET_INVALIDATE:
-        scan_match = (line_tag[scan_line][26:24] == candidate.op.target);
+        scan_match = (scan_tag[26:24] == candidate.op.target);
       default: scan_match = 1'b0;
     endcase
-    scan_match      = scan_match && line_valid[scan_line];
-    scan_write_back = scan_match && line_dirty[scan_line] && (candidate.op.cmd != CMD_FAST_CLEAR);
+    scan_match      = scan_match && scan_valid;
+    scan_write_back = scan_match && scan_dirty && (candidate.op.cmd != CMD_FAST_CLEAR);
     scan_invalidate = scan_match && (candidate.op.cmd != CMD_FLUSH);
     scan_step       = (token_state == TK_SCAN) && (!scan_write_back || queue_space != 3'd0);
+
+    if (token_state == TK_IDLE) begin
+      scan_next = '0;
+    end else begin
+      scan_next = scan_line + LINE_W'(scan_step);
+    end
 
     token_start  = (token_state == TK_IDLE) && candidate_valid && is_token
                 && (read_ptr == lookup_ptr) && !pipe_busy && (fill_free == 2'b11);
@@ -434,6 +445,16 @@ module cb_bank_ctrl
     token_done   = token_finish;
     token_target = candidate.op.target;
     token_stamp  = candidate.op.stamp;
+  end
+
+  // The scanned line's state is read a clock ahead. Only the scan itself
+  // changes tags, validity and dirt while a command runs: the queue is
+  // drained, no fill is out and the pipe is empty before it starts.
+  always_ff @(posedge clk) begin
+    scan_valid   <= line_valid[scan_next];
+    scan_dirty   <= line_dirty[scan_next];
+    scan_tag     <= line_tag[scan_next];
+    scan_written <= line_written[scan_next];
   end
 
   // Write-backs, packed into the low port first
@@ -447,10 +468,10 @@ module cb_bank_ctrl
     end
     if (token_state == TK_SCAN) begin
       push_valid[0]   = scan_step && scan_write_back;
-      push_key[0]     = line_tag[scan_line];
+      push_key[0]     = scan_tag;
       push_set[0]     = 4'(scan_line / LINE_W'(WAYS));
       push_way[0]     = WAY_W'(scan_line % LINE_W'(WAYS));
-      push_written[0] = line_written[scan_line];
+      push_written[0] = scan_written;
     end else if (commit) begin
       if (victim_dirty[0]) begin
         push_valid[0] = 1'b1;
@@ -741,11 +762,11 @@ module cb_bank_ctrl
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
-      automatic int          set     = l / WAYS;
-      automatic int          way     = l % WAYS;
-      automatic logic [4:0]  count   = line_count[l];
-      automatic logic [15:0] written = line_written[l];
-      automatic logic [1:0]  held    = 2'd0;
+      automatic logic [3:0]       set     = 4'(l / WAYS);
+      automatic logic [WAY_W-1:0] way     = WAY_W'(l % WAYS);
+      automatic logic [4:0]       count   = line_count[l];
+      automatic logic [15:0]      written = line_written[l];
+      automatic logic [1:0]       held    = 2'd0;
 
       // Releases come from flops, and the late holds of the lookup only
       // pick one of three sums formed from them
