@@ -1,0 +1,58 @@
+# ============================================================================
+# cb_comp.cfg.tcl
+# Compression partition settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_top        cb_comp
+set synth_blackboxes {}
+set synth_effort     medium
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization    0.53
+set aspect_ratio   1.0
+set macro_style    columns
+set macro_halo     2.0
+set macro_halo_x   2.0
+
+# The CMask macro heads the west column, next to the quad descriptor pins.
+set west_first_master fakeregfile_64x64
+
+# Quad descriptors enter from the export stage on the north edge. Every
+# other pin faces the middle channel.
+set pin_sides {
+  qd*  top
+  *    bottom
+}
+set pin_spans      {}
+set clock_side     bottom
+set pin_hor_layers M4
+set pin_ver_layers M5
+set pin_ver_layer  M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid_top_layer  M5
+set strap_width     0.12
+set strap_spacing   0.072
+set strap_pitch     5.4
+set strap_offset    1.5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains  4
+set scan_band    6.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set min_route_layer M2
+set max_route_layer M5
+set place_density   0.68
+set place_seed      1

@@ -1,0 +1,81 @@
+# ============================================================================
+# cb_top.cfg.tcl
+# Top-level settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_top        cb_top
+set synth_blackboxes {cb_bank cb_comp}
+set synth_effort     medium
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization    0.53
+set aspect_ratio   1.3
+set macro_style    slots
+set channel        10.0
+set strip_height   12.0
+set core_slot_width 40.0
+set macro_halo     1.0
+set macro_halo_x   1.0
+
+# Partitions by row, west to east. Every bank's pins face the middle channel.
+set slots {
+  u_bank0 1 R0
+  u_comp  1 R0
+  u_bank1 1 MY
+  u_bank2 2 MX
+  u_bank3 2 R180
+}
+
+set keepout_size   30.0
+set keepout_halo   4.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+set pin_sides {
+  ex_*    top
+  axi_*   bottom
+  reg_*   left
+  scan_*  left
+  rst_n   left
+}
+# The AXI pins sit under the core slot, where the arbiter is placed.
+set pin_spans {
+  axi_*   {0.72 1.00}
+}
+set clock_side     top
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_ver_layer  M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set grid_top_layer M9
+
+# layer  width  spacing  pitch  offset
+set top_straps {
+  M5     0.120  0.072    5.4    1.5
+  M6     0.288  0.096    10.8   2.0
+  M7     0.544  0.192    10.8   4.0
+  M8     1.600  1.600    43.2   8.0
+  M9     1.600  1.600    43.2   8.0
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The partitions stitch their own chains.
+set scan_chains  4
+set scan_band    10.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set min_route_layer M2
+set max_route_layer M7
+set place_density   0.60
+set place_seed      1

@@ -1,0 +1,92 @@
+# ============================================================================
+# ci_checks.tcl
+# Constraint, macro and supply checks on a placed level
+# ============================================================================
+
+source flow/setup.tcl
+load_checkpoint $::env(STAGE)
+
+set block    [ord::get_db_block]
+set failures {}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+with_output_to_variable gaps {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}
+if {[string trim $gaps] ne ""} {
+  puts $gaps
+  lappend failures "constraints leave endpoints or clocks open"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# A macro must be fixed, lie inside the core on the manufacturing grid, and
+# overlap no other macro.
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name leaves the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach {other other_box} $boxes {
+    if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+        [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+      lappend failures "macro $name overlaps $other"
+    }
+  }
+  lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+if {$open} {
+  lappend failures "$open supply pins are not connected"
+}
+# Before legalization the cells do not yet sit on the rails, so the grid is
+# checked as a floorplan grid.
+set grid_options {}
+if {$::env(STAGE) ne "place"} {
+  set grid_options -floorplanning
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
+    lappend failures "supply net $net: $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+foreach failure $failures {
+  puts "CHECK FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "CHECK PASS $level $::env(STAGE)"

@@ -1,0 +1,292 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro and pin placement, rows and taps
+# ============================================================================
+
+source flow/setup.tcl
+
+read_verilog $results/synth.v
+link_design $synth_top
+read_sdc constraints/$level.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  lassign [master_size $inst] width height
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $width * $height}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+set by_name {}
+foreach inst $macros {
+  dict set by_name [$inst getName] $inst
+}
+set macros [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+
+# Column macros are split between the west and east edges before the
+# outline is sized. The master named in the settings heads the west column.
+if {$macro_style eq "columns"} {
+  set column(west) {}
+  set column(east) {}
+  set column_height(west) 0.0
+  set column_height(east) 0.0
+  foreach inst $macros {
+    lassign [master_size $inst] macro_width macro_height
+    if {[[$inst getMaster] getName] eq $west_first_master} {
+      set column(west) [linsert $column(west) 0 $inst]
+      set side west
+    } elseif {[llength $column(west)] <= [llength $column(east)]} {
+      lappend column(west) $inst
+      set side west
+    } else {
+      lappend column(east) $inst
+      set side east
+    }
+    set column_height($side) [expr {$column_height($side) + $macro_height + 2 * $macro_halo}]
+  }
+}
+
+if {$macro_style eq "slots"} {
+  # The top is a slot grid. Row one holds the partitions under the export
+  # strip, row two those above the AXI strip, and the middle channel runs
+  # between them. Row two leaves the east end to the top's own logic and
+  # the keep-out. Row one aligns its pin edges on the middle channel, and
+  # row two likewise from below.
+  set row_width(1) $channel
+  set row_width(2) $channel
+  set slot_row_height(1) 0.0
+  set slot_row_height(2) 0.0
+  set partition_area 0.0
+  foreach {name row orientation} $slots {
+    lassign [master_size [$block findInst $name]] slot_width slot_height
+    set slot_x($name) $row_width($row)
+    set row_width($row)  [expr {$row_width($row) + $slot_width + $channel}]
+    set slot_row_height($row) [expr {max($slot_row_height($row), $slot_height)}]
+    set partition_area   [expr {$partition_area + ($slot_width + $channel) * ($slot_height + $channel)}]
+  }
+  set keepout_side [expr {$keepout_size + 2 * $keepout_halo}]
+  set width [expr {max($row_width(1), $row_width(2) + $core_slot_width + $keepout_side)}]
+  set height [expr {$width / $aspect_ratio}]
+
+  # The top's own cells take the strips, the channels and the core slot at
+  # the chosen utilization. Where the outline leaves them too little room,
+  # it grows in height.
+  set own_area [expr {$width * $height - $partition_area - $keepout_side * $keepout_side}]
+  set need     [expr {$cell_area / $utilization}]
+  if {$own_area < $need} {
+    set height [expr {$height + ($need - $own_area) / $width}]
+  }
+  set least_height [expr {$slot_row_height(1) + $slot_row_height(2) + $channel + 2 * $strip_height}]
+  set height [expr {max($height, $least_height)}]
+
+  set width    [snap_up $width  $site_width]
+  set height   [snap_up $height $row_height]
+  set die      [list 0 0 $width $height]
+  set core_box $die
+
+  set strip    [expr {($height - $slot_row_height(1) - $slot_row_height(2) - $channel) / 2}]
+  set middle_y [expr {$strip + $slot_row_height(2)}]
+} else {
+  # A partition is sized so that cells and macros fill the chosen share of
+  # its core, and stretched where its macro arrangement needs more room.
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set width  [expr {sqrt($core_area / $aspect_ratio)}]
+  set height [expr {$width * $aspect_ratio}]
+
+  set least_width  0.0
+  set least_height 0.0
+  if {$macro_style eq "pairs"} {
+    foreach inst $macros {
+      lassign [master_size $inst] macro_width macro_height
+      set least_width [expr {$least_width + $macro_width + $pair_channel / 2 + $macro_halo_x}]
+    }
+  } elseif {$macro_style eq "columns"} {
+    set least_height [expr {max($column_height(west), $column_height(east))}]
+  }
+  if {$height < $least_height} {
+    set height $least_height
+    set width  [expr {$core_area / $height}]
+  }
+  if {$width < $least_width} {
+    set width  $least_width
+    set height [expr {$core_area / $width}]
+  }
+  set width    [snap_up $width  $site_width]
+  set height   [snap_up $height $row_height]
+  set die      [list 0 0 $width $height]
+  set core_box $die
+}
+
+initialize_floorplan -die_area $die -core_area $core_box -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+lassign $core_box core_x1 core_y1 core_x2 core_y2
+set start_utilization [expr {($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]
+puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100 * $start_utilization}]]
+
+# ============================================================================
+# Macros
+# ============================================================================
+if {$macro_style eq "slots"} {
+  foreach {name row orientation} $slots {
+    lassign [master_size [$block findInst $name]] slot_width slot_height
+    if {$row == 1} {
+      set y [expr {$middle_y + $channel}]
+    } else {
+      set y [expr {$middle_y - $slot_height}]
+    }
+    place_macro -macro_name $name -orientation $orientation \
+      -location [list [snap_down $slot_x($name) $site_width] [snap_down $y $row_height]]
+  }
+
+  # ----------------------------------------------------------------------------
+  # Keep-out of the thermal and process monitor
+  # ----------------------------------------------------------------------------
+  # The monitor and its halo sit on the east edge with their centre a third
+  # of the way up, and block cells and the layers up to M7.
+  set centre_y [expr {$height / 3}]
+  set keepout [list \
+    [expr {round(($width - $keepout_side) * $dbu)}] \
+    [expr {round(($centre_y - $keepout_side / 2) * $dbu)}] \
+    [expr {round($width * $dbu)}] \
+    [expr {round(($centre_y + $keepout_side / 2) * $dbu)}]]
+  odb::dbBlockage_create $block {*}$keepout
+  foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$keepout
+  }
+
+  # Rows that cross the keep-out end at its west side, so that no tap or end
+  # cap is placed inside it.
+  lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2} {
+      continue
+    }
+    set row_site [$row getSite]
+    set sites    [expr {($keepout_x1 - [$box xMin]) / [$row_site getWidth]}]
+    lassign [$row getOrigin] row_x row_y
+    set row_name   [$row getName]
+    set row_orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $row_site $row_x $row_y $row_orient HORIZONTAL \
+      $sites [$row_site getWidth]
+  }
+}
+
+# Every macro has its signal pins on its west edge in R0. Mirrored partners
+# (MY, R180) have them on the east edge.
+if {$macro_style eq "pairs"} {
+  # Pairs stand upright on the north edge. The left macro of a pair is
+  # mirrored so that both pin edges face the channel between them, which
+  # runs south from the edge into the logic.
+  set pairs [expr {([llength $macros] + 1) / 2}]
+  lassign [master_size [lindex $macros 0]] macro_width macro_height
+  set pair_width [expr {2 * $macro_width + $pair_channel}]
+  set gap [expr {($width - $pairs * $pair_width) / ($pairs + 1)}]
+  set y   [snap_down [expr {$height - $macro_height}] $row_height]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    set x [snap_down [expr {$gap + $pair * ($pair_width + $gap)}] $site_width]
+    set left  [lindex $macros [expr {2 * $pair}]]
+    set right [lindex $macros [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
+    if {$right ne ""} {
+      set x [snap_down [expr {$x + $macro_width + $pair_channel}] $site_width]
+      place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0
+    }
+  }
+} elseif {$macro_style eq "columns"} {
+  # Macros stand upright on the west and east edges, stacked from the north
+  # edge down, each with its pin edge facing the logic. Neighbours in a
+  # column are mirrored about the row between them.
+  foreach side {west east} {
+    set top $height
+    set flip 0
+    foreach inst $column($side) {
+      lassign [master_size $inst] macro_width macro_height
+      set y [snap_down [expr {$top - $macro_height}] $row_height]
+      if {$side eq "west"} {
+        set x 0.0
+        set orientation [expr {$flip ? "R180" : "MY"}]
+      } else {
+        set x [snap_down [expr {$width - $macro_width}] $site_width]
+        set orientation [expr {$flip ? "MX" : "R0"}]
+      }
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      set top  [expr {$y - 2 * $macro_halo}]
+      set flip [expr {!$flip}]
+    }
+  }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+# Every interface has its own edge, or a stretch of it given as shares of
+# the edge's length from its west or south end. The clock pin stands at the
+# centre of its edge, where the tree starts.
+set placed_ports {}
+foreach {pattern side} $pin_sides {
+  set names {}
+  foreach port [get_ports $pattern] {
+    set name [get_full_name $port]
+    if {$name ni $placed_ports && $name ne "clk"} {
+      lappend names $name
+      lappend placed_ports $name
+    }
+  }
+  if {![llength $names]} {
+    continue
+  }
+  set region $side:*
+  if {[dict exists $pin_spans $pattern]} {
+    lassign [dict get $pin_spans $pattern] start end
+    set length [expr {$side in {top bottom} ? $width : $height}]
+    set region [format "%s:%.3f-%.3f" $side [expr {$start * $length}] [expr {$end * $length}]]
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+}
+
+set clock_x [expr {$width / 2}]
+set clock_y [expr {$clock_side eq "top" ? $height : 0.0}]
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x $clock_y] -force_to_die_boundary
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+# The horizontal halo takes half a pair channel, so that no short row piece
+# without a tap is left between the macros of a pair.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
+
+save_checkpoint floorplan 1

@@ -1,0 +1,102 @@
+# ============================================================================
+# platform.tcl
+# ASAP7 libraries, layers and cells for every level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit location
+# ----------------------------------------------------------------------------
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $lef_dir/fakeregfile_128x64.lef \
+  $lef_dir/fakeregfile_64x64.lef]
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+# LVT is the main flavour and comes first, so that flops, tie cells and clock
+# buffers are taken from it. The cell libraries are in ps and fF, the macro
+# views in ns and pF, so the macros are read last.
+set flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+
+proc corner_libs {corner} {
+  global lib_dir flavours vt_names
+  set files {}
+  foreach flavour $flavours {
+    set vt [dict get $vt_names $flavour]
+    foreach group {AO INVBUF OA SIMPLE} {
+      set stamp [dict get {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} $group]
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+set slow_libs    [corner_libs SS]
+set typical_libs [corner_libs TT]
+set fast_libs    [corner_libs FF]
+set macro_libs [list \
+  $lib_dir/fakeregfile_128x64.lib \
+  $lib_dir/fakeregfile_64x64.lib]
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and scan flops, clock gates and latches are
+# placed by the flow or the RTL only. The fractional-drive cells are barred
+# for pin access, as the kit's reference flow does.
+set dont_use {
+  DFFHQx4_* DFFLQ* SDF* ICG* DHL* DLL*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
+
+set site        asap7sc7p5t
+set tap_cell    TAPCELL_ASAP7_75t_L
+set tie_high    {TIEHIx1_ASAP7_75t_L H}
+set tie_low     {TIELOx1_ASAP7_75t_L L}
+set port_driver BUFx2_ASAP7_75t_L
+set filler_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# Every plain flop that synthesis may give has a scan twin of the same drive
+# and flavour. Both store the data inverted at QN.
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_masters {}
+foreach twin [dict values $scan_twins] {
+  foreach flavour {L R SL} {
+    lappend scan_masters ${twin}_ASAP7_75t_$flavour
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set row_height 0.270
+set site_width 0.054
+set layer_pitch {
+  M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048
+  M6 0.064 M7 0.064 M8 0.080 M9 0.080
+}
