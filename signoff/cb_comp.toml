@@ -41,3 +41,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after the floorplan; the RTL ties scan_out low"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Each side of a partition crossing keeps 40% of the period between its port
+# flop and its pin; the remaining 60% (566 ps) lies outside this partition.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+against   = "mean"

@@ -53,3 +53,20 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location after the floorplan; the RTL ties scan_out low"
+
+# ============================================================================
+# Scan port budgets
+# ============================================================================
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.189]
+output_ns = [0.0, 0.189]
+against   = "mean"
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against   = "mean"
