@@ -70,3 +70,29 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 against   = "mean"
+
+# ============================================================================
+# Shift-mode port budgets
+# ============================================================================
+# In scan shift the functional ports keep their func-mode delays, which the
+# 10 ns period covers many times over.
+[[timing.port]]
+name      = ["ex_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+against   = "mean"
+
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+against   = "mean"
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+against   = "mean"
