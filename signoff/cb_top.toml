@@ -62,14 +62,12 @@ name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.189]
 output_ns = [0.0, 0.189]
-against   = "mean"
 
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-against   = "mean"
 
 # ============================================================================
 # Shift-mode port budgets
@@ -81,18 +79,15 @@ name      = ["ex_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-against   = "mean"
 
 [[timing.port]]
 name      = ["axi_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.38]
 output_ns = [0.0, 0.38]
-against   = "mean"
 
 [[timing.port]]
 name      = ["reg_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
-against   = "mean"
