@@ -103,7 +103,7 @@ the Murphi models are run by ``make model``.
      - Macros stand upright in mirrored pairs whose pin sides face a shared
        8 um channel. The compression partition's macros stand on its west
        and east edges.
-     - floorplan check, seen to fail once on a wrong orientation (open)
+     - floorplan check in CI, seen to fail on a flipped macro
    * - D9
      - Top flops at 320 ps with a short cluster tree against partition flops
        at 595 ps give 175 to 235 ps of skew, against 100. About 131 ps of
@@ -124,8 +124,9 @@ the Murphi models are run by ``make model``.
      - Crossings use the partitions' own port flops. The top adds a pipeline
        flop only on a route too long for one cycle, and the skid buffer sits
        after conversion.
-     - cell count of each level at first synthesis, placement density in the
-       channels (open)
+     - cell count of each level at first synthesis (run P1: the top's own
+       logic came to 38,356 cells, so this finding stays open on size),
+       placement density in the channels (open)
    * - D11
      - A bank evicts dirty line L, with AW and W issued, then misses on L
        and issues AR. AXI does not order the read behind the write, so the

@@ -275,11 +275,14 @@ Code  Name            Effect
                       write planes 0 to n-1 of the tile's plane count, and
                       CMask lines their word.
 2     INVALIDATE      As FLUSH, then every line of every cache is invalid.
-3     FAST_CLEAR      Every color and FMask line of the target is discarded
-                      in all partitions without write-back, and so are its
-                      CMask lines. Zeros are written to the target's CMask
-                      words, ceil(width x height / 16) of them, in whole
-                      beats with strobes limited to the target's words.
+3     FAST_CLEAR      Every color line of the target is discarded in the
+                      banks without write-back. The target's CMask lines
+                      within the surface are kept, clean, with every tile
+                      fast-cleared, and its FMask lines are kept, clean, as
+                      zero lines; lines outside the surface are discarded.
+                      Zeros are written to the target's CMask words,
+                      ceil(width x height / 16) of them, with strobes
+                      limited to the target's words.
 4     ELIMINATE       For every tile of the target whose CMask is
                       fast-cleared, the clear color packed to the format is
                       written to the fragment-0 lines of all four positions
