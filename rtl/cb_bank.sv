@@ -60,6 +60,18 @@ module cb_bank
   localparam int LINE_W = $clog2(LINES);
 
   // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  // The reset input lands on a flop of its own like every other port, so its
+  // fanout tree starts at the beginning of the clock. The bank leaves reset
+  // one clock after the top, before the top can send it anything.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Input port flops
   // --------------------------------------------------------------------------
   logic [1:0]   position_q;
@@ -104,7 +116,7 @@ module cb_bank
     mem_wr_done_q    <= mem_wr_done;
     mem_wr_error_q   <= mem_wr_error;
     now              <= now + 12'd1;
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_valid_q      <= 1'b0;
       src_valid_q      <= 1'b0;
       op_valid_q       <= 1'b0;
@@ -129,7 +141,7 @@ module cb_bank
 
   cb_target_cfg u_cfg (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .cfg_valid  (cfg_valid_q),
     .cfg_target (cfg_target_q),
     .cfg_offset (cfg_offset_q),
@@ -156,7 +168,7 @@ module cb_bank
     end
     source_tail <= source_tail + (SRC_W+1)'(src_valid_q);
     source_head <= source_head + (SRC_W+1)'(source_pop);
-    if (!rst_n) begin
+    if (!reset_n) begin
       source_head <= '0;
       source_tail <= '0;
     end
@@ -227,7 +239,7 @@ module cb_bank
     .LINE_W (LINE_W)
   ) u_ctrl (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg             (cfg),
     .op_valid        (op_valid_q),
     .op              (op_q),
@@ -311,7 +323,7 @@ module cb_bank
     .LINE_W (LINE_W)
   ) u_pipe (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cfg            (cfg),
     .now            (now),
     .issue_valid    (issue_valid),
@@ -375,7 +387,7 @@ module cb_bank
     .LINE_W (LINE_W)
   ) u_mem (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .cfg             (cfg),
     .position        (position_q),
     .miss_valid      (miss_valid),
@@ -458,6 +470,10 @@ module cb_bank
   // --------------------------------------------------------------------------
   // Output flops
   // --------------------------------------------------------------------------
+  // The latency maximum is kept twice, so that the port flop drives only
+  // its pin and the compare reads a copy.
+  logic [7:0] latency_max;
+
   always_ff @(posedge clk) begin
     src_credit  <= source_pop;
     op_credit   <= op_release;
@@ -467,10 +483,12 @@ module cb_bank
     done_stamp  <= token_done ? token_stamp : finish_stamp;
     if (perf_clear_q) begin
       bank_lat_max <= 8'd0;
-    end else if (finish_valid && finish_latency > bank_lat_max) begin
+      latency_max  <= 8'd0;
+    end else if (finish_valid && finish_latency > latency_max) begin
       bank_lat_max <= finish_latency;
+      latency_max  <= finish_latency;
     end
-    if (!rst_n) begin
+    if (!reset_n) begin
       src_credit   <= 1'b0;
       op_credit    <= 1'b0;
       done_valid   <= 1'b0;
@@ -478,6 +496,7 @@ module cb_bank
       done_target  <= 3'd0;
       done_stamp   <= 8'd0;
       bank_lat_max <= 8'd0;
+      latency_max  <= 8'd0;
     end
   end
 

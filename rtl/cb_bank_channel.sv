@@ -1,6 +1,6 @@
 // ============================================================================
 // cb_bank_channel.sv
-// Blend of one colour channel, six pipeline stages
+// Blend of one colour channel, five pipeline stages
 // ============================================================================
 
 module cb_bank_channel
@@ -18,6 +18,8 @@ module cb_bank_channel
   input  logic [15:0] source_alpha,
   input  logic [15:0] dest_alpha,
   input  logic [15:0] constant,
+  input  logic [15:0] src_argument,
+  input  logic [15:0] dst_argument,
   output logic [15:0] result
 );
 
@@ -28,16 +30,6 @@ module cb_bank_channel
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  function automatic logic [15:0] argument(input logic [4:0] code);
-    case (code)
-      BF_INV_SRC_ALPHA:                    argument = source_alpha;
-      BF_INV_DEST_ALPHA, BF_SRC_ALPHA_SAT: argument = dest_alpha;
-      BF_INV_DEST_COLOR:                   argument = dest;
-      BF_INV_BLEND_FACTOR:                 argument = constant;
-      default:                             argument = source;
-    endcase
-  endfunction
-
   function automatic logic is_nan(input logic [14:0] h);
     is_nan = (h[14:10] == 5'd31) && (h[9:0] != 10'd0);
   endfunction
@@ -55,33 +47,128 @@ module cb_bank_channel
     flush = (h[14:10] == 5'd0) ? {h[15], 15'd0} : h;
   endfunction
 
+  // One minus x. The constant operand needs no magnitude compare, and only an
+  // x within a factor of two of one can cancel, which is exact, so the far
+  // path normalizes by one place at most and the near path never rounds.
+  function automatic logic [15:0] one_minus(input logic [15:0] x);
+    logic [4:0]  e;
+    logic [9:0]  m;
+    logic        subtract;
+    logic        above;
+    logic [4:0]  larger_exp;
+    logic [10:0] larger;
+    logic [10:0] smaller;
+    logic [3:0]  distance;
+    logic [35:0] shifted;
+    logic [13:0] larger_ext;
+    logic [13:0] smaller_ext;
+    logic [14:0] raw;
+    logic [9:0]  fraction;
+    logic        guard;
+    logic        sticky;
+    logic [5:0]  exp_norm;
+    logic [10:0] rounded;
+    logic [5:0]  exp_final;
+    logic [15:0] far;
+    logic [11:0] difference;
+    logic [3:0]  lead;
+    logic [9:0]  normalized;
+    logic [15:0] near;
+
+    e        = x[14:10];
+    m        = x[9:0];
+    subtract = !x[15];
+    above    = (e >= 5'd15);
+
+    // Far path
+    larger_exp  = above ? e : 5'd15;
+    larger      = above ? {1'b1, m} : 11'h400;
+    smaller     = above ? 11'h400 : {1'b1, m};
+    distance    = above ? 4'(e - 5'd15) : 4'(5'd15 - e);
+    shifted     = {smaller, 25'd0} >> distance;
+    larger_ext  = {larger, 3'b000};
+    smaller_ext = {shifted[35:23], |shifted[22:0]};
+    raw         = subtract ? 15'(larger_ext) - 15'(smaller_ext)
+                           : 15'(larger_ext) + 15'(smaller_ext);
+    if (raw[14]) begin
+      fraction = raw[13:4];
+      guard    = raw[3];
+      sticky   = |raw[2:0];
+      exp_norm = {1'b0, larger_exp} + 6'd1;
+    end else if (raw[13]) begin
+      fraction = raw[12:3];
+      guard    = raw[2];
+      sticky   = |raw[1:0];
+      exp_norm = {1'b0, larger_exp};
+    end else begin
+      fraction = raw[11:2];
+      guard    = raw[1];
+      sticky   = raw[0];
+      exp_norm = {1'b0, larger_exp} - 6'd1;
+    end
+    rounded   = {1'b0, fraction} + 11'(guard && (sticky || fraction[0]));
+    exp_final = rounded[10] ? exp_norm + 6'd1 : exp_norm;
+    if (exp_final >= 6'd31) begin
+      far = {subtract, 15'h7C00};
+    end else begin
+      far = {subtract && above, exp_final[4:0], rounded[9:0]};
+    end
+
+    // Near path, x from 0.5 up to 2
+    difference = (e == 5'd15) ? {1'b0, m, 1'b0} : 12'd2048 - {1'b0, 1'b1, m};
+    lead       = 4'd0;
+    for (int i = 0; i < 11; i++) begin
+      if (difference[i]) begin
+        lead = 4'(i);
+      end
+    end
+    normalized = 10'(difference << (4'd10 - lead));
+    if (difference == 12'd0) begin
+      near = 16'h0000;
+    end else begin
+      near = {e == 5'd15, 5'(lead + 4'd4), normalized};
+    end
+
+    if (e == 5'd31) begin
+      one_minus = (m != 10'd0) ? FP_NAN : {subtract, 15'h7C00};
+    end else if (e == 5'd0) begin
+      one_minus = FP_ONE;
+    end else if (subtract && (e == 5'd15 || e == 5'd14)) begin
+      one_minus = near;
+    end else begin
+      one_minus = far;
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Stage 1: one minus the factor argument
+  // Stage 1: one minus the factor argument, and the saturated alpha
   // --------------------------------------------------------------------------
+  function automatic logic [15:0] saturate(input logic [15:0] alpha, input logic [15:0] inverse);
+    if (is_nan(alpha[14:0]) || is_nan(inverse[14:0])) begin
+      saturate = FP_NAN;
+    end else if (not_above(flush(alpha), inverse)) begin
+      saturate = flush(alpha);
+    end else begin
+      saturate = inverse;
+    end
+  endfunction
+
+  logic [15:0] src_inverse_d;
+  logic [15:0] dst_inverse_d;
   logic [15:0] src_inverse;
   logic [15:0] dst_inverse;
+  logic [15:0] src_saturate;
+  logic [15:0] dst_saturate;
 
-  cb_fp16_add #(
-    .STAGES (1)
-  ) u_src_inverse (
-    .clk          (clk),
-    .a            (FP_ONE),
-    .b            (argument(src_code) ^ 16'h8000),
-    .bypass       (1'b0),
-    .bypass_value (16'h0000),
-    .sum          (src_inverse)
-  );
+  assign src_inverse_d = one_minus(src_argument);
+  assign dst_inverse_d = one_minus(dst_argument);
 
-  cb_fp16_add #(
-    .STAGES (1)
-  ) u_dst_inverse (
-    .clk          (clk),
-    .a            (FP_ONE),
-    .b            (argument(dst_code) ^ 16'h8000),
-    .bypass       (1'b0),
-    .bypass_value (16'h0000),
-    .sum          (dst_inverse)
-  );
+  always_ff @(posedge clk) begin
+    src_inverse  <= src_inverse_d;
+    dst_inverse  <= dst_inverse_d;
+    src_saturate <= saturate(source_alpha, src_inverse_d);
+    dst_saturate <= saturate(source_alpha, dst_inverse_d);
+  end
 
   logic [15:0] source_q;
   logic [15:0] dest_q;
@@ -112,15 +199,8 @@ module cb_bank_channel
   // --------------------------------------------------------------------------
   // Factor selection
   // --------------------------------------------------------------------------
-  function automatic logic [15:0] factor(input logic [4:0] code, input logic [15:0] inverse);
-    logic [15:0] saturate;
-    if (is_nan(source_alpha_q[14:0]) || is_nan(inverse[14:0])) begin
-      saturate = FP_NAN;
-    end else if (not_above(flush(source_alpha_q), inverse)) begin
-      saturate = flush(source_alpha_q);
-    end else begin
-      saturate = inverse;
-    end
+  function automatic logic [15:0] factor(input logic [4:0] code, input logic [15:0] inverse,
+                                         input logic [15:0] saturated);
     case (code)
       BF_ONE:              factor = FP_ONE;
       BF_SRC_COLOR:        factor = source_q;
@@ -128,7 +208,7 @@ module cb_bank_channel
       BF_DEST_ALPHA:       factor = dest_alpha_q;
       BF_DEST_COLOR:       factor = dest_q;
       BF_BLEND_FACTOR:     factor = constant_q;
-      BF_SRC_ALPHA_SAT:    factor = ALPHA ? FP_ONE : saturate;
+      BF_SRC_ALPHA_SAT:    factor = ALPHA ? FP_ONE : saturated;
       BF_INV_SRC_COLOR,
       BF_INV_SRC_ALPHA,
       BF_INV_DEST_ALPHA,
@@ -145,8 +225,8 @@ module cb_bank_channel
 
   always_comb begin
     select_min_max = blend_en_q[0] && (operation_q[0] == BOP_MIN || operation_q[0] == BOP_MAX);
-    src_factor     = factor(src_code_q, src_inverse);
-    dst_factor     = factor(dst_code_q, dst_inverse);
+    src_factor     = factor(src_code_q, src_inverse, src_saturate);
+    dst_factor     = factor(dst_code_q, dst_inverse, dst_saturate);
     dst_operand    = dest_q;
 
     // Unblended pixels pass the source through as source * 1 + (-0)
@@ -181,12 +261,12 @@ module cb_bank_channel
   );
 
   // --------------------------------------------------------------------------
-  // Stages 4 to 6: combine
+  // Stages 4 and 5: combine
   // --------------------------------------------------------------------------
   logic [15:0] add_left;
   logic [15:0] add_right;
-  logic        min_max_q [2];
-  logic [15:0] min_max_value_q [2];
+  logic        min_max;
+  logic [15:0] min_max_value;
 
   always_comb begin
     add_left  = src_term;
@@ -202,22 +282,20 @@ module cb_bank_channel
     .clk          (clk),
     .a            (add_left),
     .b            (add_right),
-    .bypass       (min_max_q[1]),
-    .bypass_value (min_max_value_q[1]),
+    .bypass       (min_max),
+    .bypass_value (min_max_value),
     .sum          (result)
   );
 
   always_ff @(posedge clk) begin
-    min_max_q[0] <= blend_en_q[2] && (operation_q[2] == BOP_MIN || operation_q[2] == BOP_MAX);
+    min_max <= blend_en_q[2] && (operation_q[2] == BOP_MIN || operation_q[2] == BOP_MAX);
     if (is_nan(src_term[14:0]) || is_nan(dst_term[14:0])) begin
-      min_max_value_q[0] <= FP_NAN;
+      min_max_value <= FP_NAN;
     end else if ((operation_q[2] == BOP_MIN) == not_above(src_term, dst_term)) begin
-      min_max_value_q[0] <= src_term;
+      min_max_value <= src_term;
     end else begin
-      min_max_value_q[0] <= dst_term;
+      min_max_value <= dst_term;
     end
-    min_max_q[1]       <= min_max_q[0];
-    min_max_value_q[1] <= min_max_value_q[0];
   end
 
 endmodule

@@ -98,6 +98,7 @@ module cb_bank_ctrl
   logic              line_dirty [LINES];
   logic [15:0]       line_written [LINES];
   logic [4:0]        line_count [LINES];
+  logic [1:0]        line_hold [LINES];
   logic              line_fill [LINES];
   logic              line_evict [LINES];
 
@@ -229,11 +230,14 @@ module cb_bank_ctrl
   endfunction
 
   entry_t            entry [OP_DEPTH];
+  entry_t            lookup_entry;
   logic [PTR_W-1:0]  write_ptr;
   logic [PTR_W-1:0]  lookup_ptr;
   logic [PTR_W-1:0]  read_ptr;
   logic              lookup_at_write;
   logic              read_at_lookup;
+  logic              address_at_write;
+  logic              address_at_lookup;
 
   // --------------------------------------------------------------------------
   // Lookup candidate
@@ -252,7 +256,7 @@ module cb_bank_ctrl
   always_comb begin
     from_port       = lookup_at_write;
     candidate_valid = from_port ? op_valid : 1'b1;
-    candidate       = from_port ? arrival : entry[lookup_ptr[PTR_W-2:0]];
+    candidate       = from_port ? arrival : lookup_entry;
     plan            = candidate.plan;
     is_token        = (candidate.op.kind == OP_TOKEN);
     two_pass        = plan.two_pass;
@@ -265,22 +269,63 @@ module cb_bank_ctrl
   // --------------------------------------------------------------------------
   // Tag compare and victims
   // --------------------------------------------------------------------------
-  // The two slots of a pass differ in fragment or half, so they never share
-  // a set, and each slot picks its victim alone. Victims depend on the line
-  // state only, so that the compare is the one late input of the commit.
+  // Every line is compared with the candidate's tile before the plan is
+  // known. A line holds a line of the tile when its tag has the tile's upper
+  // index and its set agrees with the tile's hash, so the planned set only
+  // selects among the results. Victims are picked in every set from the line
+  // state alone and selected the same way.
+  logic [22:0]       tile_key;
+  logic [3:0]        tile_hash;
+  logic [3:0]        candidate_bit;
+  logic [LINES-1:0]  line_match;
+  logic [LINES-1:0]  line_match_ready;
+  logic [LINES-1:0]  line_bit_written;
+  logic [WAY_W-1:0]  set_victim [16];
+  logic              set_found [16];
+  logic              set_victim_dirty [16];
+  logic              set_claim_ready [16];
+  logic [WAY_W-1:0]  round_robin;
+
+  always_comb begin
+    tile_key      = {candidate.op.target, candidate.op.tile[23:4]};
+    tile_hash     = candidate.op.tile[3:0] ^ candidate.op.tile[7:4] ^ {candidate.op.target, 1'b0};
+    candidate_bit = candidate.wide ? {candidate.word, 1'b0} : {candidate.word, candidate.half};
+    for (int l = 0; l < LINES; l++) begin
+      line_match[l]       = line_valid[l] && line_tag[l][26:4] == tile_key
+                         && ({line_tag[l][0], line_tag[l][3:1]} ^ 4'(l / WAYS)) == tile_hash;
+      line_match_ready[l] = line_match[l] && line_ready(LINE_W'(l));
+      line_bit_written[l] = line_written[l][candidate_bit];
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      automatic logic [WAYS-1:0] free  = '0;
+      automatic logic [WAYS-1:0] empty = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        free[w]  = line_count[line_of(4'(t), WAY_W'(w))] == 5'd0
+                && line_hold[line_of(4'(t), WAY_W'(w))] == 2'd0
+                && line_ready(line_of(4'(t), WAY_W'(w)));
+        empty[w] = free[w] && !line_valid[line_of(4'(t), WAY_W'(w))];
+      end
+      set_victim[t]       = pick(|empty ? empty : free, round_robin);
+      set_found[t]        = |free;
+      set_victim_dirty[t] = line_valid[line_of(4'(t), set_victim[t])]
+                         && line_dirty[line_of(4'(t), set_victim[t])];
+      set_claim_ready[t]  = !set_victim_dirty[t];
+    end
+  end
+
   logic [15:0]      set_hot [2];
-  logic [WAYS-1:0]  way_valid [2];
-  logic [WAYS-1:0]  way_dirty [2];
   logic [WAYS-1:0]  way_ready [2];
-  logic [WAYS-1:0]  way_idle [2];
   logic [26:0]      way_tag [2][WAYS];
   logic [15:0]      way_written [2][WAYS];
   logic [WAYS-1:0]  hit_ways [2];
+  logic [WAYS-1:0]  hit_ready_ways [2];
+  logic [WAYS-1:0]  written_ways [2];
   logic             hit [2];
+  logic             hit_ready [2];
   logic [WAY_W-1:0] hit_way [2];
-  logic [15:0]      hit_written [2];
-  logic [WAYS-1:0]  free_ways [2];
-  logic [WAYS-1:0]  empty_ways [2];
   logic [WAY_W-1:0] victim [2];
   logic [WAYS-1:0]  victim_hot [2];
   logic             victim_found [2];
@@ -293,7 +338,6 @@ module cb_bank_ctrl
   logic [WAY_W-1:0] slot_way [2];
   logic [WAYS-1:0]  slot_hot [2];
   logic             slot_ready [2];
-  logic [WAY_W-1:0] round_robin;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -302,37 +346,32 @@ module cb_bank_ctrl
       end
 
       // Ways of the set
-      hit_ways[s]    = '0;
-      hit_way[s]     = '0;
-      hit_written[s] = '0;
+      hit_way[s] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        way_valid[s][w]   = line_valid[line_of(plan.set_slot[s], WAY_W'(w))];
-        way_dirty[s][w]   = line_dirty[line_of(plan.set_slot[s], WAY_W'(w))];
-        way_ready[s][w]   = line_ready(line_of(plan.set_slot[s], WAY_W'(w)));
-        way_idle[s][w]    = (line_count[line_of(plan.set_slot[s], WAY_W'(w))] == 5'd0);
-        way_tag[s][w]     = line_tag[line_of(plan.set_slot[s], WAY_W'(w))];
-        way_written[s][w] = line_written[line_of(plan.set_slot[s], WAY_W'(w))];
-        free_ways[s][w]   = way_idle[s][w] && way_ready[s][w];
-        hit_ways[s][w]    = way_valid[s][w] && (way_tag[s][w] == key_slot[s]);
+        way_ready[s][w]      = line_ready(line_of(plan.set_slot[s], WAY_W'(w)));
+        way_tag[s][w]        = line_tag[line_of(plan.set_slot[s], WAY_W'(w))];
+        way_written[s][w]    = line_written[line_of(plan.set_slot[s], WAY_W'(w))];
+        hit_ways[s][w]       = line_match[line_of(plan.set_slot[s], WAY_W'(w))];
+        hit_ready_ways[s][w] = line_match_ready[line_of(plan.set_slot[s], WAY_W'(w))];
+        written_ways[s][w]   = line_bit_written[line_of(plan.set_slot[s], WAY_W'(w))];
         if (hit_ways[s][w]) begin
           hit_way[s] = WAY_W'(w);
         end
-        hit_written[s] = hit_written[s] | (way_written[s][w] & {16{hit_ways[s][w]}});
       end
-      hit[s] = |hit_ways[s];
+      hit[s]       = |hit_ways[s];
+      hit_ready[s] = |hit_ready_ways[s];
 
       // Victim
-      empty_ways[s]   = free_ways[s] & ~way_valid[s];
-      victim[s]       = pick(|empty_ways[s] ? empty_ways[s] : free_ways[s], round_robin);
-      victim_found[s] = |free_ways[s];
-      victim_tag[s]     = '0;
-      victim_written[s] = '0;
+      victim[s]           = set_victim[plan.set_slot[s]];
+      victim_found[s]     = set_found[plan.set_slot[s]];
+      victim_was_dirty[s] = set_victim_dirty[plan.set_slot[s]];
+      victim_tag[s]       = '0;
+      victim_written[s]   = '0;
       for (int w = 0; w < WAYS; w++) begin
         victim_hot[s][w]  = (victim[s] == WAY_W'(w));
         victim_tag[s]     = victim_tag[s] | (way_tag[s][w] & {27{victim_hot[s][w]}});
         victim_written[s] = victim_written[s] | (way_written[s][w] & {16{victim_hot[s][w]}});
       end
-      victim_was_dirty[s] = |(victim_hot[s] & way_valid[s] & way_dirty[s]);
 
       // Slot
       alloc[s]        = plan.use_slot[s] && !hit[s];
@@ -340,8 +379,8 @@ module cb_bank_ctrl
       victim_dirty[s] = alloc[s] && victim_was_dirty[s];
       slot_way[s]     = hit[s] ? hit_way[s] : victim[s];
       slot_hot[s]     = hit[s] ? hit_ways[s] : victim_hot[s];
-      slot_ready[s]   = hit[s] ? |(hit_ways[s] & way_ready[s])
-                               : (plan.claim_slot[s] && !victim_was_dirty[s]);
+      slot_ready[s]   = hit[s] ? hit_ready[s]
+                               : (plan.claim_slot[s] && set_claim_ready[plan.set_slot[s]]);
     end
   end
 
@@ -355,12 +394,20 @@ module cb_bank_ctrl
   logic [1:0] fills_free;
   logic [2:0] pushes_needed;
 
+  logic [3:0] stall_if;
+
+  // The stall is formed for each pattern of hits, and the hits select one
   always_comb begin
-    fills_needed  = 2'(alloc_fill[0]) + 2'(alloc_fill[1]);
-    fills_free    = 2'(fill_free[0]) + 2'(fill_free[1]);
-    pushes_needed = 3'(victim_dirty[0]) + 3'(victim_dirty[1]);
-    stall = (alloc[0] && !victim_found[0]) || (alloc[1] && !victim_found[1])
-         || (fills_needed > fills_free) || (pushes_needed > queue_space);
+    fills_free = 2'(fill_free[0]) + 2'(fill_free[1]);
+    for (int h = 0; h < 4; h++) begin
+      automatic logic miss_a = plan.use_slot[0] && !h[0];
+      automatic logic miss_b = plan.use_slot[1] && !h[1];
+      fills_needed  = 2'(miss_a && !plan.claim_slot[0]) + 2'(miss_b && !plan.claim_slot[1]);
+      pushes_needed = 3'(miss_a && victim_was_dirty[0]) + 3'(miss_b && victim_was_dirty[1]);
+      stall_if[h]   = (miss_a && !victim_found[0]) || (miss_b && !victim_found[1])
+                   || (fills_needed > fills_free) || (pushes_needed > queue_space);
+    end
+    stall   = stall_if[{hit[1], hit[0]}];
     commit  = candidate_valid && !is_token && !stall;
     advance = commit && !two_pass;
   end
@@ -547,8 +594,17 @@ module cb_bank_ctrl
     // A macro read of the word written in the same clock waits one clock
     collision = pending_valid[7] && pending_set[7] == read_set && pending_word[7] == read_word;
 
-    read_en   = read_hot & {WAYS{pipe_port && read_wanted && !collision}};
-    read_addr = {read_set, read_word};
+    read_en = read_hot & {WAYS{pipe_port && read_wanted && !collision}};
+
+    // The macro address takes copies of the pointer flags, so that it does
+    // not wait on their fanout through the lookup.
+    if (!address_at_lookup) begin
+      read_addr = {read_set, read_word};
+    end else if (address_at_write) begin
+      read_addr = {arrival.plan.set_slot[arrival.plan.src_b], arrival.word};
+    end else begin
+      read_addr = {lookup_entry.plan.set_slot[lookup_entry.plan.src_b], lookup_entry.word};
+    end
   end
 
   // Issue decision
@@ -604,7 +660,7 @@ module cb_bank_ctrl
     issue_src_way  = src_way;
     issue_src_half = head.half;
     if (from_lookup) begin
-      issue_written = hit_written[plan.src_b][written_bit];
+      issue_written = |(hit_ways[plan.src_b] & written_ways[plan.src_b]);
     end else begin
       issue_written = line_written[line_of(src_set, src_way)][written_bit];
     end
@@ -629,6 +685,10 @@ module cb_bank_ctrl
   // The pointer flags are formed from gaps known early, and the late steps
   // only select among them.
   entry_t           looked_up;
+  entry_t           stay_entry;
+  entry_t           step_entry;
+  logic [PTR_W-2:0] lookup_index;
+  logic [PTR_W-2:0] following_index;
   logic             step_lookup;
   logic             step_read;
   logic [PTR_W-1:0] write_gap;
@@ -656,6 +716,21 @@ module cb_bank_ctrl
       2'b10:        read_at_lookup_next = (read_gap == PTR_W'(1));
       default:      read_at_lookup_next = 1'b0;
     endcase
+
+    // Entry at the lookup pointer a clock ahead, with this clock's writes
+    lookup_index    = lookup_ptr[PTR_W-2:0];
+    following_index = lookup_index + 1'b1;
+    stay_entry      = entry[lookup_index];
+    if (op_valid && write_ptr[PTR_W-2:0] == lookup_index) begin
+      stay_entry = arrival;
+    end
+    if (commit) begin
+      stay_entry = looked_up;
+    end
+    step_entry = entry[following_index];
+    if (op_valid && write_ptr[PTR_W-2:0] == following_index) begin
+      step_entry = arrival;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -666,11 +741,14 @@ module cb_bank_ctrl
       entry[lookup_ptr[PTR_W-2:0]] <= looked_up;
     end
 
-    write_ptr       <= write_ptr + PTR_W'(op_valid);
-    lookup_ptr      <= lookup_ptr + PTR_W'(step_lookup);
-    read_ptr        <= read_ptr + PTR_W'(step_read);
-    lookup_at_write <= lookup_at_write_next;
-    read_at_lookup  <= read_at_lookup_next;
+    lookup_entry      <= step_lookup ? step_entry : stay_entry;
+    write_ptr         <= write_ptr + PTR_W'(op_valid);
+    lookup_ptr        <= lookup_ptr + PTR_W'(step_lookup);
+    read_ptr          <= read_ptr + PTR_W'(step_read);
+    lookup_at_write   <= lookup_at_write_next;
+    read_at_lookup    <= read_at_lookup_next;
+    address_at_write  <= lookup_at_write_next;
+    address_at_lookup <= read_at_lookup_next;
 
     case (token_state)
       TK_IDLE: begin
@@ -699,13 +777,15 @@ module cb_bank_ctrl
     end
 
     if (!rst_n) begin
-      write_ptr       <= '0;
-      lookup_ptr      <= '0;
-      read_ptr        <= '0;
-      lookup_at_write <= 1'b1;
-      read_at_lookup  <= 1'b1;
-      token_state     <= TK_IDLE;
-      round_robin     <= '0;
+      write_ptr         <= '0;
+      lookup_ptr        <= '0;
+      read_ptr          <= '0;
+      lookup_at_write   <= 1'b1;
+      read_at_lookup    <= 1'b1;
+      address_at_write  <= 1'b1;
+      address_at_lookup <= 1'b1;
+      token_state       <= TK_IDLE;
+      round_robin       <= '0;
     end
   end
 
@@ -768,8 +848,9 @@ module cb_bank_ctrl
       automatic logic [15:0]      written = line_written[l];
       automatic logic [1:0]       held    = 2'd0;
 
-      // Releases come from flops, and the late holds of the lookup only
-      // pick one of three sums formed from them
+      // The holds of a lookup reach the count a clock late, from flops,
+      // and a line with a hold on its way in is no victim meanwhile
+      count = count + 5'(line_hold[l]);
       if (release_a_hot[way] && release_a_set[set]) begin
         count = count - 5'd1;
       end
@@ -799,11 +880,8 @@ module cb_bank_ctrl
       end
       line_written[l] <= written;
 
-      case (held)
-        2'd0:    line_count[l] <= count;
-        2'd1:    line_count[l] <= count + 5'd1;
-        default: line_count[l] <= count + 5'd2;
-      endcase
+      line_count[l] <= count;
+      line_hold[l]  <= held;
 
       if (fill_hot[way] && fill_set_hot[set]) begin
         line_fill[l] <= 1'b0;
@@ -825,6 +903,7 @@ module cb_bank_ctrl
         line_valid[l] <= 1'b0;
         line_dirty[l] <= 1'b0;
         line_count[l] <= 5'd0;
+        line_hold[l]  <= 2'd0;
         line_fill[l]  <= 1'b0;
         line_evict[l] <= 1'b0;
       end

@@ -68,10 +68,6 @@ module cb_bank_mem
   // --------------------------------------------------------------------------
   // Line addresses
   // --------------------------------------------------------------------------
-  function automatic logic [39:0] line_address(input logic [26:0] key, input logic [3:0] set);
-    line_address = {cfg[key[26:24]].color_base, 6'd0} + line_offset(key, set);
-  endfunction
-
   function automatic logic [39:0] line_offset(input logic [26:0] key, input logic [3:0] set);
     logic        wide;
     logic [23:0] tile;
@@ -203,7 +199,10 @@ module cb_bank_mem
   logic [3:0]       fill_word [2];
   logic [255:0]     fill_buffer [2][2];
   logic [1:0]       request_ok;
+  logic [39:0]      fill_offset [2];
+  logic [39:6]      fill_base [2];
   logic [39:0]      fill_address [2];
+  logic [1:0]       fill_waiting;
   logic [1:0]       fill_settled;
   logic [1:0]       write_ok;
 
@@ -358,10 +357,14 @@ module cb_bank_mem
         end
       endcase
     end
-    // A fill's address is flopped, and its request waits a clock for it
+    // A fill's address is formed over two clocks like the eviction's, and
+    // its request waits for both
     for (int m = 0; m < 2; m++) begin
-      fill_address[m] <= line_address(fill_key[m], fill_set[m]);
-      fill_settled[m] <= !miss_valid[m];
+      fill_offset[m]  <= line_offset(fill_key[m], fill_set[m]);
+      fill_base[m]    <= cfg[fill_key[m][26:24]].color_base;
+      fill_address[m] <= {fill_base[m], 6'd0} + fill_offset[m];
+      fill_waiting[m] <= !miss_valid[m];
+      fill_settled[m] <= fill_waiting[m] && !miss_valid[m];
     end
     for (int m = 0; m < 2; m++) begin
       if (miss_valid[m]) begin

@@ -87,7 +87,8 @@ module cb_bank_pipe
     logic [LINE_W-1:0] line_b;
   } stage_t;
 
-  // Stage 0 is the read stage, 1 unpack, 2 to 7 the channel stages
+  // Stage 0 is the read stage, 1 unpack, 2 to 6 the channel stages and the
+  // pack, 7 the write
   stage_t stage [8];
 
   // --------------------------------------------------------------------------
@@ -190,8 +191,43 @@ module cb_bank_pipe
     end
   end
 
+  // Argument of a one-minus factor
+  function automatic logic [15:0] argument(input logic [4:0] code, input logic [15:0] source,
+                                           input logic [15:0] dest, input logic [15:0] source_alpha,
+                                           input logic [15:0] dest_alpha, input logic [15:0] constant);
+    case (code)
+      BF_INV_SRC_ALPHA:                    argument = source_alpha;
+      BF_INV_DEST_ALPHA, BF_SRC_ALPHA_SAT: argument = dest_alpha;
+      BF_INV_DEST_COLOR:                   argument = dest;
+      BF_INV_BLEND_FACTOR:                 argument = constant;
+      default:                             argument = source;
+    endcase
+  endfunction
+
+  logic [4:0]  src_code [2];
+  logic [4:0]  dst_code [2];
+  logic [63:0] constant;
+  logic [15:0] src_argument [4];
+  logic [15:0] dst_argument [4];
+
+  always_comb begin
+    src_code[0] = cfg[stage[0].target].src_color_factor;
+    dst_code[0] = cfg[stage[0].target].dst_color_factor;
+    src_code[1] = cfg[stage[0].target].src_alpha_factor;
+    dst_code[1] = cfg[stage[0].target].dst_alpha_factor;
+    constant    = cfg[stage[0].target].blend_const;
+    for (int c = 0; c < 4; c++) begin
+      src_argument[c] = argument(src_code[c / 3], read_color[16*c +: 16], dest_value[c],
+                                 read_color[63:48], dest_value[3], constant[16*c +: 16]);
+      dst_argument[c] = argument(dst_code[c / 3], read_color[16*c +: 16], dest_value[c],
+                                 read_color[63:48], dest_value[3], constant[16*c +: 16]);
+    end
+  end
+
   logic [63:0] source_u;
   logic [15:0] dest_u [4];
+  logic [15:0] src_argument_u [4];
+  logic [15:0] dst_argument_u [4];
   logic [63:0] dest_bits_u;
   logic        blend_u;
   logic [4:0]  src_code_u [2];
@@ -205,15 +241,17 @@ module cb_bank_pipe
     source_u    <= read_color;
     dest_bits_u <= dest_bits;
     for (int c = 0; c < 4; c++) begin
-      dest_u[c] <= dest_value[c];
+      dest_u[c]         <= dest_value[c];
+      src_argument_u[c] <= src_argument[c];
+      dst_argument_u[c] <= dst_argument[c];
     end
-    src_code_u[0]  <= cfg[stage[0].target].src_color_factor;
-    dst_code_u[0]  <= cfg[stage[0].target].dst_color_factor;
+    src_code_u[0]  <= src_code[0];
+    dst_code_u[0]  <= dst_code[0];
     operation_u[0] <= cfg[stage[0].target].color_op;
-    src_code_u[1]  <= cfg[stage[0].target].src_alpha_factor;
-    dst_code_u[1]  <= cfg[stage[0].target].dst_alpha_factor;
+    src_code_u[1]  <= src_code[1];
+    dst_code_u[1]  <= dst_code[1];
     operation_u[1] <= cfg[stage[0].target].alpha_op;
-    constant_u <= cfg[stage[0].target].blend_const;
+    constant_u     <= constant;
     blend_u    <= cfg[stage[0].target].blend_en
                && !(cfg[stage[0].target].logic_op_en && read_format == FMT_RGBA8);
   end
@@ -237,21 +275,23 @@ module cb_bank_pipe
       .source_alpha (source_u[63:48]),
       .dest_alpha   (dest_u[3]),
       .constant     (constant_u[16*c +: 16]),
+      .src_argument (src_argument_u[c]),
+      .dst_argument (dst_argument_u[c]),
       .result       (channel_result[c])
     );
   end
 
-  logic [63:0] dest_bits_q [6];
+  logic [63:0] dest_bits_q [5];
 
   always_ff @(posedge clk) begin
     dest_bits_q[0] <= dest_bits_u;
-    for (int i = 1; i < 6; i++) begin
+    for (int i = 1; i < 5; i++) begin
       dest_bits_q[i] <= dest_bits_q[i-1];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Pack and write
+  // Pack
   // --------------------------------------------------------------------------
   function automatic logic [7:0] unorm8_pack(input logic [15:0] h);
     logic [18:0] scaled;
@@ -293,62 +333,75 @@ module cb_bank_pipe
     endcase
   endfunction
 
-  logic [1:0]  write_format;
-  logic        write_logic;
-  logic [3:0]  write_logic_op;
-  logic [3:0]  write_channels;
+  // The blended value is packed and merged a stage before the write, so that
+  // the macro write data and mask come straight from flops.
+  logic [1:0]  pack_format;
+  logic        pack_logic;
+  logic [3:0]  pack_logic_op;
+  logic [3:0]  pack_channels;
   logic [63:0] old_bits;
   logic [7:0]  packed_byte [4];
   logic [63:0] new_bits;
+  logic [63:0] data_q;
+  logic [63:0] mask_q;
+  logic [1:0]  next_format;
   logic [11:0] age;
 
-  // Target fields of the write, looked up a stage ahead
-  logic [1:0] next_format;
-
-  assign next_format = (cfg[stage[6].target].format == 2'd3) ? FMT_RGBA8 : cfg[stage[6].target].format;
+  // Target fields of the pack, looked up a stage ahead
+  assign next_format = (cfg[stage[5].target].format == 2'd3) ? FMT_RGBA8 : cfg[stage[5].target].format;
 
   always_ff @(posedge clk) begin
-    write_format   <= next_format;
-    write_logic    <= cfg[stage[6].target].logic_op_en && next_format == FMT_RGBA8;
-    write_logic_op <= cfg[stage[6].target].logic_op;
-    write_channels <= cfg[stage[6].target].write_mask;
+    pack_format   <= next_format;
+    pack_logic    <= cfg[stage[5].target].logic_op_en && next_format == FMT_RGBA8;
+    pack_logic_op <= cfg[stage[5].target].logic_op;
+    pack_channels <= cfg[stage[5].target].write_mask;
   end
 
   always_comb begin
-    old_bits = dest_bits_q[5];
+    old_bits = dest_bits_q[4];
 
     for (int c = 0; c < 4; c++) begin
-      if (write_format == FMT_SRGB && c < 3) begin
+      if (pack_format == FMT_SRGB && c < 3) begin
         packed_byte[c] = srgb_encode(channel_result[c]);
       end else begin
         packed_byte[c] = unorm8_pack(channel_result[c]);
       end
-      if (write_logic) begin
-        packed_byte[c] = logic_op(write_logic_op, packed_byte[c], old_bits[8*c +: 8]);
+      if (pack_logic) begin
+        packed_byte[c] = logic_op(pack_logic_op, packed_byte[c], old_bits[8*c +: 8]);
       end
     end
 
     new_bits = old_bits;
     for (int c = 0; c < 4; c++) begin
-      if (write_channels[c]) begin
-        if (write_format == FMT_RGBA16F) begin
+      if (pack_channels[c]) begin
+        if (pack_format == FMT_RGBA16F) begin
           new_bits[16*c +: 16] = channel_result[c];
         end else begin
           new_bits[8*c +: 8] = packed_byte[c];
         end
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (stage[6].wide) begin
+      data_q <= new_bits;
+      mask_q <= {64{1'b1}};
+    end else begin
+      data_q <= {new_bits[31:0], new_bits[31:0]};
+      mask_q <= stage[6].dst_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write
+  // --------------------------------------------------------------------------
+  always_comb begin
     write_en   = stage[7].valid && stage[7].blend;
     write_way  = stage[7].dst_way;
     write_addr = {stage[7].dst_set, stage[7].dst_word};
-    if (stage[7].wide) begin
-      write_data = new_bits;
-      write_mask = {64{1'b1}};
-    end else begin
-      write_data = {new_bits[31:0], new_bits[31:0]};
-      write_mask = stage[7].dst_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    end
+    write_data = data_q;
+    write_mask = mask_q;
 
     age            = now - stage[7].time_in;
     finish_valid   = stage[7].valid;

@@ -1,11 +1,9 @@
 // ============================================================================
 // cb_fp16_add.sv
-// FP16 adder, one or three pipeline stages
+// FP16 adder, two pipeline stages
 // ============================================================================
 
-module cb_fp16_add #(
-  parameter int STAGES = 3
-) (
+module cb_fp16_add (
   input  logic        clk,
   input  logic [15:0] a,
   input  logic [15:0] b,
@@ -77,22 +75,21 @@ module cb_fp16_add #(
     logic [13:0] small_ext;
   } aligned_t;
 
-  aligned_t aligned_d;
   aligned_t aligned;
 
   always_comb begin
-    aligned_d.nan       = a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
-    aligned_d.inf       = a_inf || b_inf;
-    aligned_d.inf_sign  = a_inf ? a[15] : b[15];
-    aligned_d.sign      = big_sign;
-    aligned_d.subtract  = (big_sign != small_sign);
-    aligned_d.exp       = big_mag[14:10];
-    aligned_d.big_ext   = {big_mant, 3'b000};
-    aligned_d.small_ext = {shifted[35:23], |shifted[22:0]};
+    aligned.nan       = a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
+    aligned.inf       = a_inf || b_inf;
+    aligned.inf_sign  = a_inf ? a[15] : b[15];
+    aligned.sign      = big_sign;
+    aligned.subtract  = (big_sign != small_sign);
+    aligned.exp       = big_mag[14:10];
+    aligned.big_ext   = {big_mant, 3'b000};
+    aligned.small_ext = {shifted[35:23], |shifted[22:0]};
   end
 
   // --------------------------------------------------------------------------
-  // Add and count leading zeros
+  // Add
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic        nan;
@@ -102,7 +99,6 @@ module cb_fp16_add #(
     logic        subtract;
     logic [4:0]  exp;
     logic [14:0] raw;
-    logic [3:0]  lead;
   } summed_t;
 
   summed_t summed_d;
@@ -117,17 +113,12 @@ module cb_fp16_add #(
     summed_d.exp      = aligned.exp;
     summed_d.raw      = aligned.subtract ? 15'(aligned.big_ext) - 15'(aligned.small_ext)
                                          : 15'(aligned.big_ext) + 15'(aligned.small_ext);
-    summed_d.lead     = 4'd13;
-    for (int i = 0; i <= 13; i++) begin
-      if (summed_d.raw[i]) begin
-        summed_d.lead = 4'(13 - i);
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
   // Normalize and round
   // --------------------------------------------------------------------------
+  logic [3:0]        lead;
   logic [12:0]       norm;
   logic [9:0]        fraction;
   logic              guard;
@@ -138,7 +129,13 @@ module cb_fp16_add #(
   logic [15:0]       result;
 
   always_comb begin
-    norm = 13'(summed.raw[13:0] << summed.lead);
+    lead = 4'd13;
+    for (int i = 0; i <= 13; i++) begin
+      if (summed.raw[i]) begin
+        lead = 4'(13 - i);
+      end
+    end
+    norm = 13'(summed.raw[13:0] << lead);
     if (summed.raw[14]) begin
       fraction = summed.raw[13:4];
       guard    = summed.raw[3];
@@ -148,7 +145,7 @@ module cb_fp16_add #(
       fraction = norm[12:3];
       guard    = norm[2];
       sticky   = |norm[1:0];
-      exp_norm = $signed({2'b00, summed.exp}) - $signed({3'b000, summed.lead});
+      exp_norm = $signed({2'b00, summed.exp}) - $signed({3'b000, lead});
     end
 
     rounded   = {1'b0, fraction} + 11'(guard && (sticky || fraction[0]));
@@ -173,14 +170,8 @@ module cb_fp16_add #(
   // --------------------------------------------------------------------------
   // Stage flops
   // --------------------------------------------------------------------------
-  if (STAGES == 3) begin : g_three
-    always_ff @(posedge clk) begin
-      aligned <= aligned_d;
-      summed  <= summed_d;
-    end
-  end else begin : g_one
-    assign aligned = aligned_d;
-    assign summed  = summed_d;
+  always_ff @(posedge clk) begin
+    summed <= summed_d;
   end
 
   // The bypass value replaces the sum in the last stage
