@@ -91,3 +91,17 @@ name      = ["reg_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+# ============================================================================
+# Mutants
+# ============================================================================
+# The register-file wrappers only wire the macros' pins. A mutant on a clock
+# connection puts a gate into the macro's clock, and the simulation then
+# reads the macro a delta after the registers that drive its address.
+[[mutants.keep]]
+module = "cb_rf128x64"
+reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
+
+[[mutants.keep]]
+module = "cb_rf64x64"
+reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
