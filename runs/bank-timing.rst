@@ -36,18 +36,30 @@ are applied one clock after issue.
 3  Result
 =========
 
-==================  ==========  ==========  ==========
-Figure              P1          P2          P3
-==================  ==========  ==========  ==========
-WNS (ps)            -448        -295        -287
-TNS (ns)            -1,570      -1,026      -1,014
-Cells               65,801      62,365      64,765
-Worst path          line state  read addr   evict address adder
-==================  ==========  ==========  ==========
+==================  ==========  ==========  ==========  ==========
+Figure              P1          P2          P3          P4
+==================  ==========  ==========  ==========  ==========
+WNS (ps)            -448        -295        -287        -59
+TNS (ns)            -1,570      -1,026      -1,014      -10
+Cells               65,801      62,365      64,765      66,880
+Worst path          line state  read addr   evict addr  blend s2
+==================  ==========  ==========  ==========  ==========
 
 In run P3 the synthesis tool still reported the clock out of reach by
 369 ps. In that state it builds every path against the worst one, so a
 40-bit adder fed from flops came out as a ripple chain of 1,150 ps. The
 remaining groups at about -265 ps are the 1-x adders, the multiplier's
 first stage, the commit and issue logic after the tag compare, and the
-sRGB pack into the macro's write data. The bank's timing stays open.
+sRGB pack into the macro's write data.
+
+Run P4 compared every line with the candidate's tile before the plan is
+known, so the planned set only selects among results; victims are picked
+per set from line state, the queued candidate comes from a register, and
+lookup holds reach the line counts a clock late. The channel got a
+dedicated 1-x (checked against the adder on all 65,536 inputs), the factor
+argument is selected in the unpack stage, and the blended value is packed
+a stage before the macro write, so the macro's write pins are fed from
+flops. The bank lands ``rst_n`` on a local flop. Synthesis still reported
+the clock missed by 99 ps on the victim pick into the line state, and the
+placed worst path (-59 ps) is the factor select and partial product of the
+blend's second stage. The bank's timing stays open.

@@ -27,6 +27,7 @@ P2      cb_bank   6c14139    placement    -295        -1,026     n/a       n/a  
 P2      cb_comp   6c14139    placement    +10         0          n/a       n/a    n/a       n/a         comp-timing.rst
 P2      cb_top    6c14139    placement    -938        -622       n/a       n/a    n/a       n/a         first-placement.rst
 P3      cb_bank   d8b1cb2    placement    -287        -1,014     n/a       n/a    n/a       11,648      bank-timing.rst
+P4      cb_bank   490f1d9    placement    -59         -10        n/a       n/a    n/a       n/a         bank-timing.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench runs

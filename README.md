@@ -28,10 +28,10 @@ records behind them. Bench figures are from commit 36a59b6 (run B2).
 | Lone hit quad, export to last write | at most 22 cycles | 15 | bench, latency run |
 | Lone hit quad, bank boundary to write | at most 12 cycles | 9 | bench, latency run |
 | Bench runs on the RTL | 10 of 10 | 10 of 10 | bench |
-| `cb_bank` placed WNS / TNS | 0 | -287 ps / -1,014 ns | P3 |
+| `cb_bank` placed WNS / TNS | 0 | -59 ps / -10 ns | P4 |
 | `cb_comp` placed WNS / TNS | 0 | +10 ps / 0 | P2 |
 | `cb_top` placed WNS / TNS | 0 | -938 ps / -622 ns | P2 |
-| `cb_bank` cells (estimate 25,000, size limit 75,000) | 75,000 | 64,765 | P3 |
+| `cb_bank` cells (estimate 25,000, size limit 75,000) | 75,000 | 66,880 | P4 |
 | `cb_comp` cells (estimate 19,000, size limit 57,000) | 57,000 | 34,253 | P2 |
 | `cb_top` cells (estimate 10,000, size limit 30,000) | 30,000 | 38,499 | P2 |
 | Partition utilization at start | 53% | 53.0% bank, 52.9% comp | P2 |
@@ -51,7 +51,7 @@ modes at every level; the flow through placement of every level; the
 floorplan check, which fails on a flipped macro; equivalence of the bank's
 placed netlist with the RTL.
 
-Open: placed timing of the bank (-287 ps) and of the top's own logic
+Open: placed timing of the bank (-59 ps) and of the top's own logic
 (-938 ps); the top's cell count, above its size limit; branch coverage;
 mutants; clock trees, routing, GDS and sign-off at every level; flat timing;
 the own scripts for scan shift, the four-state reset check, tap spread,
