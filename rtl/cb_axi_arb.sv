@@ -58,184 +58,214 @@ module cb_axi_arb
   localparam int MSG_W      = $bits(mem_req_t);
   localparam int WRITES_OUT = 2;
 
+  // An entry lies along its partition's pins, so its enable and select
+  // come from one flop per slice, each placed by its own bits.
+  localparam int SLICES  = 9;
+  localparam int SLICE_W = MSG_W / SLICES;
+
+  function automatic logic [MSG_W-1:0] spread(input logic [SLICES-1:0] flags);
+    for (int i = 0; i < SLICES; i++) begin
+      spread[i*SLICE_W +: SLICE_W] = {SLICE_W{flags[i]}};
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
-  // Request queues
+  // Request entries
   // --------------------------------------------------------------------------
-  logic [MSG_W-1:0] entry [REQUESTERS][MEM_REQ_DEPTH];
-  logic       write_ptr  [REQUESTERS];
-  logic       read_ptr   [REQUESTERS];
-  logic [1:0] fill       [REQUESTERS];
-  logic [4:0] head_valid;
-  logic [4:0] grant;
+  // One message a requester, which is the MEM_REQ_DEPTH credit that each
+  // partition starts with. The credit goes back in the clock in which the
+  // entry is read, so the next message cannot overtake it.
+  // An empty entry loads in every clock, so the valid input reaches only
+  // the flops that track it.
+  logic [MSG_W-1:0]       entry_bits [REQUESTERS];
+  mem_req_t               entry      [REQUESTERS];
+  logic [REQUESTERS-1:0]  held;
+  logic [REQUESTERS-1:0]  held_next;
+  logic [SLICES-1:0]      open       [REQUESTERS];
+  logic [REQUESTERS-1:0]  grant;
+  logic [REQUESTERS-1:0]  grant_q;
+
+  assign held_next = (held & ~grant) | req_valid;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTERS; k++) begin
-      if (req_valid[k]) begin
-        entry[k][write_ptr[k]] <= req[k*MSG_W +: MSG_W];
-      end
+      entry_bits[k] <= (entry_bits[k] & ~spread(open[k]))
+                       | (req[k*MSG_W +: MSG_W] & spread(open[k]));
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < REQUESTERS; k++) begin
-      if (!rst_n) begin
-        write_ptr[k] <= 1'b0;
-        read_ptr[k]  <= 1'b0;
-        fill[k]      <= 2'd0;
-      end else begin
-        if (req_valid[k]) begin
-          write_ptr[k] <= !write_ptr[k];
-        end
-        if (grant[k]) begin
-          read_ptr[k] <= !read_ptr[k];
-        end
-        fill[k] <= fill[k] + {1'b0, req_valid[k]} - {1'b0, grant[k]};
-      end
+      entry[k] = mem_req_t'(entry_bits[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held       <= '0;
       req_credit <= '0;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        open[k] <= '1;
+      end
     end else begin
-      req_credit <= grant;
+      held       <= held_next;
+      req_credit <= grant_q;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        open[k] <= {SLICES{!held_next[k]}};
+      end
     end
   end
 
-  // Queue heads
-  logic [MSG_W-1:0] head       [REQUESTERS];
-  mem_req_t         head_msg   [REQUESTERS];
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+  // A grant loads its channel registers two clocks later, so a channel has
+  // room only when its register is empty and no grant is on the way to it.
+  logic                  aw_room;
+  logic                  w_room;
+  logic                  ar_room;
+  logic                  issue_aw_q;
+  logic                  issue_w_q;
+  logic [2:0]            load_w;
+  logic                  issue_ar_q;
+  logic                  burst_open;
+  logic [REQUESTERS-1:0] burst_owner;
+  logic [1:0]            writes_out [REQUESTERS];
+  logic [REQUESTERS-1:0] eligible;
+  logic [REQUESTERS-1:0] continues;
 
+  assign aw_room = !aw_valid && !issue_aw_q;
+  assign w_room  = !w_valid  && !issue_w_q;
+  assign ar_room = !ar_valid && !issue_ar_q;
+
+  // A write burst owns the W channel until its last beat, so another
+  // requester may start a write only when no burst is open. Reads go on.
   always_comb begin
     for (int k = 0; k < REQUESTERS; k++) begin
-      head[k]       = entry[k][read_ptr[k]];
-      head_msg[k]   = mem_req_t'(head[k]);
-      head_valid[k] = fill[k] != 2'd0;
+      continues[k] = burst_open && burst_owner[k];
+      if (!entry[k].write) begin
+        eligible[k] = held[k] && ar_room;
+      end else if (continues[k]) begin
+        eligible[k] = held[k] && w_room;
+      end else begin
+        eligible[k] = held[k] && w_room && aw_room && !burst_open
+                      && writes_out[k] != 2'(WRITES_OUT);
+      end
     end
   end
 
   // --------------------------------------------------------------------------
   // Round-robin grant
   // --------------------------------------------------------------------------
-  logic       aw_full;
-  logic       w_full;
-  logic       ar_full;
-  logic       burst_open;
-  logic [2:0] burst_owner;
-  logic [1:0] writes_out [REQUESTERS];
-  logic [2:0] pointer;
-  logic [4:0] eligible;
+  // The requesters above the last grant come first, then the rest from 0.
+  logic [REQUESTERS-1:0] above;
+  logic [REQUESTERS-1:0] masked;
+  logic [REQUESTERS-1:0] pick;
 
-  // A write burst owns the W channel until its last beat, so another
-  // requester may start a write only when no burst is open. Reads go on.
-  always_comb begin
-    for (int k = 0; k < REQUESTERS; k++) begin
-      if (head_msg[k].write) begin
-        if (burst_open && burst_owner == 3'(k)) begin
-          eligible[k] = head_valid[k] && !w_full;
-        end else begin
-          eligible[k] = head_valid[k] && !w_full && !aw_full && !burst_open
-                        && writes_out[k] != 2'(WRITES_OUT);
-        end
-      end else begin
-        eligible[k] = head_valid[k] && !ar_full;
-      end
-    end
-  end
+  assign masked = eligible & above;
+  assign pick   = masked != '0 ? masked : eligible;
+  assign grant  = pick & ~(pick - 1'b1);
 
-  // The sum is a bit wider than the pointer. A three-bit sum wraps at 8 and
-  // then skips a requester.
-  always_comb begin
-    logic       found;
-    logic [3:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int i = 0; i < REQUESTERS; i++) begin
-      index = {1'b0, pointer} + 4'(i);
-      if (index >= 4'(REQUESTERS)) begin
-        index = index - 4'(REQUESTERS);
-      end
-      if (!found && eligible[index[2:0]]) begin
-        grant[index[2:0]] = 1'b1;
-        found             = 1'b1;
-      end
-    end
-  end
-
-  // Granted message, selected one-hot
-  logic [2:0]       granted;
-  logic [MSG_W-1:0] selected;
-  mem_req_t         chosen;
+  // Granted message fields for the bookkeeping
+  logic       any_grant;
+  logic       grant_write;
+  logic       grant_last;
+  logic       grant_first;
+  logic [2:0] granted;
 
   always_comb begin
-    granted  = '0;
-    selected = '0;
+    grant_write = 1'b0;
+    grant_last  = 1'b0;
+    grant_first = 1'b0;
+    granted     = '0;
     for (int k = 0; k < REQUESTERS; k++) begin
       if (grant[k]) begin
-        granted = 3'(k);
+        grant_write = entry[k].write;
+        grant_last  = entry[k].last;
+        grant_first = !continues[k];
+        granted     = 3'(k);
       end
-      selected = selected | (head[k] & {MSG_W{grant[k]}});
     end
   end
 
-  assign chosen = mem_req_t'(selected);
-
-  logic any_grant;
-  logic first_beat;
-  logic issue_ar;
-  logic issue_aw;
-  logic issue_w;
-
-  assign any_grant  = |grant;
-  assign first_beat = !(burst_open && burst_owner == granted);
-  assign issue_ar   = any_grant && !chosen.write;
-  assign issue_w    = any_grant && chosen.write;
-  assign issue_aw   = issue_w && first_beat;
+  assign any_grant = grant != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer     <= '0;
+      above       <= '0;
       burst_open  <= 1'b0;
       burst_owner <= '0;
+      grant_q     <= '0;
+      issue_aw_q  <= 1'b0;
+      issue_w_q   <= 1'b0;
+      load_w      <= '0;
+      issue_ar_q  <= 1'b0;
     end else begin
       if (any_grant) begin
-        pointer <= (granted == 3'(REQUESTERS - 1)) ? 3'd0 : granted + 3'd1;
+        above <= ~((grant << 1) - 1'b1);
       end
-      if (issue_w) begin
-        burst_open  <= !chosen.last;
-        burst_owner <= granted;
+      if (any_grant && grant_write) begin
+        burst_open  <= !grant_last;
+        burst_owner <= grant;
       end
+      grant_q    <= grant;
+      issue_aw_q <= any_grant && grant_write && grant_first;
+      issue_w_q  <= any_grant && grant_write;
+      load_w     <= {3{any_grant && grant_write}};
+      issue_ar_q <= any_grant && !grant_write;
     end
+  end
+
+  logic [2:0] granted_q;
+
+  always_ff @(posedge clk) begin
+    granted_q <= granted;
   end
 
   // --------------------------------------------------------------------------
   // Output channels
   // --------------------------------------------------------------------------
-  logic [3:0]  aw_id_next;
-  logic [3:0]  ar_id_next;
+  // The registered grant selects the message, one-hot AND-OR, through
+  // select flops of its own by each slice of each entry.
+  logic [SLICES-1:0] select [REQUESTERS];
+  mem_req_t          chosen;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < REQUESTERS; k++) begin
+      if (!rst_n) begin
+        select[k] <= '0;
+      end else begin
+        select[k] <= {SLICES{grant[k]}};
+      end
+    end
+  end
+
+  always_comb begin
+    chosen = '0;
+    for (int k = 0; k < REQUESTERS; k++) begin
+      chosen = chosen | (entry_bits[k] & spread(select[k]));
+    end
+  end
+
   logic [34:0] aw_line;
   logic [34:0] ar_line;
-
-  assign aw_id_next = {granted, 1'b0};
-  assign ar_id_next = {granted, chosen.tag};
 
   cb_axi_slot #(.WIDTH(4 + 35 + 2)) u_aw_slot (
     .clk       (clk),
     .rst_n     (rst_n),
-    .load      (issue_aw),
-    .load_data ({aw_id_next, chosen.addr[39:5], chosen.len}),
-    .full      (aw_full),
+    .load      (issue_aw_q),
+    .load_data ({granted_q, 1'b0, chosen.addr[39:5], chosen.len}),
     .out_valid (aw_valid),
     .out_data  ({aw_id, aw_line, aw_len[1:0]}),
     .out_ready (aw_ready)
   );
 
-  cb_axi_slot #(.WIDTH(256 + 32 + 1)) u_w_slot (
+  // The W register spans the channel's pins, so its load has three copies.
+  cb_axi_slot #(.WIDTH(256 + 32 + 1), .COPIES(3)) u_w_slot (
     .clk       (clk),
     .rst_n     (rst_n),
-    .load      (issue_w),
+    .load      (load_w),
     .load_data ({chosen.data, chosen.strb, chosen.last}),
-    .full      (w_full),
     .out_valid (w_valid),
     .out_data  ({w_data, w_strb, w_last}),
     .out_ready (w_ready)
@@ -244,9 +274,8 @@ module cb_axi_arb
   cb_axi_slot #(.WIDTH(4 + 35 + 2)) u_ar_slot (
     .clk       (clk),
     .rst_n     (rst_n),
-    .load      (issue_ar),
-    .load_data ({ar_id_next, chosen.addr[39:5], chosen.len}),
-    .full      (ar_full),
+    .load      (issue_ar_q),
+    .load_data ({granted_q, chosen.tag, chosen.addr[39:5], chosen.len}),
     .out_valid (ar_valid),
     .out_data  ({ar_id, ar_line, ar_len[1:0]}),
     .out_ready (ar_ready)
@@ -336,7 +365,8 @@ module cb_axi_arb
   // --------------------------------------------------------------------------
   // Reads are kept by ID. Writes of one requester share an ID and complete
   // in order, so each requester keeps a short queue and may have at most
-  // WRITES_OUT bursts open at once.
+  // WRITES_OUT bursts open at once. Both are written as the channel
+  // register loads, ahead of any response.
   logic [34:0] read_line   [REQUESTERS][2];
   logic [9:0]  read_open;
   logic [34:0] write_line  [REQUESTERS][WRITES_OUT];
@@ -349,11 +379,13 @@ module cb_axi_arb
   assign b_done = b_match;
 
   always_ff @(posedge clk) begin
-    if (issue_ar) begin
-      read_line[granted][chosen.tag] <= chosen.addr[39:5];
-    end
-    if (issue_aw) begin
-      write_line[granted][write_tail[granted]] <= chosen.addr[39:5];
+    for (int k = 0; k < REQUESTERS; k++) begin
+      if (issue_ar_q && grant_q[k]) begin
+        read_line[k][chosen.tag] <= chosen.addr[39:5];
+      end
+      if (issue_aw_q && grant_q[k]) begin
+        write_line[k][write_tail[k]] <= chosen.addr[39:5];
+      end
     end
   end
 
@@ -368,20 +400,20 @@ module cb_axi_arb
     end else begin
       for (int k = 0; k < REQUESTERS; k++) begin
         for (int tag = 0; tag < 2; tag++) begin
-          if (issue_ar && granted == 3'(k) && chosen.tag == 1'(tag)) begin
+          if (issue_ar_q && grant_q[k] && chosen.tag == 1'(tag)) begin
             read_open[2*k + tag] <= 1'b1;
           end else if (r_done && r_id_in == {3'(k), 1'(tag)}) begin
             read_open[2*k + tag] <= 1'b0;
           end
         end
-        if (issue_aw && granted == 3'(k)) begin
+        if (issue_aw_q && grant_q[k]) begin
           write_tail[k] <= !write_tail[k];
         end
         if (b_done && b_requester == 3'(k)) begin
           write_head[k] <= !write_head[k];
         end
         writes_out[k] <= writes_out[k]
-                         + {1'b0, issue_aw && granted == 3'(k)}
+                         + {1'b0, grant[k] && grant_write && grant_first}
                          - {1'b0, b_done && b_requester == 3'(k)};
       end
     end
@@ -392,21 +424,18 @@ module cb_axi_arb
   // both still set the sticky bit.
   logic        r_error;
   logic        b_error;
-  logic [34:0] r_error_line;
-  logic [34:0] b_error_line;
+  logic [34:0] error_line;
 
   assign r_error = r_valid_in && r_resp_in != 2'b00;
   assign b_error = b_match && b_resp_in != 2'b00;
 
   always_comb begin
-    r_error_line = '0;
-    b_error_line = '0;
+    error_line = '0;
     for (int k = 0; k < REQUESTERS; k++) begin
-      if (r_requester == 3'(k)) begin
-        r_error_line = read_line[k][r_id_in[0]];
-      end
-      if (b_requester == 3'(k)) begin
-        b_error_line = write_line[k][write_head[k]];
+      if (r_error && r_requester == 3'(k)) begin
+        error_line = read_line[k][r_id_in[0]];
+      end else if (!r_error && b_requester == 3'(k)) begin
+        error_line = write_line[k][write_head[k]];
       end
     end
   end
@@ -420,14 +449,25 @@ module cb_axi_arb
   end
 
   always_ff @(posedge clk) begin
-    err_addr <= {r_error ? r_error_line : b_error_line, 5'd0};
+    err_addr <= {error_line, 5'd0};
   end
 
   // Activity
+  logic active;
+
   always_comb begin
-    busy = aw_valid || w_valid || ar_valid || burst_open || (read_open != '0);
+    active = aw_valid || w_valid || ar_valid || burst_open || (read_open != '0)
+             || (held != '0) || (grant_q != '0) || (req_credit != '0);
     for (int k = 0; k < REQUESTERS; k++) begin
-      busy = busy || head_valid[k] || writes_out[k] != '0;
+      active = active || writes_out[k] != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= active;
     end
   end
 

@@ -21,14 +21,13 @@ module cb_export
   // Register block
   input  logic [7:0]                    cycle,
   input  logic [2*CB_TARGETS-1:0]       formats,
-  input  logic                          hold_next,
-  input  logic                          token_request,
+  input  logic                          hold,
+  input  logic                          token_start,
   input  logic [2:0]                    token_cmd,
   input  logic [2:0]                    token_target,
   output logic                          token_taken,
   output logic                          accept_good,
   output logic                          accept_bad,
-  output logic [2:0]                    accept_target,
   output logic                          empty,
 
   // Quad stream to the compression partition
@@ -70,22 +69,30 @@ module cb_export
 
   assign accept_good   = e0_valid && !e0_target[3];
   assign accept_bad    = e0_valid && e0_target[3];
-  assign accept_target = e0_target[2:0];
 
   // --------------------------------------------------------------------------
   // Conversion
   // --------------------------------------------------------------------------
-  logic [1:0]   format;
-  logic         clamp;
-  logic [255:0] e0_half;
+  // The colour flops follow their pins along the whole edge, so each pixel
+  // has its own copy of the target index and of the clamp flag of every
+  // target. The flags change only while the port is held and drained.
+  logic [2:0]            pixel_target [4];
+  logic [CB_TARGETS-1:0] clamp_flags  [4];
+  logic [255:0]          e0_half;
 
-  assign format = formats[2*e0_target[2:0] +: 2];
-  assign clamp  = format != FMT_RGBA16F;
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pixel_target[p] <= ex_target[2:0];
+      for (int t = 0; t < CB_TARGETS; t++) begin
+        clamp_flags[p][t] <= formats[2*t +: 2] != FMT_RGBA16F;
+      end
+    end
+  end
 
   for (genvar c = 0; c < 16; c++) begin : g_channel
     cb_fp32_to_fp16 u_convert (
       .value  (e0_color[32*c +: 32]),
-      .clamp  (clamp),
+      .clamp  (clamp_flags[c/4][pixel_target[c/4]]),
       .result (e0_half[16*c +: 16])
     );
   end
@@ -141,9 +148,21 @@ module cb_export
                       && src_credits[2] != '0
                       && src_credits[3] != '0;
 
+  // A command token waits here until no quad is left before it.
+  logic token_pending;
+
   assign issue_quad  = candidate_valid && credits_ok;
-  assign issue_token = token_request && !candidate_valid && qd_credits != '0;
-  assign token_taken = issue_token;
+  assign issue_token = token_pending && !candidate_valid && qd_credits != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_pending <= 1'b0;
+      token_taken   <= 1'b0;
+    end else begin
+      token_pending <= token_start || (token_pending && !issue_token);
+      token_taken   <= issue_token;
+    end
+  end
 
   // The E0 quad bypasses the buffer when it is empty and the quad issues.
   assign push            = accept_good && !(issue_quad && !have_skid);
@@ -180,7 +199,7 @@ module cb_export
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= !hold_next && (skid_count_next + {1'b0, ready}) <= 2'd1;
+      ready <= !hold && (skid_count_next + {1'b0, ready}) <= 2'd1;
     end
   end
 

@@ -18,7 +18,7 @@ package cb_pkg;
   localparam int QD_DEPTH      = 8;
   localparam int SRC_DEPTH     = 16;
   localparam int OP_DEPTH      = 8;
-  localparam int MEM_REQ_DEPTH = 2;
+  localparam int MEM_REQ_DEPTH = 1;
 
   // --------------------------------------------------------------------------
   // Requesters on the memory port

@@ -20,14 +20,13 @@ module cb_regs
   // Export stage
   output logic [7:0]              cycle,
   output logic [2*CB_TARGETS-1:0] formats,
-  output logic                    hold_next,
-  output logic                    token_request,
+  output logic                    hold,
+  output logic                    token_start,
   output logic [2:0]              token_cmd,
   output logic [2:0]              token_target,
   input  logic                    token_taken,
   input  logic                    accept_good,
   input  logic                    accept_bad,
-  input  logic [2:0]              accept_target,
   input  logic                    export_empty,
 
   // Memory port
@@ -38,7 +37,6 @@ module cb_regs
   // Bank completion and latency
   input  logic [3:0]              done_valid,
   input  logic [3:0]              done_token,
-  input  logic [11:0]             done_target,
   input  logic [31:0]             done_stamp,
   input  logic [31:0]             bank_lat_max,
   output logic                    perf_clear,
@@ -53,8 +51,6 @@ module cb_regs
   localparam logic [31:0] ID_VALUE = 32'h5CB0_0001;
 
   // Implemented bits of the per-target words
-  // Words 14 and 15 of a block are the packed clear colour, which is only
-  // broadcast, so they hold no bits here and read as zero.
   localparam logic [31:0] WORD_MASK [16] = '{
     32'hFFFF_FFC0, 32'h0000_00FF, 32'hFFFF_FE00, 32'h0000_00FF,
     32'hFFFF_FFE0, 32'h0000_00FF, 32'h0FFF_0FFF, 32'h0000_0373,
@@ -77,7 +73,13 @@ module cb_regs
 
   // Acknowledge delays, counted after the last flop that they cover
   localparam logic [2:0] SETTLE_BROADCAST  = 3'd1;
-  localparam logic [2:0] SETTLE_PERF_CLEAR = 3'd4;
+  localparam logic [2:0] SETTLE_PERF_CLEAR = 3'd5;
+
+  // The pack reads the clear words through the read pipeline, which
+  // answers three clocks after the address is set, and a channel then
+  // takes five clocks to reach the packed word. The addresses at counts 8
+  // and 9 bring the raw words that an RGBA16F target gets instead.
+  localparam logic [3:0] PACK_LAST = 4'd10;
 
   // --------------------------------------------------------------------------
   // Port flops
@@ -86,13 +88,17 @@ module cb_regs
   logic        write_in;
   logic [11:2] addr_in;
   logic [31:0] wdata_in;
+  logic [2:0]  read_age;
   logic        armed;
 
+  // The read value of an address is ready three clocks after it lands here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_in <= 1'b0;
+      req_in   <= 1'b0;
+      read_age <= '0;
     end else begin
-      req_in <= reg_req;
+      req_in   <= reg_req;
+      read_age <= {read_age[1:0] & {2{req_in}}, req_in};
     end
   end
 
@@ -102,7 +108,7 @@ module cb_regs
     wdata_in <= reg_wdata;
   end
 
-  // Address decode
+  // Address fields
   logic       is_global;
   logic       is_target;
   logic [5:0] global_word;
@@ -111,34 +117,48 @@ module cb_regs
 
   assign is_global    = addr_in[11:8] == 4'h0;
   assign is_target    = addr_in[11:10] == 2'b00
-                        && (addr_in[9:8] == 2'b01 || addr_in[9:8] == 2'b10);
+                        && (addr_in[9:8] == 2'b01 || addr_in[9:8] == 2'b10)
+                        && target_word <= TW_CONST_HI;
   assign global_word  = addr_in[7:2];
   assign target_index = {addr_in[9], addr_in[7:6]};
   assign target_word  = addr_in[5:2];
 
   // --------------------------------------------------------------------------
-  // Completion inputs
+  // Input flops from the other units
   // --------------------------------------------------------------------------
+  // The export stage and the arbiter sit far from here, so everything
+  // that they send is registered first. The accept and empty flags are
+  // late by the same clock, so a quad is always seen in one of them.
   logic [3:0]  done_valid_in;
   logic [3:0]  done_token_in;
-  logic [2:0]  done_target_in [4];
   logic [7:0]  done_stamp_in [4];
   logic [7:0]  bank_lat_in   [4];
+  logic        accept_good_in;
+  logic        accept_bad_in;
+  logic        export_empty_in;
+  logic        token_taken_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_valid_in <= '0;
+      done_valid_in   <= '0;
+      accept_good_in  <= 1'b0;
+      accept_bad_in   <= 1'b0;
+      export_empty_in <= 1'b1;
+      token_taken_in  <= 1'b0;
     end else begin
-      done_valid_in <= done_valid;
+      done_valid_in   <= done_valid;
+      accept_good_in  <= accept_good;
+      accept_bad_in   <= accept_bad;
+      export_empty_in <= export_empty;
+      token_taken_in  <= token_taken;
     end
   end
 
   always_ff @(posedge clk) begin
     done_token_in <= done_token;
     for (int k = 0; k < 4; k++) begin
-      done_target_in[k] <= done_target[3*k +: 3];
-      done_stamp_in[k]  <= done_stamp[8*k +: 8];
-      bank_lat_in[k]    <= bank_lat_max[8*k +: 8];
+      done_stamp_in[k] <= done_stamp[8*k +: 8];
+      bank_lat_in[k]   <= bank_lat_max[8*k +: 8];
     end
   end
 
@@ -164,61 +184,205 @@ module cb_regs
   logic [2:0]  op_target;
   logic [3:0]  op_word;
   logic [31:0] op_data;
-  logic        op_rebind;
-  logic [1:0]  channel;
+  logic [3:0]  pack_count;
   logic [2:0]  settle;
   logic [3:0]  token_seen;
   logic        drained;
 
-  logic        take;
-  logic        take_read;
-  logic        take_write;
+  // --------------------------------------------------------------------------
+  // Read pipeline, address decode
+  // --------------------------------------------------------------------------
+  // The decode follows the port address, except while a pack reads the
+  // clear words of its target.
+  logic                  hit_id;
+  logic                  hit_command;
+  logic                  hit_status;
+  logic                  hit_status_clear;
+  logic                  hit_err_lo;
+  logic                  hit_err_hi;
+  logic                  hit_bad_count;
+  logic                  hit_quad_count;
+  logic                  hit_lat_export;
+  logic                  hit_lat_bank;
+  logic                  hit_perf_clear;
+  logic                  hit_target;
+  logic [CB_TARGETS-1:0] target_hit;
+  logic [13:0]           word_hit [CB_TARGETS];
+  logic [3:0]            pack_word;
 
-  assign take       = state == S_IDLE && req_in && armed;
-  assign take_read  = take && !write_in;
+  // Clear words by pack count: high for counts 2, 3 and 9, low otherwise.
+  assign pack_word = (pack_count == 4'd2 || pack_count == 4'd3 || pack_count == 4'd9)
+                     ? TW_CLEAR_HI : TW_CLEAR_LO;
+
+  always_ff @(posedge clk) begin
+    hit_id           <= is_global && global_word == G_ID;
+    hit_command      <= is_global && global_word == G_COMMAND;
+    hit_status       <= is_global && global_word == G_STATUS;
+    hit_status_clear <= is_global && global_word == G_STATUS_CLEAR;
+    hit_err_lo       <= is_global && global_word == G_ERR_ADDR_LO;
+    hit_err_hi       <= is_global && global_word == G_ERR_ADDR_HI;
+    hit_bad_count    <= is_global && global_word == G_BAD_TARGET_COUNT;
+    hit_quad_count   <= is_global && global_word == G_QUAD_COUNT;
+    hit_lat_export   <= is_global && global_word == G_LAT_EXPORT_MAX;
+    hit_lat_bank     <= is_global && global_word == G_LAT_BANK_MAX;
+    hit_perf_clear   <= is_global && global_word == G_PERF_CLEAR;
+    hit_target       <= is_target;
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      target_hit[t] <= state == S_PACK ? op_target == 3'(t)
+                                       : is_target && target_index == 3'(t);
+    end
+  end
+
+  // Each target has its own copy of the word decode, placed by its
+  // registers.
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      for (int w = 0; w < 14; w++) begin
+        word_hit[t][w] <= state == S_PACK ? pack_word == 4'(w) : target_word == 4'(w);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Target registers
+  // --------------------------------------------------------------------------
+  // The architected copy has the layout of the partitions' shadow copies,
+  // and is written in the clock of the broadcast. Its packed clear colour
+  // fields are never written or read.
+  target_cfg_t target_regs [CB_TARGETS];
+  logic        update;
+
+  cb_target_cfg u_target_regs (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cfg_valid  (update),
+    .cfg_target (op_target),
+    .cfg_offset (op_word),
+    .cfg_data   (op_data),
+    .cfg        (target_regs)
+  );
+
+  always_comb begin
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      formats[2*t +: 2] = target_regs[t].format;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline, word of each target
+  // --------------------------------------------------------------------------
+  // Each target reduces to one word next to its own registers, and only
+  // the eight words travel to the port.
+  logic [31:0]           target_word_value [CB_TARGETS];
+  logic [CB_TARGETS-1:0] target_hit_q;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      target_word_value[t] <= register_word(target_regs[t], word_hit[t]);
+    end
+    target_hit_q <= target_hit;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [31:0] register_word(input target_cfg_t c, input logic [13:0] hit);
+  /* verilator lint_on UNUSEDSIGNAL */
+    logic [31:0] words [14];
+    words[0]  = {c.color_base[31:6], 6'd0};
+    words[1]  = {24'd0, c.color_base[39:32]};
+    words[2]  = {c.fmask_base[31:9], 9'd0};
+    words[3]  = {24'd0, c.fmask_base[39:32]};
+    words[4]  = {c.cmask_base[31:5], 5'd0};
+    words[5]  = {24'd0, c.cmask_base[39:32]};
+    words[6]  = {4'd0, c.height, 4'd0, c.pitch};
+    words[7]  = {22'd0, c.frags_log2, 1'b0, c.samples_log2, 2'd0, c.format};
+    words[8]  = {c.write_mask, 1'b0, c.alpha_op, c.dst_alpha_factor, c.src_alpha_factor,
+                 c.color_op, c.dst_color_factor, c.src_color_factor, c.blend_en};
+    words[9]  = {24'd0, c.logic_op, 3'd0, c.logic_op_en};
+    words[10] = c.clear_color[31:0];
+    words[11] = c.clear_color[63:32];
+    words[12] = c.blend_const[31:0];
+    words[13] = c.blend_const[63:32];
+    register_word = '0;
+    for (int w = 0; w < 14; w++) begin
+      register_word = register_word | (words[w] & {32{hit[w]}});
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Status and counters
+  // --------------------------------------------------------------------------
+  logic        busy;
+  logic        bad_target;
+  logic        axi_error;
+  logic [39:0] error_address;
+  logic [31:0] bad_target_count;
+  logic [31:0] quad_count;
+  logic [7:0]  lat_export_max;
+  logic [7:0]  lat_bank_max;
+
+  // Global word, one-hot AND-OR, in step with the target words
+  logic [31:0] global_value;
+
+  always_ff @(posedge clk) begin
+    global_value <= (ID_VALUE                             & {32{hit_id}})
+                  | ({29'd0, axi_error, bad_target, busy} & {32{hit_status}})
+                  | (error_address[31:0]                  & {32{hit_err_lo}})
+                  | ({24'd0, error_address[39:32]}        & {32{hit_err_hi}})
+                  | (bad_target_count                     & {32{hit_bad_count}})
+                  | (quad_count                           & {32{hit_quad_count}})
+                  | ({24'd0, lat_export_max}              & {32{hit_lat_export}})
+                  | ({24'd0, lat_bank_max}                & {32{hit_lat_bank}});
+  end
+
+  // Read value, registered where the eight words meet
+  logic [31:0] gathered;
+  logic [31:0] read_value;
+
+  always_comb begin
+    gathered = global_value;
+    for (int t = 0; t < CB_TARGETS; t++) begin
+      gathered = gathered | (target_word_value[t] & {32{target_hit_q[t]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_value <= gathered;
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+  logic take;
+  logic take_write;
+
+  assign take       = state == S_IDLE && req_in && read_age[2] && armed;
   assign take_write = take && write_in;
 
-  logic        command_write;
-  logic        command_valid;
-  logic        status_clear_write;
-  logic        perf_clear_write;
-  logic        target_write;
+  logic command_write;
+  logic command_valid;
+  logic target_write;
+  logic perf_clear_write;
 
-  assign command_write      = take_write && is_global && global_word == G_COMMAND;
-  assign command_valid      = wdata_in[2:0] >= CMD_FLUSH && wdata_in[2:0] <= CMD_ELIMINATE;
-  assign status_clear_write = take_write && is_global && global_word == G_STATUS_CLEAR;
-  assign perf_clear_write   = take_write && is_global && global_word == G_PERF_CLEAR;
-  assign target_write       = take_write && is_target && target_word <= TW_CONST_HI;
-
-  // Read multiplexer
-  // The packing step borrows it to fetch the clear colour words.
-  logic [31:0] read_word;
-  logic [2:0]  read_target;
-  logic [3:0]  read_index;
-  logic [31:0] global_value;
-  logic [31:0] target_file [CB_TARGETS][16];
-  logic [31:0] target_value;
-
-  assign read_target = state == S_PACK ? op_target : target_index;
-  assign read_index  = state == S_PACK ? TW_CLEAR_LO + {3'd0, channel[1]} : target_word;
-
-  assign target_value = target_file[read_target][read_index];
-
-  assign read_word = (state == S_PACK || is_target) ? target_value
-                   : is_global ? global_value
-                   : 32'd0;
+  assign command_write    = take_write && hit_command;
+  assign command_valid    = wdata_in[2:0] >= CMD_FLUSH && wdata_in[2:0] <= CMD_ELIMINATE;
+  assign target_write     = take_write && hit_target;
+  assign perf_clear_write = take_write && hit_perf_clear;
 
   // Rebinding changes the addressing or the stored pixels of a target, so
   // its cached lines go back to memory under the old value first.
-  logic word_rebinds;
-  logic word_repacks;
+  // The old value is the one that the take loads into reg_rdata, so a
+  // write's acknowledge carries the value that it replaces.
+  logic        word_rebinds;
+  logic        word_repacks;
+  logic        op_rebind;
 
-  assign word_rebinds = target_word <= TW_FORMAT
-                        || target_word == TW_CLEAR_LO
-                        || target_word == TW_CLEAR_HI;
+  assign word_rebinds = op_word <= TW_FORMAT
+                        || op_word == TW_CLEAR_LO
+                        || op_word == TW_CLEAR_HI;
   assign word_repacks = op_word == TW_FORMAT
                         || op_word == TW_CLEAR_LO
                         || op_word == TW_CLEAR_HI;
+  assign op_rebind    = word_rebinds && op_data != reg_rdata;
 
   always_comb begin
     state_next = state;
@@ -231,12 +395,12 @@ module cb_regs
         end
       end
       S_DRAIN: begin
-        if (export_empty && (is_command || drained)) begin
+        if (export_empty_in && (is_command || drained)) begin
           state_next = (is_command || op_rebind) ? S_TOKEN : S_UPDATE;
         end
       end
       S_TOKEN: begin
-        if (token_taken) begin
+        if (token_taken_in) begin
           state_next = S_WAIT;
         end
       end
@@ -249,7 +413,7 @@ module cb_regs
         state_next = word_repacks ? S_PACK : S_SETTLE;
       end
       S_PACK: begin
-        if (channel == 2'd3) begin
+        if (pack_count == PACK_LAST) begin
           state_next = S_SEND_LO;
         end
       end
@@ -270,37 +434,43 @@ module cb_regs
     endcase
   end
 
-  assign hold_next = state_next != S_IDLE;
-
+  // Export hold
+  // Any register write holds the export from its arrival at the port, so
+  // that ready is already low in the clock of the take and every quad
+  // accepted before it is seen by the drain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= S_IDLE;
+      state       <= S_IDLE;
+      hold        <= 1'b0;
+      update      <= 1'b0;
+      token_start <= 1'b0;
     end else begin
-      state <= state_next;
+      state       <= state_next;
+      hold        <= state_next != S_IDLE || (req_in && write_in);
+      update      <= state_next == S_UPDATE;
+      token_start <= state_next == S_TOKEN && state != S_TOKEN;
     end
   end
 
   // Operation registers
   always_ff @(posedge clk) begin
     if (take_write) begin
-      is_command <= is_global;
-      op_cmd     <= is_global ? wdata_in[2:0] : CMD_TARGET_INVALIDATE;
-      op_target  <= is_global ? wdata_in[6:4] : target_index;
+      is_command <= hit_command;
+      op_cmd     <= hit_command ? wdata_in[2:0] : CMD_TARGET_INVALIDATE;
+      op_target  <= hit_command ? wdata_in[6:4] : target_index;
       op_word    <= target_word;
       op_data    <= wdata_in & WORD_MASK[target_word];
-      op_rebind  <= word_rebinds && (wdata_in & WORD_MASK[target_word]) != read_word;
     end
   end
 
-  assign token_request = state == S_TOKEN;
-  assign token_cmd     = op_cmd;
-  assign token_target  = op_target;
+  assign token_cmd    = op_cmd;
+  assign token_target = op_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed      <= 1'b0;
       ack        <= 1'b0;
-      channel    <= '0;
+      pack_count <= '0;
       settle     <= '0;
       token_seen <= '0;
     end else begin
@@ -314,7 +484,7 @@ module cb_regs
              || (state != S_IDLE && state_next == S_IDLE);
 
       if (state == S_PACK) begin
-        channel <= channel + 2'd1;
+        pack_count <= pack_count == PACK_LAST ? 4'd0 : pack_count + 4'd1;
       end
 
       if (state_next == S_SETTLE && state != S_SETTLE) begin
@@ -324,7 +494,7 @@ module cb_regs
       end
 
       for (int k = 0; k < 4; k++) begin
-        if (token_taken) begin
+        if (token_taken_in) begin
           token_seen[k] <= 1'b0;
         end else if (done_valid_in[k] && done_token_in[k]) begin
           token_seen[k] <= 1'b1;
@@ -334,59 +504,45 @@ module cb_regs
   end
 
   always_ff @(posedge clk) begin
-    if (take_read) begin
-      reg_rdata <= read_word;
+    if (take) begin
+      reg_rdata <= read_value;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Target registers and broadcast
+  // Clear colour pack and broadcast
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      for (int w = 0; w < 16; w++) begin
-        if (!rst_n) begin
-          target_file[t][w] <= '0;
-        end else if (state == S_UPDATE && op_target == 3'(t) && op_word == 4'(w)) begin
-          target_file[t][w] <= op_data & WORD_MASK[w];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      formats[2*t +: 2] = target_file[t][TW_FORMAT][1:0];
-    end
-  end
-
-  // Clear colour pack, one channel a clock
-  logic [1:0]  pack_format;
+  // Channels R, G, B and A leave the read pipeline at counts 3 to 6, one a
+  // clock, and are shifted into the packed word at counts 7 to 10. For
+  // RGBA16F the broadcast takes the raw clear words, which the read
+  // pipeline holds in the two send states.
+  logic [1:0]  op_format;
+  logic [15:0] pack_channel;
+  logic        pack_srgb;
   logic [7:0]  packed_channel;
   logic [31:0] packed_clear;
+  logic        half_float;
 
-  assign pack_format = formats[2*op_target +: 2];
+  always_ff @(posedge clk) begin
+    op_format    <= formats[2*op_target +: 2];
+    pack_channel <= read_value[16*(!pack_count[0]) +: 16];
+    pack_srgb    <= op_format == FMT_SRGB && pack_count != 4'd6;
+  end
 
   cb_clear_pack u_clear_pack (
-    .channel      (read_word[16*channel[0] +: 16]),
-    .srgb         (pack_format == FMT_SRGB && channel != 2'd3),
+    .clk          (clk),
+    .channel      (pack_channel),
+    .srgb         (pack_srgb),
     .packed_value (packed_channel)
   );
 
   always_ff @(posedge clk) begin
     if (state == S_PACK) begin
-      packed_clear[8*channel +: 8] <= packed_channel;
+      packed_clear <= {packed_channel, packed_clear[31:8]};
     end
   end
 
-  // For RGBA16F the packed words are the clear words themselves.
-  logic        half_float;
-  logic [31:0] clear_lo;
-  logic [31:0] clear_hi;
-
-  assign half_float = pack_format == FMT_RGBA16F;
-  assign clear_lo   = target_file[op_target][TW_CLEAR_LO];
-  assign clear_hi   = target_file[op_target][TW_CLEAR_HI];
+  assign half_float = op_format == FMT_RGBA16F;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -401,11 +557,11 @@ module cb_regs
     case (state)
       S_SEND_LO: begin
         cfg_offset <= TW_CLEAR_PACK_LO;
-        cfg_data   <= half_float ? clear_lo : packed_clear;
+        cfg_data   <= half_float ? read_value : packed_clear;
       end
       S_SEND_HI: begin
         cfg_offset <= TW_CLEAR_PACK_HI;
-        cfg_data   <= half_float ? clear_hi : 32'd0;
+        cfg_data   <= half_float ? read_value : 32'd0;
       end
       default: begin
         cfg_offset <= op_word;
@@ -414,60 +570,52 @@ module cb_regs
     endcase
   end
 
-  // Pixels in flight per target
+  // Pixels in flight
   // A quad counts four from E0 until every bank has reported its last write.
-  // The drain before a register write still waits for all targets. The
-  // export port is held from the capture of the write, so this only adds the
-  // drain time of quads that were already accepted.
-  logic [8:0] in_flight [CB_TARGETS];
-  logic [2:0] pixels_done [CB_TARGETS];
+  // The drain before a register write waits for every target.
+  logic [8:0] in_flight;
+  logic [2:0] pixels_done;
 
-  always_comb begin
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      pixels_done[t] = '0;
-      for (int k = 0; k < 4; k++) begin
-        pixels_done[t] = pixels_done[t]
-                         + {2'd0, done_valid_in[k] && !done_token_in[k] && done_target_in[k] == 3'(t)};
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixels_done <= '0;
+    end else begin
+      pixels_done <= 3'(done_valid_in[0] && !done_token_in[0])
+                   + 3'(done_valid_in[1] && !done_token_in[1])
+                   + 3'(done_valid_in[2] && !done_token_in[2])
+                   + 3'(done_valid_in[3] && !done_token_in[3]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      if (!rst_n) begin
-        in_flight[t] <= '0;
-      end else begin
-        in_flight[t] <= in_flight[t]
-                        + {6'd0, accept_good && accept_target == 3'(t), 2'd0}
-                        - {6'd0, pixels_done[t]};
-      end
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + {6'd0, accept_good_in, 2'd0} - {6'd0, pixels_done};
     end
   end
 
-  always_comb begin
-    drained = 1'b1;
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      drained = drained && in_flight[t] == '0;
+  assign drained = in_flight == '0;
+
+  // --------------------------------------------------------------------------
+  // Status updates
+  // --------------------------------------------------------------------------
+  // A status clear takes effect in the clock after its take, long before
+  // the master can read the status again.
+  logic clear_bad_target;
+  logic clear_axi_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_bad_target <= 1'b0;
+      clear_axi_error  <= 1'b0;
+    end else begin
+      clear_bad_target <= take_write && hit_status_clear && wdata_in[1];
+      clear_axi_error  <= take_write && hit_status_clear && wdata_in[2];
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Status and counters
-  // --------------------------------------------------------------------------
-  logic        busy;
-  logic        bad_target;
-  logic        axi_error;
-  logic [39:0] error_address;
-  logic [31:0] bad_target_count;
-  logic [31:0] quad_count;
-  logic [7:0]  lat_export_max;
-  logic [7:0]  lat_bank_max;
-  logic        clear_bad_target;
-  logic        clear_axi_error;
-
-  assign busy             = !export_empty || !drained || arb_busy || state != S_IDLE;
-  assign clear_bad_target = status_clear_write && wdata_in[1];
-  assign clear_axi_error  = status_clear_write && wdata_in[2];
+  assign busy = !export_empty_in || !drained || arb_busy || state != S_IDLE;
 
   // A new event in the clock of a clear wins, so that it is not lost.
   always_ff @(posedge clk) begin
@@ -480,7 +628,7 @@ module cb_regs
       cycle            <= '0;
       perf_clear       <= 1'b0;
     end else begin
-      if (accept_bad) begin
+      if (accept_bad_in) begin
         bad_target <= 1'b1;
       end else if (clear_bad_target) begin
         bad_target <= 1'b0;
@@ -496,13 +644,13 @@ module cb_regs
         error_address <= err_addr;
       end
 
-      if (accept_bad && bad_target_count != '1) begin
+      if (accept_bad_in && bad_target_count != '1) begin
         bad_target_count <= bad_target_count + 32'd1;
       end
 
-      if (perf_clear_write) begin
+      if (perf_clear) begin
         quad_count <= '0;
-      end else if (accept_good) begin
+      end else if (accept_good_in) begin
         quad_count <= quad_count + 32'd1;
       end
 
@@ -532,36 +680,25 @@ module cb_regs
   always_comb begin
     latency_pair[0] = latency[0] > latency[1] ? latency[0] : latency[1];
     latency_pair[1] = latency[2] > latency[3] ? latency[2] : latency[3];
-    latency_top     = latency_pair[0] > latency_pair[1] ? latency_pair[0] : latency_pair[1];
-    bank_pair[0]    = bank_lat_in[0] > bank_lat_in[1] ? bank_lat_in[0] : bank_lat_in[1];
-    bank_pair[1]    = bank_lat_in[2] > bank_lat_in[3] ? bank_lat_in[2] : bank_lat_in[3];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || perf_clear_write) begin
+    latency_top <= latency_pair[0] > latency_pair[1] ? latency_pair[0] : latency_pair[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || perf_clear) begin
       lat_export_max <= '0;
     end else if (latency_top > lat_export_max) begin
       lat_export_max <= latency_top;
     end
   end
 
+  // The banks keep their own maxima, so the pairs may lag a clock.
   always_ff @(posedge clk) begin
+    bank_pair[0] <= bank_lat_in[0] > bank_lat_in[1] ? bank_lat_in[0] : bank_lat_in[1];
+    bank_pair[1] <= bank_lat_in[2] > bank_lat_in[3] ? bank_lat_in[2] : bank_lat_in[3];
     lat_bank_max <= bank_pair[0] > bank_pair[1] ? bank_pair[0] : bank_pair[1];
-  end
-
-  // Global read values
-  always_comb begin
-    case (global_word)
-      G_ID:               global_value = ID_VALUE;
-      G_STATUS:           global_value = {29'd0, axi_error, bad_target, busy};
-      G_ERR_ADDR_LO:      global_value = error_address[31:0];
-      G_ERR_ADDR_HI:      global_value = {24'd0, error_address[39:32]};
-      G_BAD_TARGET_COUNT: global_value = bad_target_count;
-      G_QUAD_COUNT:       global_value = quad_count;
-      G_LAT_EXPORT_MAX:   global_value = {24'd0, lat_export_max};
-      G_LAT_BANK_MAX:     global_value = {24'd0, lat_bank_max};
-      default:            global_value = 32'd0;
-    endcase
   end
 
 endmodule

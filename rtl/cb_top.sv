@@ -112,14 +112,13 @@ module cb_top
   logic                    ready;
   logic [7:0]              cycle;
   logic [2*CB_TARGETS-1:0] formats;
-  logic                    hold_next;
-  logic                    token_request;
+  logic                    hold;
+  logic                    token_start;
   logic [2:0]              token_cmd;
   logic [2:0]              token_target;
   logic                    token_taken;
   logic                    accept_good;
   logic                    accept_bad;
-  logic [2:0]              accept_target;
   logic                    export_empty;
 
   logic                    qd_valid;
@@ -141,14 +140,13 @@ module cb_top
     .ex_target     (ex_target),
     .cycle         (cycle),
     .formats       (formats),
-    .hold_next     (hold_next),
-    .token_request (token_request),
+    .hold          (hold),
+    .token_start   (token_start),
     .token_cmd     (token_cmd),
     .token_target  (token_target),
     .token_taken   (token_taken),
     .accept_good   (accept_good),
     .accept_bad    (accept_bad),
-    .accept_target (accept_target),
     .empty         (export_empty),
     .qd_valid      (qd_valid),
     .qd            (qd),
@@ -176,6 +174,12 @@ module cb_top
   logic [3:0]  cfg_offset;
   logic [31:0] cfg_data;
 
+  // The drain counts the pixels of every target, so the target of a
+  // completion is not needed here.
+  logic unused_done_target;
+
+  assign unused_done_target = ^done_target;
+
   cb_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_top_n),
@@ -187,21 +191,19 @@ module cb_top
     .reg_rdata     (reg_rdata),
     .cycle         (cycle),
     .formats       (formats),
-    .hold_next     (hold_next),
-    .token_request (token_request),
+    .hold          (hold),
+    .token_start   (token_start),
     .token_cmd     (token_cmd),
     .token_target  (token_target),
     .token_taken   (token_taken),
     .accept_good   (accept_good),
     .accept_bad    (accept_bad),
-    .accept_target (accept_target),
     .export_empty  (export_empty),
     .arb_busy      (arb_busy),
     .err_valid     (err_valid),
     .err_addr      (err_addr),
     .done_valid    (done_valid),
     .done_token    (done_token),
-    .done_target   (done_target),
     .done_stamp    (done_stamp),
     .bank_lat_max  (bank_lat_max),
     .perf_clear    (perf_clear),
