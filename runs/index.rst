@@ -15,7 +15,8 @@ Every run that decided something is listed below, failed ones too. Timing
 is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
 uncertainty, after placement with ideal clocks unless the stage says
 otherwise. Hold, overflow and DRC are given once the stage produces them.
-The RTL column names the commit of the RTL that the run placed.
+The RTL column names the commit of the RTL that the run placed. An area
+marked (s) is the synthesized cell area.
 
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 Run     Level     RTL        Stage        WNS (ps)    TNS (ns)   Hold      Ovfl   DRC       Area (um2)  Record
@@ -28,6 +29,7 @@ P2      cb_comp   6c14139    placement    +10         0          n/a       n/a  
 P2      cb_top    6c14139    placement    -938        -622       n/a       n/a    n/a       n/a         first-placement.rst
 P3      cb_bank   d8b1cb2    placement    -287        -1,014     n/a       n/a    n/a       11,648      bank-timing.rst
 P4      cb_bank   490f1d9    placement    -59         -10        n/a       n/a    n/a       n/a         bank-timing.rst
+P5      cb_top    404874d    placement    -181        -1.5       n/a       n/a    n/a       4,210 (s)   top-timing.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench runs

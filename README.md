@@ -30,10 +30,10 @@ records behind them. Bench figures are from commit 36a59b6 (run B2).
 | Bench runs on the RTL | 10 of 10 | 10 of 10 | bench |
 | `cb_bank` placed WNS / TNS | 0 | -59 ps / -10 ns | P4 |
 | `cb_comp` placed WNS / TNS | 0 | +10 ps / 0 | P2 |
-| `cb_top` placed WNS / TNS | 0 | -938 ps / -622 ns | P2 |
+| `cb_top` placed WNS / TNS | 0 | -181 ps / -1.5 ns | P5 |
 | `cb_bank` cells (estimate 25,000, size limit 75,000) | 75,000 | 66,880 | P4 |
 | `cb_comp` cells (estimate 19,000, size limit 57,000) | 57,000 | 34,253 | P2 |
-| `cb_top` cells (estimate 10,000, size limit 30,000) | 30,000 | 38,499 | P2 |
+| `cb_top` cells (estimate 10,000, size limit 30,000) | 30,000 | 25,764 | P5 |
 | Partition utilization at start | 53% | 53.0% bank, 52.9% comp | P2 |
 | Top channels | at most 12 um | 10 um | P2 |
 | Code coverage, lines and branches | 90% | 98.6% and 96.9% | C1 |
@@ -52,8 +52,8 @@ floorplan check, which fails on a flipped macro; equivalence of the bank's
 placed netlist with the RTL.
 
 Open: placed timing of the bank (-59 ps) and of the top's own logic
-(-938 ps); the top's cell count, above its size limit; branch coverage;
-mutants; clock trees, routing, GDS and sign-off at every level; flat timing;
+(-181 ps); the cell counts, far above the plan's estimates (the top's is
+within the size check's limit); mutants; clock trees, routing, GDS and sign-off at every level; flat timing;
 the own scripts for scan shift, the four-state reset check, tap spread,
 insertion delay, skew, SLVT share and hold-buffer area. No whole sign-off
 run has been made yet, so `signoff/pending` is not written; the design is
