@@ -83,6 +83,7 @@ module cb_bank
   logic [63:0]  src_color_q;
   logic         op_valid_q;
   bank_op_t     op_q;
+  logic [26:0]  op_key_q;
   logic [11:0]  op_time_q;
   logic         perf_clear_q;
   logic         mem_req_credit_q;
@@ -94,6 +95,15 @@ module cb_bank
   logic         mem_wr_done_q;
   logic         mem_wr_error_q;
   logic [11:0]  now;
+  bank_op_t     op_fields;
+
+  assign op_fields = bank_op_t'(op);
+
+  // The tile and target also land on flops of their own, which drive only
+  // the tag compare of every line
+  always_ff @(posedge clk) begin
+    op_key_q <= {op_fields.target, op_fields.tile};
+  end
 
   always_ff @(posedge clk) begin
     position_q       <= position;
@@ -104,7 +114,7 @@ module cb_bank
     src_valid_q      <= src_valid;
     src_color_q      <= src_color;
     op_valid_q       <= op_valid;
-    op_q             <= bank_op_t'(op);
+    op_q             <= op_fields;
     op_time_q        <= now;
     perf_clear_q     <= perf_clear;
     mem_req_credit_q <= mem_req_credit;
@@ -244,6 +254,7 @@ module cb_bank
     .op_valid        (op_valid_q),
     .op              (op_q),
     .op_time         (op_time_q),
+    .op_key          (op_key_q),
     .op_release      (op_release),
     .source_ready    (source_ready),
     .source_pop      (source_pop),

@@ -141,6 +141,40 @@ module cb_bank_channel
   endfunction
 
   // --------------------------------------------------------------------------
+  // Factor selection
+  // --------------------------------------------------------------------------
+  // Factors that need no one-minus are chosen here, a stage ahead. Each
+  // kind of factor is stored as zero where it is not the one chosen.
+  function automatic logic [15:0] plain_factor(input logic [4:0] code);
+    case (code)
+      BF_ONE:           plain_factor = FP_ONE;
+      BF_SRC_COLOR:     plain_factor = source;
+      BF_SRC_ALPHA:     plain_factor = source_alpha;
+      BF_DEST_ALPHA:    plain_factor = dest_alpha;
+      BF_DEST_COLOR:    plain_factor = dest;
+      BF_BLEND_FACTOR:  plain_factor = constant;
+      BF_SRC_ALPHA_SAT: plain_factor = ALPHA ? FP_ONE : 16'h0000;
+      default:          plain_factor = 16'h0000;
+    endcase
+  endfunction
+
+  function automatic logic is_inverse(input logic [4:0] code);
+    is_inverse = (code == BF_INV_SRC_COLOR) || (code == BF_INV_SRC_ALPHA)
+              || (code == BF_INV_DEST_ALPHA) || (code == BF_INV_DEST_COLOR)
+              || (code == BF_INV_BLEND_FACTOR);
+  endfunction
+
+  // Unblended pixels pass the source through as source * 1 + (-0), and MIN
+  // and MAX take both colours with a factor of one
+  logic factored;
+
+  assign factored = blend_en && operation != BOP_MIN && operation != BOP_MAX;
+
+  function automatic logic pick_inverse(input logic [4:0] code);
+    pick_inverse = factored && is_inverse(code);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Stage 1: one minus the factor argument, and the saturated alpha
   // --------------------------------------------------------------------------
   function automatic logic [15:0] saturate(input logic [15:0] alpha, input logic [15:0] inverse);
@@ -164,30 +198,28 @@ module cb_bank_channel
   assign dst_inverse_d = one_minus(dst_argument);
 
   always_ff @(posedge clk) begin
-    src_inverse  <= src_inverse_d;
-    dst_inverse  <= dst_inverse_d;
+    src_inverse  <= src_inverse_d & {16{pick_inverse(src_code)}};
+    dst_inverse  <= dst_inverse_d & {16{pick_inverse(dst_code)}};
     src_saturate <= saturate(source_alpha, src_inverse_d);
     dst_saturate <= saturate(source_alpha, dst_inverse_d);
   end
 
   logic [15:0] source_q;
-  logic [15:0] dest_q;
-  logic [15:0] source_alpha_q;
-  logic [15:0] dest_alpha_q;
-  logic [15:0] constant_q;
-  logic [4:0]  src_code_q;
-  logic [4:0]  dst_code_q;
+  logic [15:0] dst_operand;
+  logic [15:0] src_plain;
+  logic [15:0] dst_plain;
+  logic        src_pick;
+  logic        dst_pick;
   logic [2:0]  operation_q [3];
   logic        blend_en_q [3];
 
   always_ff @(posedge clk) begin
-    source_q       <= source;
-    dest_q         <= dest;
-    source_alpha_q <= source_alpha;
-    dest_alpha_q   <= dest_alpha;
-    constant_q     <= constant;
-    src_code_q     <= src_code;
-    dst_code_q     <= dst_code;
+    source_q    <= source;
+    dst_operand <= blend_en ? dest : FP_NEG_ZERO;
+    src_plain   <= factored ? plain_factor(src_code) : FP_ONE;
+    dst_plain   <= factored ? plain_factor(dst_code) : FP_ONE;
+    src_pick    <= factored && !ALPHA && src_code == BF_SRC_ALPHA_SAT;
+    dst_pick    <= factored && !ALPHA && dst_code == BF_SRC_ALPHA_SAT;
     operation_q[0] <= operation;
     blend_en_q[0]  <= blend_en;
     for (int i = 1; i < 3; i++) begin
@@ -196,48 +228,12 @@ module cb_bank_channel
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Factor selection
-  // --------------------------------------------------------------------------
-  function automatic logic [15:0] factor(input logic [4:0] code, input logic [15:0] inverse,
-                                         input logic [15:0] saturated);
-    case (code)
-      BF_ONE:              factor = FP_ONE;
-      BF_SRC_COLOR:        factor = source_q;
-      BF_SRC_ALPHA:        factor = source_alpha_q;
-      BF_DEST_ALPHA:       factor = dest_alpha_q;
-      BF_DEST_COLOR:       factor = dest_q;
-      BF_BLEND_FACTOR:     factor = constant_q;
-      BF_SRC_ALPHA_SAT:    factor = ALPHA ? FP_ONE : saturated;
-      BF_INV_SRC_COLOR,
-      BF_INV_SRC_ALPHA,
-      BF_INV_DEST_ALPHA,
-      BF_INV_DEST_COLOR,
-      BF_INV_BLEND_FACTOR: factor = inverse;
-      default:             factor = 16'h0000;
-    endcase
-  endfunction
-
-  logic        select_min_max;
   logic [15:0] src_factor;
   logic [15:0] dst_factor;
-  logic [15:0] dst_operand;
 
   always_comb begin
-    select_min_max = blend_en_q[0] && (operation_q[0] == BOP_MIN || operation_q[0] == BOP_MAX);
-    src_factor     = factor(src_code_q, src_inverse, src_saturate);
-    dst_factor     = factor(dst_code_q, dst_inverse, dst_saturate);
-    dst_operand    = dest_q;
-
-    // Unblended pixels pass the source through as source * 1 + (-0)
-    if (!blend_en_q[0]) begin
-      src_factor  = FP_ONE;
-      dst_factor  = FP_ONE;
-      dst_operand = FP_NEG_ZERO;
-    end else if (select_min_max) begin
-      src_factor = FP_ONE;
-      dst_factor = FP_ONE;
-    end
+    src_factor = src_plain | src_inverse | (src_saturate & {16{src_pick}});
+    dst_factor = dst_plain | dst_inverse | (dst_saturate & {16{dst_pick}});
   end
 
   // --------------------------------------------------------------------------
@@ -246,17 +242,19 @@ module cb_bank_channel
   logic [15:0] src_term;
   logic [15:0] dst_term;
 
+  // The factor, which settles last, goes in as the multiplicand, so that
+  // the recoded digits come from flops
   cb_fp16_mul u_src_term (
     .clk     (clk),
-    .a       (source_q),
-    .b       (src_factor),
+    .a       (src_factor),
+    .b       (source_q),
     .product (src_term)
   );
 
   cb_fp16_mul u_dst_term (
     .clk     (clk),
-    .a       (dst_operand),
-    .b       (dst_factor),
+    .a       (dst_factor),
+    .b       (dst_operand),
     .product (dst_term)
   );
 

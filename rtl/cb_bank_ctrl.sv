@@ -19,6 +19,7 @@ module cb_bank_ctrl
   input  logic               op_valid,
   input  bank_op_t           op,
   input  logic [11:0]        op_time,
+  input  logic [26:0]        op_key,
   output logic               op_release,
 
   // Source colours
@@ -272,10 +273,7 @@ module cb_bank_ctrl
   // Every line is compared with the candidate's tile before the plan is
   // known. A line holds a line of the tile when its tag has the tile's upper
   // index and its set agrees with the tile's hash, so the planned set only
-  // selects among the results. Victims are picked in every set from the line
-  // state alone and selected the same way.
-  logic [22:0]       tile_key;
-  logic [3:0]        tile_hash;
+  // selects among the results.
   logic [3:0]        candidate_bit;
   logic [LINES-1:0]  line_match;
   logic [LINES-1:0]  line_match_ready;
@@ -286,17 +284,43 @@ module cb_bank_ctrl
   logic              set_claim_ready [16];
   logic [WAY_W-1:0]  round_robin;
 
+  // Both the operation at the port and the queued one are compared, each
+  // straight from its flops, and a copy of the pointer flag picks the result.
+  function automatic logic [LINES-1:0] tile_lines(input logic [2:0] target, input logic [23:0] tile);
+    logic [22:0] tile_key;
+    logic [3:0]  tile_hash;
+    tile_key  = {target, tile[23:4]};
+    tile_hash = tile[3:0] ^ tile[7:4] ^ {target, 1'b0};
+    for (int l = 0; l < LINES; l++) begin
+      tile_lines[l] = line_valid[l] && line_tag[l][26:4] == tile_key
+                   && ({line_tag[l][0], line_tag[l][3:1]} ^ 4'(l / WAYS)) == tile_hash;
+    end
+  endfunction
+
+  logic             match_at_write;
+  logic [26:0]      lookup_key;
+  logic [LINES-1:0] port_match;
+  logic [LINES-1:0] queue_match;
+
   always_comb begin
-    tile_key      = {candidate.op.target, candidate.op.tile[23:4]};
-    tile_hash     = candidate.op.tile[3:0] ^ candidate.op.tile[7:4] ^ {candidate.op.target, 1'b0};
+    port_match    = tile_lines(op_key[26:24], op_key[23:0]);
+    queue_match   = tile_lines(lookup_key[26:24], lookup_key[23:0]);
+    line_match    = match_at_write ? port_match : queue_match;
     candidate_bit = candidate.wide ? {candidate.word, 1'b0} : {candidate.word, candidate.half};
     for (int l = 0; l < LINES; l++) begin
-      line_match[l]       = line_valid[l] && line_tag[l][26:4] == tile_key
-                         && ({line_tag[l][0], line_tag[l][3:1]} ^ 4'(l / WAYS)) == tile_hash;
       line_match_ready[l] = line_match[l] && line_ready(LINE_W'(l));
       line_bit_written[l] = line_written[l][candidate_bit];
     end
   end
+
+  // Victims are picked in every set a clock ahead, from the line state in
+  // flops. Only a commit turns a free line into a busy one, so a victim is
+  // refused for one clock when the last commit took its line.
+  logic [WAY_W-1:0]  next_victim [16];
+  logic              next_found [16];
+  logic              next_victim_dirty [16];
+  logic [WAYS-1:0]   victim_pick_hot [16];
+  logic [WAYS-1:0]   line_taken [16];
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
@@ -308,11 +332,27 @@ module cb_bank_ctrl
                 && line_ready(line_of(4'(t), WAY_W'(w)));
         empty[w] = free[w] && !line_valid[line_of(4'(t), WAY_W'(w))];
       end
-      set_victim[t]       = pick(|empty ? empty : free, round_robin);
-      set_found[t]        = |free;
-      set_victim_dirty[t] = line_valid[line_of(4'(t), set_victim[t])]
-                         && line_dirty[line_of(4'(t), set_victim[t])];
-      set_claim_ready[t]  = !set_victim_dirty[t];
+      next_victim[t]       = pick(|empty ? empty : free, round_robin);
+      next_found[t]        = |free;
+      next_victim_dirty[t] = line_valid[line_of(4'(t), next_victim[t])]
+                          && line_dirty[line_of(4'(t), next_victim[t])];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 16; t++) begin
+      set_victim[t]       <= next_victim[t];
+      set_victim_dirty[t] <= next_victim_dirty[t];
+      for (int w = 0; w < WAYS; w++) begin
+        victim_pick_hot[t][w] <= next_found[t] && (next_victim[t] == WAY_W'(w));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 16; t++) begin
+      set_found[t]       = |(victim_pick_hot[t] & ~line_taken[t]);
+      set_claim_ready[t] = !set_victim_dirty[t];
     end
   end
 
@@ -742,6 +782,8 @@ module cb_bank_ctrl
     end
 
     lookup_entry      <= step_lookup ? step_entry : stay_entry;
+    lookup_key        <= step_lookup ? {step_entry.op.target, step_entry.op.tile}
+                                     : {stay_entry.op.target, stay_entry.op.tile};
     write_ptr         <= write_ptr + PTR_W'(op_valid);
     lookup_ptr        <= lookup_ptr + PTR_W'(step_lookup);
     read_ptr          <= read_ptr + PTR_W'(step_read);
@@ -749,6 +791,7 @@ module cb_bank_ctrl
     read_at_lookup    <= read_at_lookup_next;
     address_at_write  <= lookup_at_write_next;
     address_at_lookup <= read_at_lookup_next;
+    match_at_write    <= lookup_at_write_next;
 
     case (token_state)
       TK_IDLE: begin
@@ -784,6 +827,7 @@ module cb_bank_ctrl
       read_at_lookup    <= 1'b1;
       address_at_write  <= 1'b1;
       address_at_lookup <= 1'b1;
+      match_at_write    <= 1'b1;
       token_state       <= TK_IDLE;
       round_robin       <= '0;
     end
@@ -837,6 +881,24 @@ module cb_bank_ctrl
       release_b_hot[w] = release_b && (release_line_b % LINE_W'(WAYS) == LINE_W'(w));
       fill_hot[w]      = fill_done && (fill_done_line % LINE_W'(WAYS) == LINE_W'(w));
       evict_hot[w]     = evict_done && (evict_done_line % LINE_W'(WAYS) == LINE_W'(w));
+    end
+  end
+
+  // Lines taken by this commit
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 16; t++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        line_taken[t][w] <= 1'b0;
+        for (int s = 0; s < 2; s++) begin
+          if (commit && set_hot[s][t] && ((alloc[s] && victim_hot[s][w])
+                                          || (plan.held_slot[s] && slot_hot[s][w]))) begin
+            line_taken[t][w] <= 1'b1;
+          end
+        end
+      end
+      if (!rst_n) begin
+        line_taken[t] <= '0;
+      end
     end
   end
 

@@ -81,6 +81,19 @@ module cb_bank_mem
     line_offset  = ({16'd0, tile} << (shift + 4'd6)) + {28'd0, line_in_tile, 6'd0};
   endfunction
 
+  // Base plus offset as two halves, the upper one formed for both carries.
+  // Synthesis builds a plain 34-bit sum as one carry chain, longer than the
+  // clock.
+  function automatic logic [39:0] line_address(input logic [39:6] base, input logic [39:0] offset);
+    logic [17:0] low;
+    logic [16:0] high;
+    logic [16:0] high_carry;
+    low          = {1'b0, base[22:6]} + {1'b0, offset[22:6]};
+    high         = base[39:23] + offset[39:23];
+    high_carry   = base[39:23] + offset[39:23] + 17'd1;
+    line_address = {low[17] ? high_carry : high, low[16:0], offset[5:0]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Write-back queue
   // --------------------------------------------------------------------------
@@ -176,7 +189,7 @@ module cb_bank_mem
   always_ff @(posedge clk) begin
     evict_offset  <= line_offset(queue_key[current], queue_set[current]);
     evict_base    <= cfg[queue_key[current][26:24]].color_base;
-    evict_address <= {evict_base, 6'd0} + evict_offset;
+    evict_address <= line_address(evict_base, evict_offset);
   end
   assign evict_done      = capture && (capture_word == 3'd7);
   assign evict_done_line = LINE_W'(queue_set[current] * WAYS) + LINE_W'(queue_way[current]);
@@ -206,20 +219,34 @@ module cb_bank_mem
   logic [1:0]       fill_settled;
   logic [1:0]       write_ok;
 
-  // A line whose write-back is still queued or unacknowledged is not read yet
+  // A line whose write-back is still queued or unacknowledged is not read
+  // yet, and a fill does not overwrite a victim that the engine has not read.
+  // That second check comes from a flop, as its write-back is queued at the
+  // miss, long before the fill data returns, so the flop only ends the wait
+  // one clock late.
+  logic [1:0] fill_blocked;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       fill_free[m]  = (fill_state[m] == FILL_IDLE);
       request_ok[m] = (fill_state[m] == FILL_REQUEST) && fill_settled[m];
-      write_ok[m]   = (fill_state[m] == FILL_WRITE)
+      write_ok[m]   = (fill_state[m] == FILL_WRITE) && !fill_blocked[m]
                    && !(pipe_write_en && pipe_write_way == fill_way[m]);
       for (int q = 0; q < QUEUE; q++) begin
         if (queue_valid[q] && queue_key[q] == fill_key[m] && queue_set[q] == fill_set[m]) begin
           request_ok[m] = 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      fill_blocked[m] <= 1'b0;
+      for (int q = 0; q < QUEUE; q++) begin
         if (queue_valid[q] && !queue_out[q] && queue_set[q] == fill_set[m]
             && queue_way[q] == fill_way[m]) begin
-          write_ok[m] = 1'b0;
+          fill_blocked[m] <= 1'b1;
         end
       end
     end
@@ -362,7 +389,7 @@ module cb_bank_mem
     for (int m = 0; m < 2; m++) begin
       fill_offset[m]  <= line_offset(fill_key[m], fill_set[m]);
       fill_base[m]    <= cfg[fill_key[m][26:24]].color_base;
-      fill_address[m] <= {fill_base[m], 6'd0} + fill_offset[m];
+      fill_address[m] <= line_address(fill_base[m], fill_offset[m]);
       fill_waiting[m] <= !miss_valid[m];
       fill_settled[m] <= fill_waiting[m] && !miss_valid[m];
     end
