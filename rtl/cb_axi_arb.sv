@@ -126,7 +126,6 @@ module cb_axi_arb
   logic                  ar_room;
   logic                  issue_aw_q;
   logic                  issue_w_q;
-  logic [2:0]            load_w;
   logic                  issue_ar_q;
   logic                  burst_open;
   logic [REQUESTERS-1:0] burst_owner;
@@ -198,7 +197,6 @@ module cb_axi_arb
       grant_q     <= '0;
       issue_aw_q  <= 1'b0;
       issue_w_q   <= 1'b0;
-      load_w      <= '0;
       issue_ar_q  <= 1'b0;
     end else begin
       if (any_grant) begin
@@ -211,7 +209,6 @@ module cb_axi_arb
       grant_q    <= grant;
       issue_aw_q <= any_grant && grant_write && grant_first;
       issue_w_q  <= any_grant && grant_write;
-      load_w     <= {3{any_grant && grant_write}};
       issue_ar_q <= any_grant && !grant_write;
     end
   end
@@ -260,11 +257,11 @@ module cb_axi_arb
     .out_ready (aw_ready)
   );
 
-  // The W register spans the channel's pins, so its load has three copies.
+  // The W register is wide, so its hold enable has a copy per slice.
   cb_axi_slot #(.WIDTH(256 + 32 + 1), .COPIES(3)) u_w_slot (
     .clk       (clk),
     .rst_n     (rst_n),
-    .load      (load_w),
+    .load      (issue_w_q),
     .load_data ({chosen.data, chosen.strb, chosen.last}),
     .out_valid (w_valid),
     .out_data  ({w_data, w_strb, w_last}),

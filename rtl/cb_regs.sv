@@ -76,10 +76,10 @@ module cb_regs
   localparam logic [2:0] SETTLE_PERF_CLEAR = 3'd5;
 
   // The pack reads the clear words through the read pipeline, which
-  // answers three clocks after the address is set, and a channel then
+  // answers four clocks after the address is set, and a channel then
   // takes five clocks to reach the packed word. The addresses at counts 8
   // and 9 bring the raw words that an RGBA16F target gets instead.
-  localparam logic [3:0] PACK_LAST = 4'd10;
+  localparam logic [3:0] PACK_LAST = 4'd11;
 
   // --------------------------------------------------------------------------
   // Port flops
@@ -88,17 +88,17 @@ module cb_regs
   logic        write_in;
   logic [11:2] addr_in;
   logic [31:0] wdata_in;
-  logic [2:0]  read_age;
+  logic [3:0]  read_age;
   logic        armed;
 
-  // The read value of an address is ready three clocks after it lands here.
+  // The read value of an address is ready four clocks after it lands here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_in   <= 1'b0;
       read_age <= '0;
     end else begin
       req_in   <= reg_req;
-      read_age <= {read_age[1:0] & {2{req_in}}, req_in};
+      read_age <= {read_age[2:0] & {3{req_in}}, req_in};
     end
   end
 
@@ -271,16 +271,32 @@ module cb_regs
   // --------------------------------------------------------------------------
   // Read pipeline, word of each target
   // --------------------------------------------------------------------------
-  // Each target reduces to one word next to its own registers, and only
-  // the eight words travel to the port.
+  // Each target reduces to one word next to its own registers, and each
+  // group of four targets to one word between them. Only the two group
+  // words travel to the port.
   logic [31:0]           target_word_value [CB_TARGETS];
   logic [CB_TARGETS-1:0] target_hit_q;
+  logic [31:0]           group_word        [2];
+  logic [31:0]           group_value       [2];
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < CB_TARGETS; t++) begin
       target_word_value[t] <= register_word(target_regs[t], word_hit[t]);
     end
     target_hit_q <= target_hit;
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_word[g] = '0;
+      for (int t = 4*g; t < 4*g + 4; t++) begin
+        group_word[g] = group_word[g] | (target_word_value[t] & {32{target_hit_q[t]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_value <= group_word;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -320,7 +336,10 @@ module cb_regs
   logic [7:0]  lat_export_max;
   logic [7:0]  lat_bank_max;
 
-  // Global word, one-hot AND-OR, in step with the target words
+  // Global word, one-hot AND-OR
+  // It is ready a clock ahead of the group words. The master holds the
+  // address until the acknowledge, and a pack addresses no global word, so
+  // the early value is that of the same address.
   logic [31:0] global_value;
 
   always_ff @(posedge clk) begin
@@ -334,19 +353,11 @@ module cb_regs
                   | ({24'd0, lat_bank_max}                & {32{hit_lat_bank}});
   end
 
-  // Read value, registered where the eight words meet
-  logic [31:0] gathered;
+  // Read value, registered where the words meet
   logic [31:0] read_value;
 
-  always_comb begin
-    gathered = global_value;
-    for (int t = 0; t < CB_TARGETS; t++) begin
-      gathered = gathered | (target_word_value[t] & {32{target_hit_q[t]}});
-    end
-  end
-
   always_ff @(posedge clk) begin
-    read_value <= gathered;
+    read_value <= global_value | group_value[0] | group_value[1];
   end
 
   // --------------------------------------------------------------------------
@@ -355,7 +366,7 @@ module cb_regs
   logic take;
   logic take_write;
 
-  assign take       = state == S_IDLE && req_in && read_age[2] && armed;
+  assign take       = state == S_IDLE && req_in && read_age[3] && armed;
   assign take_write = take && write_in;
 
   logic command_write;
@@ -512,8 +523,8 @@ module cb_regs
   // --------------------------------------------------------------------------
   // Clear colour pack and broadcast
   // --------------------------------------------------------------------------
-  // Channels R, G, B and A leave the read pipeline at counts 3 to 6, one a
-  // clock, and are shifted into the packed word at counts 7 to 10. For
+  // Channels R, G, B and A leave the read pipeline at counts 4 to 7, one a
+  // clock, and are shifted into the packed word at counts 8 to 11. For
   // RGBA16F the broadcast takes the raw clear words, which the read
   // pipeline holds in the two send states.
   logic [1:0]  op_format;
@@ -525,8 +536,8 @@ module cb_regs
 
   always_ff @(posedge clk) begin
     op_format    <= formats[2*op_target +: 2];
-    pack_channel <= read_value[16*(!pack_count[0]) +: 16];
-    pack_srgb    <= op_format == FMT_SRGB && pack_count != 4'd6;
+    pack_channel <= read_value[16*pack_count[0] +: 16];
+    pack_srgb    <= op_format == FMT_SRGB && pack_count != 4'd7;
   end
 
   cb_clear_pack u_clear_pack (

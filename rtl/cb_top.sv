@@ -87,23 +87,51 @@ module cb_top
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
-  logic       rst_sync_n;
-  logic       rst_top_n;
+  // Each port group has its own synchronizer, placed by the AND gates of its
+  // handshake outputs. The logic behind the ports leaves reset a clock after
+  // the last of the three, so no handshake output is still gated when its
+  // logic starts to drive it.
+  logic       rst_export_n;
+  logic       rst_register_n;
+  logic       rst_memory_n;
+  logic       rst_export_unit_n;
+  logic       rst_register_unit_n;
+  logic       rst_arbiter_unit_n;
   logic       rst_comp_n;
   logic [3:0] rst_bank_n;
 
-  cb_reset_sync u_reset_sync (
+  cb_reset_sync u_reset_sync_export (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (rst_sync_n)
+    .rst_sync_n (rst_export_n)
   );
 
-  // One registered copy per partition and one for the top's own logic
+  cb_reset_sync u_reset_sync_register (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rst_register_n)
+  );
+
+  cb_reset_sync u_reset_sync_memory (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rst_memory_n)
+  );
+
+  // One registered copy per partition and per unit of the top
+  logic rst_all_n;
+
+  assign rst_all_n = rst_export_n && rst_register_n && rst_memory_n;
+
   always_ff @(posedge clk) begin
-    rst_top_n  <= rst_sync_n;
-    rst_comp_n <= rst_sync_n;
-    rst_bank_n <= {4{rst_sync_n}};
+    rst_export_unit_n   <= rst_all_n;
+    rst_register_unit_n <= rst_all_n;
+    rst_arbiter_unit_n  <= rst_all_n;
+    rst_comp_n          <= rst_all_n;
+    rst_bank_n          <= {4{rst_all_n}};
   end
 
   // --------------------------------------------------------------------------
@@ -130,7 +158,7 @@ module cb_top
 
   cb_export u_export (
     .clk           (clk),
-    .rst_n         (rst_top_n),
+    .rst_n         (rst_export_unit_n),
     .ex_valid      (ex_valid),
     .ready         (ready),
     .ex_color      (ex_color),
@@ -182,7 +210,7 @@ module cb_top
 
   cb_regs u_regs (
     .clk           (clk),
-    .rst_n         (rst_top_n),
+    .rst_n         (rst_register_unit_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr[11:2]),
@@ -235,7 +263,7 @@ module cb_top
 
   cb_axi_arb u_axi_arb (
     .clk        (clk),
-    .rst_n      (rst_top_n),
+    .rst_n      (rst_arbiter_unit_n),
     .req_valid  (mem_req_valid),
     .req        (mem_req),
     .req_credit (mem_req_credit),
@@ -290,16 +318,16 @@ module cb_top
   // --------------------------------------------------------------------------
   // Handshake outputs
   // --------------------------------------------------------------------------
-  // Each is gated by the synchronized reset, whose assertion is
-  // asynchronous, so that it falls within a gate delay of rst_n and no
-  // transfer completes into logic that is being reset.
-  assign ex_ready    = ready     && rst_sync_n;
-  assign reg_ack     = ack       && rst_sync_n;
-  assign axi_awvalid = aw_valid  && rst_sync_n;
-  assign axi_wvalid  = w_valid   && rst_sync_n;
-  assign axi_arvalid = ar_valid  && rst_sync_n;
-  assign axi_bready  = b_ready   && rst_sync_n;
-  assign axi_rready  = r_ready   && rst_sync_n;
+  // Each is gated by the synchronized reset of its port group, whose
+  // assertion is asynchronous, so that it falls within a gate delay of
+  // rst_n and no transfer completes into logic that is being reset.
+  assign ex_ready    = ready    && rst_export_n;
+  assign reg_ack     = ack      && rst_register_n;
+  assign axi_awvalid = aw_valid && rst_memory_n;
+  assign axi_wvalid  = w_valid  && rst_memory_n;
+  assign axi_arvalid = ar_valid && rst_memory_n;
+  assign axi_bready  = b_ready  && rst_memory_n;
+  assign axi_rready  = r_ready  && rst_memory_n;
 
   // --------------------------------------------------------------------------
   // Partitions
