@@ -25,6 +25,15 @@ PNR_RUN        = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 EQUIV         := eqcheck
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# The hook takes a bench top, a file list and include folders. With --gates
+# in front, it runs a netlist with the cells' timing off.
+SIM           := poppy
+SIM_VERSION   := $(shell poppy --version 2>/dev/null | head -1)
+SIM_RUN        = tools/simulate.sh
+
 TOOL_VERSIONS  = $(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION)
 
 # ----------------------------------------------------------------------------
