@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Implementation flow of the slice through placement
+# Implementation flow of the slice from RTL to GDS
 # ============================================================================
 
 include tools/tools.mk
@@ -95,46 +95,143 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 	$$(call run_stage,$(1),place)
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $(4) FORCE
+	$$(call content_sum,$$< $(4) flow/$(3).tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call run_stage,$(1),$(3),CORNERS="slow fast")
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call content_sum,$$< flow/groute.tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.sum
+	$$(call run_stage,$(1),groute,CORNERS="slow fast")
+
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.odb FORCE
+	$$(call content_sum,$$< flow/route.tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
+	$$(call run_stage,$(1),route)
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call content_sum,$$< flow/final.tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call run_stage,$(1),final)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+# ----------------------------------------------------------------------------
+# Final timing, one corner a session
+# ----------------------------------------------------------------------------
+$(BUILD)/$(1)/report.sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$$< $(BUILD)/$(1)/final.spef flow/report.tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/final_slow.log: $(BUILD)/$(1)/report.sum
+	$$(call run_stage,$(1),report,CORNER=slow,_slow)
+	@cp $(BUILD)/$(1)/report_slow.log $$@
+
+$(BUILD)/$(1)/final_fast.log: $(BUILD)/$(1)/report.sum
+	$$(call run_stage,$(1),report,CORNER=fast,_fast)
+	@cp $(BUILD)/$(1)/report_fast.log $$@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+$(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/final.odb $(5) FORCE
+	$$(call content_sum,$(BUILD)/$(1)/final.def $(5) flow/stream_gds.py flow/platform.tcl)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	@echo "$(1) gds"
+	@klayout -zz -r flow/stream_gds.py -rd design=$(1) -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd out=$$@ -rd tech=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd lefs="$(PLATFORM_LEFS) $(6)" -rd gds="$(PLATFORM_GDS) $(5)" \
+	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Views for the level above
 # ----------------------------------------------------------------------------
-$(BUILD)/$(1)/abstract.sum: $(BUILD)/$(1)/place.odb FORCE
-	$$(call content_sum,$$< flow/abstract.tcl $(STAGE_COMMON))
+$(BUILD)/$(1)/abstract.sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
+	$$(call content_sum,$$< $(if $(filter final,$(VIEW_STAGE)),$(BUILD)/$(1)/final.spef) \
+	  flow/abstract.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/abstract.sum
-	$$(call run_stage,$(1),abstract,CORNER=slow,_slow)
+	$$(call run_stage,$(1),abstract,VIEW_STAGE=$(VIEW_STAGE) CORNER=slow,_slow)
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
 
 $(BUILD)/$(1)/$(1)_typical.lib: $(BUILD)/$(1)/abstract.sum
-	$$(call run_stage,$(1),abstract,CORNER=typical,_typical)
+	$$(call run_stage,$(1),abstract,VIEW_STAGE=$(VIEW_STAGE) CORNER=typical,_typical)
 
 $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/abstract.sum
-	$$(call run_stage,$(1),abstract,CORNER=fast,_fast)
+	$$(call run_stage,$(1),abstract,VIEW_STAGE=$(VIEW_STAGE) CORNER=fast,_fast)
 
 endef
 
+# The partitions' views come from their routed databases. VIEW_STAGE=cts
+# gives early views once their trees are built, so that the top can start
+# sooner.
+VIEW_STAGE ?= final
+
 ABSTRACTS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
   $(BUILD)/$(block)/$(block)_slow.lib)
+FAST_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block)_fast.lib)
+BLOCK_LEFS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)
+BLOCK_GDS  := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/final.gds)
 
-$(eval $(call level_rules,cb_bank,))
-$(eval $(call level_rules,cb_comp,))
-$(eval $(call level_rules,cb_top,$(ABSTRACTS)))
+PLATFORM_ENV   = echo 'source flow/platform.tcl; puts [$(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh
+PLATFORM_LEFS := $(shell $(call PLATFORM_ENV,concat $$tech_lef $$cell_lefs $$macro_lefs))
+PLATFORM_GDS  := $(shell $(call PLATFORM_ENV,set cell_gds))
+KLAYOUT_TECH  := $(shell $(call PLATFORM_ENV,set klayout_tech))
+GDS_ALLOW_EMPTY := $(shell $(call PLATFORM_ENV,set gds_allow_empty))
+
+# $(1) level, $(2) views that its floorplan reads, $(3) tree script,
+# $(4) further inputs of the tree, $(5) GDS and $(6) LEF of its blocks
+$(eval $(call level_rules,cb_bank,,cts,,,))
+$(eval $(call level_rules,cb_comp,,cts,,,))
+$(eval $(call level_rules,cb_top,$(ABSTRACTS),htree,$(FAST_VIEWS),$(BLOCK_GDS),$(BLOCK_LEFS)))
 
 # ============================================================================
 # Targets by level and stage
 # ============================================================================
-STAGES := synth floorplan power scan global place abstract
-STAGE_RESULT = $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v,$(if $(filter abstract,$(2)),$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib),$(BUILD)/$(1)/$(2).odb))
+STAGES := synth floorplan power scan global place cts groute route final report gds abstract
+STAGE_RESULT = $(strip \
+  $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v, \
+  $(if $(filter abstract,$(2)),$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib), \
+  $(if $(filter report,$(2)),$(BUILD)/$(1)/final_slow.log $(BUILD)/$(1)/final_fast.log, \
+  $(if $(filter gds,$(2)),$(BUILD)/$(1)/final.gds, \
+  $(BUILD)/$(1)/$(2).odb)))))
 
 .PHONY: $(foreach stage,$(STAGES),bank-$(stage) comp-$(stage) top-$(stage))
 $(foreach stage,$(STAGES),$(eval bank-$(stage): $(call STAGE_RESULT,cb_bank,$(stage))))
 $(foreach stage,$(STAGES),$(eval comp-$(stage): $(call STAGE_RESULT,cb_comp,$(stage))))
 $(foreach stage,$(filter-out abstract,$(STAGES)),$(eval top-$(stage): $(call STAGE_RESULT,cb_top,$(stage))))
 
-.PHONY: place synth abstracts
+.PHONY: place synth abstracts route gds views flat-timing
 synth:     bank-synth comp-synth top-synth
 abstracts: bank-abstract comp-abstract
+views:     abstracts
 place:     bank-place comp-place top-place
+route:     bank-report comp-report top-report
+gds:       bank-gds comp-gds top-gds
+
+# ----------------------------------------------------------------------------
+# Flat timing of the routed slice
+# ----------------------------------------------------------------------------
+FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef)
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/flat
+	@for mode in func shift; do for corner in slow fast; do \
+	  SIGNOFF_MODE=$$mode CORNER=$$corner RESULTS=$(BUILD)/flat BUILD=$(BUILD) \
+	    $(PNR_RUN) flow/flat_timing.tcl > $(BUILD)/flat/flat_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/flat/flat_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h '^FLAT' $(BUILD)/flat/flat_$${mode}_$$corner.log; done; done
 
 # ============================================================================
 # Continuous integration
@@ -196,3 +293,19 @@ ci:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
+	@mkdir -p runs
+	$(foreach level,$(LEVELS),DEF=$(BUILD)/$(level)/place.def PNG=runs/$(level)_place.png \
+	  LEFS="$(if $(filter cb_top,$(level)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef))" \
+	  RESOLUTION=$(if $(filter cb_top,$(level)),0.5,0.4) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(level)/picture.log 2>&1 &&) true
+
+# ============================================================================
+# Own checks
+# ============================================================================
+include scripts/checks.mk

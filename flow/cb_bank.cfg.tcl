@@ -16,9 +16,12 @@ set synth_effort     medium
 set utilization    0.53
 set aspect_ratio   1.0
 set macro_style    pairs
-set pair_channel   8.0
+# Both macros of a pair bring every pin out into the channel, which at
+# 8 um left the router with spacing faults at the pin edges.
+set pair_channel   12.0
 set macro_halo     2.0
 set macro_halo_x   4.0
+set mouth_depth    6.0
 
 # Every pin faces the middle channel, which lies south of the bank in R0.
 set pin_sides {
@@ -52,3 +55,18 @@ set min_route_layer M2
 set max_route_layer M5
 set place_density   0.68
 set place_seed      1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set min_clock_layer  M3
+set clock_max_skew   25
+set clock_cluster    24
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+# The hold margin covers the few picoseconds by which flat timing reads
+# hold inside a partition worse than the partition alone.
+set setup_margin  0
+set hold_margin   8

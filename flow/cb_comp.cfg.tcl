@@ -56,3 +56,18 @@ set min_route_layer M2
 set max_route_layer M5
 set place_density   0.68
 set place_seed      1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set min_clock_layer  M3
+set clock_max_skew   25
+set clock_cluster    24
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+# The hold margin covers the few picoseconds by which flat timing reads
+# hold inside a partition worse than the partition alone.
+set setup_margin  0
+set hold_margin   8

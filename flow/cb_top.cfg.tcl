@@ -16,7 +16,7 @@ set synth_effort     medium
 set utilization    0.53
 set aspect_ratio   1.3
 set macro_style    slots
-set channel        10.0
+set channel        12.0
 set strip_height   12.0
 set core_slot_width 40.0
 set macro_halo     1.0
@@ -79,3 +79,31 @@ set min_route_layer M2
 set max_route_layer M7
 set place_density   0.60
 set place_seed      1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The trunk, bar and legs are routed on M6 and M7 over the partitions. The
+# top's register clusters get local trees below their taps.
+set min_clock_layer  M6
+set htree_buffer     BUFx24_ASAP7_75t_L
+set tap_buffer       BUFx12_ASAP7_75t_L
+set root_drop        4.0
+set tap_clearance    2.5
+set clock_max_skew   25
+set clock_cluster    24
+
+# A tap's load is padded in steps of one buffer, of about 25 ps each at the
+# slow corner, until its registers arrive within the tolerance of the
+# latest ones.
+set pad_buffer       BUFx4_ASAP7_75t_L
+set pad_step         25
+set pad_limit        12
+set pad_tolerance    10
+set arrival_samples  64
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+set setup_margin  0
+set hold_margin   8

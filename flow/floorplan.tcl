@@ -156,6 +156,21 @@ puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilizati
 # ============================================================================
 # Macros
 # ============================================================================
+# The router reaches each macro pin by a via on an M3 track inside it. A
+# macro is moved so that this track lies on the side of the pin away from
+# the macro's supply bars, as it does in R0. In a mirrored macro it would
+# otherwise fall next to the bars, and the vias break their corner spacing.
+set m3_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+set m3_origin [microns $m3_origin]
+set m3_step   [microns $m3_step]
+
+proc pin_on_track {x inset {direction down}} {
+  global m3_origin m3_step
+  set tracks [expr {($x + $inset - $m3_origin) / $m3_step}]
+  set tracks [expr {$direction eq "up" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+  expr {round(($tracks * $m3_step + $m3_origin - $inset) * 1000) / 1000.0}
+}
 if {$macro_style eq "slots"} {
   foreach {name row orientation} $slots {
     lassign [master_size [$block findInst $name]] slot_width slot_height
@@ -214,15 +229,34 @@ if {$macro_style eq "pairs"} {
   set pair_width [expr {2 * $macro_width + $pair_channel}]
   set gap [expr {($width - $pairs * $pair_width) / ($pairs + 1)}]
   set y   [snap_down [expr {$height - $macro_height}] $row_height]
+
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set x [snap_down [expr {$gap + $pair * ($pair_width + $gap)}] $site_width]
     set left  [lindex $macros [expr {2 * $pair}]]
     set right [lindex $macros [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY
+    set left_x  [pin_on_track $x [expr {$macro_width - $pin_track_inset}]]
+    set right_x [pin_on_track [expr {$left_x + $macro_width + $pair_channel}] $pin_track_inset]
+    place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY
     if {$right ne ""} {
-      set x [snap_down [expr {$x + $macro_width + $pair_channel}] $site_width]
-      place_macro -macro_name [$right getName] -location [list $x $y] -orientation R0
+      place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0
     }
+
+    # Every pin of the pair leaves through the channel and its mouth. Global
+    # placement keeps the channel and a band below the pair free of cells,
+    # so that the wires can fan out. The blockages are soft, because taps
+    # stand in both.
+    set pair_x1    $left_x
+    set pair_x2    [expr {$right_x + $macro_width}]
+    set channel_x1 [expr {$left_x + $macro_width}]
+    set channel_x2 $right_x
+    set pin_channel [odb::dbBlockage_create $block [expr {round($channel_x1 * $dbu)}] \
+      [expr {round($y * $dbu)}] [expr {round($channel_x2 * $dbu)}] [expr {round($height * $dbu)}]]
+    set mouth [odb::dbBlockage_create $block \
+      [expr {round(max(0.0, $pair_x1 - $mouth_depth) * $dbu)}] \
+      [expr {round(($y - $mouth_depth) * $dbu)}] \
+      [expr {round(min($width, $pair_x2 + $mouth_depth) * $dbu)}] [expr {round($y * $dbu)}]]
+    $pin_channel setSoft
+    $mouth setSoft
   }
 } elseif {$macro_style eq "columns"} {
   # Macros stand upright on the west and east edges, stacked from the north
@@ -235,10 +269,10 @@ if {$macro_style eq "pairs"} {
       lassign [master_size $inst] macro_width macro_height
       set y [snap_down [expr {$top - $macro_height}] $row_height]
       if {$side eq "west"} {
-        set x 0.0
+        set x [pin_on_track 0.0 [expr {$macro_width - $pin_track_inset}] up]
         set orientation [expr {$flip ? "R180" : "MY"}]
       } else {
-        set x [snap_down [expr {$width - $macro_width}] $site_width]
+        set x [pin_on_track [expr {$width - $macro_width}] $pin_track_inset]
         set orientation [expr {$flip ? "MX" : "R0"}]
       }
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -279,7 +313,34 @@ foreach {pattern side} $pin_sides {
 set clock_x [expr {$width / 2}]
 set clock_y [expr {$clock_side eq "top" ? $height : 0.0}]
 place_pin -pin_name clk -layer $pin_ver_layer -location [list $clock_x $clock_y] -force_to_die_boundary
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# The supply straps run to the die edge on the pin layers, so pins keep
+# clear of every strap pair and its neighbouring tracks.
+if {[info exists top_straps]} {
+  set strap_rows $top_straps
+} else {
+  set strap_rows [list $grid_top_layer $strap_width $strap_spacing $strap_pitch $strap_offset]
+}
+set exclusions {}
+foreach {layer strap_size strap_gap pitch offset} $strap_rows {
+  if {$layer in $pin_ver_layers} {
+    set sides  {top bottom}
+    set length $width
+  } elseif {$layer in $pin_hor_layers} {
+    set sides  {left right}
+    set length $height
+  } else {
+    continue
+  }
+  for {set start $offset} {$start < $length} {set start [expr {$start + $pitch}]} {
+    set from [expr {max(0.0, $start - $strap_clearance)}]
+    set to   [expr {min($length, $start + 2 * $strap_size + $strap_gap + $strap_clearance)}]
+    foreach side $sides {
+      lappend exclusions -exclude [format "%s:%.3f-%.3f" $side $from $to]
+    }
+  }
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$exclusions
 
 # ============================================================================
 # Rows and taps

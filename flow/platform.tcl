@@ -22,6 +22,14 @@ set macro_lefs [list \
   $lef_dir/fakeregfile_128x64.lef \
   $lef_dir/fakeregfile_64x64.lef]
 
+# The register files have no layout, and their GDS cells stay empty.
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty {fakeregfile_.*}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
@@ -68,10 +76,14 @@ set tap_cell    TAPCELL_ASAP7_75t_L
 set tie_high    {TIEHIx1_ASAP7_75t_L H}
 set tie_low     {TIELOx1_ASAP7_75t_L L}
 set port_driver BUFx2_ASAP7_75t_L
-set filler_cells {
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# Each threshold flavour has its own implant, so every gap is filled with
+# cells of the flavour beside it.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${base}_ASAP7_75t_$flavour
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -95,8 +107,23 @@ foreach twin [dict values $scan_twins] {
 # Layers
 # ----------------------------------------------------------------------------
 set row_height 0.270
+set strap_clearance 0.2
+set pin_track_inset 0.009
 set site_width 0.054
 set layer_pitch {
   M1 0.036 M2 0.036 M3 0.036 M4 0.048 M5 0.048
   M6 0.064 M7 0.064 M8 0.080 M9 0.080
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and hold cells
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, the partitions' highest layer, whose
+# resistance is well under the platform's average. The delay cells are
+# barred with the fractional drives above and freed for hold repair alone.
+set clock_wire_layer  M5
+set clock_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set delay_cells {
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 }

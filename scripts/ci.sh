@@ -51,6 +51,10 @@ signoff_step() {
 step lock signoff lock
 signoff_step top-function signoff run signoff/cb_top.toml --only lock,design,bench
 
+# Four-state reset check on the RTL, and its failure on a lost reset
+step reset-check make -s check-reset-rtl
+step reset-check-fails make -s check-reset-bad
+
 # Reference model unit tests
 step model-tests python3 -m pytest -q -p no:cacheprovider tests
 

@@ -1,0 +1,346 @@
+# ============================================================================
+# htree.tcl
+# Scripted H-tree of the top and timing repair
+# ============================================================================
+
+source flow/setup.tcl
+load_checkpoint place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer \
+  -clock $min_clock_layer-$max_route_layer
+set_wire_rc -clock -layer $clock_wire_layer
+
+proc to_dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+proc to_microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc clock_buffer {name master x y} {
+  global db block
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc drive {inst net} {
+  [$inst findITerm Y] connect $net
+}
+
+proc feed {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# ============================================================================
+# Geometry from the placed top
+# ============================================================================
+set clock_port [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]
+set clock_bterm [$block findBTerm $clock_port]
+set root_net [$clock_bterm getNet]
+lassign [$clock_bterm getFirstPinLocation] found pin_x pin_y
+set pin_x [to_microns $pin_x]
+set pin_y [to_microns $pin_y]
+set die   [$block getDieArea]
+set die_y [to_microns [$die yMax]]
+
+# Partitions and the sides on which their clock pins lie
+set partitions {}
+set row_top    0.0
+set row_bottom $die_y
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set x [to_microns $x]
+  set y [to_microns $y]
+  set low  [to_microns [$box yMin]]
+  set high [to_microns [$box yMax]]
+  set side [expr {abs($y - $low) < abs($y - $high) ? "south" : "north"}]
+  dict set partitions [$inst getName] [list $inst $x $y $side]
+  set row_top    [expr {max($row_top, $high)}]
+  set row_bottom [expr {min($row_bottom, $low)}]
+}
+
+# The bar runs along the middle channel, between the clock pins of the two
+# rows.
+set pin_rows {}
+dict for {name partition} $partitions {
+  lappend pin_rows [lindex $partition 2]
+}
+set bar_y [expr {([tcl::mathfunc::min {*}$pin_rows] + [tcl::mathfunc::max {*}$pin_rows]) / 2}]
+
+# The legs stand at the centres of the west and east halves, and end in the
+# export and AXI strips.
+set leg_reach [expr {$pin_x / 2}]
+set west_x [expr {$pin_x - $leg_reach}]
+set east_x [expr {$pin_x + $leg_reach}]
+set north_y [expr {($row_top + $die_y) / 2}]
+set south_y [expr {$row_bottom / 2}]
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# A leg end that falls into a placement blockage, with its halo, moves west
+# out of it, and the matching leg end on the other half moves by the same
+# length in mirror image, so that both keep one wire length.
+set leg_ends [list NW $west_x $north_y NE $east_x $north_y SW $west_x $south_y SE $east_x $south_y]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set x1 [to_microns [$box xMin]]
+  set x2 [to_microns [$box xMax]]
+  set y1 [to_microns [$box yMin]]
+  set y2 [to_microns [$box yMax]]
+  foreach {name x y} $leg_ends {
+    if {$x > $x1 - $tap_clearance && $x < $x2 + $tap_clearance &&
+        $y > $y1 - $tap_clearance && $y < $y2 + $tap_clearance} {
+      set shift [expr {$x - ($x1 - $tap_clearance)}]
+      puts [format "Leg end %s moves %.1f um west of the keep-out" $name $shift]
+      set east_x [expr {$east_x - $shift}]
+      set west_x [expr {$west_x + $shift}]
+    }
+  }
+}
+puts [format "H-tree: pin %.1f %.1f, bar at y %.1f from x %.1f to %.1f, legs to y %.1f and %.1f" \
+  $pin_x $pin_y $bar_y $west_x $east_x $north_y $south_y]
+
+# ============================================================================
+# Trunk, bar and legs
+# ============================================================================
+set root   [clock_buffer htree_root   $htree_buffer $pin_x [expr {$pin_y - $root_drop}]]
+set centre [clock_buffer htree_centre $htree_buffer $pin_x $bar_y]
+set west   [clock_buffer htree_west   $htree_buffer $west_x $bar_y]
+set east   [clock_buffer htree_east   $htree_buffer $east_x $bar_y]
+
+set trunk_net [clock_net htree_trunk]
+set bar_net   [clock_net htree_bar]
+set west_net  [clock_net htree_west_leg]
+set east_net  [clock_net htree_east_leg]
+
+# Every sink leaves the port's net, which then feeds the root alone.
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  lappend sinks $iterm
+  $iterm disconnect
+}
+feed  $root $root_net
+drive $root $trunk_net
+feed  $centre $trunk_net
+drive $centre $bar_net
+feed  $west $bar_net
+feed  $east $bar_net
+drive $west $west_net
+drive $east $east_net
+
+# ============================================================================
+# Taps
+# ============================================================================
+# A partition's tap stands in the channel just outside its clock pin. Those
+# at the centre of the bar hang on the nearer bar end, like the others.
+set taps {}
+dict for {name partition} $partitions {
+  lassign $partition inst x y side
+  set tap_y [expr {$side eq "south" ? $y - $tap_clearance : $y + $tap_clearance}]
+  set leg [expr {$x <= $pin_x ? $west_net : $east_net}]
+  set tap [clock_buffer htree_tap_$name $tap_buffer $x $tap_y]
+  set net [clock_net htree_tap_${name}_clk]
+  feed $tap $leg
+  drive $tap $net
+  [$inst findITerm clk] connect $net
+  dict set taps $name [list $tap $net partition]
+}
+
+# Register clusters take the leg ends and the bar ends.
+set cluster_sites [list \
+  NW $west_x $north_y NE $east_x $north_y SW $west_x $south_y SE $east_x $south_y \
+  W  $west_x [expr {$bar_y + $tap_clearance}] E $east_x [expr {$bar_y - $tap_clearance}]]
+foreach {name x y} $cluster_sites {
+  set leg [expr {$x <= $pin_x ? $west_net : $east_net}]
+  set tap [clock_buffer htree_tap_$name $tap_buffer $x $y]
+  set net [clock_net htree_tap_${name}_clk]
+  feed $tap $leg
+  drive $tap $net
+  dict set taps $name [list $tap $net cluster $x $y]
+}
+
+# Each top register joins the nearest cluster tap.
+set counts {}
+foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [to_microns $x]
+  set y [to_microns $y]
+  set best ""
+  set best_distance inf
+  foreach {name site_x site_y} $cluster_sites {
+    set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  $iterm connect [lindex [dict get $taps $best] 1]
+  dict incr counts $best
+}
+dict for {name count} $counts {
+  puts [format "Cluster %s: %d registers" $name $count]
+}
+
+# The H-tree's cells are legalized once and then stay where they are.
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ============================================================================
+# Local trees
+# ============================================================================
+set cluster_nets {}
+dict for {name tap} $taps {
+  if {[lindex $tap 2] eq "cluster" && [dict exists $counts $name]} {
+    lappend cluster_nets [[lindex $tap 1] getName]
+  }
+}
+clock_tree_synthesis -clk_nets $cluster_nets -root_buf $tap_buffer \
+  -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
+
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Padding to the partitions' latency
+# ----------------------------------------------------------------------------
+# Each partition reports the mean latency of its registers behind its clock
+# pin at the slow corner. Every tap's registers, a partition's or a
+# cluster's, are brought to the latest of them by buffers between the tap
+# and its load, one at a time until they agree.
+proc arrival {pin} {
+  set scene {}
+  if {[llength $::corners] > 1} {
+    set scene [list -scene $::corner]
+  }
+  with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Register clock pins below a net, through the buffers of the local tree
+proc leaves {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[leaves [$output getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc register_arrival {tap} {
+  global block internal
+  lassign $tap inst net kind
+  set total 0.0
+  set count 0
+  set pins  [leaves [$block findNet [$net getName]]]
+  set stride [expr {max(1, [llength $pins] / $::arrival_samples)}]
+  for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+    set iterm [lindex $pins $index]
+    set time [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$time eq ""} {
+      continue
+    }
+    if {$kind eq "partition"} {
+      set time [expr {$time + [dict get $internal [[[$iterm getInst] getMaster] getName]]}]
+    }
+    set total [expr {$total + $time}]
+    incr count
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+set internal {}
+foreach partition $synth_blackboxes {
+  set file $::env(BUILD)/$partition/clock_latency_slow.txt
+  if {[file exists $file]} {
+    set channel [open $file]
+    dict set internal $partition [string trim [read $channel]]
+    close $channel
+  }
+}
+
+if {[dict size $internal] == [llength $synth_blackboxes]} {
+  set loaded {}
+  dict for {name tap} $taps {
+    if {[lindex $tap 2] eq "partition" || [dict exists $counts $name]} {
+      dict set loaded $name $tap
+    }
+  }
+  set goal 0.0
+  dict for {name tap} $loaded {
+    set goal [expr {max($goal, [register_arrival $tap])}]
+  }
+  puts [format "Registers behind every tap are padded to %.1f ps" $goal]
+
+  dict for {name tap} $loaded {
+    set net_name [[lindex $tap 1] getName]
+    # A buffer is added only while it brings the registers nearer the goal.
+    set before [register_arrival $tap]
+    set now    $before
+    set gain   $pad_step
+    for {set step 0} {$step < $pad_limit} {incr step} {
+      if {$goal - $now < max($pad_tolerance, $gain / 2)} {
+        break
+      }
+      insert_buffer -net $net_name -buffer_cell $pad_buffer -buffer_name htree_pad_$name
+      estimate_parasitics -placement
+      set later [register_arrival $tap]
+      set gain  [expr {$later - $now}]
+      set now   $later
+    }
+    puts [format "Tap %-8s registers at %6.1f ps, %6.1f ps after %2d pad buffers" \
+      $name $before [register_arrival $tap] $step]
+  }
+  detailed_placement
+}
+
+# ============================================================================
+# Repair against the built tree
+# ============================================================================
+estimate_parasitics -placement
+report_clock_latency
+
+repair_design
+repair_both
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+save_checkpoint cts

@@ -1,0 +1,158 @@
+# ============================================================================
+# checks.mk
+# The project's own checks and their bad inputs
+# ============================================================================
+
+# The checks read the flow's outputs as they stand in the build folder and
+# run no stage of the flow. A missing output fails the check. A level's
+# layout is its final DEF once routing has written it, else its placed DEF.
+CHECKS_DIR  := $(BUILD)/checks
+CHECK_LEFS  := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef)
+LAYOUT_READ  = $(PNR_RUN)
+LAYOUT_DEF   = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/place.def)
+
+# A check run on a bad input, which passes only when the check fails
+define expect_failure
+	@if $(1); then echo "$(2): the check passed a bad input"; exit 1; \
+	else echo "$(2): the check failed, as it must"; fi
+endef
+
+.PHONY: checks checks-bad
+checks:     check-reset check-scan check-figures
+checks-bad: check-reset-bad check-scan-bad check-figures-bad
+
+# ============================================================================
+# Reset from X
+# ============================================================================
+# The RTL always, and the synthesized netlists of all three levels when
+# they are present
+RESET_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+RESET_CHECK     = THREADS=$(THREADS) python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)"
+
+.PHONY: check-reset check-reset-rtl check-reset-synth check-reset-bad
+check-reset: check-reset-rtl check-reset-synth
+
+check-reset-rtl:
+	$(RESET_CHECK) --work $(CHECKS_DIR)/reset_rtl
+
+check-reset-synth:
+	$(if $(filter $(words $(RESET_NETLISTS)),$(words $(wildcard $(RESET_NETLISTS)))), \
+	  $(RESET_CHECK) --work $(CHECKS_DIR)/reset_synth $(addprefix --netlist ,$(RESET_NETLISTS)), \
+	  echo "reset check: no synthesized netlists")
+
+# The AXI output slots' valid flops lose their reset in a copy of the RTL.
+RESET_CASE := tests/cases/reset_x_lost_reset
+check-reset-bad:
+	@rm -rf $(CHECKS_DIR)/reset_bad && mkdir -p $(CHECKS_DIR)/reset_bad
+	cp -r rtl $(CHECKS_DIR)/reset_bad/rtl
+	python3 $(RESET_CASE)/drop_reset.py $(CHECKS_DIR)/reset_bad/rtl
+	$(call expect_failure,$(RESET_CHECK) --work $(CHECKS_DIR)/reset_bad \
+	  --rtl $(CHECKS_DIR)/reset_bad/rtl,reset_x_lost_reset)
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# Netlists of the placed levels, chains stitched
+define netlist_rule
+$(CHECKS_DIR)/netlists/$(1).v: $(call LAYOUT_DEF,$(1))
+	@mkdir -p $$(@D)
+	@echo "$(1) netlist from $$<"
+	@BLOCK_LEFS="$(CHECK_LEFS)" DEF=$$< NETLIST=$$@ $$(LAYOUT_READ) scripts/write_netlist.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+
+SCAN_CHECK = THREADS=$(THREADS) python3 scripts/check_scan.py --simulator "$(SIM_RUN)"
+BANK_NET  := $(CHECKS_DIR)/netlists/cb_bank.v
+COMP_NET  := $(CHECKS_DIR)/netlists/cb_comp.v
+TOP_NET   := $(CHECKS_DIR)/netlists/cb_top.v
+
+.PHONY: check-scan check-scan-bank check-scan-comp check-scan-top check-scan-bad
+check-scan: check-scan-bank check-scan-comp check-scan-top
+
+check-scan-bank: $(BANK_NET)
+	$(SCAN_CHECK) --work $(CHECKS_DIR)/scan_cb_bank --level cb_bank --netlist $(BANK_NET) \
+	  --chains cb_bank=$(BUILD)/cb_bank/scan_chains.rpt
+
+check-scan-comp: $(COMP_NET)
+	$(SCAN_CHECK) --work $(CHECKS_DIR)/scan_cb_comp --level cb_comp --netlist $(COMP_NET) \
+	  --chains cb_comp=$(BUILD)/cb_comp/scan_chains.rpt
+
+# Top scan bits in order: the top's own four chains, then four for each of
+# u_comp and u_bank0 to u_bank3, through the partitions' placed netlists
+check-scan-top: $(TOP_NET) $(BANK_NET) $(COMP_NET)
+	$(SCAN_CHECK) --work $(CHECKS_DIR)/scan_cb_top --level cb_top \
+	  --netlist $(TOP_NET) --netlist $(BANK_NET) --netlist $(COMP_NET) \
+	  --chains top=$(BUILD)/cb_top/scan_chains.rpt \
+	  --chains u_comp=$(BUILD)/cb_comp/scan_chains.rpt \
+	  $(foreach bank,0 1 2 3,--chains u_bank$(bank)=$(BUILD)/cb_bank/scan_chains.rpt)
+
+# One flop of the bank is shifted past, so its chain is one short.
+SCAN_CASE := tests/cases/scan_skipped_flop
+check-scan-bad: $(BANK_NET)
+	python3 $(SCAN_CASE)/skip_flop.py $(BANK_NET) $(CHECKS_DIR)/netlists/cb_bank_skipped.v
+	$(call expect_failure,$(SCAN_CHECK) --work $(CHECKS_DIR)/scan_bad --level cb_bank \
+	  --netlist $(CHECKS_DIR)/netlists/cb_bank_skipped.v \
+	  --chains cb_bank=$(BUILD)/cb_bank/scan_chains.rpt,scan_skipped_flop)
+
+# ============================================================================
+# Layout figures
+# ============================================================================
+SLVT_LIMIT        := 25
+HOLD_AREA_LIMIT   := 10
+UTILIZATION_LIMIT := 53
+CHANNEL_LIMIT     := 12
+HOLD_PREFIX       := hold
+
+# $(1) script, $(2) DEF, $(3) limit
+FIGURE = BLOCK_LEFS="$(CHECK_LEFS)" DEF=$(2) LIMIT=$(3) HOLD_PREFIX=$(HOLD_PREFIX) \
+  $(LAYOUT_READ) scripts/$(1).tcl 2>&1 | grep -v -e '^\[INFO' -e '^read ' -e '^generated-by'
+
+.PHONY: check-figures check-slvt check-hold-area check-utilization check-channels
+check-figures: check-slvt check-hold-area check-utilization check-channels
+
+check-slvt:
+	@$(foreach level,$(LEVELS),$(call FIGURE,figure_slvt,$(call LAYOUT_DEF,$(level)),$(SLVT_LIMIT)) &&) true
+
+check-hold-area:
+	@$(foreach level,$(LEVELS),$(call FIGURE,figure_hold_area,$(call LAYOUT_DEF,$(level)),$(HOLD_AREA_LIMIT)) &&) true
+
+# The target holds at the start of placement. The layout's figure is
+# printed beside it without a limit.
+check-utilization:
+	@$(foreach block,$(PARTITIONS),$(call FIGURE,figure_utilization,$(BUILD)/$(block)/floorplan.def,$(UTILIZATION_LIMIT)) && \
+	  $(call FIGURE,figure_utilization,$(call LAYOUT_DEF,$(block)),) &&) true
+
+check-channels:
+	@$(call FIGURE,figure_channels,$(call LAYOUT_DEF,cb_top),$(CHANNEL_LIMIT))
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the figures
+# ----------------------------------------------------------------------------
+.PHONY: check-figures-bad check-slvt-bad check-hold-area-bad check-utilization-bad check-channels-bad
+check-figures-bad: check-slvt-bad check-hold-area-bad check-utilization-bad check-channels-bad
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)/figures_bad
+	python3 tests/cases/slvt_share_high/to_slvt.py $(BUILD)/cb_bank/place.def \
+	  $(CHECKS_DIR)/figures_bad/slvt.def
+	$(call expect_failure,$(call FIGURE,figure_slvt,$(CHECKS_DIR)/figures_bad/slvt.def,$(SLVT_LIMIT)),slvt_share_high)
+
+check-hold-area-bad:
+	@mkdir -p $(CHECKS_DIR)/figures_bad
+	python3 tests/cases/hold_area_high/add_hold_buffers.py $(BUILD)/cb_bank/place.def \
+	  $(CHECKS_DIR)/figures_bad/hold.def
+	$(call expect_failure,$(call FIGURE,figure_hold_area,$(CHECKS_DIR)/figures_bad/hold.def,$(HOLD_AREA_LIMIT)),hold_area_high)
+
+check-utilization-bad:
+	@mkdir -p $(CHECKS_DIR)/figures_bad
+	python3 tests/cases/utilization_high/add_cells.py $(BUILD)/cb_bank/floorplan.def \
+	  $(CHECKS_DIR)/figures_bad/crowded.def
+	$(call expect_failure,$(call FIGURE,figure_utilization,$(CHECKS_DIR)/figures_bad/crowded.def,$(UTILIZATION_LIMIT)),utilization_high)
+
+# u_bank0 moves 3 um west, away from u_comp.
+check-channels-bad:
+	@mkdir -p $(CHECKS_DIR)/figures_bad
+	python3 tests/cases/channel_wide/move_partition.py $(BUILD)/cb_top/place.def \
+	  $(CHECKS_DIR)/figures_bad/moved.def u_bank0 -3.0
+	$(call expect_failure,$(call FIGURE,figure_channels,$(CHECKS_DIR)/figures_bad/moved.def,$(CHANNEL_LIMIT)),channel_wide)
