@@ -298,6 +298,56 @@ def stored_pointers(case, target, tile, position, quad):
     return pointers
 
 
+def placed_tile(case, target, tile, pointers, color=None, generator=None, special=None):
+    """Initial image of one tile, not cleared, with chosen pointers.
+
+    pointers lists the fragment of each sample, and special gives other lists
+    for some quads of the tile. color(fragment) gives a pixel's stored bytes,
+    random when it is not given.
+    """
+    config = case.model.target(target)
+    generator = generator or case.random
+    special = special or {}
+    plane_code = max(cb.pointer_need(pointer)
+                     for pixel in [pointers] + list(special.values()) for pointer in pixel)
+    word_address = config.cmask_word_address(tile)
+    shift = 4 * (tile & 15)
+    old = case.peek_word(word_address)
+    case.poke_word(word_address, (old & ~(0xF << shift)) | ((0x4 | plane_code) << shift))
+
+    pixel_bytes = 8 if config.format == RGBA16F else 4
+    for fragment in range(config.fragments):
+        for position in range(4):
+            for half in range(config.lines_per_position):
+                data = bytearray()
+                for _ in range(64 // pixel_bytes):
+                    if color is None:
+                        data += bytes(generator.getrandbits(8) for _ in range(pixel_bytes))
+                    else:
+                        data += color(fragment)
+                case.poke(config.color_line_address(tile, fragment, position, half), bytes(data))
+
+    for plane in range(cb.plane_count(plane_code)):
+        bits = 0
+        for quad in range(16):
+            for sample, pointer in enumerate(special.get(quad, pointers)):
+                if (pointer >> plane) & 1:
+                    bits |= 1 << (16 * quad + sample)
+        case.poke(config.fmask_address(tile) + 128 * plane, bits.to_bytes(32, "little") * 4)
+
+
+def tile_quad(pitch, tile, quad):
+    """Quad coordinates of quad q of tile T on a surface of the given pitch."""
+    return 4 * (tile % pitch) + (quad & 3), 4 * (tile // pitch) + (quad >> 2)
+
+
+def samples_mask(*samples):
+    bits = 0
+    for sample in samples:
+        bits |= 1 << sample
+    return bits | bits << 16 | bits << 32 | bits << 48
+
+
 def tile_quads(tile_x, tile_y):
     return [(4 * tile_x + (q & 3), 4 * tile_y + (q >> 2)) for q in range(16)]
 
@@ -490,6 +540,72 @@ def case_fastclear():
             case.quad(target, quad_x, quad_y, random_coverage(generator, 8),
                       wide_colors(generator))
         case.command(cb.CMD_ELIMINATE, target)
+
+    # Red lines of a tile outliving a fast clear to blue (R2)
+    # Tile 6 of target 5 and the diagonal tiles of target 6 share sets 12
+    # (fragment 0) and 13 (fragment 1) in every bank. The draws to target 6
+    # after the eliminate would evict a red line that the clear had kept.
+    color, fmask, cmask = surface_bases(5)
+    case.configure(5, color, fmask, cmask, 8, 1, RGBA8, 1, 1, blend=BLEND_OFF,
+                   clear=(0.0, 0.0, 1.0, 1.0))
+    placed_tile(case, 5, 6, [0, 0])
+    color, fmask, cmask = surface_bases(6)
+    case.configure(6, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_MODES[1])
+    diagonal = [0x11 * k for k in range(8)]
+    for tile in diagonal:
+        placed_tile(case, 6, tile, [0, 1])
+
+    red = [fp32(1.0), fp32(0.0), fp32(0.0), fp32(1.0)] * 4
+    half_green = [fp32(0.0), fp32(1.0), fp32(0.0), fp32(0.5)] * 4
+    case.command(cb.CMD_INVALIDATE)
+    for quad in (0, 5):
+        case.quad(5, *tile_quad(8, 6, quad), full_coverage(2), red)
+    case.set_blend(5, BLEND_ALPHA)
+    case.quad(5, *tile_quad(8, 6, 0), samples_mask(1), half_green)
+    case.mem_mode(REORDER, latency=10)
+    case.command(cb.CMD_FAST_CLEAR, 5)
+    case.command(cb.CMD_ELIMINATE, 5)
+
+    # A fill right behind the eliminate's writes, then eviction pressure
+    case.quad(5, *tile_quad(8, 7, 0), samples_mask(0), half_green)
+    for tile in diagonal:
+        case.quad(6, *tile_quad(16, tile, 0), full_coverage(2), unit_colors(generator))
+    case.wait_idle()
+    case.command(cb.CMD_FLUSH)
+    for quad in (0, 5, 9):
+        case.quad(5, *tile_quad(8, 6, quad), samples_mask(0), half_green)
+    case.mem_mode(0, latency=4)
+
+    # CMask reads meeting a neighbour's CMask write (R6)
+    # The sixteen tiles of target 3 share one CMask word. The second quad of
+    # each pair follows the first by 1 to 8 clocks, first as the claim of a
+    # cleared tile and then as a plane-count change.
+    color, fmask, cmask = surface_bases(3)
+    case.configure(3, color, fmask, cmask, 16, 1, RGBA8, 1, 1, blend=BLEND_ALPHA,
+                   clear=(0.25, 0.5, 0.75, 1.0))
+    case.command(cb.CMD_FAST_CLEAR, 3)
+    for quad, first, second in ((0, full_coverage(2), full_coverage(2)),
+                                (3, samples_mask(0), samples_mask(1))):
+        for gap in range(8):
+            case.quad(3, *tile_quad(16, 2 * gap, quad), first, unit_colors(generator))
+            case.quad(3, *tile_quad(16, 2 * gap + 1, quad), second, unit_colors(generator),
+                      gap=gap)
+            case.idle(30)
+    case.command(cb.CMD_ELIMINATE, 3)
+
+    # One pixel at distances 1, 2 and 3 with 8 samples in RGBA16F (D2)
+    color, fmask, cmask = surface_bases(4)
+    case.configure(4, color, fmask, cmask, 4, 1, RGBA16F, 3, 3, blend=BLEND_ALPHA,
+                   clear=(0.5, 0.25, 1.5, 1.0))
+    case.command(cb.CMD_FAST_CLEAR, 4)
+    for tile_x, distance in ((0, 1), (1, 2), (2, 3)):
+        others = [(4 * tile_x + 2, 1), (4 * tile_x + 3, 3)]
+        for coverage in (0x01, 0x06, 0x18, 0x60, 0x81, 0xFF):
+            pattern = coverage | coverage << 16 | coverage << 32 | coverage << 48
+            case.quad(4, 4 * tile_x + 1, 2, pattern, wide_colors(generator))
+            for other in others[:distance - 1]:
+                case.quad(4, *other, full_coverage(8), wide_colors(generator))
+    case.command(cb.CMD_ELIMINATE, 4)
     case.finish()
     return case
 
@@ -526,6 +642,132 @@ def case_evict():
     for k in range(16):
         case.quad(0, 4 * k + 3, 4 * k + 3, random_coverage(generator, 4), unit_colors(generator))
         case.quad(0, 4 * k + 3, 4 * k + 3, random_coverage(generator, 4), unit_colors(generator))
+
+    # Held ways and younger misses (R1)
+    # Tiles 0x11 * k of target 3 fall in set 6 of every bank, and the head
+    # miss goes to set 7. Slow reads keep the head miss in the queue while the
+    # hits behind it hold their lines and the misses after them look up.
+    color, fmask, cmask = surface_bases(3, high=1)
+    case.configure(3, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    diagonal = [0x11 * k for k in range(8)]
+    heads = [0x01, 0x10, 0x23, 0x32]
+    for tile in diagonal + heads:
+        placed_tile(case, 3, tile, [0, 0])
+    single = full_coverage(2)
+
+    def draw(target, pitch, tile, quad, coverage, gap=0):
+        case.quad(target, *tile_quad(pitch, tile, quad), coverage, unit_colors(generator), gap=gap)
+
+    def warm(tiles):
+        case.mem_mode(0, latency=4)
+        case.command(cb.CMD_INVALIDATE)
+        for tile in tiles:
+            draw(3, 16, tile, 0, single)
+        case.wait_idle()
+
+    # Four ways held behind a head miss, three misses to the set
+    warm(diagonal[:4])
+    case.mem_mode(0, latency=80)
+    draw(3, 16, heads[0], 0, single)
+    for tile in diagonal[:4]:
+        draw(3, 16, tile, 5, single)
+    for tile in diagonal[4:7]:
+        draw(3, 16, tile, 5, single)
+    draw(3, 16, diagonal[0], 9, single)
+    case.wait_idle()
+
+    # Two ways held, four misses to the set
+    warm(diagonal[:4])
+    case.mem_mode(0, latency=80)
+    draw(3, 16, heads[1], 0, single)
+    for tile in diagonal[:2]:
+        draw(3, 16, tile, 6, single)
+    for tile in diagonal[4:8]:
+        draw(3, 16, tile, 6, single)
+    draw(3, 16, diagonal[1], 10, single)
+    case.wait_idle()
+
+    # One line held by five queued hits, four misses to the set
+    warm(diagonal[:4])
+    case.mem_mode(0, latency=80)
+    draw(3, 16, heads[2], 0, single)
+    for quad in range(5):
+        draw(3, 16, diagonal[0], quad, single)
+    for tile in diagonal[4:8]:
+        draw(3, 16, tile, 7, single)
+    case.wait_idle()
+
+    # Held ways under reordered, back-pressured memory
+    warm(diagonal[:4])
+    case.mem_mode(REORDER | BACK_PRESSURE, latency=60)
+    draw(3, 16, heads[3], 0, single)
+    for tile in diagonal[:4] + diagonal[4:7]:
+        draw(3, 16, tile, 11, single)
+    draw(3, 16, diagonal[2], 11, single)
+    case.wait_idle()
+
+    # Re-touch of an evicted line before its write-back has B
+    # Counterexample READ_BEFORE_B of the protocol model: line L is blended,
+    # evicted by misses to its set and missed on again at once.
+    for misses in (4, 6):
+        for gap in (0, 1, 2):
+            case.mem_mode(REORDER, latency=12)
+            draw(3, 16, diagonal[0], 3, single)
+            for tile in diagonal[1:1 + misses]:
+                draw(3, 16, tile, 3, single)
+            draw(3, 16, diagonal[0], 3, single, gap=gap)
+            case.wait_idle()
+
+    # Blended splits with two lines (R4)
+    # Target 4 has 8 samples and 8 fragments. Fragment f of tile T sits in set
+    # T[3:0] ^ T[7:4] ^ f ^ 8, so the source and destination lines of a split
+    # never share a set.
+    color, fmask, cmask = surface_bases(4, high=1)
+    case.configure(4, color, fmask, cmask, 16, 16, RGBA8, 3, 3, blend=BLEND_ALPHA)
+
+    def red(fragment):
+        return bytes((0xFF, 0x00, 0x00, 0xFF) if fragment == 0 else (0x20, 0x40, 0x60, 0x80))
+
+    half_blue = [fp32(0.0), fp32(0.0), fp32(1.0), fp32(0.5)] * 4
+    eight = full_coverage(8)
+    placed_tile(case, 4, 0x20, [0] * 8, red)
+    placed_tile(case, 4, 0x24, [0, 0, 0, 0, 1, 1, 1, 1], red,
+                special={1: [0, 0, 0, 0, 1, 1, 2, 2]})
+    pressure = [0x03, 0x12, 0x21, 0x47, 0x02, 0x13, 0x31, 0x46, 0x50]
+    for tile in [0x30] + pressure:
+        placed_tile(case, 4, tile, [0] * 8, red)
+
+    def split(tile, quad, coverage, colors=None, gap=0):
+        case.quad(4, *tile_quad(16, tile, quad), coverage, colors or unit_colors(generator),
+                  gap=gap)
+
+    # Both lines miss, then source hit with destination miss, then a split
+    # whose source is the line that the first split wrote
+    case.mem_mode(REORDER, latency=12)
+    case.command(cb.CMD_INVALIDATE)
+    split(0x20, 0, samples_mask(0, 1, 2, 3), half_blue)
+    split(0x20, 0, samples_mask(4, 5), half_blue)
+    split(0x20, 0, samples_mask(0), half_blue)
+    case.wait_idle()
+
+    # Destination hit with source miss
+    case.command(cb.CMD_INVALIDATE)
+    split(0x24, 1, samples_mask(6, 7))
+    case.wait_idle()
+    split(0x24, 0, samples_mask(0, 1), half_blue)
+    split(0x24, 0, samples_mask(2), half_blue)
+    case.wait_idle()
+
+    # Both lines of a queued split held while misses fill their sets
+    split(0x30, 5, samples_mask(0, 1, 2, 3), half_blue)
+    case.wait_idle()
+    case.mem_mode(0, latency=80)
+    split(0x50, 0, eight)
+    split(0x30, 0, samples_mask(0, 1, 2, 3), half_blue)
+    for tile in pressure[:8]:
+        split(tile, 0, eight)
+    case.wait_idle()
+    case.mem_mode(0, latency=4)
     case.finish()
     return case
 
@@ -668,6 +910,65 @@ def case_regs():
     traffic(3)
     case.wait_idle()
     case.read(cb.REG_QUAD_COUNT)
+
+    # Rebinding target 2 while its claimed lines are dirty (R3)
+    # Tiles 0 and 1 are partly drawn after a fast clear in red, so their lines
+    # hold unwritten pixels when the clear colour changes to green. The colour
+    # base then moves from surface A to surface B, whose tiles 0 to 2 already
+    # hold other data.
+    color_a, fmask, cmask = surface_bases(2, high=3)
+    color_b = color_a + 0x0080_0000
+    case.configure(2, color_a, fmask, cmask, 4, 1, RGBA8, 2, 1, blend=BLEND_ALPHA,
+                   clear=(1.0, 0.0, 0.0, 1.0))
+    tile_bytes = 2 * 4 * 64
+    for offset in range(0, 3 * tile_bytes, 64):
+        case.poke(color_b + offset, bytes(generator.getrandbits(8) for _ in range(64)))
+    case.command(cb.CMD_FAST_CLEAR, 2)
+
+    def draw(target, pitch, tile, quad, coverage):
+        case.quad(target, *tile_quad(pitch, tile, quad), coverage, unit_colors(generator))
+
+    for tile in range(2):
+        for quad in (0, 5, 10):
+            draw(2, 4, tile, quad, samples_mask(0, 1))
+    case.write(register(2, cb.CLEAR_LO), fp16_of(0.0) | fp16_of(1.0) << 16)
+    case.write(register(2, cb.CLEAR_HI), fp16_of(0.0) | fp16_of(1.0) << 16)
+    for tile in range(3):
+        for quad in (0, 6):
+            draw(2, 4, tile, quad, samples_mask(2))
+    case.write(register(2, cb.COLOR_BASE_LO), color_b & 0xFFFFFFFF)
+    for tile in range(4):
+        for quad in (0, 7, 15):
+            draw(2, 4, tile, quad, samples_mask(0, 3))
+    case.command(cb.CMD_FLUSH)
+
+    # Target register writes right behind a stream of hits (R5)
+    # Each write is presented one clock after the last quad before it was
+    # accepted, while that quad and those before it are still in flight. The
+    # quads after its acknowledge must see the new value.
+    color, fmask, cmask = surface_bases(3, high=3)
+    case.configure(3, color, fmask, cmask, 2, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    for tile in range(2):
+        placed_tile(case, 3, tile, [0, 0])
+
+    def stream(count):
+        for index in range(count):
+            draw(3, 2, (index >> 4) & 1, index & 15, full_coverage(2))
+
+    stream(32)
+    for write in (
+            lambda: case.set_blend(3, BLEND_MODES[1]),
+            lambda: case.write(register(3, cb.CONST_LO), fp16_of(0.75) | fp16_of(0.125) << 16),
+            lambda: case.set_blend(3, BLEND_MODES[4]),
+            lambda: case.set_logic(3, 1, 6),
+            lambda: case.set_logic(3, 0, 0),
+            lambda: case.write(register(3, cb.CLEAR_HI), fp16_of(0.5) | fp16_of(0.5) << 16),
+            lambda: case.set_blend(1, BLEND_MODES[3]),
+            lambda: case.write(register(3, cb.FORMAT), SRGB | 1 << 4 | 1 << 8)):
+        stream(24)
+        write()
+    stream(24)
+    case.read(register(3, cb.FORMAT))
     case.finish()
     return case
 
@@ -754,6 +1055,53 @@ def case_latency():
     case.wait_idle()
     case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
     case.read_max(cb.REG_LAT_BANK_MAX, 12)
+
+    # Shared-word and same-pixel timing on resident single-fragment lines
+    # Quads 2m and 2m + 1 of a tile put their pixels in one 64-bit macro word
+    # in every bank. Target 1 has one fragment in use, so each pixel gets one
+    # blend op that hits.
+    color, fmask, cmask = surface_bases(1)
+    case.configure(1, color, fmask, cmask, 4, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    for tile in range(2):
+        placed_tile(case, 1, tile, [0, 0])
+    single = full_coverage(2)
+
+    def draw(tile, quad, gap=0):
+        case.quad(1, *tile_quad(4, tile, quad), single, unit_colors(generator), gap=gap)
+
+    for tile in range(2):
+        for quad in range(16):
+            draw(tile, quad)
+    case.wait_idle()
+
+    # Q reads its word 5 to 9 idle cycles after P, once each way round (R6)
+    for tile in range(2):
+        for gap in range(5, 10):
+            pair = 2 * (gap - 5)
+            first, second = (pair, pair + 1) if tile == 0 else (pair + 1, pair)
+            draw(tile, first)
+            draw(tile, second, gap=gap)
+            case.idle(30)
+
+    # Two blends of one pixel 1 to 9 clocks apart, and runs of three and four
+    # Counterexample NO_PIXEL_STALL of the pipeline model
+    for gap in range(9):
+        draw(0, 10, gap=0)
+        draw(0, 10, gap=gap)
+        case.idle(30)
+    for count in (3, 4):
+        for _ in range(count):
+            draw(0, 11)
+        case.idle(30)
+
+    # Pixel A, pixel B of the same word, pixel A again, 0 to 2 idle cycles apart
+    # Counterexample NO_READ_DELAY of the pipeline model
+    for first_gap in range(3):
+        for second_gap in range(3):
+            draw(0, 12)
+            draw(0, 13, gap=first_gap)
+            draw(0, 12, gap=second_gap)
+            case.idle(30)
     case.finish()
     return case
 
