@@ -518,9 +518,16 @@ module cb_comp
   assign cchanged   = (code_new != code_old);
   assign fchanged   = a_changed || ((op_pending & step_changed) != 4'h0);
 
+  // The tile's field is written through a decode of constant slices, which
+  // every tool reads alike, rather than through a part-select at a variable
+  // offset.
   always_comb begin
     new_cword = cword;
-    new_cword[4*a_tile[3:0] +: 4] = code_new;
+    for (int t = 0; t < 16; t++) begin
+      if (a_tile[3:0] == 4'(t)) begin
+        new_cword[4*t +: 4] = code_new;
+      end
+    end
   end
 
   // Step issue: op i of every pixel in one clock

@@ -407,7 +407,11 @@ module cb_comp_cache
       end
       S_FM_FILL_WRITE: begin
         e_fm_write      = 1'b1;
-        e_fm_write_mask[64*beat +: 64] = (plane == 3'd0) ? {64{1'b1}} : {16{plane_select}};
+        for (int b = 0; b < 4; b++) begin
+          if (beat == 2'(b)) begin
+            e_fm_write_mask[64*b +: 64] = (plane == 3'd0) ? {64{1'b1}} : {16{plane_select}};
+          end
+        end
         for (int k = 0; k < 4; k++) begin
           for (int s = 0; s < 16; s++) begin
             e_fm_write_data[64*k + 4*s +: 4] = {4{fill_slice[s]}} & plane_select;
@@ -873,7 +877,11 @@ module cb_comp_cache
             if (beat[0]) begin
               line_index <= line_index + 4'd1;
               if (line_index + 4'd1 == color_lines) begin
-                word_buffer[4*tile_index +: 4] <= 4'b0100;
+                for (int t = 0; t < 16; t++) begin
+                  if (tile_index == 4'(t)) begin
+                    word_buffer[4*t +: 4] <= 4'b0100;
+                  end
+                end
                 word_changed                   <= 1'b1;
                 tile_index                     <= tile_index + 4'd1;
                 state                          <= (tile_index == 4'd15) ? S_EL_STORE : S_EL_TILE;
