@@ -154,17 +154,19 @@ the Murphi models are run by ``make model``.
      - Each line counts the queued and in-flight operations that hold it. A
        held line is never a victim, and lookup stalls while every way of the
        set is held.
-     - evict (queued hit on a line that younger misses compete for), bank
-       pipeline model
+     - evict (hits on every way of a set held behind a head miss, then
+       younger misses to the set), bank pipeline model
    * - R2
      - Red is drawn into tile T, and its line stays dirty in a bank. A fast
        clear to blue and an eliminate write blue to memory. The red line is
        later evicted over it, and an old FMask line can supply old pointers.
      - high
-     - FAST_CLEAR discards the target's color, FMask and CMask lines in
-       every partition. A command completes only after all its B responses,
-       and no quad is taken while it runs.
-     - fastclear (dirty lines of the cleared tiles left in the banks)
+     - FAST_CLEAR discards the target's color lines in every bank and turns
+       its CMask and FMask lines into clean, cleared lines. A command
+       completes only after all its B responses, and no quad is taken while
+       it runs.
+     - fastclear (red drawn, fast clear, eliminate, the old lines' sets
+       forced to evict, then a blend into the tile)
    * - R3
      - Target 0 is moved from surface A to surface B while A's lines are
        dirty and no quad is in flight. Their write-backs take B's base, so A's
@@ -185,7 +187,8 @@ the Murphi models are run by ``make model``.
      - An operation names a source and a destination fragment. Both lines
        are looked up in one clock and held until the write, and the
        scoreboard is checked for both.
-     - formats (splits with blending), eqaa
+     - formats (splits with blending), eqaa, evict (splits whose source
+       and destination lines both or either miss, held under set pressure)
    * - R5
      - The shader sends one quad a clock to target 0, so its in-flight count
        never reaches zero, and a write to its blend field is never
@@ -196,15 +199,19 @@ the Murphi models are run by ``make model``.
        until every accepted quad has drained and every partition's copy is
        updated, and the write is then acknowledged. Later quads use the new
        value.
-     - regs (target register writes under a continuous quad stream)
+     - regs (target register writes right behind a full-rate stream; the
+       starving stream itself is open until the bench can present quads
+       while a write is pending)
    * - R6
      - RGBA8 pixels P and Q share a word. Q's read comes seven clocks after
        P's and meets P's masked write of the same word, which the two-port
        macro leaves undefined. CMask has the same case for neighbouring
        tiles. A clean simulation model hides it.
      - high
-     - A read that matches the full word address of that clock's write is
-       delayed one clock in the color and CMask macros. The simulation models
-       return unknown data on such a read.
-     - latency (a read that meets the write of its word), every run through
-       the macro models, bank pipeline model
+     - A color read that matches the full word address of that clock's
+       write is delayed one clock. In the CMask and FMask macros such a read
+       is replaced by the update register's copy of the word. The simulation
+       models return unknown data on such a read.
+     - latency (two pixels of one word 5 to 9 clocks apart), fastclear
+       (neighbour tiles of one CMask word 1 to 8 clocks apart), every run
+       through the macro models, bank pipeline model

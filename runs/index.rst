@@ -4,9 +4,9 @@
    Table of the implementation runs
    ==========================================================================
 
-====================
+=====================
 Runs of Sassolungo-CB
-====================
+=====================
 
 1  Run table
 ============
@@ -45,4 +45,31 @@ B1      a8dc7d2    every run stalled on the AXI write channel (bench-axi-stall.r
 B2      6c14139    10 of 10 runs pass, quads_per_kcycle 1000 in both windows
 C1      ba71fa3    coverage: lines 98.6%, branches 96.9% (branches were 70.8%
                    while the conversion tables were case statements)
+M1      36a59b6    mutants: could not run; with no mutant on, the workload run fails
+                   on the RTL as the mutation flow reads it (mutants.rst)
 ======  =========  ==============================================================
+
+3  Own checks
+=============
+
+The project's own checks ran on the placed databases of run P2 (scan and
+figures) and on the RTL of commit 15e6df2 (reset).
+
+======  ================================  =============================================
+Run     Check                             Result
+======  ================================  =============================================
+K1      four-state reset, RTL             pass (it had found ``axi_wlast`` unknown after
+                                          release at commit 404874d)
+K1      four-state reset, netlists        pass on the three synthesized netlists
+K1      scan shift, cb_bank               4 chains of 3,030 and 3,031 flops, pass
+K1      scan shift, cb_comp               4 chains of 1,710 flops, pass
+K1      scan shift, cb_top                24 chains through both levels, pass
+K1      SLVT share                        bank 16.6%, comp 10.7%, top 8.3% (limit 25%)
+K1      utilization at start              bank 49.9%, comp 46.5% of the core less macros
+K1      top channel width                 10.3 um at most (limit 12 um)
+======  ================================  =============================================
+
+Each check was also run on a bad input, on which it failed: a lost reset, a
+skipped scan flop, a third of the cells made SLVT, a hold buffer beside every
+second cell, a sixth more cells in the bank's floorplan, and a bank moved
+3 um west.
