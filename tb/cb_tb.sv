@@ -22,6 +22,11 @@ module cb_tb;
   localparam logic [7:0] KIND_MEASURE_END   = 8'd9;
   localparam logic [7:0] KIND_MEM_MODE      = 8'd10;
 
+  // A REG_WRITE with flags[1] set offers the QUAD records that follow it on
+  // the export port while the write is pending. The write must be acknowledged
+  // within count cycles, and ex_ready must stay low until the acknowledge.
+  localparam int FLAG_QUADS_BEHIND = 1;
+
   localparam logic [11:0] REG_STATUS      = 12'h008;
 
   localparam int STIM_DEPTH      = 65536;
@@ -30,6 +35,7 @@ module cb_tb;
   localparam int RESET_CYCLES    = 8;
   localparam int DRAIN_CYCLES    = 2000;
   localparam int MAX_REPORTS     = 20;
+  localparam int CAPTURE_CYCLES  = 3;
 
   // --------------------------------------------------------------------------
   // Clock and reset
@@ -438,6 +444,77 @@ module cb_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Register write with quads offered behind it
+  // --------------------------------------------------------------------------
+  // The request lands on an input flop and ex_ready is decided a clock ahead,
+  // so the slice may still take quads in the first CAPTURE_CYCLES clocks of a
+  // request, ahead of the write. The quads are offered only after that.
+  task automatic write_behind_quads(int index, output int next);
+    logic [1023:0] record;
+    int            limit;
+    int            last_quad;
+    longint        start;
+    bit            reported;
+    record    = stim[index];
+    limit     = int'(record[31:16]);
+    last_quad = index;
+    while (kind_of(last_quad + 1) == KIND_QUAD) begin
+      last_quad++;
+    end
+    next = last_quad + 1;
+    if (limit == 0) begin
+      fail("REG_WRITE with quads behind it has no cycle limit in count");
+      limit = WATCHDOG_CYCLES;
+    end
+
+    if (last_ack_cycle == cycle) begin
+      @(posedge clk);
+    end
+    drive_point();
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = record[651:640];
+    reg_wdata = record[683:652];
+    start     = cycle;
+    reported  = 1'b0;
+
+    fork
+      // Acknowledge, with ex_ready low once the quads are offered
+      begin
+        do begin
+          @(posedge clk);
+          if (!reg_ack && ex_ready && cycle > start + CAPTURE_CYCLES && !reported) begin
+            fail($sformatf("ex_ready high %0d cycles into a pending write to %h",
+                           cycle - start, record[651:640]));
+            reported = 1'b1;
+          end
+          if (!reg_ack && cycle - start >= longint'(limit)) begin
+            conclude($sformatf("write to %h not acknowledged within %0d cycles",
+                               record[651:640], limit));
+            break;
+          end
+        end while (!reg_ack);
+        last_ack_cycle = cycle;
+        if (reg_ack) begin
+          $display("write to %h acknowledged after %0d cycles", record[651:640],
+                   cycle - start);
+        end
+        drive_point();
+        reg_req   = 1'b0;
+        reg_write = 1'b0;
+      end
+
+      // Quads behind the write
+      begin
+        repeat (CAPTURE_CYCLES) @(posedge clk);
+        for (int quad = index + 1; quad <= last_quad; quad++) begin
+          present_quad(quad);
+        end
+      end
+    join
+  endtask
+
+  // --------------------------------------------------------------------------
   // Reset in mid-traffic
   // --------------------------------------------------------------------------
   // The last quad stays offered through the reset, so that a port which
@@ -519,7 +596,11 @@ module cb_tb;
       end
 
       KIND_REG_WRITE: begin
-        register_access(1'b1, address, data, value);
+        if (flags[FLAG_QUADS_BEHIND]) begin
+          write_behind_quads(index, next);
+        end else begin
+          register_access(1'b1, address, data, value);
+        end
       end
 
       KIND_REG_READ: begin
