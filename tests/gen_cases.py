@@ -119,8 +119,13 @@ class Case:
         self.model.quad(target, quad_x, quad_y, coverage, colors)
         self.quads += 1
 
-    def write(self, address, data):
-        self.add(kind=stimulus.REG_WRITE, reg_addr=address, reg_data=data)
+    # A limit sets flags[1] of the REG_WRITE: the testbench then offers the
+    # QUAD records that follow it while the write is pending, fails unless the
+    # write is acknowledged within limit cycles and fails if ex_ready is high
+    # before the acknowledge. The model takes the write first, as the slice does.
+    def write(self, address, data, limit=0):
+        self.add(kind=stimulus.REG_WRITE, flags=2 if limit else 0, count=limit,
+                 reg_addr=address, reg_data=data)
         self.model.reg_write(address, data)
 
     def read(self, address, mask=0xFFFFFFFF):
@@ -174,8 +179,8 @@ class Case:
         for word, value in enumerate(values):
             self.write(register(target, word), value)
 
-    def set_blend(self, target, value):
-        self.write(register(target, cb.BLEND), value)
+    def set_blend(self, target, value, limit=0):
+        self.write(register(target, cb.BLEND), value, limit)
 
     def set_logic(self, target, enable, code):
         self.write(register(target, cb.LOGIC_OP), enable | code << 4)
@@ -969,6 +974,28 @@ def case_regs():
         write()
     stream(24)
     case.read(register(3, cb.FORMAT))
+
+    # Target register writes with quads offered behind them (R5)
+    # Target 0's first two tiles are made resident, so the quads in flight at
+    # each write drain quickly and the limit only tells whether the write is
+    # taken while quads wait at the port. Those quads use the new value.
+    pair = [quad for tile_x in range(2) for quad in tile_quads(tile_x, 0)]
+    for quad_x, quad_y in pair:
+        case.quad(0, quad_x, quad_y, random_coverage(generator, 4), unit_colors(generator))
+    case.wait_idle()
+
+    def resident(count):
+        for _ in range(count):
+            case.quad(0, *generator.choice(pair), full_coverage(4), unit_colors(generator))
+
+    resident(24)
+    case.write(register(0, cb.CONST_LO), fp16_of(0.375) | fp16_of(0.625) << 16, limit=2000)
+    resident(24)
+    case.set_blend(0, BLEND_MODES[7], limit=2000)
+    resident(24)
+    case.write(register(0, cb.COLOR_BASE_LO),
+               (surface_bases(0, high=3)[0] + 0x0040_0000) & 0xFFFFFFFF, limit=2000)
+    resident(16)
     case.finish()
     return case
 
