@@ -199,9 +199,9 @@ the Murphi models are run by ``make model``.
        until every accepted quad has drained and every partition's copy is
        updated, and the write is then acknowledged. Later quads use the new
        value.
-     - regs (target register writes right behind a full-rate stream; the
-       starving stream itself is open until the bench can present quads
-       while a write is pending)
+     - regs (target register writes right behind a full-rate stream, and
+       writes presented while the stream keeps arriving, each acknowledged
+       within 2000 cycles with no quad taken before the acknowledge)
    * - R6
      - RGBA8 pixels P and Q share a word. Q's read comes seven clocks after
        P's and meets P's masked write of the same word, which the two-port
