@@ -490,7 +490,9 @@ lines held by queued operations   held by a queued or in-flight operation is
 ---------------------------
 
 A write to any target register is captured, and ``ex_ready`` is held low from
-that clock. The slice waits until every accepted quad has had its last write
+that clock. Because ``reg_req`` lands on an input flop and ``ex_ready`` is
+itself a flop, quads can still be accepted in the first three clocks of a
+request; they precede the write. The slice waits until every accepted quad has had its last write
 and every partition is idle. If the write changes a base address, SIZE,
 FORMAT or a clear color, the target's lines in the color, FMask and CMask
 caches are then written back and invalidated, and their B responses are
