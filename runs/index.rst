@@ -47,6 +47,8 @@ C1      ba71fa3    coverage: lines 98.6%, branches 96.9% (branches were 70.8%
                    while the conversion tables were case statements)
 M1      36a59b6    mutants: could not run; with no mutant on, the workload run fails
                    on the RTL as the mutation flow reads it (mutants.rst)
+M2      20a58fd    mutants: 19 of 30 caught over all modules (85% needed), 16 of 20
+                   in control logic (70% needed) (mutants.rst)
 ======  =========  ==============================================================
 
 3  Own checks
