@@ -62,4 +62,22 @@ a stage before the macro write, so the macro's write pins are fed from
 flops. The bank lands ``rst_n`` on a local flop. Synthesis still reported
 the clock missed by 99 ps on the victim pick into the line state, and the
 placed worst path (-59 ps) is the factor select and partial product of the
-blend's second stage. The bank's timing stays open.
+blend's second stage.
+
+Run P6 picked each set's victim, and whether it is dirty, from the line
+state a clock ahead, landed the op's target and tile on a second set of port
+flops so that all 64 lines compare against flops, split the 34-bit
+line-address sum into halves, took the fill's write check from a flop, and
+chose factors that need no 1-x a stage early. Synthesis then met the clock
+with 16 ps to spare, and placement left -6.6 ps on three endpoints of the
+unpack stage (clear-or-stored select, decode table, factor argument).
+
+==================  ==========
+Figure              P6
+==================  ==========
+WNS (ps)            -6.6
+TNS (ps)            -9.7
+Cells               71,265
+==================  ==========
+
+The bank's timing stays open by these 6.6 ps.

@@ -30,6 +30,8 @@ P2      cb_top    6c14139    placement    -938        -622       n/a       n/a  
 P3      cb_bank   d8b1cb2    placement    -287        -1,014     n/a       n/a    n/a       11,648      bank-timing.rst
 P4      cb_bank   490f1d9    placement    -59         -10        n/a       n/a    n/a       n/a         bank-timing.rst
 P5      cb_top    404874d    placement    -181        -1.5       n/a       n/a    n/a       4,210 (s)   top-timing.rst
+P6      cb_bank   b5c5abd    placement    -6.6        -0.01      n/a       n/a    n/a       n/a         bank-timing.rst
+P7      cb_top    15e6df2    placement    -132        -1.0       n/a       n/a    n/a       n/a         top-timing.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench runs

@@ -60,5 +60,25 @@ and the latency limits hold (22 and 9 cycles at most).
 The W output register (-181 ps on 9 endpoints, its load enable spread
 over the W pins), the request entry enables (-148 ps), ``axi_rready`` and
 ``axi_bready`` from the reset synchronizer at the west edge (-109 ps), the
-read gather (-99 ps) and the export skid (-63 ps). None was checked for
-hold, equivalence, gate-level simulation or mutants.
+read gather (-99 ps) and the export skid (-63 ps).
+
+Run P7 gave each port group (export, register, memory) its own reset
+synchronizer, so that ``axi_rready`` and ``axi_bready`` no longer wait for a
+reset made at the west edge (-109 ps to +103 ps), let an empty AXI channel
+register take its input every clock (which also made ``axi_wlast`` known
+from reset, a fault that the four-state reset check had found), and
+gathered the register read in two groups of four targets.
+
+=====================  ==========
+Figure                 P7
+=====================  ==========
+WNS (ps)               -132
+TNS (ns)               -1.0
+Failing endpoints      16
+Cells                  25,983
+=====================  ==========
+
+The worst path is the arbiter's select into the W output register
+(``u_axi_arb.select`` to ``u_w_slot.out_data``), where two weak cells drive
+about 25 fF of wire each. The placement stage ran no timing repair in these
+runs, so weak cells were left on long wires; the top's timing stays open.
