@@ -396,6 +396,10 @@ def case_workload():
     case.read_max(cb.REG_LAT_EXPORT_MAX, 22)
     case.read_max(cb.REG_LAT_BANK_MAX, 12)
 
+    # Eliminate with no cleared tile in a clean CMask word
+    case.command(cb.CMD_FLUSH)
+    case.command(cb.CMD_ELIMINATE, 0)
+
     # Same stream into freshly cleared tiles
     case.command(cb.CMD_FLUSH)
     case.command(cb.CMD_FAST_CLEAR, 0)
@@ -442,6 +446,16 @@ def case_formats():
                     case.set_logic(target, 0, 0)
                 case.quad(target, quad_x, quad_y, random_coverage(generator, samples),
                           wide_colors(generator))
+
+    # sRGB pack of blend results above 16384 and of NaN
+    # The blend constant scales the source, so red reaches 20000 and green
+    # is infinity times zero. Both ends of the encode are taken in each bank.
+    color, fmask, cmask = surface_bases(1, high=3)
+    constant_only = blend_word(src=BLEND_FACTOR, dst=ZERO, src_alpha=ONE, dst_alpha=ZERO)
+    case.configure(1, color, fmask, cmask, 1, 1, SRGB, 1, 1, blend=constant_only,
+                   constant=(20000.0, float("inf"), 30000.0, 1.0))
+    case.quad(1, 0, 0, full_coverage(2), [fp32(1.0), fp32(0.0), fp32(0.5), fp32(1.0)] * 4)
+    case.quad(1, 1, 0, full_coverage(2), [fp32(0.25), fp32(0.5), fp32(1.0), fp32(0.5)] * 4)
     case.finish()
     return case
 
@@ -489,6 +503,25 @@ def case_eqaa():
     case.set_blend(target, BLEND_ALPHA)
     for _ in range(6):
         case.quad(target, 0, 0, random_coverage(generator, 16), unit_colors(generator))
+
+    # Overflow in the last pixel alone raises the tile to four planes
+    color, fmask, cmask = surface_bases(1, high=2)
+    case.configure(1, color, fmask, cmask, 1, 1, RGBA8, 4, 1, blend=BLEND_ALPHA)
+    case.quad(1, 0, 0, left << 48, unit_colors(generator))
+    case.quad(1, 0, 0, both << 48, unit_colors(generator))
+
+    # An opaque quad over zero pointers leaves the FMask line clean
+    # Its write-back would hit the error beat, so STATUS must show no error.
+    color, fmask, cmask = surface_bases(2, high=2)
+    case.configure(2, color, fmask, cmask, 1, 1, RGBA8, 4, 1, blend=BLEND_OFF)
+    placed_tile(case, 2, 0, [0] * 16, special={15: [1] * 16})
+    case.quad(2, 0, 0, full_coverage(16), unit_colors(generator))
+    case.wait_idle()
+    case.mem_mode(ERROR, latency=4, address=case.model.target(2).fmask_address(0))
+    case.command(cb.CMD_FLUSH)
+    case.wait_idle()
+    case.mem_mode(0, latency=4)
+    case.read(cb.REG_STATUS, 0x4)
     case.finish()
     return case
 
@@ -739,7 +772,7 @@ def case_evict():
     placed_tile(case, 4, 0x24, [0, 0, 0, 0, 1, 1, 1, 1], red,
                 special={1: [0, 0, 0, 0, 1, 1, 2, 2]})
     pressure = [0x03, 0x12, 0x21, 0x47, 0x02, 0x13, 0x31, 0x46, 0x50]
-    for tile in [0x30] + pressure:
+    for tile in [0x30, 0x08] + pressure:
         placed_tile(case, 4, tile, [0] * 8, red)
 
     def split(tile, quad, coverage, colors=None, gap=0):
@@ -772,6 +805,16 @@ def case_evict():
     for tile in pressure[:8]:
         split(tile, 0, eight)
     case.wait_idle()
+
+    # An INVALIDATE right behind a blend whose fill is slow
+    # The CMask and FMask of tile 0x08 stay clean, so the command reaches
+    # the banks while the blend still waits for its line in set 0, and the
+    # banks' scan must wait until the pipe has written the line.
+    case.command(cb.CMD_INVALIDATE)
+    case.wait_idle()
+    case.mem_mode(0, latency=300)
+    split(0x08, 0, eight)
+    case.command(cb.CMD_INVALIDATE)
     case.mem_mode(0, latency=4)
     case.finish()
     return case
@@ -822,6 +865,51 @@ def case_axi():
     case.read(cb.REG_ERR_ADDR_HI)
     case.write(cb.REG_STATUS_CLEAR, 0x4)
     case.read(cb.REG_STATUS, 0x6)
+
+    # Read errors on the second fill of a split in each bank
+    # Both lines miss after the INVALIDATE. The error is on the destination
+    # line, whose fill uses the bank's second read tag, at an address with
+    # bit 15 clear.
+    for position in range(4):
+        pointers = stored_pointers(case, 0, tile, position, 6)
+        sample = next(s for s in range(4) if pointers.count(pointers[s]) > 1)
+        slot = min(f for f in range(4) if f not in pointers)
+        case.command(cb.CMD_INVALIDATE)
+        case.wait_idle()
+        case.mem_mode(ERROR, latency=4,
+                      address=config.color_line_address(tile, slot, position, 0))
+        case.quad(0, quad_x, quad_y, 1 << (sample + 16 * position), unit_colors(generator))
+        case.wait_idle()
+        case.mem_mode(0, latency=4)
+        case.read(cb.REG_STATUS, 0x6)
+        case.read(cb.REG_ERR_ADDR_LO)
+        case.write(cb.REG_STATUS_CLEAR, 0x4)
+
+    # INVALIDATE writes back every target's FMask lines whatever its target field
+    # The error beat is target 1's first FMask beat, written back only then.
+    config = case.model.target(1)
+    pointers = stored_pointers(case, 1, 0, 0, 0)
+    sample = next(s for s in range(4) if pointers.count(pointers[s]) > 1)
+    case.quad(1, 0, 0, 1 << sample, wide_colors(generator))
+    case.wait_idle()
+    case.mem_mode(ERROR, latency=4, address=config.fmask_address(0))
+    case.command(cb.CMD_INVALIDATE)
+    case.wait_idle()
+    case.mem_mode(0, latency=4)
+    case.read(cb.REG_STATUS, 0x6)
+    case.read(cb.REG_ERR_ADDR_LO)
+    case.write(cb.REG_STATUS_CLEAR, 0x4)
+
+    # Write addresses with bit 28 set, behind back-pressure on AW
+    color, fmask, cmask = surface_bases(2, high=0x5A)
+    case.configure(2, color | 0x1000_0000, fmask | 0x1000_0000, cmask | 0x1000_0000, 2, 1,
+                   RGBA8, 2, 2, blend=BLEND_ALPHA, clear=(0.5, 0.5, 0.5, 1.0))
+    case.mem_mode(BACK_PRESSURE, latency=4)
+    case.command(cb.CMD_FAST_CLEAR, 2)
+    for quad_x, quad_y in ((0, 0), (5, 2), (6, 3)):
+        case.quad(2, quad_x, quad_y, random_coverage(generator, 4, 0.0), unit_colors(generator))
+    case.command(cb.CMD_FLUSH)
+    case.mem_mode(0, latency=4)
     case.finish()
     return case
 
@@ -915,6 +1003,11 @@ def case_regs():
     traffic(3)
     case.wait_idle()
     case.read(cb.REG_QUAD_COUNT)
+
+    # Command codes written to ID and to an unmapped word are ignored
+    case.write(cb.REG_ID, cb.CMD_FAST_CLEAR)
+    case.write(0x01C, cb.CMD_FAST_CLEAR | 1 << 4)
+    traffic(2)
 
     # Rebinding target 2 while its claimed lines are dirty (R3)
     # Tiles 0 and 1 are partly drawn after a fast clear in red, so their lines
