@@ -366,6 +366,29 @@ partitions on M6 and M7, with repeaters and pipeline flops only in its own
 area. The top's grid runs on M6 to M9 and passes over the keep-out on M8 and
 M9 only.
 
+3.8  Sizes after trial synthesis
+--------------------------------
+
+The first synthesis came out far above the estimates of section 3.2, as the
+table below gives (run P1 of the run records).
+
+==========  ==========  ==========  ===============
+Level       Estimate    Cells       Outline (um)
+==========  ==========  ==========  ===============
+cb_bank     25,000      65,801      136.3 x 136.4
+cb_comp     19,000      42,683      105.8 x 107.5
+cb_top      10,000      38,356      418.5 x 322.1
+==========  ==========  ==========  ===============
+
+The outlines were therefore redone from the synthesized cell areas at 53%
+utilization, keeping the slot grid, the pin sides and the macro pairs. The
+registers alone take half a bank's estimate (tags, written masks, the
+configuration copy, fill and eviction buffers and the queues), so ``LINES``
+at 32 would not bring a bank near 25,000 cells, and ``LINES`` stays 64.
+The bank's macro pair channel and the top's plain channels were widened to
+12 um, which removed the routing markers at the pair channel's mouths and
+most of the top's overflow.
+
 
 4  Clocking
 ===========
