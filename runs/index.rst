@@ -51,6 +51,8 @@ M1      36a59b6    mutants: could not run; with no mutant on, the workload run f
                    on the RTL as the mutation flow reads it (mutants.rst)
 M2      20a58fd    mutants: 19 of 30 caught over all modules (85% needed), 16 of 20
                    in control logic (70% needed) (mutants.rst)
+M3      962e742    mutants: 26 of 30 and 18 of 20 caught, both met; bench and
+                   coverage pass (mutants.rst)
 ======  =========  ==============================================================
 
 3  Own checks

@@ -59,3 +59,34 @@ sRGB encode of an infinite value, the error address of a read whose line
 address has bit 10 set, the plane count of pointers 4 to 15, INVALIDATE in
 the compression partition, the victim and line-state logic of the bank, and
 the AW register's hold under back-pressure. Each gets a directed test.
+
+4  Run M3
+=========
+
+Directed groups were added for the survivors (commit 962e742), each shown to
+fail its mutant on the mutated bench before it was kept: an eliminate over a
+clean word with no cleared tile, an sRGB blend of large and infinite
+constants, a split and an overflow in one pixel that raise the plane count to
+four, an opaque quad that must leave the FMask line clean, error addresses of
+second-tag reads, an error on a dirty FMask beat under INVALIDATE, AW
+back-pressure with address bit 28 set, a command written to an unmapped word
+and an INVALIDATE right behind a blend waiting on a slow fill.
+
+=====================  ==========  =========  ==========
+Draw                   Caught      Needed     Result
+=====================  ==========  =========  ==========
+all modules            26 of 30    85%        86.7%, met
+control logic          18 of 20    70%        90%, met
+=====================  ==========  =========  ==========
+
+Four survivors remain. Three were worked through and change no output: a
+FMask line left dirty at fast clear whose plane count is 0 (write-back skips
+zero planes), a plane count left stale at fast clear and read only with the
+dirty flag, and a reset value of a register rewritten on every idle clock
+before it is read. One, a way of one set that is never chosen as victim,
+changes only speed. Two more in the bank's line state (a line marked taken
+in the neighbouring set, a line marked valid without a commit) were chased
+with a group of 64 claims filling every set on consecutive clocks and were
+not killed; they stay listed as weaknesses of the bench. The check's prover
+could not try the survivors for equivalence, because the design has a cell
+that it cannot model.

@@ -21,7 +21,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 Layout figures are after placement at the slow corner (SS, 0.63 V, 100 C)
 with ideal clocks, 5% OCV and 28 ps setup uncertainty. Each figure names its
 run; `runs/index.rst` gives the RTL commit of every run and the record behind
-it. Bench figures are from the ten runs at commit 20a58fd.
+it. Bench and mutant figures are from commit 962e742.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ it. Bench figures are from the ten runs at commit 20a58fd.
 | Bank boundary to write | at most 12 cycles | 9 | bench, latency |
 | Bench runs on the RTL | all | 10 of 10 pass | bench |
 | Code coverage, lines and branches | 90% each | 98.6% and 96.9% | C1 |
-| Mutants caught, all modules and control | 85% and 70% | 63.3% and 80% | M2 |
+| Mutants caught, all modules and control | 85% and 70% | 86.7% and 90% | M3 |
 | `cb_bank` placed WNS / TNS | 0 | -6.6 ps / -9.7 ps | P6 |
 | `cb_comp` placed WNS / TNS | 0 | +10 ps / 0 | P2 |
 | `cb_top` placed WNS / TNS | 0 | -132 ps / -1.0 ns | P7 |
@@ -50,15 +50,14 @@ finding covered by a run; the reference model and its unit tests; the Murphi
 models of the write-back and fill protocol and of the bank pipeline
 (`make model`); the RTL of every unit; the self-checking bench with ten runs,
 all passing, including the sustained rate, both latency limits and directed
-cases for every review finding; line and branch coverage; constraints for the
+cases for every review finding; line and branch coverage; the mutant check
+(26 of 30 and 18 of 20 caught); constraints for the
 func and shift modes at every level; the flow through placement at every
 level; the equivalence of the bank's placed netlist with the RTL; the
 floorplan check; the four-state reset check and the scan-shift simulation
 through all 24 chains.
 
 Open, each with its record under `runs/`:
-- mutants over all modules (63.3% of the 85% needed), listed in
-  `signoff/pending`;
 - placed timing of the bank (-6.6 ps) and of the top's own logic (-132 ps);
 - cell counts far above the plan's estimates, each within its size check;
 - clock trees, routing, GDS, hand-off views and the sign-off command's whole
