@@ -79,14 +79,15 @@ all modules            26 of 30    85%        86.7%, met
 control logic          18 of 20    70%        90%, met
 =====================  ==========  =========  ==========
 
-Four survivors remain. Three were worked through and change no output: a
-FMask line left dirty at fast clear whose plane count is 0 (write-back skips
-zero planes), a plane count left stale at fast clear and read only with the
-dirty flag, and a reset value of a register rewritten on every idle clock
-before it is read. One, a way of one set that is never chosen as victim,
-changes only speed. Two more in the bank's line state (a line marked taken
-in the neighbouring set, a line marked valid without a commit) were chased
-with a group of 64 claims filling every set on consecutive clocks and were
-not killed; they stay listed as weaknesses of the bench. The check's prover
+Four survivors of the draw over all modules remain. One, a FMask line left
+dirty at fast clear, changes no output, because its plane count is 0 and
+write-back skips zero planes. One, a way of one set that is never chosen as
+victim, changes only speed. Two in the bank's line state (a line marked
+taken in the neighbouring set, a line marked valid without a commit) were
+chased with a group of 64 claims filling every set on consecutive clocks
+and were not killed; they stay listed as weaknesses of the bench. The two
+survivors of the control draw change no output: a plane count left stale at
+fast clear is read only with the dirty flag, and a register's reset value is
+rewritten on every idle clock before it is read. The check's prover
 could not try the survivors for equivalence, because the design has a cell
 that it cannot model.
