@@ -68,3 +68,11 @@ reason = "wiring to the macro's pins; a gate in its clock races the registers in
 [[mutants.keep]]
 module = "cb_rf64x64"
 reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["mem_rd_error", "mem_rd_last", "mem_rd_tag", "mem_wr_error", "scan_mode"]
+reason = "the memory port is common to every requester; this partition keeps one read open with tag 0 and counts beats itself, the top records error responses, and its resets need no scan bypass"
