@@ -16,12 +16,15 @@ set synth_effort     medium
 set utilization    0.53
 set aspect_ratio   1.0
 set macro_style    pairs
-# Both macros of a pair bring every pin out into the channel, which at
-# 8 um left the router with spacing faults at the pin edges.
-set pair_channel   12.0
+# Both macros of a pair bring their 210 signal pins out into the channel,
+# and every wire leaves it at its south mouth. At 12 um that asked for
+# 122% of the vertical tracks beside the lowest pins, so the channel is
+# 18 um wide.
+set pair_channel   18.0
 set macro_halo     2.0
 set macro_halo_x   4.0
 set mouth_depth    6.0
+set pocket_density 40
 
 # Every pin faces the middle channel, which lies south of the bank in R0.
 set pin_sides {

@@ -230,6 +230,7 @@ if {$macro_style eq "pairs"} {
   set gap [expr {($width - $pairs * $pair_width) / ($pairs + 1)}]
   set y   [snap_down [expr {$height - $macro_height}] $row_height]
 
+  set pair_spans {}
   for {set pair 0} {$pair < $pairs} {incr pair} {
     set x [snap_down [expr {$gap + $pair * ($pair_width + $gap)}] $site_width]
     set left  [lindex $macros [expr {2 * $pair}]]
@@ -257,6 +258,19 @@ if {$macro_style eq "pairs"} {
       [expr {round(min($width, $pair_x2 + $mouth_depth) * $dbu)}] [expr {round($y * $dbu)}]]
     $pin_channel setSoft
     $mouth setSoft
+    lappend pair_spans [expr {$pair_x1 - $macro_halo_x}] [expr {$pair_x2 + $macro_halo_x}]
+  }
+
+  # The pockets beside the pairs are open only on their south side, and
+  # every net of their cells crosses it. At full density that asked for
+  # more tracks than the opening has, so their cell density is capped.
+  set pocket_x1 0.0
+  foreach {span_x1 span_x2} [concat $pair_spans [list $width $width]] {
+    if {$span_x1 > $pocket_x1} {
+      create_blockage -region [list $pocket_x1 $y [expr {min($span_x1, $width)}] $height] \
+        -max_density $pocket_density
+    }
+    set pocket_x1 $span_x2
   }
 } elseif {$macro_style eq "columns"} {
   # Macros stand upright on the west and east edges, stacked from the north
@@ -279,6 +293,30 @@ if {$macro_style eq "pairs"} {
       set top  [expr {$y - 2 * $macro_halo}]
       set flip [expr {!$flip}]
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# M5 over the macro pin columns
+# ----------------------------------------------------------------------------
+# A via from M5 into a macro pin spreads its M4 cover past the pin, within
+# the wide-metal spacing of the macro's supply bars, and nets that join two
+# macros of a column ran along the pin column on M5 and shorted there. M5 is
+# kept off the column, so every pin is entered on M4 from the logic side.
+if {$macro_style in {pairs columns}} {
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set pin_depth  [expr {round(0.024 * $dbu)}]
+  set pin_margin [expr {round(0.020 * $dbu)}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x1 [expr {[$box xMin] - $pin_margin}]
+      set x2 [expr {[$box xMin] + $pin_depth + $pin_margin}]
+    } else {
+      set x1 [expr {[$box xMax] - $pin_depth - $pin_margin}]
+      set x2 [expr {[$box xMax] + $pin_margin}]
+    }
+    odb::dbObstruction_create $block $m5 $x1 [$box yMin] $x2 [$box yMax]
   }
 }
 

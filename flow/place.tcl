@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Electrical repair, legal placement and slow-corner timing
+# Repair, legal placement and slow-corner timing
 # ============================================================================
 
 source flow/setup.tcl
@@ -13,12 +13,22 @@ set_routing_layers -signal $min_route_layer-$max_route_layer \
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+buffer_ports
 repair_design
+
+repair_timing -setup -setup_margin $setup_margin
 global_connect
 
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
+# Density caps serve global placement alone. Taps stand under them, which
+# the placement check would count as faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
