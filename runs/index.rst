@@ -16,7 +16,9 @@ is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 28 ps setup
 uncertainty, after placement with ideal clocks unless the stage says
 otherwise. Hold, overflow and DRC are given once the stage produces them.
 The RTL column names the commit of the RTL that the run placed. An area
-marked (s) is the synthesized cell area.
+marked (s) is the synthesized cell area, a figure marked (gr) is after
+global routing, and a DRC count marked (o) counts opens. From run P8 on,
+the place stage buffers the ports and repairs setup before legalization.
 
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 Run     Level     RTL        Stage        WNS (ps)    TNS (ns)   Hold      Ovfl   DRC       Area (um2)  Record
@@ -32,6 +34,12 @@ P4      cb_bank   490f1d9    placement    -59         -10        n/a       n/a  
 P5      cb_top    404874d    placement    -181        -1.5       n/a       n/a    n/a       4,210 (s)   top-timing.rst
 P6      cb_bank   b5c5abd    placement    -6.6        -0.01      n/a       n/a    n/a       n/a         bank-timing.rst
 P7      cb_top    15e6df2    placement    -132        -1.0       n/a       n/a    n/a       n/a         top-timing.rst
+P8      cb_comp   98c1580    placement    +44.9       0          n/a       n/a    n/a       n/a         first-route.rst
+P8      cb_bank   98c1580    placement    +46.4       0          n/a       n/a    n/a       12,460      first-route.rst
+P8      cb_top    98c1580    placement    +21.6       0          n/a       n/a    n/a       n/a         first-route.rst
+R1      cb_comp   98c1580    final        +19.7       0          +9.1      0      0         7,083       first-route.rst
+R1      cb_bank   98c1580    detailed rt  -149 (gr)   n/a        -24 (gr)  0      732 (o)   n/a         first-route.rst
+R1      cb_top    98c1580    global rt    n/a         n/a        n/a       9      n/a       n/a         first-route.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench runs

@@ -10,7 +10,7 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 with 21 two-port register-file macros. `LINES` is 64, so a bank has four data
 macros.
 
-![Placed top level](runs/cb_top_place.png)
+![Placed top level, run P8](runs/cb_top_place.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering runs are in
@@ -18,8 +18,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and measured results
 
-Layout figures are after placement at the slow corner (SS, 0.63 V, 100 C)
-with ideal clocks, 5% OCV and 28 ps setup uncertainty. Each figure names its
+Placed figures are after placement with setup repair at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 28 ps setup uncertainty;
+routed figures are with the clock tree and extracted parasitics. Each figure names its
 run; `runs/index.rst` gives the RTL commit of every run and the record behind
 it. Bench and mutant figures are from commit 962e742.
 
@@ -32,9 +33,12 @@ it. Bench and mutant figures are from commit 962e742.
 | Bench runs on the RTL | all | 10 of 10 pass | bench |
 | Code coverage, lines and branches | 90% each | 98.6% and 96.9% | C1 |
 | Mutants caught, all modules and control | 85% and 70% | 86.7% and 90% | M3 |
-| `cb_bank` placed WNS / TNS | 0 | -6.6 ps / -9.7 ps | P6 |
-| `cb_comp` placed WNS / TNS | 0 | +10 ps / 0 | P2 |
-| `cb_top` placed WNS / TNS | 0 | -132 ps / -1.0 ns | P7 |
+| `cb_bank` placed WNS / TNS | 0 | +46.4 ps / 0 | P8 |
+| `cb_comp` placed WNS / TNS | 0 | +44.9 ps / 0 | P8 |
+| `cb_top` placed WNS / TNS | 0 | +21.6 ps / 0 | P8 |
+| `cb_comp` routed, setup / hold, slow | 0 / 0 | +19.7 ps / +28.0 ps | R1 |
+| `cb_comp` routed, hold, fast | 0 | +9.1 ps | R1 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | fails clock slew (84.9 ps against 60) | S1 |
 | `cb_bank` cells (plan 25,000; size check at most 75,000) | 75,000 | 71,265 | P6 |
 | `cb_comp` cells (plan 19,000; size check at most 57,000) | 57,000 | 34,253 | P2 |
 | `cb_top` cells (plan 10,000; size check at most 30,000) | 30,000 | 25,983 | P7 |
@@ -55,16 +59,21 @@ cases for every review finding; line and branch coverage; the mutant check
 func and shift modes at every level; the flow through placement at every
 level; the equivalence of the bank's placed netlist with the RTL; the
 floorplan check; the four-state reset check and the scan-shift simulation
-through all 24 chains.
+through all 24 chains; placed timing at every level (P8); the compression
+partition's routed layout with setup and hold met at both corners (R1).
 
 Open, each with its record under `runs/`:
-- placed timing of the bank (-6.6 ps) and of the top's own logic (-132 ps);
+- the bank does not route (732 opens after detailed routing, setup -149 ps
+  and hold -24 ps at global route, macro write clocks arriving late), and
+  the top stops at global routing on 9 short M5 edges in the middle channel
+  (run R1);
+- the compression partition routes clean and its whole sign-off run fails
+  only the clock slew at 120 register clock pins (run S1);
+- flat timing with extracted parasitics, tap spread (21.4 ps estimated
+  against 20 ps), skew, hold-buffer area at the top, static IR drop at the
+  top, the merged GDS, the hand-off views and `make signoff`;
 - cell counts far above the plan's estimates, each within its size check;
-- clock trees, routing, GDS, hand-off views and the sign-off command's whole
-  run at every level (the flow has these stages; the compression partition
-  reached a routed GDS once, the bank and the top are not yet routed clean);
-- flat timing with extracted parasitics, tap spread, insertion delay, skew,
-  hold-buffer area and static IR drop.
+- two mutant survivors in the bank's line state that no test yet reaches.
 
 ## Using the repository
 
