@@ -43,8 +43,8 @@ it. Bench and mutant figures are from commit 962e742.
 | `cb_comp` cells (plan 19,000; size check at most 57,000) | 57,000 | 34,253 | P2 |
 | `cb_top` cells (plan 10,000; size check at most 30,000) | 30,000 | 25,983 | P7 |
 | Partition utilization at start | 53% | 53.0% bank, 52.9% comp | P2 |
-| Top channel width | at most 12 um | 10.3 um | K1 |
-| SLVT share of cells | at most 25% | 16.6% bank, 10.7% comp, 8.3% top | K1 |
+| Top channel width | at most 12 um | 10.3 um (widened to 12 um from run R1, not re-measured) | K1 |
+| SLVT share of cells | at most 25% | 16.6% bank, 10.7% comp, 8.3% top (placements of P2); 5.5% routed comp | K1, R1 |
 | Scan chains | 24 | 24, shifted end to end | K1 |
 
 ## What is closed and what is open
