@@ -33,7 +33,11 @@ set pin_sides {
 set pin_spans      {}
 set clock_side     bottom
 set pin_hor_layers M4
-set pin_ver_layers M5
+# Pins on a north or south edge alternate between M3 and M5: on M5 alone
+# the compression partition's south edge and bank 3's north edge put
+# 1,665 pins across one 12 um channel, and the top's global route was
+# short of M5 tracks there.
+set pin_ver_layers {M3 M5}
 set pin_ver_layer  M5
 
 # ----------------------------------------------------------------------------

@@ -234,18 +234,6 @@ estimate_parasitics -placement
 # pin at the slow corner. Every tap's registers, a partition's or a
 # cluster's, are brought to the latest of them by buffers between the tap
 # and its load, one at a time until they agree.
-proc arrival {pin} {
-  set scene {}
-  if {[llength $::corners] > 1} {
-    set scene [list -scene $::corner]
-  }
-  with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
-}
-
 # Register clock pins below a net, through the buffers of the local tree
 proc leaves {net} {
   set found {}
@@ -333,14 +321,4 @@ if {[dict size $internal] == [llength $synth_blackboxes]} {
 # ============================================================================
 # Repair against the built tree
 # ============================================================================
-estimate_parasitics -placement
-report_clock_latency
-
-repair_design
-repair_both
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage cts
-save_checkpoint cts
+repair_after_tree

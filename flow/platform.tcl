@@ -124,6 +124,15 @@ set layer_pitch {
 set clock_wire_layer  M5
 set clock_buffers     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# A macro's own clock buffer, and how far ahead of the registers' mean it
+# is clocked at the slow corner. The macros' 50 ps hold is the same at
+# every corner, while a register's clock-to-output at the fast corner is
+# about 30 ps; 40 ps at the slow corner is about 24 ps at the fast one,
+# which covers the difference with the wire in between. A macro's two
+# clock pins take 50 fF, which a BUFx12 drives in about 40 ps.
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead   40.0
 set delay_cells {
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 }

@@ -88,6 +88,34 @@ proc repair_both {} {
   set_dont_use $delay_cells
 }
 
+# Mean of the early and late clock arrival at a pin, at the first corner
+# loaded; empty where no clock arrives.
+proc arrival {pin} {
+  set scene {}
+  if {[llength $::corners] > 1} {
+    set scene [list -scene $::corner]
+  }
+  with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# The closing steps of either clock-tree script: repair against the built
+# tree at both corners, legalize and save.
+proc repair_after_tree {} {
+  estimate_parasitics -placement
+  report_clock_latency
+  repair_design
+  repair_both
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_stage cts
+  save_checkpoint cts
+}
+
 proc report_stage {stage} {
   global results corners
   set report $results/${stage}_timing.rpt
