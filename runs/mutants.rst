@@ -91,3 +91,42 @@ fast clear is read only with the dirty flag, and a register's reset value is
 rewritten on every idle clock before it is read. The check's prover
 could not try the survivors for equivalence, because the design has a cell
 that it cannot model.
+
+5  Survivors of run M3
+======================
+
+Each survivor of run M3 was tried on its mutated build with a new directed
+group, and the unmutated RTL passes all ten runs with both groups.
+
+======  =========================================  =======================
+Mutant  Group                                      Result on the mutant
+======  =========================================  =======================
+1       evict: four tiles of one set kept          STATUS reads 0x4 where
+        resident, then redrawn with an error on    0 is expected (record
+        each line's read                           387)
+29      fastclear: a dirty line dropped by         memory mismatch at
+        FAST_CLEAR four times, with claims         0x0008000f80
+        offering every way in between
+======  =========================================  =======================
+
+The other four cannot be caught by any output, and stay listed:
+
+- Mutant 28 inverts a constant of a memory write whose output nothing
+  reads in the mutated netlist. The only 4-bit write to the bank's taken
+  flags is the reset write, which the first clock after reset overwrites.
+- Mutant 0 leaves a FMask line's dirty flag set at fast clear. The flag is
+  read only with a nonzero plane count, and every way to a nonzero count
+  after fast clear sets the flag anyway.
+- Mutant 92 leaves a FMask line's plane count stale at fast clear. The
+  count is read only while the line is dirty, and the update that makes it
+  dirty also rewrites the count.
+- Mutant 95 sends the CMask flush scan back to idle after each dirty word.
+  The command is restarted at once and makes the same writes in the same
+  order, so only its duration changes, which the specification does not
+  bound.
+
+The earlier attempt on mutant 29 failed because a later line of the same
+tile overwrote the stale data and the round-robin pointer never offered
+the dropped line's way; the new group moves the dropped line through every
+way. The bench grew from 343,536 to 349,899 clocks. A whole mutant check on
+this bench has not yet been run.

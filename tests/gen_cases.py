@@ -644,6 +644,22 @@ def case_fastclear():
             for other in others[:distance - 1]:
                 case.quad(4, *other, full_coverage(8), wide_colors(generator))
     case.command(cb.CMD_ELIMINATE, 4)
+
+    # Dropped dirty lines stay dropped
+    # Tile 0x0F of target 7 falls in set 1 of every bank, and the claims of
+    # tiles 0 to 3 go to four other sets. Each pass drops a dirty line of tile
+    # 0x0F and then allocates four lines, so the round-robin pointer offers
+    # every way to the claims. A pass takes five allocations, so the dropped
+    # line sits in another way each time. The tile's old colour must remain.
+    color, fmask, cmask = surface_bases(7)
+    case.configure(7, color, fmask, cmask, 16, 16, RGBA8, 0, 0, blend=BLEND_ALPHA)
+    placed_tile(case, 7, 0x0F, [0])
+    for _ in range(4):
+        case.command(cb.CMD_INVALIDATE)
+        case.quad(7, *tile_quad(16, 0x0F, 0), full_coverage(1), unit_colors(generator))
+        case.command(cb.CMD_FAST_CLEAR, 7)
+        for tile in range(4):
+            case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
     case.finish()
     return case
 
@@ -816,6 +832,32 @@ def case_evict():
     split(0x08, 0, eight)
     case.command(cb.CMD_INVALIDATE)
     case.mem_mode(0, latency=4)
+
+    # Four lines resident in one set
+    # Tiles 0x03, 0x12, 0x21 and 0x30 of target 7 fall in set 13 of every
+    # bank, so after an INVALIDATE their lines must take all four ways. Each
+    # tile is then drawn again with an error response placed on its pixel-3
+    # line, and the sticky error bit must stay clear, because every such draw
+    # hits and reads no memory.
+    color, fmask, cmask = surface_bases(7, high=1)
+    case.configure(7, color, fmask, cmask, 16, 16, RGBA8, 0, 0, blend=BLEND_ALPHA)
+    resident = [0x03, 0x12, 0x21, 0x30]
+    for tile in resident:
+        placed_tile(case, 7, tile, [0])
+    case.command(cb.CMD_INVALIDATE)
+    case.wait_idle()
+    for tile in resident:
+        draw(7, 16, tile, 0, full_coverage(1))
+    case.wait_idle()
+    case.command(cb.CMD_FLUSH)
+    case.wait_idle()
+    config = case.model.target(7)
+    for tile in resident:
+        case.mem_mode(ERROR, latency=4, address=config.color_line_address(tile, 0, 3, 0))
+        draw(7, 16, tile, 4, full_coverage(1))
+        case.wait_idle()
+    case.mem_mode(0, latency=4)
+    case.read(cb.REG_STATUS, 0x4)
     case.finish()
     return case
 
