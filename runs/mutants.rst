@@ -130,3 +130,36 @@ tile overwrote the stale data and the round-robin pointer never offered
 the dropped line's way; the new group moves the dropped line through every
 way. The bench grew from 343,536 to 349,899 clocks. A whole mutant check on
 this bench has not yet been run.
+
+6  Compression partition (run S2)
+=================================
+
+The compression partition's own mutant check draws inside ``cb_comp`` only.
+In run S2 it caught 22 of 30 over all modules (26 needed) and 13 of 20 in
+control logic (14 needed). Groups were added to the eqaa and fastclear
+runs, each seen to fail its mutant on the mutated build:
+
+=======  ============================================  ======================
+Mutant   Group                                         Result on the mutant
+=======  ============================================  ======================
+1        a placed FMask code 10 on a split pixel       memory mismatch
+3        fragment 7 on one covered sample, no blend    memory mismatch
+15       sample 8 of pixel 1 alone covered             line never written
+18       all-unknown tile recoloured under a mask      memory mismatch
+111      blend on an unknown tile, then a recolour     memory mismatch
+30, 94   opaque cover and in-place blends with an      STATUS reads 0x4
+         error beat behind a FLUSH
+98       FAST_CLEAR of a one-word CMask, then a claim  line never written
+103      FMask line 3 across a FAST_CLEAR              line never written
+104      ELIMINATE after a collapse on line 7          line never written
+112      ELIMINATE on a clean CMask word               memory mismatch
+4        SIZE 2048 x 1 with its last CMask word set    line never written
+=======  ============================================  ======================
+
+Three survivors change no output. Mutant 8 drops the reset of one CMask
+line's dirty flag, which a fill clears before the line can be read.
+Mutant 19 moves a ``send_last`` update to a state where the flag is
+already set. Mutant 97 makes an ELIMINATE over more than 64 CMask words
+revisit words that are already clean, which changes only its duration.
+The bench grew to 359,228 clocks. The partition's whole mutant check has
+not yet been run on these groups.

@@ -522,6 +522,45 @@ def case_eqaa():
     case.wait_idle()
     case.mem_mode(0, latency=4)
     case.read(cb.REG_STATUS, 0x4)
+
+    # Single samples and pixels of placed pointers
+    # Target 2 is widened to eight fragments, and CMask word 1 holds the
+    # tiles. Tile 16 has unknown pointers, tile 18 a fragment of sample 8
+    # alone in each of quads 0 to 7, and tile 19 fragment 7 on sample 6.
+    # Quad 2 of tile 17 holds pointer code 10 on sample 0, which no slice
+    # writes. It must pass through a split of the pixel unchanged.
+    case.write(register(2, cb.SIZE), 32 | 1 << 16)
+    case.write(register(2, cb.FORMAT), RGBA8 | 4 << 4 | 3 << 8)
+    placed_tile(case, 2, 16, [cb.UNKNOWN] * 16)
+    placed_tile(case, 2, 17, [0] * 16, special={2: [10] + [0] * 15})
+    placed_tile(case, 2, 18, [0] * 16, special={q: [0] * 8 + [q] + [0] * 7 for q in range(8)})
+    placed_tile(case, 2, 19, [0] * 6 + [7] + [0] * 9)
+
+    case.set_blend(2, BLEND_ALPHA)
+    case.quad(2, *tile_quad(32, 16, 0), full_coverage(16), unit_colors(generator))
+    case.quad(2, *tile_quad(32, 17, 2), 0x3 << 32, unit_colors(generator))
+    for quad in range(8):
+        case.quad(2, *tile_quad(32, 18, quad), 1 << 24, unit_colors(generator))
+    case.set_blend(2, blend_word(enable=0, mask=0x7))
+    case.quad(2, *tile_quad(32, 16, 0), 0xFFFF << 16, unit_colors(generator))
+    case.quad(2, *tile_quad(32, 19, 0), 1 << 6, unit_colors(generator))
+
+    # Quads that change no pointer leave the FMask line clean
+    # With eight samples, pointer 1 on sample 8 lies outside the pixel, and
+    # an opaque cover of pixel 2 must not count it. Quad 1 gets two in-place
+    # blends in pixel 0. A write-back of the line hits the error beat.
+    case.write(register(2, cb.FORMAT), RGBA8 | 3 << 4 | 3 << 8)
+    placed_tile(case, 2, 20, [0] * 8 + [1] + [0] * 7, special={1: [0, 0, 0, 0, 1, 1, 2, 2]})
+    case.set_blend(2, BLEND_OFF)
+    case.quad(2, *tile_quad(32, 20, 0), 0xFF << 32, unit_colors(generator))
+    case.set_blend(2, BLEND_ALPHA)
+    case.quad(2, *tile_quad(32, 20, 1), 0x3F, unit_colors(generator))
+    case.wait_idle()
+    case.mem_mode(ERROR, latency=4, address=case.model.target(2).fmask_address(20))
+    case.command(cb.CMD_FLUSH)
+    case.wait_idle()
+    case.mem_mode(0, latency=4)
+    case.read(cb.REG_STATUS, 0x4)
     case.finish()
     return case
 
@@ -660,6 +699,45 @@ def case_fastclear():
         case.command(cb.CMD_FAST_CLEAR, 7)
         for tile in range(4):
             case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
+
+    # Lines past the cleared region
+    # Target 3 has one CMask word, so tiles 16 and 32 lie past it. The claim
+    # of tile 16 is dropped by the fast clear, and the next quad must claim
+    # the tile again. Tile 32 is only read before the clear, into FMask line
+    # 3 behind three tiles of target 6, and its split afterwards must start
+    # from the stored pointers.
+    placed_tile(case, 3, 32, [1, 1])
+    case.command(cb.CMD_INVALIDATE)
+    case.quad(3, *tile_quad(16, 16, 0), samples_mask(0), unit_colors(generator))
+    case.command(cb.CMD_FAST_CLEAR, 3)
+    case.quad(3, *tile_quad(16, 16, 0), samples_mask(0), unit_colors(generator))
+
+    case.command(cb.CMD_INVALIDATE)
+    for tile in diagonal[:3]:
+        case.quad(6, *tile_quad(16, tile, 0), 0, unit_colors(generator))
+    case.quad(3, *tile_quad(16, 32, 0), 0, unit_colors(generator))
+    case.command(cb.CMD_FAST_CLEAR, 3)
+    case.quad(3, *tile_quad(16, 32, 0), samples_mask(0), unit_colors(generator))
+
+    # Eliminate of a clean CMask word, behind a dirty FMask line
+    # After the invalidate, the diagonal tiles of target 6 take FMask lines
+    # 0 to 7 in order, all with one plane. The collapse of quad 0 of tile
+    # 0x77 after the flush must still be written back after the eliminate.
+    case.command(cb.CMD_INVALIDATE)
+    case.command(cb.CMD_FAST_CLEAR, 2)
+    for tile in diagonal:
+        case.quad(6, *tile_quad(16, tile, 0), 0, unit_colors(generator))
+    case.command(cb.CMD_FLUSH)
+    case.set_blend(6, BLEND_OFF)
+    case.quad(6, *tile_quad(16, 0x77, 0), full_coverage(2), unit_colors(generator))
+    case.command(cb.CMD_ELIMINATE, 2)
+
+    # Fast clear of surfaces 2048 tiles wide
+    # The last of the 128 CMask words starts out not cleared.
+    for target in (1, 6):
+        case.write(register(target, cb.SIZE), 2048 | 1 << 16)
+        case.poke_word(case.model.target(target).cmask_base + 8 * 127, 0x4444_4444_4444_4444)
+        case.command(cb.CMD_FAST_CLEAR, target)
     case.finish()
     return case
 
