@@ -33,11 +33,11 @@ set pin_sides {
 set pin_spans      {}
 set clock_side     bottom
 set pin_hor_layers M4
-# Pins on a north or south edge alternate between M3 and M5: on M5 alone
-# the compression partition's south edge and bank 3's north edge put
-# 1,665 pins across one 12 um channel, and the top's global route was
-# short of M5 tracks there.
-set pin_ver_layers {M3 M5}
+# The banks stand mirrored in the top, and a mirrored pin lands on a track
+# of the top's grid only for one vertical layer: the M3 and M5 track
+# offsets cannot both be met at one position on the site grid. The bank's
+# pins therefore stay on M5.
+set pin_ver_layers M5
 set pin_ver_layer  M5
 
 # ----------------------------------------------------------------------------

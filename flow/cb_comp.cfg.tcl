@@ -32,9 +32,10 @@ set pin_spans      {}
 set clock_side     bottom
 set pin_hor_layers M4
 # Pins on a north or south edge alternate between M3 and M5: on M5 alone
-# the compression partition's south edge and bank 3's north edge put
-# 1,665 pins across one 12 um channel, and the top's global route was
-# short of M5 tracks there.
+# this partition's south edge and bank 3's north edge put 1,665 pins
+# across one 12 um channel, and the top's global route was short of M5
+# tracks there. The partition is placed in R0 only, so its M3 pins stay
+# on the top's tracks.
 set pin_ver_layers {M3 M5}
 set pin_ver_layer  M5
 
