@@ -118,7 +118,13 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call run_stage,$(1),route)
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.odb FORCE
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
+	$$(call content_sum,$$< flow/eco.tcl $(STAGE_COMMON))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
+	$$(call run_stage,$(1),eco,CORNERS="slow fast")
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/eco.odb FORCE
 	$$(call content_sum,$$< flow/final.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
@@ -199,7 +205,7 @@ $(eval $(call level_rules,cb_top,$(ABSTRACTS),htree,$(FAST_VIEWS),$(BLOCK_GDS),$
 # ============================================================================
 # Targets by level and stage
 # ============================================================================
-STAGES := synth floorplan power scan global place cts groute route final report gds abstract
+STAGES := synth floorplan power scan global place cts groute route eco final report gds abstract
 STAGE_RESULT = $(strip \
   $(if $(filter synth,$(2)),$(BUILD)/$(1)/synth.v, \
   $(if $(filter abstract,$(2)),$(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib), \
@@ -231,7 +237,27 @@ flat-timing: $(FLAT_INPUTS)
 	  SIGNOFF_MODE=$$mode CORNER=$$corner RESULTS=$(BUILD)/flat BUILD=$(BUILD) \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(BUILD)/flat/flat_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/flat/flat_$${mode}_$$corner.log; exit 1; }; \
-	  grep -h '^FLAT' $(BUILD)/flat/flat_$${mode}_$$corner.log; done; done
+	  grep -h '^FLAT' $(BUILD)/flat/flat_$${mode}_$$corner.log; \
+	  grep -v '^tap ' $(BUILD)/flat/clock_$${mode}_$$corner.txt | sed "s/^/CLOCK $$mode $$corner /"; \
+	done; done
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level is built to GDS and its views, the sign-off command runs on
+# the partitions and then the top, and the own checks follow. A failure
+# does not stop the later levels; the target fails at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) route gds views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
+	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff_$$level.log | tail -n 1)"; \
+	  grep -qE '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) checks checks-bad || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -37,6 +37,10 @@ set pin_hor_layers M4
 # tracks there. The partition is placed in R0 only, so its M3 pins stay
 # on the top's tracks.
 set pin_ver_layers {M3 M5}
+# At the layer's least area an M3 pin is 0.037 um long, and the top's router
+# found no access point on 559 of them. Vertical pins are drawn as long as
+# the M5 pins.
+set pin_length     0.084
 set pin_ver_layer  M5
 
 # ----------------------------------------------------------------------------

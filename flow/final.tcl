@@ -4,7 +4,10 @@
 # ============================================================================
 
 source flow/setup.tcl
-load_checkpoint route
+# The checkpoint of the repair stage is read with the tree built, as the
+# routed stages are.
+set ::clock_tree_built 1
+load_checkpoint eco
 
 check_placement -verbose
 global_connect
