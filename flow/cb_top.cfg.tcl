@@ -18,9 +18,15 @@ set aspect_ratio   1.3
 set macro_style    slots
 set channel        12.0
 set strip_height   12.0
-set core_slot_width 40.0
+# The core slot sits between banks 2 and 3, under the compression
+# partition, so that the five memory request buses reach the arbiter from
+# both sides. With the core at the east end, four of them ran along the
+# middle channel, and global routing asked for up to 433% of its tracks.
+# The width brings row two with the keep-out to row one's width.
+set core_slot_width 67.8
 set macro_halo     1.0
 set macro_halo_x   1.0
+set channel_density 20
 
 # Partitions by row, west to east. Every bank's pins face the middle channel.
 set slots {
@@ -28,6 +34,7 @@ set slots {
   u_comp  1 R0
   u_bank1 1 MY
   u_bank2 2 MX
+  core    2 -
   u_bank3 2 R180
 }
 
@@ -44,7 +51,7 @@ set pin_sides {
 }
 # The AXI pins sit under the core slot, where the arbiter is placed.
 set pin_spans {
-  axi_*   {0.72 1.00}
+  axi_*   {0.36 0.56}
 }
 set clock_side     top
 set pin_hor_layers {M4 M6}
@@ -107,3 +114,11 @@ set arrival_samples  64
 # ----------------------------------------------------------------------------
 set setup_margin  0
 set hold_margin   8
+
+# At the top, repair after global routing added about 2,000 hold buffers
+# and 900 resized cells to a route that had no overflow, and routing them
+# again left 119 gcell edges short in the middle channel. The top goes to
+# detailed routing from its first global route, and the few misses left
+# there are repaired on the routed database.
+set groute_repair 0
+

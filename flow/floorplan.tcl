@@ -85,7 +85,13 @@ if {$macro_style eq "slots"} {
   set slot_row_height(1) 0.0
   set slot_row_height(2) 0.0
   set partition_area 0.0
+  # The slot named core holds no partition. It is kept for the top's own
+  # logic, whose memory arbiter is fed by every partition.
   foreach {name row orientation} $slots {
+    if {$name eq "core"} {
+      set row_width($row) [expr {$row_width($row) + $core_slot_width + $channel}]
+      continue
+    }
     lassign [master_size [$block findInst $name]] slot_width slot_height
     set slot_x($name) $row_width($row)
     set row_width($row)  [expr {$row_width($row) + $slot_width + $channel}]
@@ -93,7 +99,7 @@ if {$macro_style eq "slots"} {
     set partition_area   [expr {$partition_area + ($slot_width + $channel) * ($slot_height + $channel)}]
   }
   set keepout_side [expr {$keepout_size + 2 * $keepout_halo}]
-  set width [expr {max($row_width(1), $row_width(2) + $core_slot_width + $keepout_side)}]
+  set width [expr {max($row_width(1), $row_width(2) + $keepout_side)}]
   set height [expr {$width / $aspect_ratio}]
 
   # The top's own cells take the strips, the channels and the core slot at
@@ -173,6 +179,9 @@ proc pin_on_track {x inset {direction down}} {
 }
 if {$macro_style eq "slots"} {
   foreach {name row orientation} $slots {
+    if {$name eq "core"} {
+      continue
+    }
     lassign [master_size [$block findInst $name]] slot_width slot_height
     if {$row == 1} {
       set y [expr {$middle_y + $channel}]
@@ -182,6 +191,16 @@ if {$macro_style eq "slots"} {
     place_macro -macro_name $name -orientation $orientation \
       -location [list [snap_down $slot_x($name) $site_width] [snap_down $y $row_height]]
   }
+
+  # ----------------------------------------------------------------------------
+  # Middle channel
+  # ----------------------------------------------------------------------------
+  # Every partition's pins face the middle channel, and the placer put the
+  # arbiter's request registers there beside their pins, where they took the
+  # tracks that the buses need to leave the channel. Cells there are capped
+  # at a low density, so that most of the top's logic goes to the core slot.
+  create_blockage -region [list 0.0 $middle_y $width [expr {$middle_y + $channel}]] \
+    -max_density $channel_density
 
   # ----------------------------------------------------------------------------
   # Keep-out of the thermal and process monitor
@@ -377,6 +396,9 @@ foreach {layer strap_size strap_gap pitch offset} $strap_rows {
       lappend exclusions -exclude [format "%s:%.3f-%.3f" $side $from $to]
     }
   }
+}
+if {[info exists pin_length]} {
+  set_pin_length -ver_length $pin_length
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$exclusions
 

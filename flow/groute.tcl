@@ -18,11 +18,15 @@ report_stage groute_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-repair_both
-detailed_placement
-global_route -end_incremental -congestion_report_file $results/groute_congestion.rpt
+# A level may set groute_repair to 0 and repair only on its routed
+# database.
+if {![info exists groute_repair] || $groute_repair} {
+  global_route -start_incremental
+  repair_design
+  repair_both
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/groute_congestion.rpt
+}
 
 estimate_parasitics -global_routing
 report_stage groute
