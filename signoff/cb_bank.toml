@@ -29,6 +29,12 @@ sdc  = ["constraints/cb_bank.sdc"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# The bench holds the whole slice, whose compression partition has the
+# CMask macro.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -60,3 +66,15 @@ against   = "mean"
 [[mutants.keep]]
 module = "cb_rf128x64"
 reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
+
+[[mutants.keep]]
+module = "cb_rf64x64"
+reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["mem_rd_error", "mem_wr_error", "scan_mode"]
+reason = "the memory port is common to every requester; the top records error responses, and the bank's resets need no scan bypass"
