@@ -103,6 +103,10 @@ set clock_cluster    24
 # A tap's load is padded in steps of one buffer, of about 25 ps each at the
 # slow corner, until its registers arrive within the tolerance of the
 # latest ones.
+set tap_delay_buffer BUFx4_ASAP7_75t_L
+set tap_tolerance    8
+set tap_rounds       4
+set tap_delay_step   18
 set pad_buffer       BUFx4_ASAP7_75t_L
 set pad_step         25
 set pad_limit        12

@@ -38,7 +38,34 @@ set setup_before [worst max]
 set hold_before  [worst min]
 puts [format "Routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-if {$setup_before < 0 || $hold_before < 0} {
+# ----------------------------------------------------------------------------
+# Clock taps
+# ----------------------------------------------------------------------------
+# At the top, the H-tree's taps are balanced once more on the extracted
+# wires, which the placement estimates did not foresee: each tap that
+# arrives more than tap_tolerance before the latest gets a chain of delay
+# buffers in front of it, one for every whole tap_delay_step of the gap.
+set tap_delays {}
+set tap_times {}
+foreach pin [get_pins -quiet htree_tap_*/Y] {
+  dict set tap_times [get_full_name $pin] [arrival [get_full_name $pin]]
+}
+if {[dict size $tap_times]} {
+  set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
+  set earliest [tcl::mathfunc::min {*}[dict values $tap_times]]
+  puts [format "Routed tap spread %.1f ps" [expr {$latest - $earliest}]]
+  dict for {pin time} $tap_times {
+    set gap [expr {$latest - $time}]
+    if {$gap > $tap_tolerance} {
+      set count [expr {int($gap / $tap_delay_step)}]
+      if {$count > 0} {
+        dict set tap_delays [lindex [split $pin /] 0] $count
+      }
+    }
+  }
+}
+
+if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays]} {
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
@@ -52,6 +79,28 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   remove_fillers
   global_route -start_incremental
+
+  dict for {tap count} $tap_delays {
+    set input [[$block findInst $tap] findITerm A]
+    set net [$input getNet]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      regsub {^htree_tap_} $tap {} name
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tap_delay_buffer] \
+        htree_delay_eco_${name}_$index]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block htree_delay_eco_${name}_${index}_clk]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      set net $delayed
+    }
+    $input disconnect
+    $input connect $net
+    puts "Tap $tap: $count delay buffers"
+  }
+
   repair_both
   set locked {}
   foreach inst [$block getInsts] {
@@ -96,6 +145,14 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   extract_both eco_after
   puts [format "After repair: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
+  if {[dict size $tap_times]} {
+    set times {}
+    foreach pin [get_pins htree_tap_*/Y] {
+      lappend times [arrival [get_full_name $pin]]
+    }
+    puts [format "Tap spread after repair %.1f ps" \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
 }
 
 report_stage eco

@@ -228,6 +228,52 @@ read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Tap balance
+# ----------------------------------------------------------------------------
+# The taps differ in their leg's load and in the branch from the leg end,
+# the compression partition's most, since its clock pin lies at the centre
+# of the bar. An early tap gets a delay buffer in front of it, one at a
+# time, until every tap's output arrives within tap_tolerance of the
+# latest.
+proc tap_arrival {name} {
+  arrival htree_tap_$name/Y
+}
+
+for {set round 0} {$round < $tap_rounds} {incr round} {
+  set latest 0.0
+  dict for {name tap} $taps {
+    set latest [expr {max($latest, [tap_arrival $name])}]
+  }
+  set moved 0
+  dict for {name tap} $taps {
+    set time [tap_arrival $name]
+    if {$latest - $time <= $tap_tolerance} {
+      continue
+    }
+    set tap_inst [lindex $tap 0]
+    set input [$tap_inst findITerm A]
+    set leg [$input getNet]
+    lassign [$input getAvgXY] found x y
+    set delay [clock_buffer htree_delay_${name}_$round $tap_delay_buffer \
+      [to_microns $x] [to_microns $y]]
+    set net [clock_net htree_delay_${name}_${round}_clk]
+    $input disconnect
+    feed  $delay $leg
+    drive $delay $net
+    $input connect $net
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name tap} $taps {
+  puts [format "Tap %-8s output at %6.1f ps" $name [tap_arrival $name]]
+}
+
+# ----------------------------------------------------------------------------
 # Padding to the partitions' latency
 # ----------------------------------------------------------------------------
 # Each partition reports the mean latency of its registers behind its clock
