@@ -31,9 +31,13 @@ foreach partition $synth_blackboxes {
   read_verilog $build/$partition/final.v
 }
 read_verilog $build/cb_top/final.v
-link_design cb_top
+link_design -hier cb_top
 
-read_spef $build/cb_top/final.spef
+set top_spef $build/cb_top/final.spef
+if {[info exists ::env(TOP_SPEF)]} {
+  set top_spef $::env(TOP_SPEF)
+}
+read_spef $top_spef
 set channel [open $build/cb_top/final.v]
 set netlist [read $channel]
 close $channel
@@ -65,30 +69,60 @@ puts "FLAT $mode $corner [string trim $setup_wns], [string trim $setup_tns],\
 # ============================================================================
 # Clock
 # ============================================================================
-# Tap spread is the range of arrivals at the outputs of the H-tree's taps.
-proc arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
+# Tap spread is the range of rising arrivals at the H-tree's tap outputs.
+# Insertion delay and skew are taken over the clock pins of every register
+# in the top and in each partition copy. The macros are left out, because
+# they are clocked early on purpose.
+proc rise_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+    return ""
   }
-  return ""
+  expr {($early + $late) / 2}
 }
 
+set figures [open $results/clock_${mode}_$corner.txt w]
 set taps {}
 foreach pin [get_pins htree_tap_*/Y] {
-  set time [arrival $pin]
+  set time [rise_arrival $pin]
   if {$time ne ""} {
     lappend taps $time
-    puts [format "TAP %-28s %7.1f" [get_full_name $pin] $time]
+    puts $figures [format "tap %s %.1f" [get_full_name $pin] $time]
   }
 }
-if {[llength $taps]} {
-  puts [format "FLAT %s %s tap spread %.1f ps over %d taps" $mode $corner \
-    [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}] [llength $taps]]
+
+set registers {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match fakeregfile* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  set time [rise_arrival $pin]
+  if {$time eq ""} {
+    incr unclocked
+  } else {
+    lappend registers $time
+  }
 }
 
-# Insertion delay and skew over every register of the hierarchy
+set total 0.0
+foreach time $registers {
+  set total [expr {$total + $time}]
+}
+puts $figures [format "taps %d" [llength $taps]]
+puts $figures [format "registers %d" [llength $registers]]
+puts $figures [format "unclocked_registers %d" $unclocked]
+if {[llength $taps]} {
+  puts $figures [format "tap_spread_ps %.1f" \
+    [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+}
+if {[llength $registers]} {
+  puts $figures [format "insertion_mean_ps %.1f" [expr {$total / [llength $registers]}]]
+  puts $figures [format "insertion_max_ps %.1f" [tcl::mathfunc::max {*}$registers]]
+  puts $figures [format "register_skew_ps %.1f" \
+    [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+}
+close $figures
+
 report_clock_latency >> $report
-report_clock_latency
-report_clock_skew -setup
-report_clock_skew -hold

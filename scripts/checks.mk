@@ -18,8 +18,8 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad
-checks:     check-reset check-scan check-figures
-checks-bad: check-reset-bad check-scan-bad check-figures-bad
+checks:     check-reset check-scan check-figures check-clock-tree
+checks-bad: check-reset-bad check-scan-bad check-figures-bad check-clock-tree-bad
 
 # ============================================================================
 # Reset from X
@@ -156,3 +156,26 @@ check-channels-bad:
 	python3 tests/cases/channel_wide/move_partition.py $(BUILD)/cb_top/place.def \
 	  $(CHECKS_DIR)/figures_bad/moved.def u_bank0 -3.0
 	$(call expect_failure,$(call FIGURE,figure_channels,$(CHECKS_DIR)/figures_bad/moved.def,$(CHANNEL_LIMIT)),channel_wide)
+
+# ============================================================================
+# Clock tree across the hierarchy
+# ============================================================================
+# Figures of the flat timing runs, in the functional mode at both corners
+CLOCK_CHECK = python3 scripts/check_clock_tree.py
+
+.PHONY: check-clock-tree check-clock-tree-bad
+check-clock-tree: flat-timing
+	$(CLOCK_CHECK) --figures slow=$(BUILD)/flat/clock_func_slow.txt \
+	  --figures fast=$(BUILD)/flat/clock_func_fast.txt
+
+# The H-tree's west leg is made 20 times as resistive in a copy of the top's
+# parasitics, which makes the taps on it late.
+TAP_CASE := tests/cases/tap_spread_wide
+check-clock-tree-bad: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/clock_bad
+	python3 $(TAP_CASE)/slow_tap.py $(BUILD)/cb_top/final.spef \
+	  $(CHECKS_DIR)/clock_bad/cb_top.spef htree_west_leg 20
+	SIGNOFF_MODE=func CORNER=slow RESULTS=$(CHECKS_DIR)/clock_bad BUILD=$(BUILD) \
+	  TOP_SPEF=$(CHECKS_DIR)/clock_bad/cb_top.spef $(PNR_RUN) flow/flat_timing.tcl \
+	  > $(CHECKS_DIR)/clock_bad/flat.log 2>&1 || { tail -20 $(CHECKS_DIR)/clock_bad/flat.log; exit 1; }
+	$(call expect_failure,$(CLOCK_CHECK) --figures slow=$(CHECKS_DIR)/clock_bad/clock_func_slow.txt,tap_spread_wide)
