@@ -49,7 +49,7 @@ signoff_step() {
 
 # Lock, design, bench and mutants on the RTL
 step lock signoff lock
-signoff_step top-function signoff run signoff/cb_top.toml --only lock,design,bench,mutants
+signoff_step top-function signoff run signoff/cb_top.toml --only lock,design,bench,coverage,mutants
 
 # Four-state reset check on the RTL, and its failure on a lost reset
 step reset-check make -s check-reset-rtl

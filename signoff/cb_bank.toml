@@ -67,10 +67,6 @@ against   = "mean"
 module = "cb_rf128x64"
 reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
 
-[[mutants.keep]]
-module = "cb_rf64x64"
-reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
-
 # ============================================================================
 # Structure
 # ============================================================================
