@@ -4,6 +4,7 @@
 # ============================================================================
 
 source scripts/read_layout.tcl
+source flow/cb_top.cfg.tcl
 
 set boxes {}
 foreach inst [$block getInsts] {
@@ -86,6 +87,12 @@ foreach first $names {
       continue
     }
     set width [expr {double($width) / $dbu}]
+    # Two partitions on either side of the top's core slot face each other
+    # across the slot and its two channels, which is no plain channel.
+    if {$width >= $core_slot_width} {
+      puts [format "core slot %-8s %-8s %6.2f um" $first $second $width]
+      continue
+    }
     set widest [expr {max($widest, $width)}]
     puts [format "channel %-8s %-8s %-10s %6.2f um" $first $second \
       [expr {$vertical ? "horizontal" : "vertical"}] $width]
