@@ -163,3 +163,31 @@ already set. Mutant 97 makes an ELIMINATE over more than 64 CMask words
 revisit words that are already clean, which changes only its duration.
 The bench grew to 359,228 clocks. The partition's whole mutant check has
 not yet been run on these groups.
+
+7  Bank partition (run S3)
+==========================
+
+The bank's own mutant check draws inside ``cb_bank`` only. In run S3 it
+caught 24 of 30 over all modules (26 needed) and passed in control logic.
+Two groups were added, each seen to fail its mutants on the mutated build:
+
+=======  ============================================  ======================
+Mutant   Group                                         Result on the mutant
+=======  ============================================  ======================
+17, 27   latency: four resident lines in each of two   bank latency register
+         sets, refilled after an INVALIDATE, then one  reads 42 against the
+         hit quad a tile                               limit of 12
+20       formats: destination colour as the            memory mismatch
+         destination factor on a resident tile
+=======  ============================================  ======================
+
+Mutants 17 and 27 leave a line's hold count stuck above zero, so the line
+is never chosen again and one of the hits misses. Three survivors change
+no output. Mutant 7 gates the bank's copy of the FMask base, which no bank
+module reads. Mutant 12 drops a stall between an RGBA16F write and an
+RGBA8 read of the other half of one word; the two ops always sit on lines
+of different ways, since the line key holds the target and a format change
+invalidates the target first, so only speed changes. Mutant 26 widens the
+eviction buffer's read enable to states in which its grant is never set.
+The bench grew to 364,421 clocks. The bank's whole mutant check has not
+yet been run on these groups.

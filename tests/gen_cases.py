@@ -456,6 +456,14 @@ def case_formats():
                    constant=(20000.0, float("inf"), 30000.0, 1.0))
     case.quad(1, 0, 0, full_coverage(2), [fp32(1.0), fp32(0.0), fp32(0.5), fp32(1.0)] * 4)
     case.quad(1, 1, 0, full_coverage(2), [fp32(0.25), fp32(0.5), fp32(1.0), fp32(0.5)] * 4)
+
+    # Destination colour as the destination factor, on a resident tile
+    color, fmask, cmask = surface_bases(2, high=3)
+    dest_squared = blend_word(src=ONE, dst=DEST_COLOR, src_alpha=ONE, dst_alpha=ZERO)
+    case.configure(2, color, fmask, cmask, 1, 1, RGBA8, 0, 0, blend=dest_squared)
+    placed_tile(case, 2, 0, [0], generator=generator)
+    for quad in (0, 5):
+        case.quad(2, *tile_quad(1, 0, quad), full_coverage(1), unit_colors(generator))
     case.finish()
     return case
 
@@ -1342,6 +1350,27 @@ def case_latency():
             draw(0, 13, gap=first_gap)
             draw(0, 12, gap=second_gap)
             case.idle(30)
+
+    # Four resident lines in sets 5 and 11, then hits on each
+    # Target 5 puts tiles 0x0F, 0x1E, 0x2D and 0x3C in set 5 of every bank,
+    # and tiles 0x01, 0x10, 0x23 and 0x32 in set 11. Each set is filled twice
+    # after an INVALIDATE, so a way that stays counted as held after its first
+    # use is missing the second time, and one of the hits below would miss.
+    color, fmask, cmask = surface_bases(5)
+    case.configure(5, color, fmask, cmask, 16, 4, RGBA8, 0, 0, blend=BLEND_ALPHA)
+    full_sets = [0x0F, 0x1E, 0x2D, 0x3C, 0x01, 0x10, 0x23, 0x32]
+    for tile in full_sets:
+        placed_tile(case, 5, tile, [0])
+    for quad in range(2):
+        case.command(cb.CMD_INVALIDATE)
+        for tile in full_sets:
+            case.quad(5, *tile_quad(16, tile, quad), full_coverage(1), unit_colors(generator))
+        case.wait_idle()
+    case.write(cb.REG_PERF_CLEAR, 1)
+    for tile in full_sets:
+        case.quad(5, *tile_quad(16, tile, 2), full_coverage(1), unit_colors(generator), gap=20)
+    case.wait_idle()
+    case.read_max(cb.REG_LAT_BANK_MAX, 12)
     case.finish()
     return case
 
