@@ -16,7 +16,11 @@ set synth_effort     medium
 set utilization    0.53
 set aspect_ratio   1.3
 set macro_style    slots
-set channel        12.0
+# The channels are drawn at 11.8 um, since the track grid moves each
+# partition to the nearest place where its pins land on tracks: at 12 um
+# the compression partition moved 0.03 um east, and its west channel came
+# to 12.03 um against the limit of 12 um.
+set channel        11.8
 set strip_height   12.0
 # The core slot sits between banks 2 and 3, under the compression
 # partition, so that the five memory request buses reach the arbiter from
@@ -57,6 +61,10 @@ set clock_side     top
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_ver_layer  M5
+# Pins keep further from the top's wide straps than from a partition's,
+# since an M6 pin 0.14 um from a 0.288 um strap broke the wide-metal
+# spacing.
+set strap_clearance 0.4
 
 # ----------------------------------------------------------------------------
 # Power grid
