@@ -105,3 +105,40 @@ reason = "wiring to the macro's pins; a gate in its clock races the registers in
 [[mutants.keep]]
 module = "cb_rf64x64"
 reason = "wiring to the macro's pins; a gate in its clock races the registers in simulation"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_arburst", "axi_arcache", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]",
+          "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arlock", "axi_arprot", "axi_arsize",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+          "axi_awburst", "axi_awcache", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]",
+          "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awlock", "axi_awprot", "axi_awsize"]
+reason = "the slice issues only INCR bursts of 32-byte beats, at most four beats long, at 32-byte aligned addresses, with fixed cache, protection and lock attributes; the AXI4 port keeps the full signal set for the L2 slice"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register accesses are whole 32-bit words, so the byte offset within a word is not decoded"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync_export.release_n", "u_reset_sync_export.stage",
+          "u_reset_sync_memory.release_n", "u_reset_sync_memory.stage",
+          "u_reset_sync_register.release_n", "u_reset_sync_register.stage"]
+modes  = ["func"]
+reason = "rst_n asserts asynchronously and is released through a two-flop synchronizer in each port group"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["rst_arbiter_unit_n", "rst_bank_n", "rst_comp_n", "rst_export_unit_n", "rst_register_unit_n"]
+modes  = ["func"]
+reason = "the synchronizers' scan bypass passes rst_n only while scan_mode is 1; in functional operation scan_mode is 0 and each reset comes from its synchronizer's last stage"
