@@ -113,8 +113,10 @@ the Murphi models are run by ``make model``.
      - The top's register clusters get local trees padded to the partitions'
        latency. Scan chains are stitched within one tree branch, and delay
        cells are allowed.
-     - skew, insertion-delay and hold-buffer-area scripts, flat timing at
-       both corners (open)
+     - flat timing at both corners and modes with the clock-tree check
+       (run R2: register skew 66.3 ps, mean insertion delay 536.5 ps, tap
+       spread 17.1 ps, hold met at +9.2 ps), hold-buffer area 8.4% at the
+       top
    * - D10
      - Top-side flops on every crossing, with the other top flops,
        converters and write-data multiplexer, give at least 8,700 cells
@@ -126,7 +128,9 @@ the Murphi models are run by ``make model``.
        after conversion.
      - cell count of each level at first synthesis (run P1: the top's own
        logic came to 38,356 cells, so this finding stays open on size),
-       placement density in the channels (open)
+       placement density in the channels (run R2: the middle channel is
+       capped at 20% and the core slot stands under the compression
+       partition; the top routed with no marker)
    * - D11
      - A bank evicts dirty line L, with AW and W issued, then misses on L
        and issues AR. AXI does not order the read behind the write, so the

@@ -338,9 +338,11 @@ comp, all other ports             south, facing the middle    869    89
                                   channel
 ================================  ==========================  =====  ===========
 
-Partition pins alternate between M3 and M5 at 0.144 um on each layer, which
-gives 1,236 places on an 89 um edge. A bank edge is then 64% full and the
-compression partition's south edge 70%. Die pins on the north and south edges
+The compression partition's pins alternate between M3 and M5, each drawn
+0.084 um long. A bank's pins stay on M5 alone, because the banks stand
+mirrored in the top and a mirrored pin lands on a track of the top's grid
+for one vertical layer only: the M3 and M5 track offsets cannot both be met
+at one position on the site grid. Die pins on the north and south edges
 alternate between M5 and M7 at 0.192 um on each layer (3,125 places), so the
 north edge is 20% full and the south edge 22%. West pins use M4 and M6.
 
@@ -390,6 +392,32 @@ The bank's macro pair channel and the top's plain channels were widened to
 most of the top's overflow.
 
 
+3.9  Floorplan after the first routes
+-------------------------------------
+
+The first routes of the top changed the slot grid in three ways, given
+below with their causes (run record R2).
+
+==========================================  ======================================
+Change                                      Cause
+==========================================  ======================================
+The core slot (arbiter, register block)     With the core at the east end, four
+stands in row 2 between banks 2 and 3,      partitions' memory request buses ran
+67.8 um wide, under the compression         along the middle channel, and global
+partition. The AXI pins take 36% to 56%     routing asked for up to 433% of its
+of the south edge, facing it.               tracks.
+Cells in the middle channel are capped at   The placer put the arbiter's request
+20% density.                                registers beside their partitions'
+                                            pins, on the tracks that the buses
+                                            need to leave the channel.
+The compression partition's pins use M3     On M5 alone its south edge was short
+and M5.                                     of tracks.
+==========================================  ======================================
+
+Row 2 with the keep-out is then as wide as row 1, and the die stays
+440.9 x 339.4 um.
+
+
 4  Clocking
 ===========
 
@@ -431,6 +459,13 @@ and 8 ps of uncertainty, of which a flop's clock-to-output delay covers about
 22 ps. The remaining 36 ps at the fast corner is about 60 ps at the slow
 corner, so the macro clock pins are set about 60 ps early, and what that does
 not cover is closed with delay cells.
+
+Each macro has a clock buffer of its own (``BUFx12``) beside its clock pins,
+because the two pins take 50 fF and slowed a register leaf net past the slew
+limit. The buffer is fed from the first level of the partition's tree, going
+up from the macro's nearest leaf, that clocks the macro at least 40 ps ahead
+of the registers' mean. The tree's levels come in steps of 30 to 40 ps, so
+the macros came out 45 to 72 ps early at the slow corner (run R2).
 
 
 5  Reset and modes
@@ -532,6 +567,13 @@ The static drop budget is 3% of the supply at every rail (18.9 mV at 0.63 V).
 Drops at the two levels add, so the budget is shared as 2% (12.6 mV) in the
 top and 1% (6.3 mV) in each partition. A partition's supply pins are on M5 and
 are fed from the top's M6 straps above them.
+
+The drop of each level is measured by the sign-off command with the level
+fed at its own supply pins. A partition is fed over its 20 M5 strap pins a
+rail, because the top's M6 straps cross those straps over their whole
+length and join them there. The top is fed over its M9 straps, at a pitch of
+43.2 um, which stand in for the bump array above the die. A partition's own
+drop adds to the top's at its pins.
 
 
 9  Memories
@@ -832,3 +874,12 @@ share, hold-buffer area, utilization and channel widths. A floorplan check in
 CI holds the placed design and the flow's settings to the floorplan and scan
 targets (utilization, keep-out, pin sides, macro orientation, chains and
 routing layers).
+
+14.4  RTL freeze
+----------------
+
+The RTL is frozen at commit 98c1580, the last commit that changed ``rtl/``.
+The first routes and sign-off runs of every level (run records R2 and S3)
+called for no RTL change: their misses were in the layout, the constraints
+or the bench. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded with it in ``runs/``.

@@ -40,13 +40,17 @@ P8      cb_top    98c1580    placement    +21.6       0          n/a       n/a  
 R1      cb_comp   98c1580    final        +19.7       0          +9.1      0      0         7,083       first-route.rst
 R1      cb_bank   98c1580    detailed rt  -149 (gr)   n/a        -24 (gr)  0      732 (o)   n/a         first-route.rst
 R1      cb_top    98c1580    global rt    n/a         n/a        n/a       9      n/a       n/a         first-route.rst
+R2      cb_bank   98c1580    final        +14.0       0          +9.2      0      0         11,630      second-route.rst
+R2      cb_comp   98c1580    final        +24.1       0          +8.4      0      0         5,656       second-route.rst
+R2      cb_top    98c1580    final        +21.7       0          +10.0     0      0         6,153       second-route.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
-2  Bench runs
-=============
+2  Bench and sign-off runs
+==========================
 
 The table below gives the bench's runs on the RTL, from the sign-off
-command's bench check (``signoff run signoff/cb_top.toml --only bench``).
+command's bench check (``signoff run signoff/cb_top.toml --only bench``),
+and the whole sign-off runs of each level (S).
 
 ======  =========  ==============================================================
 Run     RTL        Result
@@ -61,6 +65,12 @@ M2      20a58fd    mutants: 19 of 30 caught over all modules (85% needed), 16 of
                    in control logic (70% needed) (mutants.rst)
 M3      962e742    mutants: 26 of 30 and 18 of 20 caught, both met; bench and
                    coverage pass (mutants.rst)
+S2      98c1580    cb_comp whole run: fails gatesim (a case file read while it was
+                   regenerated) and mutants, 22 of 30 (second-route.rst)
+S3      98c1580    cb_comp whole run: all pass but record; cb_bank whole run: fails
+                   mutants, 24 of 30 (second-route.rst, mutants.rst)
+S4      98c1580    cb_comp whole run with --record: SIGNOFF PASS; mutants 28 of 30
+                   and 19 of 20
 ======  =========  ==============================================================
 
 3  Own checks
@@ -87,3 +97,10 @@ Each check was also run on a bad input, on which it failed: a lost reset, a
 skipped scan flop, a third of the cells made SLVT, a hold buffer beside every
 second cell, a sixth more cells in the bank's floorplan, and a bank moved
 3 um west.
+
+Run K2 repeated the figures on the routed layouts of run R2: SLVT share
+11.2% bank, 4.3% compression partition, 3.4% top; hold-buffer area 1.6%,
+2.3% and 9.0%; widest plain channel 11.88 um. The clock-tree check read
+16.7 ps of tap spread, 532.0 ps of mean insertion delay and 51.3 ps of
+register skew at the slow corner, and failed on the top's parasitics with
+its west leg made 20 times as resistive (372.3 ps of spread).

@@ -10,7 +10,7 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 with 21 two-port register-file macros. `LINES` is 64, so a bank has four data
 macros.
 
-![Placed top level, run P8](runs/cb_top_place.png)
+![Routed top level, run R2](runs/cb_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering runs are in
@@ -18,67 +18,86 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Targets and measured results
 
-Placed figures are after placement with setup repair at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and 28 ps setup uncertainty;
-routed figures are with the clock tree and extracted parasitics. Each figure names its
-run; `runs/index.rst` gives the RTL commit of every run and the record behind
-it. Bench and mutant figures are from commit 962e742.
+Routed figures are from each level's final stage, read at one corner a
+session with extracted parasitics, 5% OCV and 28 ps setup (8 ps hold)
+uncertainty: slow is SS, 0.63 V, 100 C and fast is FF. Flat figures are from
+the flat timing run across the levels, with each partition copy's own
+parasitics. Each figure names its run; `runs/index.rst` gives the commit of
+every run and the record behind it. Layout figures are from commit d34d1f1
+(run R2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | bench, workload |
+| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S3, bench |
 | Lone hit quad, export to last write | at most 22 cycles | 15 | bench, latency |
 | 8-fragment hit quad, export to last write | at most 22 cycles | 22 | bench, latency |
 | Bank boundary to write | at most 12 cycles | 9 | bench, latency |
-| Bench runs on the RTL | all | 10 of 10 pass | bench |
-| Code coverage, lines and branches | 90% each | 98.6% and 96.9% | C1 |
-| Mutants caught, all modules and control | 85% and 70% | 86.7% and 90% | M3 |
-| `cb_bank` placed WNS / TNS | 0 | +46.4 ps / 0 | P8 |
-| `cb_comp` placed WNS / TNS | 0 | +44.9 ps / 0 | P8 |
-| `cb_top` placed WNS / TNS | 0 | +21.6 ps / 0 | P8 |
-| `cb_comp` routed, setup / hold, slow | 0 / 0 | +19.7 ps / +28.0 ps | R1 |
-| `cb_comp` routed, hold, fast | 0 | +9.1 ps | R1 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | fails clock slew (84.9 ps against 60) | S1 |
-| `cb_bank` cells (plan 25,000; size check at most 75,000) | 75,000 | 71,265 | P6 |
-| `cb_comp` cells (plan 19,000; size check at most 57,000) | 57,000 | 34,253 | P2 |
-| `cb_top` cells (plan 10,000; size check at most 30,000) | 30,000 | 25,983 | P7 |
-| Partition utilization at start | 53% | 53.0% bank, 52.9% comp | P2 |
-| Top channel width | at most 12 um | 10.3 um (widened to 12 um from run R1, not re-measured) | K1 |
-| SLVT share of cells | at most 25% | 16.6% bank, 10.7% comp, 8.3% top (placements of P2); 5.5% routed comp | K1, R1 |
+| Bench runs on the RTL | all | 10 of 10 pass | S3 |
+| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4 |
+| Mutants caught in `cb_bank`, all | 85% | 80% (24 of 30; new groups since, not re-run) | S3 |
+| `cb_bank` routed setup slow / hold slow / hold fast | 0 | +14.0 / +26.8 / +9.2 ps, 0 markers | R2 |
+| `cb_comp` routed setup slow / hold slow / hold fast | 0 | +24.1 / +26.2 / +8.4 ps, 0 markers | R2 |
+| `cb_top` routed setup slow / hold slow / hold fast | 0 | +21.7 / +41.0 / +10.0 ps, 0 markers | R2 |
+| Flat setup / hold, func, slow | 0 | +14.0 / +26.2 ps | R2 |
+| Flat setup / hold, func, fast | 0 | +179.9 / +9.2 ps | R2 |
+| Flat setup / hold, shift, slow | 0 | +3,645 / +26.2 ps | R2 |
+| Flat setup / hold, shift, fast | 0 | +3,803 / +9.2 ps | R2 |
+| Tap-to-tap spread, slow / fast | at most 20 ps | 16.7 / 15.7 ps | R2 |
+| Mean insertion delay, slow | at most 595 ps | 532.0 ps | R2 |
+| Register skew across the hierarchy, slow / fast | at most 100 ps | 51.3 / 38.1 ps | R2 |
+| SLVT share of cells | at most 25% | 11.2% bank, 4.3% comp, 3.4% top | R2 |
+| Hold-buffer area | under 10% | 1.6% bank, 2.3% comp, 9.0% top | R2 |
+| Partition utilization at start, cells and macros over the core | 53% | 53.0% bank, 52.9% comp (cells alone over the core less macros: 50.3% and 46.5%; routed 59.6% and 56.5%) | R2 |
+| Top channel width | at most 12 um | 11.88 um | R2 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | run S3: fails mutants (80%), stopped by the memory limit in its timing audit; every other check passed | S3 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | run S1: fails structure, crossings, electrical, IR drop and LVS; stopped by the memory limit in DRC | S1 |
+| Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1 |
+| Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
 | Scan chains | 24 | 24, shifted end to end | K1 |
+
+Cells after routing are 82,302 in a bank, 39,523 in the compression
+partition and 40,887 in the top's own logic, 409,618 placed cells in all
+against the plan's 129,000 (run R2); the synthesized counts are within each
+level's size check.
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table with every
 finding covered by a run; the reference model and its unit tests; the Murphi
 models of the write-back and fill protocol and of the bank pipeline
-(`make model`); the RTL of every unit; the self-checking bench with ten runs,
-all passing, including the sustained rate, both latency limits and directed
-cases for every review finding; line and branch coverage; the mutant check
-(26 of 30 and 18 of 20 caught); constraints for the
-func and shift modes at every level; the flow through placement at every
-level; the equivalence of the bank's placed netlist with the RTL; the
-floorplan check; the four-state reset check and the scan-shift simulation
-through all 24 chains; placed timing at every level (P8); the compression
-partition's routed layout with setup and hold met at both corners (R1).
+(`make model`); the RTL of every unit; the self-checking bench with ten
+runs, all passing; coverage and mutants in CI; constraints for the func and
+shift modes at every level; every level routed with no marker and with setup
+and hold met at both corners, the top assembled with the partitions' GDS;
+flat timing in both modes at both corners; tap spread, insertion delay and
+register skew (run R2); the compression partition's whole sign-off run,
+SIGNOFF PASS (run S4).
 
-Open, each with its record under `runs/`:
-- the bank does not route (732 opens after detailed routing, setup -149 ps
-  and hold -24 ps at global route, macro write clocks arriving late), and
-  the top stops at global routing on 9 short M5 edges in the middle channel
-  (run R1);
-- the compression partition routes clean and its whole sign-off run fails
-  only the clock slew at 120 register clock pins (run S1);
-- flat timing with extracted parasitics, tap spread (21.4 ps estimated
-  against 20 ps), skew, hold-buffer area at the top, static IR drop at the
-  top, the merged GDS, the hand-off views and `make signoff`;
-- cell counts far above the plan's estimates, each within its size check;
-- two mutant survivors in the bank's line state that no test yet reaches.
+Open, each with its record under `runs/` and its row in `signoff/pending`:
+- the bank's whole sign-off run (S3) failed its mutant check at 24 of 30
+  and was stopped by the memory limit in its timing audit; the groups that
+  catch three more mutants are in, and run S4 is under way;
+- the top's whole sign-off run (S1) was stopped by the memory limit in DRC,
+  so routing, DRC, levels and record are not judged; it failed structure and
+  crossings (now answered in its configuration, not re-run), LVS (the GDS of
+  the mirrored banks, now mended in the GDS step, not re-run), the slew of
+  the unbuffered `scan_mode` net (1 ns against 0.32 ns) and the top's static
+  drop (5.45% and 6.42% against 2%);
+- cell counts far above the plan's estimates, each within its size check.
+
+Every run of the sign-off command on a level must have the machine to
+itself: the bank's run takes about 34 GB, and with a second run beside it
+the memory limit stopped both.
+
+The RTL is frozen at commit 98c1580, the last commit that changed `rtl/`;
+no sign-off run of this pass called for an RTL change (specification,
+section 14.4).
 
 ## Using the repository
 
 The test command is `make ci`. It runs the lock check; the sign-off
-command's design, bench and mutant checks; the four-state reset check and its
+command's design, bench, coverage and mutant checks; the four-state reset check and its
 failure on a lost reset; the model's unit tests; synthesis and global
 placement of the bank with its equivalence proof; the floorplan check and its
 failure on a flipped macro; and the early sign-off of every level. It needs
@@ -89,10 +108,11 @@ Verilator, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 |---|---|
 | `make ci` | the landing checks |
 | `make place` | synthesis and placement of every level, results in `build/` |
-| `make bank-route`, `comp-route`, `top-route` | a level through routing and final timing |
-| `make gds`, `make views` | merged GDS, and the partitions' LEF and Liberty views |
-| `make flat-timing` | timing across the levels with each partition copy's parasitics |
+| `make bank-report`, `comp-report`, `top-report` | a level through routing, the repair stage on the routed database, and final timing at each corner |
+| `make gds`, `make views` | merged GDS, and the partitions' LEF and Liberty views, one corner a session |
+| `make flat-timing` | timing across the levels with each partition copy's parasitics, in both modes at both corners, with tap spread, insertion delay and skew |
 | `make checks`, `make checks-bad` | the own checks, and each on its bad input |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks (outside CI, about three hours) |
 | `make model`, `make model-faults` | the Murphi models (Debian's `rumur`), and each on a broken rule |
 | `make pictures` | the layout pictures under `runs/` |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
