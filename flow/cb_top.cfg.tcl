@@ -133,4 +133,5 @@ set hold_margin   8
 # detailed routing from its first global route, and the few misses left
 # there are repaired on the routed database.
 set groute_repair 0
+set eco_slew_repair 1
 

@@ -65,7 +65,17 @@ if {[dict size $tap_times]} {
   }
 }
 
-if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays]} {
+# Slew on the extracted wires
+# A level that sets eco_slew_repair also has its slew limits repaired here:
+# at the top, long channel nets that the tree stage buffered on estimates
+# came out over the limit once routed.
+set slew_misses 0
+if {[info exists eco_slew_repair] && $eco_slew_repair} {
+  set slew_misses [sta::max_slew_violation_count]
+  puts "Routed slew misses: $slew_misses"
+}
+
+if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays] || $slew_misses} {
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
@@ -101,6 +111,29 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays]} {
     puts "Tap $tap: $count delay buffers"
   }
 
+  # Each driver of a net over its slew limit is swapped for the next
+  # larger buffer of its flavour, and nothing else is touched; a repair of
+  # the whole design here added 788 buffers and cost 33 ps of setup.
+  if {$slew_misses} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+      set inst [$block findInst [get_full_name [get_property $driver instance]]]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx(\d+)(f?)_(.*)$} $master -> drive suffix flavour]} {
+        foreach larger {3 4 6 8 12 16} {
+          set bigger [[ord::get_db] findMaster BUFx${larger}${suffix}_$flavour]
+          if {$larger > $drive && $bigger ne "NULL"} {
+            $inst swapMaster $bigger
+            puts "Slew at $pin: [$inst getName] from $master to [$bigger getName]"
+            break
+          }
+        }
+      } else {
+        puts "Slew at $pin: driver [$inst getName] ($master) left as it is"
+      }
+    }
+  }
   repair_both
   set locked {}
   foreach inst [$block getInsts] {

@@ -367,4 +367,13 @@ if {[dict size $internal] == [llength $synth_blackboxes]} {
 # ============================================================================
 # Repair against the built tree
 # ============================================================================
+# scan_mode is held by case analysis, so its net carries no transition and
+# repair leaves it alone, though it crosses the die to every partition and
+# reset synchronizer (1 ns of slew in sign-off). It is repaired once with
+# the case released, and then held again as the SDC holds it outside shift.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 repair_after_tree
