@@ -43,6 +43,7 @@ R1      cb_top    98c1580    global rt    n/a         n/a        n/a       9    
 R2      cb_bank   98c1580    final        +14.0       0          +9.2      0      0         11,630      second-route.rst
 R2      cb_comp   98c1580    final        +24.1       0          +8.4      0      0         5,656       second-route.rst
 R2      cb_top    98c1580    final        +21.7       0          +10.0     0      0         6,153       second-route.rst
+R3      cb_top    98c1580    final        +26.6       0          +10.0     0      0         6,142       second-route.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
@@ -101,9 +102,9 @@ skipped scan flop, a third of the cells made SLVT, a hold buffer beside every
 second cell, a sixth more cells in the bank's floorplan, and a bank moved
 3 um west.
 
-Run K2 repeated the figures on the routed layouts of run R2: SLVT share
-11.2% bank, 4.3% compression partition, 3.4% top; hold-buffer area 1.6%,
-2.3% and 9.0%; widest plain channel 11.88 um. The clock-tree check read
-16.7 ps of tap spread, 532.0 ps of mean insertion delay and 51.3 ps of
-register skew at the slow corner, and failed on the top's parasitics with
+Run K2 repeated the figures on the routed layouts of runs R2 (partitions)
+and R3 (top): SLVT share 11.2% bank, 4.3% compression partition, 3.4% top;
+hold-buffer area 1.6%, 2.3% and 8.9%; widest plain channel 11.88 um. The
+clock-tree check read 18.3 ps of tap spread, 530.5 ps of mean insertion
+delay and 50.6 ps of register skew at the slow corner, and failed on the top's parasitics with
 its west leg made 20 times as resistive (372.3 ps of spread).

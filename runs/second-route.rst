@@ -177,3 +177,31 @@ supply against the top's 2%. The top is fed over its ten M9 pin shapes a
 rail, and the partition's current reaches its M5 pins through the top's M6
 straps from M9 straps 43.2 um apart; the grid needs more straps over the
 partitions, or more feed points.
+
+8  The top rebuilt (R3)
+=======================
+
+After run S1 the top was rebuilt with its ``scan_mode`` net repaired once
+with the case released (14 buffers in 12 nets), and the eco stage now swaps
+the driver of any net over its slew limit for the next larger buffer (two
+channel nets, BUFx2 to BUFx3). A repair of the whole design at that stage
+had added 788 buffers and taken setup from +26.7 to -11.2 ps, so it was
+replaced by the swap. Without the case, the ``scan_mode`` pins of the
+partitions are at 131 to 158 ps of slew against 320 ps.
+
+=======================  ================  ================
+Figure                   R2 (run S1)       R3
+=======================  ================  ================
+setup, slow              +21.7 ps          +26.6 ps
+hold, slow / fast        +41.0 / +10.0 ps  +41.6 / +10.0 ps
+slew misses (flow)       2                 0
+tap spread, slow         16.7 ps           18.3 ps
+mean insertion delay     532.0 ps          530.5 ps
+register skew, slow      51.3 ps           50.6 ps
+flat setup, func fast    +179.9 ps         +223.0 ps
+hold-buffer area         9.0%              8.9%
+=======================  ================  ================
+
+The other flat figures are as in section 5. No sign-off run has been made on
+R3: a whole run of the top needs the machine to itself, and the bank's run
+S4 held it.

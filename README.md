@@ -10,7 +10,7 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 with 21 two-port register-file macros. `LINES` is 64, so a bank has four data
 macros.
 
-![Routed top level, run R2](runs/cb_top_route.png)
+![Routed top level, run R3](runs/cb_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering runs are in
@@ -23,8 +23,9 @@ session with extracted parasitics, 5% OCV and 28 ps setup (8 ps hold)
 uncertainty: slow is SS, 0.63 V, 100 C and fast is FF. Flat figures are from
 the flat timing run across the levels, with each partition copy's own
 parasitics. Each figure names its run; `runs/index.rst` gives the commit of
-every run and the record behind it. Layout figures are from commit d34d1f1
-(run R2).
+every run and the record behind it. Layout figures come from the flow of
+commit 3af0399 (the partitions from run R2, which that flow reproduces,
+and the top from run R3); every run has the RTL of commit 98c1580.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,18 +38,18 @@ every run and the record behind it. Layout figures are from commit d34d1f1
 | Mutants caught in `cb_bank`, all | 85% | 80% (24 of 30; new groups since, not re-run) | S3 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +14.0 / +26.8 / +9.2 ps, 0 markers | R2 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +24.1 / +26.2 / +8.4 ps, 0 markers | R2 |
-| `cb_top` routed setup slow / hold slow / hold fast | 0 | +21.7 / +41.0 / +10.0 ps, 0 markers | R2 |
-| Flat setup / hold, func, slow | 0 | +14.0 / +26.2 ps | R2 |
-| Flat setup / hold, func, fast | 0 | +179.9 / +9.2 ps | R2 |
-| Flat setup / hold, shift, slow | 0 | +3,645 / +26.2 ps | R2 |
-| Flat setup / hold, shift, fast | 0 | +3,803 / +9.2 ps | R2 |
-| Tap-to-tap spread, slow / fast | at most 20 ps | 16.7 / 15.7 ps | R2 |
-| Mean insertion delay, slow | at most 595 ps | 532.0 ps | R2 |
-| Register skew across the hierarchy, slow / fast | at most 100 ps | 51.3 / 38.1 ps | R2 |
-| SLVT share of cells | at most 25% | 11.2% bank, 4.3% comp, 3.4% top | R2 |
-| Hold-buffer area | under 10% | 1.6% bank, 2.3% comp, 9.0% top | R2 |
+| `cb_top` routed setup slow / hold slow / hold fast | 0 | +26.6 / +41.6 / +10.0 ps, 0 markers, no slew miss | R3 |
+| Flat setup / hold, func, slow | 0 | +14.0 / +26.2 ps | R3 |
+| Flat setup / hold, func, fast | 0 | +223.0 / +9.2 ps | R3 |
+| Flat setup / hold, shift, slow | 0 | +3,730 / +26.2 ps | R3 |
+| Flat setup / hold, shift, fast | 0 | +3,846 / +9.2 ps | R3 |
+| Tap-to-tap spread, slow / fast | at most 20 ps | 18.3 / 16.0 ps | R3 |
+| Mean insertion delay, slow | at most 595 ps | 530.5 ps | R3 |
+| Register skew across the hierarchy, slow / fast | at most 100 ps | 50.6 / 38.0 ps | R3 |
+| SLVT share of cells | at most 25% | 11.2% bank, 4.3% comp, 3.4% top | R2, R3 |
+| Hold-buffer area | under 10% | 1.6% bank, 2.3% comp, 8.9% top | R2, R3 |
 | Partition utilization at start, cells and macros over the core | 53% | 53.0% bank, 52.9% comp (cells alone over the core less macros: 50.3% and 46.5%; routed 59.6% and 56.5%) | R2 |
-| Top channel width | at most 12 um | 11.88 um | R2 |
+| Top channel width | at most 12 um | 11.88 um | R3 |
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
 | `cb_bank` whole sign-off run | SIGNOFF PASS | run S3: fails mutants (80%), stopped by the memory limit in its timing audit; every other check passed | S3 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | run S1: fails structure, crossings, electrical, IR drop and LVS; stopped by the memory limit in DRC | S1 |
@@ -57,7 +58,7 @@ every run and the record behind it. Layout figures are from commit d34d1f1
 | Scan chains | 24 | 24, shifted end to end | K1 |
 
 Cells after routing are 82,302 in a bank, 39,523 in the compression
-partition and 40,887 in the top's own logic, 409,618 placed cells in all
+partition and 40,833 in the top's own logic, 409,564 placed cells in all
 against the plan's 129,000 (run R2); the synthesized counts are within each
 level's size check.
 
@@ -71,7 +72,7 @@ runs, all passing; coverage and mutants in CI; constraints for the func and
 shift modes at every level; every level routed with no marker and with setup
 and hold met at both corners, the top assembled with the partitions' GDS;
 flat timing in both modes at both corners; tap spread, insertion delay and
-register skew (run R2); the compression partition's whole sign-off run,
+register skew (run R3); the compression partition's whole sign-off run,
 SIGNOFF PASS (run S4).
 
 Open, each with its record under `runs/` and its row in `signoff/pending`:
@@ -80,10 +81,11 @@ Open, each with its record under `runs/` and its row in `signoff/pending`:
   catch three more mutants are in, and run S4 is under way;
 - the top's whole sign-off run (S1) was stopped by the memory limit in DRC,
   so routing, DRC, levels and record are not judged; it failed structure and
-  crossings (now answered in its configuration, not re-run), LVS (the GDS of
-  the mirrored banks, now mended in the GDS step, not re-run), the slew of
-  the unbuffered `scan_mode` net (1 ns against 0.32 ns) and the top's static
-  drop (5.45% and 6.42% against 2%);
+  crossings (now answered in its configuration), LVS (the GDS of the
+  mirrored banks, now mended in the GDS step) and the slew of the unbuffered
+  `scan_mode` net (1 ns against 0.32 ns, now buffered, run R3), none re-run
+  in sign-off since; and the top's static drop (5.45% and 6.42% against
+  2%), which needs a stronger grid over the partitions;
 - cell counts far above the plan's estimates, each within its size check.
 
 Every run of the sign-off command on a level must have the machine to
