@@ -879,7 +879,10 @@ routing layers).
 ----------------
 
 The RTL is frozen at commit 98c1580, the last commit that changed ``rtl/``.
-The first routes and sign-off runs of every level (run records R2 and S3)
-called for no RTL change: their misses were in the layout, the constraints
-or the bench. A later change to ``rtl/`` needs a reason from a report, a
-review or a failing test, and is recorded with it in ``runs/``.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is recorded with it in ``runs/``. The bank's sign-off run
+S4 gives the first such reason: its RTL check reads a loop through the
+valid bits of the bank's fill and eviction queue, which an ``always_comb``
+writes at a variable index, and finds 156 registers whose next states
+differ from the netlist's. The change, a write over constant indices, has
+not been made.

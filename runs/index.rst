@@ -72,6 +72,9 @@ S3      98c1580    cb_comp whole run: all pass but record; cb_bank whole run: fa
                    mutants, 24 of 30 (second-route.rst, mutants.rst)
 S4      98c1580    cb_comp whole run with --record: SIGNOFF PASS; mutants 28 of 30
                    and 19 of 20
+S4      98c1580    cb_bank whole run: mutants 27 of 30 and 16 of 20; fails rtl (a loop
+                   in the RTL's queue valid bits); stopped by the memory limit in
+                   its timing audits (second-route.rst)
 S1      98c1580    cb_top whole run on the R2 layout: fails structure, crossings,
                    electrical (scan_mode slew), ir (5.45% and 6.42%) and lvs;
                    stopped by the memory limit in DRC (second-route.rst)

@@ -205,3 +205,27 @@ hold-buffer area         9.0%              8.9%
 The other flat figures are as in section 5. No sign-off run has been made on
 R3: a whole run of the top needs the machine to itself, and the bank's run
 S4 held it.
+
+9  Sign-off of the bank (S4)
+============================
+
+The bank's second whole run, with the new mutant groups, was stopped by the
+memory limit after 2,500 s, with CI beside it, while its timing audits ran.
+Every check it finished passed but one:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, placement, grid, coverage, macros, size,
+         structure, crossings, equiv, lvs, electrical, parasitics, slack,
+         corners, drc, gatesim, mutants (27 of 30, 16 of 20), routing,
+         power, ir
+   FAIL  rtl          156 of 13015 registers' next states differ from the RTL
+                      loops: only in the RTL: the loop through
+                      u_mem.queue_valid[2] and 15 more
+
+The valid bits of the bank's fill and eviction queue are written in an
+``always_comb`` at the index ``ack_ptr + k``. The simulators and synthesis
+read that as intended, since the loop writes every bit, but the check's
+reader keeps the unwritten bits of each step as a loop, and the registers
+behind the queue then differ. The fix is a write over constant indices, the
+first RTL change after the freeze; it has not been made.

@@ -35,7 +35,6 @@ and the top from run R3); every run has the RTL of commit 98c1580.
 | Bank boundary to write | at most 12 cycles | 9 | bench, latency |
 | Bench runs on the RTL | all | 10 of 10 pass | S3 |
 | Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4 |
-| Mutants caught in `cb_bank`, all | 85% | 80% (24 of 30; new groups since, not re-run) | S3 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +14.0 / +26.8 / +9.2 ps, 0 markers | R2 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +24.1 / +26.2 / +8.4 ps, 0 markers | R2 |
 | `cb_top` routed setup slow / hold slow / hold fast | 0 | +26.6 / +41.6 / +10.0 ps, 0 markers, no slew miss | R3 |
@@ -51,7 +50,8 @@ and the top from run R3); every run has the RTL of commit 98c1580.
 | Partition utilization at start, cells and macros over the core | 53% | 53.0% bank, 52.9% comp (cells alone over the core less macros: 50.3% and 46.5%; routed 59.6% and 56.5%) | R2 |
 | Top channel width | at most 12 um | 11.88 um | R3 |
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | run S3: fails mutants (80%), stopped by the memory limit in its timing audit; every other check passed | S3 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | run S4: fails rtl (a loop in the RTL, 156 registers); sdc, clocks, constrained, exceptions and record not judged (stopped by the memory limit); every other check passed | S4 |
+| Mutants caught in `cb_bank`, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | S4 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | run S1: fails structure, crossings, electrical, IR drop and LVS; stopped by the memory limit in DRC | S1 |
 | Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1 |
 | Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
@@ -76,9 +76,13 @@ register skew (run R3); the compression partition's whole sign-off run,
 SIGNOFF PASS (run S4).
 
 Open, each with its record under `runs/` and its row in `signoff/pending`:
-- the bank's whole sign-off run (S3) failed its mutant check at 24 of 30
-  and was stopped by the memory limit in its timing audit; the groups that
-  catch three more mutants are in, and run S4 is under way;
+- the bank's whole sign-off run (S4) passed its mutant check with the new
+  groups (27 of 30) and every check it finished but `rtl`: the RTL check
+  reads a loop through the valid bits of the bank's fill and eviction
+  queue, which an `always_comb` writes at a variable index, and 156
+  registers whose next states differ from the netlist's. The fix is an RTL
+  change after the freeze, not yet made. The run was stopped by the memory
+  limit before its timing audits ended;
 - the top's whole sign-off run (S1) was stopped by the memory limit in DRC,
   so routing, DRC, levels and record are not judged; it failed structure and
   crossings (now answered in its configuration), LVS (the GDS of the
@@ -92,9 +96,9 @@ Every run of the sign-off command on a level must have the machine to
 itself: the bank's run takes about 34 GB, and with a second run beside it
 the memory limit stopped both.
 
-The RTL is frozen at commit 98c1580, the last commit that changed `rtl/`;
-no sign-off run of this pass called for an RTL change (specification,
-section 14.4).
+The RTL is frozen at commit 98c1580, the last commit that changed `rtl/`
+(specification, section 14.4); the bank's RTL check of run S4 is the first
+reason for a change after it.
 
 ## Using the repository
 
