@@ -229,3 +229,15 @@ read that as intended, since the loop writes every bit, but the check's
 reader keeps the unwritten bits of each step as a loop, and the registers
 behind the queue then differ. The fix is a write over constant indices, the
 first RTL change after the freeze; it has not been made.
+
+10  Second sign-off run of the top (S2)
+=======================================
+
+Run S2, on the layout of run R3 with the configuration's new entries, had
+the machine to itself. The checks that had ended when this record was
+written all passed: lock, design, bench, placement, size, structure,
+crossings, coverage, equiv, grid, parasitics, slack (42 of 42), corners,
+macros, gatesim, rtl, power, exceptions, clocks, constrained, sdc and
+mutants. Electrical failed only on its stale pending row, which is now
+removed: no slew miss is left. IR drop, LVS, routing, DRC, levels and record
+were still running.

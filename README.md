@@ -52,7 +52,7 @@ and the top from run R3); every run has the RTL of commit 98c1580.
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
 | `cb_bank` whole sign-off run | SIGNOFF PASS | run S4: fails rtl (a loop in the RTL, 156 registers); sdc, clocks, constrained, exceptions and record not judged (stopped by the memory limit); every other check passed | S4 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | S4 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | run S1: fails structure, crossings, electrical, IR drop and LVS; stopped by the memory limit in DRC | S1 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | run S1 (R2): fails structure, crossings, electrical, IR drop and LVS, stopped by the memory limit in DRC; run S2 (R3): structure, crossings, electrical, slack, gatesim, rtl, mutants and the other checks that had finished when this was written pass | S1, S2 |
 | Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1 |
 | Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
 | Scan chains | 24 | 24, shifted end to end | K1 |
@@ -83,13 +83,14 @@ Open, each with its record under `runs/` and its row in `signoff/pending`:
   registers whose next states differ from the netlist's. The fix is an RTL
   change after the freeze, not yet made. The run was stopped by the memory
   limit before its timing audits ended;
-- the top's whole sign-off run (S1) was stopped by the memory limit in DRC,
-  so routing, DRC, levels and record are not judged; it failed structure and
-  crossings (now answered in its configuration), LVS (the GDS of the
-  mirrored banks, now mended in the GDS step) and the slew of the unbuffered
-  `scan_mode` net (1 ns against 0.32 ns, now buffered, run R3), none re-run
-  in sign-off since; and the top's static drop (5.45% and 6.42% against
-  2%), which needs a stronger grid over the partitions;
+- the top's first whole sign-off run (S1, layout R2) failed structure,
+  crossings, LVS, the slew of the unbuffered `scan_mode` net and the top's
+  static drop (5.45% and 6.42% against 2%), and was stopped by the memory
+  limit in DRC. Its second run (S2, layout R3) passes structure, crossings
+  and electrical with the fixes; when this was written it had not yet
+  reported IR drop, LVS, routing, DRC, levels and record. The drop needs a
+  stronger grid over the partitions or more feed points, and levels waits
+  for the bank;
 - cell counts far above the plan's estimates, each within its size check.
 
 Every run of the sign-off command on a level must have the machine to
