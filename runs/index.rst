@@ -75,9 +75,10 @@ S4      98c1580    cb_comp whole run with --record: SIGNOFF PASS; mutants 28 of 
 S4      98c1580    cb_bank whole run: mutants 27 of 30 and 16 of 20; fails rtl (a loop
                    in the RTL's queue valid bits); stopped by the memory limit in
                    its timing audits (second-route.rst)
-S2      98c1580    cb_top whole run on the R3 layout: structure, crossings and
-                   electrical now pass; IR, LVS, routing, DRC, levels and record had
-                   not reported when recorded (second-route.rst)
+S2      98c1580    cb_top whole run on the R3 layout: structure, crossings,
+                   electrical and routing pass; fails ir (as S1) and lvs (22 shorts
+                   in the merged GDS); DRC, levels and record still running when
+                   recorded (second-route.rst)
 S1      98c1580    cb_top whole run on the R2 layout: fails structure, crossings,
                    electrical (scan_mode slew), ir (5.45% and 6.42%) and lvs;
                    stopped by the memory limit in DRC (second-route.rst)

@@ -238,6 +238,12 @@ the machine to itself. The checks that had ended when this record was
 written all passed: lock, design, bench, placement, size, structure,
 crossings, coverage, equiv, grid, parasitics, slack (42 of 42), corners,
 macros, gatesim, rtl, power, exceptions, clocks, constrained, sdc and
-mutants. Electrical failed only on its stale pending row, which is now
-removed: no slew miss is left. IR drop, LVS, routing, DRC, levels and record
-were still running.
+mutants. Electrical and routing failed only on their stale pending rows, which are
+now removed: no slew miss is left, and the router's checker and the trace
+find no marker, open or short in the database. IR drop reads as in run S1.
+
+LVS now finds the mirrored banks on their places, but traces 22 shorts in
+the merged GDS, among them VDD to VSS and ``net3573`` to ``scan_in[4]``.
+They have not yet been traced to their cause; the top's wires that run in
+the 1 um band that the partition views leave open are the first suspect.
+DRC, levels and record were still running when this record was written.

@@ -52,7 +52,7 @@ and the top from run R3); every run has the RTL of commit 98c1580.
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
 | `cb_bank` whole sign-off run | SIGNOFF PASS | run S4: fails rtl (a loop in the RTL, 156 registers); sdc, clocks, constrained, exceptions and record not judged (stopped by the memory limit); every other check passed | S4 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | S4 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | run S1 (R2): fails structure, crossings, electrical, IR drop and LVS, stopped by the memory limit in DRC; run S2 (R3): structure, crossings, electrical, slack, gatesim, rtl, mutants and the other checks that had finished when this was written pass | S1, S2 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | run S1 (R2): fails structure, crossings, electrical, IR drop and LVS, stopped by the memory limit in DRC; run S2 (R3): fails IR drop (as in S1) and LVS (22 shorts in the merged GDS); structure, crossings, electrical, routing, slack, gatesim, rtl, mutants and the other checks that had ended pass; DRC still running when recorded | S1, S2 |
 | Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1 |
 | Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
 | Scan chains | 24 | 24, shifted end to end | K1 |
@@ -86,11 +86,12 @@ Open, each with its record under `runs/` and its row in `signoff/pending`:
 - the top's first whole sign-off run (S1, layout R2) failed structure,
   crossings, LVS, the slew of the unbuffered `scan_mode` net and the top's
   static drop (5.45% and 6.42% against 2%), and was stopped by the memory
-  limit in DRC. Its second run (S2, layout R3) passes structure, crossings
-  and electrical with the fixes; when this was written it had not yet
-  reported IR drop, LVS, routing, DRC, levels and record. The drop needs a
-  stronger grid over the partitions or more feed points, and levels waits
-  for the bank;
+  limit in DRC. Its second run (S2, layout R3) passes structure, crossings,
+  electrical and routing with the fixes and places the mirrored banks
+  right, but its LVS finds 22 shorts in the merged GDS, VDD to VSS among
+  them, not yet traced; DRC, levels and record had not reported when this
+  was written. The drop needs a stronger grid over the partitions or more
+  feed points, and levels waits for the bank;
 - cell counts far above the plan's estimates, each within its size check.
 
 Every run of the sign-off command on a level must have the machine to
