@@ -45,15 +45,23 @@ puts [format "Routed slack: setup %.1f ps, hold %.1f ps" $setup_before $hold_bef
 # wires, which the placement estimates did not foresee: each tap that
 # arrives more than tap_tolerance before the latest gets a chain of delay
 # buffers in front of it, one for every whole tap_delay_step of the gap.
-set tap_delays {}
-set tap_times {}
-foreach pin [get_pins -quiet htree_tap_*/Y] {
-  dict set tap_times [get_full_name $pin] [arrival [get_full_name $pin]]
+proc tap_times {} {
+  set times {}
+  foreach pin [get_pins -quiet htree_tap_*/Y] {
+    dict set times [get_full_name $pin] [arrival [get_full_name $pin]]
+  }
+  return $times
 }
+
+proc spread {times} {
+  expr {[tcl::mathfunc::max {*}[dict values $times]] - [tcl::mathfunc::min {*}[dict values $times]]}
+}
+
+set tap_delays {}
+set tap_times [tap_times]
 if {[dict size $tap_times]} {
   set latest [tcl::mathfunc::max {*}[dict values $tap_times]]
-  set earliest [tcl::mathfunc::min {*}[dict values $tap_times]]
-  puts [format "Routed tap spread %.1f ps" [expr {$latest - $earliest}]]
+  puts [format "Routed tap spread %.1f ps" [spread $tap_times]]
   dict for {pin time} $tap_times {
     set gap [expr {$latest - $time}]
     if {$gap > $tap_tolerance} {
@@ -179,12 +187,7 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays] || $slew_mi
   extract_both eco_after
   puts [format "After repair: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
   if {[dict size $tap_times]} {
-    set times {}
-    foreach pin [get_pins htree_tap_*/Y] {
-      lappend times [arrival [get_full_name $pin]]
-    }
-    puts [format "Tap spread after repair %.1f ps" \
-      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    puts [format "Tap spread after repair %.1f ps" [spread [tap_times]]]
   }
 }
 
