@@ -114,4 +114,5 @@ and R3 (top): SLVT share 11.2% bank, 4.3% compression partition, 3.4% top;
 hold-buffer area 1.6%, 2.3% and 8.9%; widest plain channel 11.88 um. The
 clock-tree check read 18.3 ps of tap spread, 530.5 ps of mean insertion
 delay and 50.6 ps of register skew at the slow corner, and failed on the top's parasitics with
-its west leg made 20 times as resistive (372.3 ps of spread).
+its west leg made 20 times as resistive (372.3 ps of spread). The scan-shift check passed on the routed
+netlists: four chains in each partition and 24 through the top.

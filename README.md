@@ -53,9 +53,9 @@ and the top from run R3); every run has the RTL of commit 98c1580.
 | `cb_bank` whole sign-off run | SIGNOFF PASS | run S4: fails rtl (a loop in the RTL, 156 registers); sdc, clocks, constrained, exceptions and record not judged (stopped by the memory limit); every other check passed | S4 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | S4 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | run S1 (R2): fails structure, crossings, electrical, IR drop and LVS, stopped by the memory limit in DRC; run S2 (R3): fails IR drop (as in S1) and LVS (22 shorts in the merged GDS); structure, crossings, electrical, routing, slack, gatesim, rtl, mutants and the other checks that had ended pass; DRC still running when recorded | S1, S2 |
-| Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1 |
+| Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1, S2 |
 | Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
-| Scan chains | 24 | 24, shifted end to end | K1 |
+| Scan chains | 24 | 24, shifted end to end on the routed layouts (3,239 to 3,240 flops a bank chain) | K2 |
 
 Cells after routing are 82,302 in a bank, 39,523 in the compression
 partition and 40,833 in the top's own logic, 409,564 placed cells in all
