@@ -110,8 +110,11 @@ module cb_bank_mem
 
   always_comb begin
     queue_count = push_ptr - ack_ptr;
-    for (int k = 0; k < QUEUE; k++) begin
-      queue_valid[2'(ack_ptr + 3'(k))] = (3'(k) < queue_count);
+    // Entry q holds an operation when its distance from the oldest entry
+    // (ack_ptr) is below the count. Written over constant indices, so that
+    // no bit of queue_valid depends on another through the index.
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_valid[q] = ({1'b0, 2'(2'(q) - 2'(ack_ptr))} < queue_count);
     end
   end
 
