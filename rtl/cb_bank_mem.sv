@@ -215,9 +215,10 @@ module cb_bank_mem
   logic [3:0]       fill_word [2];
   logic [255:0]     fill_buffer [2][2];
   logic [1:0]       request_ok;
-  logic [39:0]      fill_offset [2];
-  logic [39:6]      fill_base [2];
-  logic [39:0]      fill_address [2];
+  // The address stages are packed, so that each is a plain register
+  logic [1:0][39:0] fill_offset;
+  logic [1:0][39:6] fill_base;
+  logic [1:0][39:0] fill_address;
   logic [1:0]       fill_waiting;
   logic [1:0]       fill_settled;
   logic [1:0]       write_ok;
