@@ -11,54 +11,6 @@ source flow/setup.tcl
 # routed.
 set abstract_view 1
 
-proc trim_pin_obstructions {lef} {
-  set channel [open $lef]
-  set lines [split [read $channel] "\n"]
-  close $channel
-
-  # Pin shapes by layer
-  set pins {}
-  set layer ""
-  set in_obstruction 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-    } elseif {!$in_obstruction && [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-      dict lappend pins $layer [list $x1 $y1 $x2 $y2]
-    }
-  }
-
-  set kept {}
-  set dropped 0
-  set in_obstruction 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set in_obstruction 1
-    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-    } elseif {$in_obstruction && [dict exists $pins $layer] &&
-              [regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-      set touches 0
-      foreach pin [dict get $pins $layer] {
-        lassign $pin px1 py1 px2 py2
-        if {$x1 <= $px2 && $px1 <= $x2 && $y1 <= $py2 && $py1 <= $y2} {
-          set touches 1
-          break
-        }
-      }
-      if {$touches} {
-        incr dropped
-        continue
-      }
-    }
-    lappend kept $line
-  }
-
-  set channel [open $lef w]
-  puts -nonewline $channel [join $kept "\n"]
-  close $channel
-  puts "Obstructions on pins taken out: $dropped"
-}
 set view_stage $::env(VIEW_STAGE)
 load_checkpoint $view_stage
 if {$view_stage eq "final"} {
@@ -76,10 +28,9 @@ if {$corner eq "slow"} {
   # Within 1 um of the edge the view keeps the layout's own shapes, unbloated.
   # A view that closed each whole layer covered the pins too, and the top's
   # router counted a spacing fault at each of the 4,117 partition pins. The
-  # writer also lists each pin's own metal as an obstruction, so every
-  # obstruction that touches a pin on its layer is taken out: it is the
-  # pin's net, which the top may touch.
+  # writer also lists each pin's own metal as an obstruction, so the pins'
+  # area is cut out of the obstructions on their layer.
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/$level.lef
-  trim_pin_obstructions $results/$level.lef
+  puts [exec python3 flow/trim_obstructions.py $results/$level.lef]
 }
 write_timing_model -library_name ${level}_$corner $results/${level}_$corner.lib

@@ -108,13 +108,17 @@ set tap_clearance    2.5
 set clock_max_skew   25
 set clock_cluster    24
 
-# A tap's load is padded in steps of one buffer, of about 25 ps each at the
-# slow corner, until its registers arrive within the tolerance of the
-# latest ones.
+# A tap whose output arrives more than tap_tolerance before the latest
+# tap's gets delay buffers in front of it: one a round at the tree stage,
+# and one for each whole tap_delay_step of the gap in the repair stage.
 set tap_delay_buffer BUFx4_ASAP7_75t_L
 set tap_tolerance    8
 set tap_rounds       4
 set tap_delay_step   18
+
+# A tap's load is padded in steps of one buffer, of about 25 ps each at the
+# slow corner, until its registers arrive within the tolerance of the
+# latest ones.
 set pad_buffer       BUFx4_ASAP7_75t_L
 set pad_step         25
 set pad_limit        12

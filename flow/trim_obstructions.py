@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# ============================================================================
+# trim_obstructions.py
+# Pin metal cut out of a partition view's obstructions
+# ============================================================================
+# python3 flow/trim_obstructions.py VIEW.lef
+#
+# The abstract writer keeps a partition's own shapes within 1 um of its
+# edge and closes each layer inside that band with one obstruction. It also
+# lists the metal of every pin as an obstruction, and the inner obstruction
+# of a layer covers the supply straps that carry the partition's supply
+# pins. The top's router counts a fault where a pin lies under an
+# obstruction. An obstruction that touches a pin is the pin's own metal.
+# Within the band, where the top reaches the pin, it becomes part of the
+# pin, so that the top may join it and other nets keep their distance; taken
+# out instead, it let the top's wires of other nets run over it, which
+# shorted them in the merged GDS. Beyond the band it loses only the area of
+# the pins on its layer: taken out whole, the inner obstruction of a layer
+# opened the partition's inner area on that layer to the top's wires.
+#
+# The file is rewritten in place.
+
+import re
+import sys
+from decimal import Decimal
+
+SIZE = re.compile(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;")
+BAND = Decimal(1)
+RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+BIN = Decimal(2)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def subtract(rect, hole):
+    """Pieces of rect outside hole, which overlaps it."""
+    x1, y1, x2, y2 = rect
+    hx1, hy1, hx2, hy2 = hole
+    pieces = []
+    if x1 < hx1:
+        pieces.append((x1, y1, hx1, y2))
+    if hx2 < x2:
+        pieces.append((hx2, y1, x2, y2))
+    mx1, mx2 = max(x1, hx1), min(x2, hx2)
+    if y1 < hy1:
+        pieces.append((mx1, y1, mx2, hy1))
+    if hy2 < y2:
+        pieces.append((mx1, hy2, mx2, y2))
+    return pieces
+
+
+def clip(rect, width, height):
+    """The part of a shape inside the edge band's inner border, or None."""
+    x1, y1, x2, y2 = rect
+    x1, y1 = max(x1, BAND), max(y1, BAND)
+    x2, y2 = min(x2, width - BAND), min(y2, height - BAND)
+    if x1 >= x2 or y1 >= y2:
+        return None
+    return (x1, y1, x2, y2)
+
+
+def bins(rect):
+    return range(int(rect[0] // BIN) - 1, int(rect[2] // BIN) + 2)
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: trim_obstructions.py VIEW.lef")
+    path = sys.argv[1]
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+
+    # Pin shapes by layer, indexed by 2 um columns
+    pins = {}
+    size = None
+    section = None
+    layer = None
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            section = "pin"
+            pin = stripped.split()[1]
+        elif stripped == "OBS":
+            section = "obs"
+        elif stripped.startswith("END") and section == "obs":
+            section = None
+        match = SIZE.match(line)
+        if match:
+            size = (Decimal(match.group(1)), Decimal(match.group(2)))
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = RECT.match(line)
+        if match and section == "pin":
+            rect = tuple(Decimal(value) for value in match.group(2, 3, 4, 5))
+            index = pins.setdefault(layer, {})
+            for column in bins(rect):
+                index.setdefault(column, []).append((rect, pin))
+    if not pins:
+        sys.exit(f"trim_obstructions: no pin shape found in {path}")
+    if size is None:
+        sys.exit(f"trim_obstructions: no SIZE line in {path}")
+
+    # Obstructions taken into pins, by pin name
+    joined = {}
+    kept = []
+    dropped = 0
+    cut = 0
+    added = 0
+    section = None
+    for line in lines:
+        stripped = line.strip()
+        if stripped == "OBS":
+            section = "obs"
+        elif stripped.startswith("END") and section == "obs":
+            section = None
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        match = RECT.match(line)
+        if section != "obs" or not match or layer not in pins:
+            kept.append(line)
+            continue
+        rect = tuple(Decimal(value) for value in match.group(2, 3, 4, 5))
+        found = {entry for column in bins(rect) for entry in pins[layer].get(column, [])}
+        found = sorted(entry for entry in found if touches(rect, entry[0]))
+        holes = [hole for hole, _ in found]
+        if not holes:
+            kept.append(line)
+            continue
+        # Within the band, the pin's own metal joins the pin; beyond it, the
+        # rest stays, less the pins' area.
+        inner = clip(rect, *size)
+        if inner is None:
+            joined.setdefault(found[0][1], []).append((layer, rect))
+            dropped += 1
+            continue
+        pieces = [inner]
+        for hole in holes:
+            pieces = [piece for part in pieces
+                      for piece in (subtract(part, hole) if overlaps(part, hole) else [part])]
+        cut += 1
+        added += len(pieces)
+        for piece in pieces:
+            kept.append("%sRECT  %s %s %s %s ;" % (match.group(1), *piece))
+
+    # The joined shapes go at the end of each pin's last port.
+    written = []
+    pin = None
+    last_end = {}
+    for number, line in enumerate(kept):
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            pin = stripped.split()[1]
+        elif pin and stripped == "END":
+            last_end[pin] = number
+        elif pin and stripped == f"END {pin}":
+            pin = None
+    missing = set(joined) - set(last_end)
+    if missing:
+        sys.exit(f"trim_obstructions: no port found for {sorted(missing)[:5]}")
+    inserts = {last_end[name]: shapes for name, shapes in joined.items()}
+    for number, line in enumerate(kept):
+        for layer, rect in inserts.get(number, []):
+            written.append(f"      LAYER {layer} ;")
+            written.append("        RECT  %s %s %s %s ;" % rect)
+        written.append(line)
+
+    with open(path, "w") as handle:
+        handle.write("\n".join(written))
+    print(f"Obstructions on pins in the edge band joined to their pins: {dropped}")
+    print(f"Inner obstructions cut around pins: {cut}, leaving {added} pieces")
+
+
+if __name__ == "__main__":
+    main()
