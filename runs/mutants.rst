@@ -191,3 +191,59 @@ invalidates the target first, so only speed changes. Mutant 26 widens the
 eviction buffer's read enable to states in which its grant is never set.
 The bench grew to 364,421 clocks. The bank's whole mutant check has not
 yet been run on these groups.
+
+8  Bank partition (run S5)
+==========================
+
+The bank's mutant check of run S5 passed in both draws and left six
+survivors. Two groups were added, each seen to fail its mutant on the
+mutated build of the check:
+
+=======  ============================================  ======================
+Mutant   Group                                         Result on the mutant
+=======  ============================================  ======================
+31       formats: reserved colour operation 5 with     memory mismatch
+         factors ONE and ONE on a resident tile
+90       latency: a miss in set 14 in the clock after  memory mismatch
+         four hits, four times with the ways rotated
+=======  ============================================  ======================
+
+Mutant 31 reads colour operation 5 as SUBTRACT in the green channel, so
+green falls to zero where it should add. Mutant 90 drops the refusal of
+way 2 in set 14 for the first lookup slot. Victims are picked a clock
+ahead, so without the refusal the miss takes the line that the last hit
+holds, and that pixel is written into the new tile's line. The group puts
+each way of the set last once, so it does not depend on the round-robin
+pointer.
+
+Four survivors change no output that the testbench can check:
+
+- Mutant 12 was checked again. A write to a target's registers waits
+  until every quad in flight has finished, and a changed format then sends
+  TARGET_INVALIDATE through every bank. An RGBA16F and an RGBA8 operation
+  in flight together therefore belong to different targets. Their lines
+  sit on different ways, each with its own macro, and the lost stall was a
+  false hazard. Only speed changes, and a bank latency can only fall.
+- Mutant 96 gives the read port to the eviction engine in the clock in
+  which an operation reaches an empty queue. That hit writes one clock
+  later (10 clocks instead of 9, against 12 allowed) and its quad's export
+  latency grows by the same clock. No data or order changes, because the
+  engine reads a line that no operation holds. The bank latency register
+  cannot show it. The engine waits for the port only while the miss or
+  claim that pushed its line is still in flight, and that operation
+  records a longer latency in the same window. A build with a monitor on
+  the lookup showed that none of the ten runs reaches the case.
+- Mutant 100 lets the compare copy of the bank latency maximum follow the
+  latency of every clock. The register then keeps only some of the
+  measured latencies and can only read low. The testbench checks latency
+  registers against an upper limit, and a masked read compares with the
+  model, which holds them at zero. Catching it needs a read with a lower
+  bound, which the testbench does not have.
+- Mutant 107 drops the reset of the hold counts. The bank's reset lasts
+  at least two clocks behind the synchronizer, and in the second one the
+  operation input flop and the pointer flags are already reset. No lookup
+  can commit then, so every hold count is loaded with zero before the
+  reset ends.
+
+On the build of the check the bench grew from 364,428 to 366,266 clocks.
+The bank's whole mutant check has not yet been run on these groups.

@@ -464,6 +464,13 @@ def case_formats():
     placed_tile(case, 2, 0, [0], generator=generator)
     for quad in (0, 5):
         case.quad(2, *tile_quad(1, 0, quad), full_coverage(1), unit_colors(generator))
+
+    # Reserved colour operation 5 adds, on the same resident tile
+    # Bit 2 of the code must take part in every compare, or a code of 5 is
+    # read as SUBTRACT and green falls to zero.
+    case.set_blend(2, blend_word(src=ONE, dst=ONE, op=5, src_alpha=ONE, dst_alpha=ZERO))
+    for quad in (10, 15):
+        case.quad(2, *tile_quad(1, 0, quad), full_coverage(1), [fp32(0.25)] * 16)
     case.finish()
     return case
 
@@ -1371,6 +1378,42 @@ def case_latency():
         case.quad(5, *tile_quad(16, tile, 2), full_coverage(1), unit_colors(generator), gap=20)
     case.wait_idle()
     case.read_max(cb.REG_LAT_BANK_MAX, 12)
+
+    # A miss right behind four hits in set 14
+    # Tiles 0x00, 0x11 and so on of target 7 share set 14 of every bank. The
+    # miss is offered the way of the last hit, whose hold is not yet counted,
+    # and must be refused it for a clock. Each miss replaces the line of the
+    # first hit, so the orders below put every way last once.
+
+    # Only words away from their reset value, as each changed base or size
+    # waits for a scan of every bank
+    color, fmask, cmask = surface_bases(7)
+    for word, value in ((cb.COLOR_BASE_LO, color), (cb.FMASK_BASE_LO, fmask),
+                        (cb.CMASK_BASE_LO, cmask), (cb.SIZE, 16 | 8 << 16),
+                        (cb.BLEND, BLEND_ALPHA)):
+        case.write(register(7, word), value)
+    crowded = [0x11 * k for k in range(8)]
+    for tile in crowded:
+        placed_tile(case, 7, tile, [0])
+
+    # The later tiles are first drawn without pixel 0, so that bank 0 alone
+    # misses on them and does so in the clock after the last hit.
+    for tile in crowded[:4]:
+        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
+    for tile in crowded[4:]:
+        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1) & ~0xFFFF,
+                  unit_colors(generator))
+    case.wait_idle()
+
+    # Four hits, then the miss
+    orders = [(0, 1, 2, 3), (2, 3, 4, 1), (3, 1, 5, 4), (6, 4, 1, 5)]
+    for step, order in enumerate(orders):
+        for index in order:
+            case.quad(7, *tile_quad(16, crowded[index], step + 1), full_coverage(1),
+                      unit_colors(generator))
+        case.quad(7, *tile_quad(16, crowded[step + 4], 0), full_coverage(1),
+                  unit_colors(generator))
+        case.wait_idle()
     case.finish()
     return case
 
