@@ -878,11 +878,18 @@ routing layers).
 14.4  RTL freeze
 ----------------
 
-The RTL is frozen at commit 98c1580, the last commit that changed ``rtl/``.
-A later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, and is recorded with it in ``runs/``. The bank's sign-off run
-S4 gives the first such reason: its RTL check reads a loop through the
-valid bits of the bank's fill and eviction queue, which an ``always_comb``
-writes at a variable index, and finds 156 registers whose next states
-differ from the netlist's. The change, a write over constant indices, has
-not been made.
+The RTL was first frozen at commit 98c1580. A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is recorded with it in ``runs/``. Two such changes were
+made, both in the bank's fill and eviction logic, and neither changes its
+function (*Third routes and sign-off*, section 1):
+
+- commit 4212808: the bank's sign-off run S4 read a loop through the valid
+  bits of the fill and eviction queue, which an ``always_comb`` wrote at a
+  variable index, and 156 registers whose next states differ. Each valid
+  bit is now written at a constant index.
+- commit 245b3d3: the RTL check then still found 112 registers of the fill
+  address stages different, since its reader takes two-entry unpacked
+  arrays for memories. The three address stages are now packed arrays, and
+  the check passes on the same netlist.
+
+The RTL is frozen again at commit 245b3d3.
