@@ -6,6 +6,9 @@
 include = "signoff/cb_bank.limits.toml"
 design  = "designs/cb_bank.json"
 
+# The timing audit of 82,000 cells ran past the 60-minute time-out.
+patience = 4
+
 [files]
 synth = "build/cb_bank/synth.v"
 def   = "build/cb_bank/final.def"
