@@ -1,10 +1,15 @@
 # ============================================================================
 # ci_checks.tcl
-# Constraint, macro and supply checks on a placed level
+# Constraint, macro and supply checks on a level
 # ============================================================================
 
 source flow/setup.tcl
 load_checkpoint $::env(STAGE)
+
+# A bad case of the own checks changes the constraints here
+if {[info exists ::env(CASE_SDC)]} {
+  source $::env(CASE_SDC)
+}
 
 set block    [ord::get_db_block]
 set failures {}

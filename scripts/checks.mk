@@ -18,8 +18,9 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad
-checks:     check-reset check-scan check-figures check-clock-tree
-checks-bad: check-reset-bad check-scan-bad check-figures-bad check-clock-tree-bad
+checks:     check-reset check-scan check-figures check-clock-tree check-constraints
+checks-bad: check-reset-bad check-scan-bad check-figures-bad check-clock-tree-bad \
+            check-constraints-bad
 
 # ============================================================================
 # Reset from X
@@ -179,3 +180,32 @@ check-clock-tree-bad: $(FLAT_INPUTS)
 	  TOP_SPEF=$(CHECKS_DIR)/clock_bad/cb_top.spef $(PNR_RUN) flow/flat_timing.tcl \
 	  > $(CHECKS_DIR)/clock_bad/flat.log 2>&1 || { tail -20 $(CHECKS_DIR)/clock_bad/flat.log; exit 1; }
 	$(call expect_failure,$(CLOCK_CHECK) --figures slow=$(CHECKS_DIR)/clock_bad/clock_func_slow.txt,tap_spread_wide)
+
+# ============================================================================
+# Constraints of the routed bank
+# ============================================================================
+# The sign-off command's timing audit did not finish on the bank within its
+# time-out, so this check stands in for its constraint checks: in both
+# modes every endpoint is constrained and clocked, no loop is left, and no
+# constraint matches nothing.
+CONSTRAINT_CHECK = LEVEL=cb_bank RESULTS=$(BUILD)/cb_bank BUILD=$(BUILD) STAGE=final \
+  $(PNR_RUN) flow/ci_checks.tcl
+CONSTRAINT_CASE := tests/cases/constraints_open
+
+.PHONY: check-constraints check-constraints-bad
+check-constraints:
+	@mkdir -p $(CHECKS_DIR)/constraints
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(CONSTRAINT_CHECK) > $(CHECKS_DIR)/constraints/$$mode.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/constraints/$$mode.log; exit 1; }; \
+	  if grep -E '$(SDC_UNMATCHED)' $(CHECKS_DIR)/constraints/$$mode.log; then \
+	    echo "cb_bank $$mode: a constraint matches nothing"; exit 1; fi; \
+	  echo "cb_bank $$mode: every endpoint constrained and clocked"; \
+	done
+
+# The clock is deleted, which leaves every register unclocked.
+check-constraints-bad:
+	@mkdir -p $(CHECKS_DIR)/constraints_bad
+	$(call expect_failure,CASE_SDC=$(CONSTRAINT_CASE)/no_clock.sdc SIGNOFF_MODE=func \
+	  $(CONSTRAINT_CHECK) > $(CHECKS_DIR)/constraints_bad/func.log 2>&1,constraints_open)
+
