@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # trim_obstructions.py
-# Pin metal cut out of a partition view's obstructions
+# Partition view's obstructions fitted to its pins
 # ============================================================================
 # python3 flow/trim_obstructions.py VIEW.lef
 #
