@@ -114,9 +114,9 @@ the Murphi models are run by ``make model``.
        latency. Scan chains are stitched within one tree branch, and delay
        cells are allowed.
      - flat timing at both corners and modes with the clock-tree check
-       (run R2: register skew 66.3 ps, mean insertion delay 536.5 ps, tap
-       spread 17.1 ps, hold met at +9.2 ps), hold-buffer area 8.4% at the
-       top
+       (run R4: register skew 66.4 ps, mean insertion delay 524.3 ps, tap
+       spread 16.8 ps, hold met at +9.3 ps), hold-buffer area 8.3% at the
+       top (run K3)
    * - D10
      - Top-side flops on every crossing, with the other top flops,
        converters and write-data multiplexer, give at least 8,700 cells

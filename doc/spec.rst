@@ -569,11 +569,19 @@ top and 1% (6.3 mV) in each partition. A partition's supply pins are on M5 and
 are fed from the top's M6 straps above them.
 
 The drop of each level is measured by the sign-off command with the level
-fed at its own supply pins. A partition is fed over its 20 M5 strap pins a
-rail, because the top's M6 straps cross those straps over their whole
-length and join them there. The top is fed over its M9 straps, at a pitch of
-43.2 um, which stand in for the bump array above the die. A partition's own
-drop adds to the top's at its pins.
+fed at its own supply pins. A partition is fed over its M5 strap pins (27 a
+rail in a bank, 20 in the compression partition), because the top's M6
+straps cross those straps over their whole length and join them there. The
+top is fed over its M9 straps, at a pitch of 43.2 um, which stand in for
+the bump array above the die. A partition's own drop adds to the top's at
+its pins.
+
+The top's analysis takes each partition's current in at the middle of each
+of its supply pins. About 3.5 to 4 mA a pin then passes one pair of V5 cuts and
+up to 5.4 um of M6, and the top reads 4.9% on VDD and 5.2% on VSS at the
+banks (run S5), against its 2%. The partitions' supply pins need to carry
+less current each, with more pins a rail or pins on M6 or M7 under the
+top's M8; that change to both partitions' grids is open.
 
 
 9  Memories

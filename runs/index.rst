@@ -44,6 +44,8 @@ R2      cb_bank   98c1580    final        +14.0       0          +9.2      0    
 R2      cb_comp   98c1580    final        +24.1       0          +8.4      0      0         5,656       second-route.rst
 R2      cb_top    98c1580    final        +21.7       0          +10.0     0      0         6,153       second-route.rst
 R3      cb_top    98c1580    final        +26.6       0          +10.0     0      0         6,142       second-route.rst
+R4      cb_bank   245b3d3    final        +4.2        0          +9.6      0      0         11,657      third-route.rst
+R4      cb_top    245b3d3    final        +41.6       0          +14.8     1      0         6,080       third-route.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
@@ -82,6 +84,25 @@ S2      98c1580    cb_top whole run on the R3 layout: structure, crossings,
 S1      98c1580    cb_top whole run on the R2 layout: fails structure, crossings,
                    electrical (scan_mode slew), ir (5.45% and 6.42%) and lvs;
                    stopped by the memory limit in DRC (second-route.rst)
+X1      4212808    cb_bank rtl check alone on the bank rebuilt from this RTL: the
+                   loop is gone, 112 registers of the fill address stages differ
+                   (third-route.rst)
+X2      245b3d3    the same check on the same netlist with the address stages
+                   packed: 8 of 8 items pass (third-route.rst)
+I1      98c1580    cb_top ir check alone on the R3 layout, fed at 80 points a rail:
+                   5.4503% and 6.4221%, as in S2 (third-route.rst)
+L1      4212808    cb_top lvs check alone on a top rebuilt with the partitions'
+                   inner obstructions kept: 26 shorts (third-route.rst)
+L2      245b3d3    cb_top lvs check alone on the R4 layout: no short
+                   (third-route.rst)
+S5      245b3d3    cb_bank whole run on R4: 23 checks pass (rtl, slack, mutants
+                   28 of 30 and 16 of 20, LVS, DRC among them); the timing
+                   audit behind sdc, clocks, constrained and exceptions times
+                   out at 60 minutes; no record row (third-route.rst)
+S5      245b3d3    cb_top whole run on R4, the first to finish: 26 checks pass
+                   (LVS with no short, routing, slack, timing audits, mutants);
+                   fails drc (105 V4 spacing markers at partition pin edges);
+                   ir (4.92% and 5.22%) and levels open (third-route.rst)
 ======  =========  ==============================================================
 
 3  Own checks
@@ -116,3 +137,12 @@ clock-tree check read 18.3 ps of tap spread, 530.5 ps of mean insertion
 delay and 50.6 ps of register skew at the slow corner, and failed on the top's parasitics with
 its west leg made 20 times as resistive (372.3 ps of spread). The scan-shift check passed on the routed
 netlists: four chains in each partition and 24 through the top.
+
+Run K3 repeated the figures on the routed layouts of run R4 (the
+compression partition's from run R2): SLVT share 12.7% bank, 4.3%
+compression partition, 3.0% top; hold-buffer area 1.3%, 2.3% and 8.3%;
+start utilization 52.9% in both partitions; widest plain channel 11.84 um.
+The clock-tree check read 16.8 ps of tap spread, 524.3 ps of mean
+insertion delay and 66.4 ps of register skew at the slow corner. The
+scan-shift check (four chains a partition, 24 through the top) and the
+four-state reset check passed on the new netlists.

@@ -10,7 +10,7 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 with 21 two-port register-file macros. `LINES` is 64, so a bank has four data
 macros.
 
-![Routed top level, run R3](runs/cb_top_route.png)
+![Routed top level, run R4](runs/cb_top_route.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their covering runs are in
@@ -23,44 +23,46 @@ session with extracted parasitics, 5% OCV and 28 ps setup (8 ps hold)
 uncertainty: slow is SS, 0.63 V, 100 C and fast is FF. Flat figures are from
 the flat timing run across the levels, with each partition copy's own
 parasitics. Each figure names its run; `runs/index.rst` gives the commit of
-every run and the record behind it. Layout figures come from the flow of
-commit 3af0399 (the partitions from run R2, which that flow reproduces,
-and the top from run R3); every run has the RTL of commit 98c1580.
+every run and the record behind it. The bank and the top are those of run
+R4, built by the flow of commit 82f2fbd from the RTL of commit 245b3d3; the
+compression partition is that of run R2 (flow of commit 3af0399), whose
+RTL has not changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S3, bench |
+| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S5, bench |
 | Lone hit quad, export to last write | at most 22 cycles | 15 | bench, latency |
 | 8-fragment hit quad, export to last write | at most 22 cycles | 22 | bench, latency |
 | Bank boundary to write | at most 12 cycles | 9 | bench, latency |
-| Bench runs on the RTL | all | 10 of 10 pass | S3 |
+| Bench runs on the RTL | all | 10 of 10 pass | S5 |
 | Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4 |
-| `cb_bank` routed setup slow / hold slow / hold fast | 0 | +14.0 / +26.8 / +9.2 ps, 0 markers | R2 |
+| Mutants caught in `cb_bank`, all and control | 85% and 70% | 93.3% (28 of 30) and 80% (16 of 20) | S5 |
+| `cb_bank` routed setup slow / hold slow / hold fast | 0 | +4.2 / +28.8 / +9.6 ps, 0 markers | R4 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +24.1 / +26.2 / +8.4 ps, 0 markers | R2 |
-| `cb_top` routed setup slow / hold slow / hold fast | 0 | +26.6 / +41.6 / +10.0 ps, 0 markers, no slew miss | R3 |
-| Flat setup / hold, func, slow | 0 | +14.0 / +26.2 ps | R3 |
-| Flat setup / hold, func, fast | 0 | +223.0 / +9.2 ps | R3 |
-| Flat setup / hold, shift, slow | 0 | +3,730 / +26.2 ps | R3 |
-| Flat setup / hold, shift, fast | 0 | +3,846 / +9.2 ps | R3 |
-| Tap-to-tap spread, slow / fast | at most 20 ps | 18.3 / 16.0 ps | R3 |
-| Mean insertion delay, slow | at most 595 ps | 530.5 ps | R3 |
-| Register skew across the hierarchy, slow / fast | at most 100 ps | 50.6 / 38.0 ps | R3 |
-| SLVT share of cells | at most 25% | 11.2% bank, 4.3% comp, 3.4% top | R2, R3 |
-| Hold-buffer area | under 10% | 1.6% bank, 2.3% comp, 8.9% top | R2, R3 |
-| Partition utilization at start, cells and macros over the core | 53% | 53.0% bank, 52.9% comp (cells alone over the core less macros: 50.3% and 46.5%; routed 59.6% and 56.5%) | R2 |
-| Top channel width | at most 12 um | 11.88 um | R3 |
+| `cb_top` routed setup slow / hold slow / hold fast | 0 | +41.6 / +41.7 / +14.8 ps, 0 markers | R4 |
+| Flat setup / hold, func, slow | 0 | +4.2 / +26.2 ps | R4 |
+| Flat setup / hold, func, fast | 0 | +219.1 / +9.3 ps | R4 |
+| Flat setup / hold, shift, slow | 0 | +3,724.6 / +26.2 ps | R4 |
+| Flat setup / hold, shift, fast | 0 | +3,842.1 / +9.3 ps | R4 |
+| Tap-to-tap spread, slow / fast | at most 20 ps | 16.8 / 15.6 ps | R4 |
+| Mean insertion delay, slow | at most 595 ps | 524.3 ps | R4 |
+| Register skew across the hierarchy, slow / fast | at most 100 ps | 66.4 / 45.5 ps | R4 |
+| SLVT share of cells | at most 25% | 12.7% bank, 4.3% comp, 3.0% top | K3 |
+| Hold-buffer area | under 10% | 1.3% bank, 2.3% comp, 8.3% top | K3 |
+| Partition utilization at start, cells and macros over the core | 53% | 52.9% bank, 52.9% comp (cells alone over the core less macros: 50.2% and 46.5%; routed 59.8% and 56.5%) | K3 |
+| Top channel width | at most 12 um | 11.84 um | K3 |
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | run S4: fails rtl (a loop in the RTL, 156 registers); sdc, clocks, constrained, exceptions and record not judged (stopped by the memory limit); every other check passed | S4 |
-| Mutants caught in `cb_bank`, all and control | 85% and 70% | 90% (27 of 30) and 80% (16 of 20) | S4 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | run S1 (R2): fails structure, crossings, electrical, IR drop and LVS, stopped by the memory limit in DRC; run S2 (R3): fails IR drop (as in S1) and LVS (22 shorts in the merged GDS); structure, crossings, electrical, routing, slack, gatesim, rtl, mutants and the other checks that had ended pass; DRC still running when recorded | S1, S2 |
-| Static IR drop, top, VDD / VSS | at most 2% | 5.45% / 6.42% at the compression partition | S1, S2 |
-| Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S3, S4 |
-| Scan chains | 24 | 24, shifted end to end on the routed layouts (3,239 to 3,240 flops a bank chain) | K2 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass (rtl, slack, mutants, LVS and DRC among them); the timing audit behind sdc, clocks, constrained and exceptions had not finished at its 60-minute time-out; no record row | S5 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass (LVS, routing, slack, timing audits, mutants among them); DRC finds 105 V4 spacing markers at the partitions' pin edges; IR drop and levels open | S5 |
+| Static IR drop, top, VDD / VSS | at most 2% | 4.92% at a bank / 5.22% at a bank | S5 |
+| Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S4, S5 |
+| LVS of the merged top | no short | no short (22 in run S2) | S5 |
+| Scan chains | 24 | 24, shifted end to end on the routed netlists (3,239 to 3,240 flops a bank chain) | K3 |
 
-Cells after routing are 82,302 in a bank, 39,523 in the compression
-partition and 40,833 in the top's own logic, 409,564 placed cells in all
-against the plan's 129,000 (run R2); the synthesized counts are within each
-level's size check.
+Cells after routing are 82,744 in a bank, 39,523 in the compression
+partition and 39,765 in the top's own logic, 410,264 placed cells in all
+against the plan's 129,000 (runs R2 and R4); the synthesized counts are
+within each level's size check.
 
 ## What is closed and what is open
 
@@ -70,37 +72,42 @@ models of the write-back and fill protocol and of the bank pipeline
 (`make model`); the RTL of every unit; the self-checking bench with ten
 runs, all passing; coverage and mutants in CI; constraints for the func and
 shift modes at every level; every level routed with no marker and with setup
-and hold met at both corners, the top assembled with the partitions' GDS;
-flat timing in both modes at both corners; tap spread, insertion delay and
-register skew (run R3); the compression partition's whole sign-off run,
-SIGNOFF PASS (run S4).
+and hold met at both corners, the top assembled with the partitions' GDS
+and free of shorts; flat timing in both modes at both corners; tap spread,
+insertion delay and register skew (run R4); the compression partition's
+whole sign-off run, SIGNOFF PASS (run S4).
 
 Open, each with its record under `runs/` and its row in `signoff/pending`:
-- the bank's whole sign-off run (S4) passed its mutant check with the new
-  groups (27 of 30) and every check it finished but `rtl`: the RTL check
-  reads a loop through the valid bits of the bank's fill and eviction
-  queue, which an `always_comb` writes at a variable index, and 156
-  registers whose next states differ from the netlist's. The fix is an RTL
-  change after the freeze, not yet made. The run was stopped by the memory
-  limit before its timing audits ended;
-- the top's first whole sign-off run (S1, layout R2) failed structure,
-  crossings, LVS, the slew of the unbuffered `scan_mode` net and the top's
-  static drop (5.45% and 6.42% against 2%), and was stopped by the memory
-  limit in DRC. Its second run (S2, layout R3) passes structure, crossings,
-  electrical and routing with the fixes and places the mirrored banks
-  right, but its LVS finds 22 shorts in the merged GDS, VDD to VSS among
-  them, not yet traced; DRC, levels and record had not reported when this
-  was written. The drop needs a stronger grid over the partitions or more
-  feed points, and levels waits for the bank;
+- the bank's whole sign-off run (S5, layout R4) passes 23 checks, the RTL
+  check among them after the two RTL changes that its run S4 called for.
+  The sign-off command's timing audit, behind its sdc, clocks, constrained
+  and exceptions checks, had traced 138 of the bank's 796 ports at its
+  60-minute time-out. These four rows start with 'tool:', and the own check
+  `make check-constraints` stands in for them (every endpoint of the routed
+  bank constrained and clocked in both modes, no loop, no constraint that
+  matches nothing). The configuration now gives the bank four times the
+  time-out (`patience`), which has not been run, and the run has no record
+  row;
+- the top's whole sign-off run (S5, layout R4), the first to finish,
+  passes 26 checks, LVS with no short among them after the fix to the
+  partition views. Its DRC finds 105 V4 spacing markers where the top's
+  cuts meet the partitions' pins, since the views carry no cut shapes; the
+  fix (the edge band's cuts in the views, and a new top route) is not
+  made. Levels is open while the bank's run fails and the compression
+  partition's PASS predates the bank's RTL changes that its bench reads;
+- the top's static drop (4.92% on VDD and 5.22% on VSS at the banks, run
+  S5, against 2%). The check takes each partition's current in at the
+  middle of each of its M5 supply pins, and the fix needs more supply pins
+  a rail or partition pins on a higher layer (*Third routes and sign-off*,
+  section 3);
 - cell counts far above the plan's estimates, each within its size check.
 
 Every run of the sign-off command on a level must have the machine to
-itself: the bank's run takes about 34 GB, and with a second run beside it
-the memory limit stopped both.
+itself: the bank's and the top's runs each take over 40 GB at their peak.
 
-The RTL is frozen at commit 98c1580, the last commit that changed `rtl/`
-(specification, section 14.4); the bank's RTL check of run S4 is the first
-reason for a change after it.
+The RTL is frozen at commit 245b3d3 (specification, section 14.4), after
+two changes to the bank's fill and eviction logic that the bank's RTL check
+called for; neither changes its function.
 
 ## Using the repository
 
