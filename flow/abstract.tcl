@@ -28,8 +28,8 @@ if {$corner eq "slow"} {
   # Within 1 um of the edge the view keeps the layout's own shapes, unbloated.
   # A view that closed each whole layer covered the pins too, and the top's
   # router counted a spacing fault at each of the 4,117 partition pins. The
-  # writer also lists each pin's own metal as an obstruction, so the pins'
-  # area is cut out of the obstructions on their layer.
+  # writer also lists each pin's own metal as an obstruction, so a script
+  # fits the obstructions to the pins.
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/$level.lef
   puts [exec python3 flow/trim_obstructions.py $results/$level.lef]
 }
