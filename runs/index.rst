@@ -99,6 +99,8 @@ S5      245b3d3    cb_bank whole run on R4: 23 checks pass (rtl, slack, mutants
                    28 of 30 and 16 of 20, LVS, DRC among them); the timing
                    audit behind sdc, clocks, constrained and exceptions times
                    out at 60 minutes; no record row (third-route.rst)
+S5      245b3d3    cb_comp whole run with --record on its R2 layout: SIGNOFF PASS;
+                   mutants 28 of 30 and 19 of 20, the survivors of S4
 S5      245b3d3    cb_top whole run on R4, the first to finish: 26 checks pass
                    (LVS with no short, routing, slack, timing audits, mutants);
                    fails drc (105 V4 spacing markers at partition pin edges);

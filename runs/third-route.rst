@@ -216,4 +216,24 @@ it is not done, and the item stands in the pending list.
 
 The drop stays open as in section 3. Levels is open because the bank's
 run S5 did not pass, and because the compression partition's run S4
-predates the RTL changes of section 1: its bench reads the bank's RTL.
+predates the RTL changes of section 1, since its bench reads the bank's
+RTL. The partition's run S5 then passed (section 7).
+
+7  Sign-off of the compression partition (S5)
+=============================================
+
+The top's levels check found the compression partition's PASS of run S4
+older than ``rtl/cb_bank_mem.sv``, which the partition's bench reads as
+part of the top's RTL. Its whole run S5, on the same layout and with
+``--record``, passes again:
+
+.. code-block:: text
+
+   PASS  mutants      4 of 4 items passed, 878 s
+   PASS  rtl          7 of 7 items passed, 1209 s
+   SIGNOFF PASS cb_comp: 27 passed; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults, record
+
+Its three survivors are those of run S4, argued in *Runs M1 and M2:
+mutants of the RTL*, section 6.
+

@@ -51,7 +51,7 @@ RTL has not changed since.
 | Hold-buffer area | under 10% | 1.3% bank, 2.3% comp, 8.3% top | K3 |
 | Partition utilization at start, cells and macros over the core | 53% | 52.9% bank, 52.9% comp (cells alone over the core less macros: 50.2% and 46.5%; routed 59.8% and 56.5%) | K3 |
 | Top channel width | at most 12 um | 11.84 um | K3 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | S4 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (again at RTL 245b3d3, whose bank files its bench reads) | S4, S5 |
 | `cb_bank` whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass (rtl, slack, mutants, LVS and DRC among them); the timing audit behind sdc, clocks, constrained and exceptions had not finished at its 60-minute time-out; no record row | S5 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass (LVS, routing, slack, timing audits, mutants among them); DRC finds 105 V4 spacing markers at the partitions' pin edges; IR drop and levels open | S5 |
 | Static IR drop, top, VDD / VSS | at most 2% | 4.92% at a bank / 5.22% at a bank | S5 |
@@ -75,7 +75,7 @@ shift modes at every level; every level routed with no marker and with setup
 and hold met at both corners, the top assembled with the partitions' GDS
 and free of shorts; flat timing in both modes at both corners; tap spread,
 insertion delay and register skew (run R4); the compression partition's
-whole sign-off run, SIGNOFF PASS (run S4).
+whole sign-off run, SIGNOFF PASS (runs S4 and S5).
 
 Open, each with its record under `runs/` and its row in `signoff/pending`:
 - the bank's whole sign-off run (S5, layout R4) passes 23 checks, the RTL
@@ -93,8 +93,9 @@ Open, each with its record under `runs/` and its row in `signoff/pending`:
   partition views. Its DRC finds 105 V4 spacing markers where the top's
   cuts meet the partitions' pins, since the views carry no cut shapes; the
   fix (the edge band's cuts in the views, and a new top route) is not
-  made. Levels is open while the bank's run fails and the compression
-  partition's PASS predates the bank's RTL changes that its bench reads;
+  made. Levels is open while the bank's run fails; the compression
+  partition's run S5 passes again after the bank's RTL changes, which its
+  bench reads;
 - the top's static drop (4.92% on VDD and 5.22% on VSS at the banks, run
   S5, against 2%). The check takes each partition's current in at the
   middle of each of its M5 supply pins, and the fix needs more supply pins
