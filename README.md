@@ -35,7 +35,7 @@ RTL has not changed since.
 | 8-fragment hit quad, export to last write | at most 22 cycles | 22 | bench, latency |
 | Bank boundary to write | at most 12 cycles | 9 | bench, latency |
 | Bench runs on the RTL | all | 10 of 10 pass | S5 |
-| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4 |
+| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4, S5 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 93.3% (28 of 30) and 80% (16 of 20) | S5 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +4.2 / +28.8 / +9.6 ps, 0 markers | R4 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +24.1 / +26.2 / +8.4 ps, 0 markers | R2 |
@@ -52,7 +52,7 @@ RTL has not changed since.
 | Partition utilization at start, cells and macros over the core | 53% | 52.9% bank, 52.9% comp (cells alone over the core less macros: 50.2% and 46.5%; routed 59.8% and 56.5%) | K3 |
 | Top channel width | at most 12 um | 11.84 um | K3 |
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (again at RTL 245b3d3, whose bank files its bench reads) | S4, S5 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass (rtl, slack, mutants, LVS and DRC among them); the timing audit behind sdc, clocks, constrained and exceptions had not finished at its 60-minute time-out; no record row | S5 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | FAIL: 23 checks pass (rtl, slack, mutants, LVS and DRC among them); the timing audit behind sdc, clocks, constrained and exceptions had not finished at its 60-minute time-out (rows marked 'tool:', with `make check-constraints` standing in, which passes); no record row | S5 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | FAIL: 26 checks pass (LVS, routing, slack, timing audits, mutants among them); DRC finds 105 V4 spacing markers at the partitions' pin edges; IR drop and levels open | S5 |
 | Static IR drop, top, VDD / VSS | at most 2% | 4.92% at a bank / 5.22% at a bank | S5 |
 | Static IR drop, partitions | at most 1% | pass (sign-off `ir`) in both | S4, S5 |
