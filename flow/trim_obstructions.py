@@ -70,6 +70,23 @@ def bins(rect):
     return range(int(rect[0] // BIN) - 1, int(rect[2] // BIN) + 2)
 
 
+def walk(lines):
+    """Each line with its section (pin, obs or None), pin name and layer."""
+    section = pin = layer = None
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            section, pin = "pin", stripped.split()[1]
+        elif stripped == "OBS":
+            section = "obs"
+        elif stripped.startswith("END") and section == "obs":
+            section = None
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        yield line, section, pin, layer
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: trim_obstructions.py VIEW.lef")
@@ -80,24 +97,10 @@ def main():
     # Pin shapes by layer, indexed by 2 um columns
     pins = {}
     size = None
-    section = None
-    layer = None
-    for line in lines:
-        stripped = line.strip()
-        if stripped.startswith("PIN "):
-            section = "pin"
-            pin = stripped.split()[1]
-        elif stripped == "OBS":
-            section = "obs"
-        elif stripped.startswith("END") and section == "obs":
-            section = None
+    for line, section, pin, layer in walk(lines):
         match = SIZE.match(line)
         if match:
             size = (Decimal(match.group(1)), Decimal(match.group(2)))
-        match = LAYER.match(line)
-        if match:
-            layer = match.group(1)
-            continue
         match = RECT.match(line)
         if match and section == "pin":
             rect = tuple(Decimal(value) for value in match.group(2, 3, 4, 5))
@@ -115,16 +118,7 @@ def main():
     dropped = 0
     cut = 0
     added = 0
-    section = None
-    for line in lines:
-        stripped = line.strip()
-        if stripped == "OBS":
-            section = "obs"
-        elif stripped.startswith("END") and section == "obs":
-            section = None
-        match = LAYER.match(line)
-        if match:
-            layer = match.group(1)
+    for line, section, _, layer in walk(lines):
         match = RECT.match(line)
         if section != "obs" or not match or layer not in pins:
             kept.append(line)
@@ -154,16 +148,10 @@ def main():
 
     # The joined shapes go at the end of each pin's last port.
     written = []
-    pin = None
     last_end = {}
-    for number, line in enumerate(kept):
-        stripped = line.strip()
-        if stripped.startswith("PIN "):
-            pin = stripped.split()[1]
-        elif pin and stripped == "END":
+    for number, (line, section, pin, _) in enumerate(walk(kept)):
+        if section == "pin" and line.strip() == "END":
             last_end[pin] = number
-        elif pin and stripped == f"END {pin}":
-            pin = None
     missing = set(joined) - set(last_end)
     if missing:
         sys.exit(f"trim_obstructions: no port found for {sorted(missing)[:5]}")
