@@ -30,11 +30,11 @@ RTL has not changed since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S5, bench |
-| Lone hit quad, export to last write | at most 22 cycles | 15 | bench, latency |
-| 8-fragment hit quad, export to last write | at most 22 cycles | 22 | bench, latency |
-| Bank boundary to write | at most 12 cycles | 9 | bench, latency |
-| Bench runs on the RTL | all | 10 of 10 pass | S5 |
+| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S5 (top), bench |
+| Lone hit quad, export to last write | at most 22 cycles | 15 | S5 (top), bench latency run |
+| 8-fragment hit quad, export to last write | at most 22 cycles | 22 | S5 (top), bench latency run |
+| Bank boundary to write | at most 12 cycles | 9 | S5 (top), bench latency run |
+| Bench runs on the RTL | all | 10 of 10 pass | S5 (top) |
 | Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 95% | S4, S5 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 93.3% (28 of 30) and 80% (16 of 20) | S5 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +4.2 / +28.8 / +9.6 ps, 0 markers | R4 |
