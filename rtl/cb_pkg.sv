@@ -8,7 +8,7 @@ package cb_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int CB_LINES      = 64;
+  localparam int CB_LINES      = 32;
   localparam int CB_TARGETS    = 8;
   localparam int CB_ADDR_W     = 40;
   localparam int CB_DATA_W     = 256;
