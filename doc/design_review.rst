@@ -219,3 +219,97 @@ the Murphi models are run by ``make model``.
      - latency (two pixels of one word 5 to 9 clocks apart), fastclear
        (neighbour tiles of one CMask word 1 to 8 clocks apart), every run
        through the macro models, bank pipeline model
+
+
+2  Findings on the first implementation
+=======================================
+
+A read of the first routed implementation (its run records, the
+specification, the constraints, the flow scripts and the layout pictures)
+found the faults below. Each is fixed in the design or the flow, and each
+has a covering run. A covering run marked open is not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``LINES`` was kept at 64, although the specification's own rule asks
+       for the value between 32 and 96 that brings a bank nearest 25,000
+       cells. Synthesis gave 65,801 cells a bank at 64, with the tag array
+       a fifth of it, so 32 is nearest.
+     - medium
+     - ``LINES`` is 32: two ways a set, two data macros a bank in one
+       mirrored pair, 13 macros in the slice. The bench groups written for
+       four ways are written again for two.
+     - open
+   * - V2
+     - The design has no clock gates. Every register that holds its value
+       takes a multiplexer: a bank has 12,305 registers and grew from
+       65,801 synthesized cells to 82,744 routed.
+     - high
+     - Register groups that share a load enable are clocked through a clock
+       gate wrapper on the kit's integrated clock gate, whose test enable is
+       ``scan_en``.
+     - open
+   * - V3
+     - Every mode held ``scan_en`` by case analysis, so the change from
+       shift to capture on about 13,000 sinks a bank was timed only by the
+       flow's multicycle exception.
+     - medium
+     - In mode ``shift`` ``scan_en`` is free and timed at the 10 ns shift
+       clock, together with the clock gates' test enables.
+     - open
+   * - V4
+     - The sign-off command's timing audit of the bank traced 138 of 796
+       ports in its 60-minute time-out, about 20 s a port, where the
+       compression partition took 0.2 s a port.
+     - high
+     - The cause is traced port by port and removed where it lies in the
+       design; the time-out is set from the measured rate.
+     - open
+   * - V5
+     - The top's static drop was 4.92% (VDD) and 5.22% (VSS) against 2%,
+       unchanged with 80 bump points a rail: each partition's current
+       entered at the middle of its M5 supply pins through one pair of V5
+       cuts.
+     - high
+     - The partitions' M5 straps and the top's M6 straps are designed
+       together, with every strap a pin along its length and a via array at
+       each crossing.
+     - open
+   * - V6
+     - The partition views carried no via cuts, so the top's router placed
+       V4 cuts too close to the partitions' own at their pin edges (105
+       markers).
+     - medium
+     - The views keep the cut shapes of their 1 um edge band as
+       obstructions.
+     - open
+   * - V7
+     - Flow scripts held repeated and misplaced code: tap delay insertion in
+       two stages, a duplicated closing block of the tree stages, a
+       hard-coded ``scan_mode`` case, arrivals parsed from report text, the
+       mirrored banks moved after the GDS merge, a repeated check for
+       unmatched constraints, and no clock-tree stage in CI.
+     - low
+     - Each is written once at the stage where it belongs, and CI runs the
+       bank through its clock tree.
+     - open
+   * - V8
+     - Bank mutant 100 survived: no bench group reads a lower bound of the
+       bank latency register.
+     - low
+     - A directed group reads the register against a lower bound.
+     - open
+   * - V9
+     - The top's hold-buffer area was 8.3% against 10%, and the bank's
+       routed setup slack +4.2 ps.
+     - low
+     - Watched on the resized layouts, with any change traced to its cause.
+     - open
