@@ -84,7 +84,7 @@ Port                Dir  Width  Description
 ``axi_awready``     in   1
 ``axi_awid``        out  4      {requester, 0}
 ``axi_awaddr``      out  40     32-byte aligned
-``axi_awlen``       out  8      0 to 3 (1 to 4 beats)
+``axi_awlen``       out  8      0 or 1 (1 or 2 beats)
 ``axi_awsize``      out  3      ``3'b101`` (32 bytes)
 ``axi_awburst``     out  2      ``2'b01`` (INCR)
 ``axi_awlock``      out  1      0
@@ -103,7 +103,7 @@ Port                Dir  Width  Description
 ``axi_arready``     in   1
 ``axi_arid``        out  4      {requester, buffer tag}
 ``axi_araddr``      out  40     32-byte aligned
-``axi_arlen``       out  8      0 to 3 (1 to 4 beats)
+``axi_arlen``       out  8      0 or 1 (1 or 2 beats)
 ``axi_arsize``      out  3      ``3'b101``
 ``axi_arburst``     out  2      ``2'b01``
 ``axi_arlock``      out  1      0
@@ -128,9 +128,9 @@ A quad is transferred at a rising edge at which ``ex_valid`` and ``ex_ready``
 are both 1. ``ex_ready`` comes from a flop and changes only at clock edges.
 The slice keeps no state for a quad that was not transferred, so ``ex_valid``
 may fall without a transfer. When nothing stalls, the slice takes one quad a
-clock without a gap. ``ex_ready`` is low while a per-target register write or
-a command is pending (section 7), when a partition queue has no credit, and
-during reset.
+clock without a gap. ``ex_ready`` is low while any register write is pending
+(section 7.2), when the export stage's two-entry buffer is full because a
+partition queue has no credit, and during reset.
 
 Coverage bits of samples at or above the target's sample count are ignored. A
 quad with ``ex_target`` of 8 to 15 is taken, dropped and counted (section 8).
@@ -145,7 +145,12 @@ only. The master then drops ``reg_req`` for at least one cycle before its next
 request. A read of an unmapped address returns 0. A write to an unmapped
 address or to a read-only register is acknowledged and ignored. The
 acknowledge of a per-target register write or a command waits for the
-conditions in section 7.
+conditions in section 7.2.
+
+If the clock in which ``reg_req`` rises is counted as clock 0, a read is
+acknowledged in clock 6, and no request earlier. In the acknowledge of a
+write, ``reg_rdata`` carries the value that the address read before the
+write, which is 0 for a write-only or unmapped address.
 
 2.3  AXI port
 -------------
@@ -156,21 +161,26 @@ names.
 =========  =======================  ==================================
 Requester  Unit                     IDs
 =========  =======================  ==================================
-0          compression partition    ``4'b0000``, ``4'b0001``
+0          compression partition    ``4'b0000``
 1 to 4     banks 0 to 3             {requester, tag}
 =========  =======================  ==================================
 
-Every address is 32-byte aligned and a burst never crosses a 128-byte
-boundary. The slice makes three kinds of transfer:
+Every address is 32-byte aligned, and a burst has one or two beats and
+never crosses a 64-byte boundary. The slice makes three kinds of transfer:
 
-* A color line, two beats with every strobe set, or four beats for the two
-  halves of an RGBA16F fragment.
-* An FMask plane of one tile, four beats (one per position) with every strobe
-  set.
-* A CMask word, one beat with the strobes of its 8 bytes only.
+* A color line, one burst of two beats with every strobe set. An RGBA16F
+  fragment of one position takes two lines, each in its own burst.
+* An FMask plane of one tile, four single-beat transfers (one per position)
+  at consecutive addresses, with every strobe set.
+* A CMask word, one beat with the strobes of its 8 bytes only. FAST_CLEAR
+  writes up to four words in one beat, with the strobes of the target's
+  words only.
 
-Every requester writes with tag 0, so its writes complete in order. Reads use
-the tag of the buffer reserved for their data. W beats follow the order of
+Every requester writes with tag 0, so its writes complete in order. A bank's
+reads use the tag of the fill buffer reserved for their data, and the
+compression partition reads with tag 0. A bank has at most two reads
+outstanding and the compression partition one. Each requester has at most
+two write bursts without their B response. W beats follow the order of
 their AW transfers and are never interleaved, and the order between an AW and
 its W beats is free. Read data of different IDs may interleave beat by beat,
 and R and B responses of different IDs may come in any order.
@@ -211,12 +221,19 @@ the AxADDR of the transaction that received the first error response (read or
 write) since ``axi_error`` was last clear. QUAD_COUNT counts quads accepted
 with a valid target.
 
+``busy`` covers the export stage, every accepted quad until its last write, a
+command or register write in progress, and every transfer that the AXI port
+holds or awaits. It does not cover a write-back that a bank has queued but
+not yet passed to the AXI port, so memory is complete only after FLUSH or
+INVALIDATE.
+
 LAT_EXPORT_MAX is the largest number of cycles from a quad's capture at E0 to
 a pixel's last macro write. LAT_BANK_MAX is the largest number of cycles from
 the capture of an operation in a bank's input flop to its macro write, over
 all banks. An operation that only pops its source color counts at the edge at
-which it would have been written. Latencies are measured modulo 256. For a
-quad that hits every cache with no contention they are at most 22 and 12.
+which it would have been written. LAT_EXPORT_MAX counts modulo 256, and the
+bank latency of an operation saturates at 255. For a quad that hits every
+cache with no contention they are at most 22 and 12.
 
 3.2  Target registers
 ---------------------
@@ -279,7 +296,7 @@ Code  Name            Effect
                       banks without write-back. The target's CMask lines
                       within the surface are kept, clean, with every tile
                       fast-cleared, and its FMask lines are kept, clean, as
-                      zero lines; lines outside the surface are discarded.
+                      zero lines. Lines outside the surface are discarded.
                       Zeros are written to the target's CMask words,
                       ceil(width x height / 16) of them, with strobes
                       limited to the target's words.
@@ -287,8 +304,14 @@ Code  Name            Effect
                       fast-cleared, the clear color packed to the format is
                       written to the fragment-0 lines of all four positions
                       (two lines each for RGBA16F), and its CMask becomes
-                      ``4'b0100``. The CMask words are written back.
+                      ``4'b0100``. Every CMask word that changed, or whose
+                      line was dirty, is written back, and its line stays
+                      in the CMask cache, clean.
 ====  ==============  =========================================================
+
+FAST_CLEAR clears the target's CMask in whole words, so the tiles that share
+the last word with the surface are cleared too. ELIMINATE handles only the
+tiles below width x height and leaves those tiles fast-cleared.
 
 After FLUSH or INVALIDATE, memory holds the image that the quads taken so far
 define. After FAST_CLEAR, every sample of the target reads as its clear color.
