@@ -482,58 +482,154 @@ Color compression scheme and Enhanced quality anti-aliasing (EQAA)).
 7.1  Quads
 ----------
 
-Quads take effect in the order in which they are accepted. Where two quads
-meet on one resource, the later one sees the result of the earlier one, as
-given below.
+Quads take effect in the order in which they are accepted. The outcome seen
+at the ports is that of the quads taken one at a time in that order, and
+only their latency depends on how closely they follow each other.
 
-================================  ==============================================
-Case                              Outcome
-================================  ==============================================
-two quads on one pixel, at any    The later quad blends with the earlier one's
-distance                          result. The compression partition forwards the
-                                  FMask update, and the bank holds the later
-                                  operation until the earlier write lands.
-two quads on one tile, back to    The later quad sees the earlier one's CMask
-back                              update. Only the first quad into a
-                                  fast-cleared tile claims its lines.
-two RGBA8 pixels in one 64-bit    Neither waits for the other. Each write is
-word                              masked to its own half.
-a read of a macro word in the     The read is delayed one clock. Only latency is
-clock in which it is written      affected.
-a fill and a write-back of one    The fill's read is issued only after the
-line                              write-back's B response, or the line is served
-                                  from the eviction buffer. Memory sees the
-                                  write first.
-a miss whose set is full of       The lookup waits until a line drains. A line
-lines held by queued operations   held by a queued or in-flight operation is
-                                  never evicted.
-================================  ==============================================
+7.2  Register writes and commands
+---------------------------------
 
-7.2  Registers and commands
----------------------------
+Every register write holds ``ex_ready`` low. ``ex_ready`` falls at the third
+rising edge at which ``reg_req`` is sampled at 1, so quads can still be
+accepted at the first three edges of a request, and they precede the write.
+It rises again at the third edge at which ``reg_req`` is sampled at 0 after
+the acknowledge. A read does not hold ``ex_ready``.
 
-A write to any target register is captured, and ``ex_ready`` is held low from
-that clock. Because ``reg_req`` lands on an input flop and ``ex_ready`` is
-itself a flop, quads can still be accepted in the first three clocks of a
-request; they precede the write. The slice waits until every accepted quad has had its last write
-and every partition is idle. If the write changes a base address, SIZE,
-FORMAT or a clear color, the target's lines in the color, FMask and CMask
-caches are then written back and invalidated, and their B responses are
-awaited. The register is updated, every partition's copy is updated, and the
-write is acknowledged. ``ex_ready`` may then rise. Every quad accepted before
-the write uses the old value, including its write-backs, and every quad
-accepted after the acknowledge uses the new value. A write that leaves the
-value unchanged is still acknowledged in this way.
+A write to a target register waits until the export stage is empty and every
+quad accepted before it, of every target, has had its last write. If the
+write changes a base address, SIZE, FORMAT or a clear color, the target's
+lines in the color, FMask and CMask caches are then written back and
+invalidated, and the B response of every write-back queued in the slice is
+awaited. The register and every partition's copy of it are then updated, and
+the write is acknowledged. A write that leaves its register unchanged, or
+that goes to BLEND, LOGIC_OP or a blend constant, writes nothing back. Every
+quad accepted before the write uses the old value, including its
+write-backs, and every quad accepted after the acknowledge uses the new
+value.
 
-A command write is captured, and ``ex_ready`` is held low from that clock
-until the command has completed. The command acts after every quad accepted
-before the write, and is acknowledged on completion.
+A command waits until the export stage is empty and then enters the quad
+stream behind every quad accepted before it. The compression partition
+completes its own part and passes the command to every bank as its last
+operation, and the command is acknowledged when all four banks have
+completed it with their write-backs acknowledged.
 
-Writes to STATUS_CLEAR and PERF_CLEAR take effect at their acknowledge. The
-order between them and quads still in flight is free, so a quad in flight
-may or may not be counted. An error response in the clock of a STATUS_CLEAR
-sets ``axi_error`` again. Register reads return the state at the clock of
-their acknowledge, and their order against quads in flight is free.
+A write to STATUS_CLEAR is acknowledged at once, and the clear takes effect
+in the clock after the acknowledge. A write to PERF_CLEAR is acknowledged
+once QUAD_COUNT and both latency maxima are 0. Any other global write is
+acknowledged at once.
+
+A read waits for nothing. It returns the value that the register held three
+clocks before the clock in which ``reg_ack`` is 1.
+
+7.3  Meetings
+-------------
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+===================================  =============================================
+Meeting                              Outcome
+===================================  =============================================
+two quads on one pixel               The later quad blends with the earlier one's
+                                     result, at any distance. The compression
+                                     partition forwards the FMask update, and a
+                                     quad that directly follows a quad on the
+                                     same quad position of one tile waits one
+                                     clock longer there. The bank holds the later
+                                     operation until the earlier write of the
+                                     pixel has landed.
+two quads on one tile                The later quad sees the earlier one's CMask
+                                     update, back to back included. Only the
+                                     first quad into a fast-cleared tile claims
+                                     its lines.
+two RGBA8 pixels in one 64-bit word  Neither waits for the other, because each
+                                     write is masked to its own half.
+a macro read and write of one word   A color macro read of the word written in
+                                     the same clock waits one clock. The
+                                     compression partition takes a CMask or
+                                     FMask word written in the clock of its read
+                                     from its update register instead. Only
+                                     latency is affected.
+a miss into a set of held lines      The lookup waits until a line of the set
+                                     drains. A line held by a queued or
+                                     in-flight operation is never evicted.
+a fill and a write-back of one line  A bank reads a line only after the B
+                                     response of every queued write-back of that
+                                     line. The compression partition reads only
+                                     after every write it has issued has had its
+                                     B response. Memory sees the write first.
+two fills of one line                A bank allocates the line at the first
+                                     miss, so a second operation on the line
+                                     waits for that fill and issues no read.
+targets that overlap in memory       Where the color, FMask or CMask bytes of two
+                                     targets overlap, the order of their
+                                     accesses is free and the memory image is
+                                     outside this specification.
+register write and quads in flight   The write waits for every accepted quad of
+                                     every target (section 7.2). Quads accepted
+                                     at the first three edges of the request use
+                                     the old value, and quads accepted after the
+                                     acknowledge use the new one.
+a command and quads in flight        The command acts after every quad accepted
+                                     before it, those of the first three edges
+                                     of the request included. No quad is
+                                     accepted until its acknowledge.
+FAST_CLEAR and a draw                A quad of the target accepted before the
+                                     command is cleared with its tile if the
+                                     tile lies within the surface. Outside it,
+                                     the quad's cached lines are discarded. A
+                                     quad accepted after the acknowledge draws
+                                     into the cleared surface, and the first
+                                     quad into each tile claims its lines.
+ELIMINATE and an eviction            They never meet on one line. A tile can
+                                     still be fast-cleared only if no quad has
+                                     touched it since the target's last
+                                     FAST_CLEAR or rebinding, both of which
+                                     remove the target's color lines from the
+                                     banks and await their write-backs. The
+                                     order between ELIMINATE's writes and the
+                                     write-backs of other lines is free.
+FLUSH or INVALIDATE and an eviction  Every write-back queued before the command
+                                     has its B response before the command's
+                                     acknowledge.
+a register read and a write of it    The port takes one request at a time, so a
+                                     read never meets a port write. STATUS, the
+                                     counters, ERR_ADDR and the latency maxima
+                                     are read as they stood three clocks before
+                                     ``reg_ack``, and a later update appears in
+                                     the next read. Their order against quads
+                                     and responses in flight is free.
+STATUS_CLEAR and an AXI error        An error response transferred at the edge
+                                     before ``reg_ack`` rises, or later, sets
+                                     ``axi_error`` again and loads ERR_ADDR. An
+                                     earlier one is cleared.
+STATUS_CLEAR and a bad target        A quad accepted before the write is
+                                     cleared, since ``ex_ready`` is low while
+                                     the write is pending. A later one sets
+                                     ``bad_target`` again.
+PERF_CLEAR and quads in flight       QUAD_COUNT reads 0 after the acknowledge
+                                     until a quad accepted later is counted. An
+                                     operation that completes after the clear
+                                     may or may not raise a latency maximum
+                                     again, and that order is free.
+a register request and reset         A request is not taken while the register
+                                     block is in reset. It is held until
+                                     ``reg_ack`` takes it after release.
+two AXI writes to one line           Every write of one requester carries one
+                                     ID, so the writes complete in issue order
+                                     and memory holds the later data. Two
+                                     requesters write one line only where
+                                     targets overlap in memory.
+a read error and a write error       In one clock, both set ``axi_error``. If
+                                     the bit was clear, ERR_ADDR takes the
+                                     read's address.
+responses of different IDs           R and B responses may come in any order,
+                                     and read data of different IDs may
+                                     interleave beat by beat.
+an AW and the W beats of one burst   Their order is free. W bursts follow the
+                                     order of their AW transfers and never
+                                     interleave.
+===================================  =============================================
 
 
 8  Errors
