@@ -44,9 +44,12 @@ k serves quad position k (pixel k of every 2x2 quad) and takes k from its strap
 input ``position``.
 
 The sizing parameter ``LINES`` is the number of color-cache lines in a bank
-(``CB_LINES`` in the package). It is set to 64. After trial synthesis it may
-be moved in steps of 16 between 32 and 96, to whichever value brings a bank
-nearest 25,000 cells. A bank has ``LINES/16`` data macros, so 2 to 6.
+(``CB_LINES`` in the package). After trial synthesis it may be moved in
+steps of 16 between 32 and 96, to whichever value brings a bank nearest
+25,000 cells. A bank has ``LINES/16`` data macros, so 2 to 6. Trial
+synthesis put every setting above 25,000 cells, so ``LINES`` is 32: a bank
+has two data macros in one mirrored pair, and the slice has 13 macros in
+place of the 21 of the first estimate (section 3.8).
 
 Ports, registers, commands and the arithmetic are specified in the
 *Sassolungo-CB interface specification*. The review findings and the runs
@@ -158,10 +161,11 @@ Two quads can meet on one tile, one pixel, one cache line or one memory word.
 The outcome seen at the ports is that of the quads taken one at a time in
 acceptance order. It is reached as follows:
 
-* The compression partition forwards CMask updates by word and FMask updates
-  by pixel from its update stage to every younger quad in its read and
-  allocation stages, so back-to-back quads on one tile or pixel never stall
-  there.
+* The compression partition forwards CMask updates by word from its update
+  stage to every younger quad in its read and allocation stages, so
+  back-to-back quads on one tile do not stall there. A quad whose FMask line
+  and pixel position match those of the quad in the allocation stage waits
+  one clock, so that it reads the pointers that quad writes.
 * The bank scoreboard tracks pixels (the 32-bit half of a word for RGBA8, the
   whole word for RGBA16F). An operation on a pixel whose earlier write has not
   landed waits in the scoreboard until it lands. Two RGBA8 pixels that share a
@@ -173,9 +177,11 @@ acceptance order. It is reached as follows:
 * Every line carries a count of queued and in-flight operations that hold it.
   A line with a nonzero count is never chosen as victim. If every way of a set
   is held, lookup stalls until one drains.
-* A read of a color or CMask macro word in the clock in which the same word is
+* A read of a color macro word in the clock in which the same word is
   written is delayed by one clock, because the two-port macros leave such a
-  read undefined. The comparison uses the full word address.
+  read undefined. The comparison uses the full word address. In the CMask
+  and FMask macros such a read is replaced by the update register's copy
+  of the word.
 
 
 3  Floorplan
@@ -587,7 +593,7 @@ top's M8; that change to both partitions' grids is open.
 9  Memories
 ===========
 
-The 21 macros are the kit's two-port register files. Each sits behind a
+The 13 macros are the kit's two-port register files. Each sits behind a
 wrapper module (``cb_rf128x64``, ``cb_rf64x64``) with the project's own
 simulation model, because the kit's model has other ports. The macros are
 listed below.
@@ -599,7 +605,7 @@ cb_comp    ``fakeregfile_64x64``   1                CMask cache data
 cb_comp    ``fakeregfile_128x64``  4                FMask cache data, one per quad
                                                     position
 cb_bank    ``fakeregfile_128x64``  LINES/16 a bank  color cache data, one way each
-                                   (4 at 64 lines)
+                                   (2 at 32 lines)
 =========  ======================  ===============  ===============================
 
 Reads are registered and writes are masked by bit. A read of the word written
@@ -768,9 +774,9 @@ target's clear color packed to its format, and a write-back substitutes that
 color for it, which fills in the untouched parts of a fast-cleared tile as the
 reference document describes (section Color block).
 
-A requester never reads a line whose write-back has not had its B response. It
-serves the line from its eviction buffer or waits. It issues a read only with
-buffer space reserved for every beat, so read data is never stalled.
+A requester never reads a line whose write-back has not had its B response:
+it waits for that response. It issues a read only with buffer space reserved
+for every beat, so read data is never stalled.
 
 13.2  Commands
 --------------
