@@ -16,7 +16,7 @@ END = 0
 QUAD = 1
 REG_WRITE = 2
 REG_READ = 3
-REG_READ_MAX = 4
+REG_READ_RANGE = 4
 IDLE = 5
 WAIT_IDLE = 6
 RESET = 7
@@ -76,18 +76,31 @@ def field_to_colors(field):
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
-def write_records(path, records):
+def write_header(out, header):
+    for line in header:
+        out.write(f"// {line}\n")
+
+
+def data_lines(path):
+    """Words of a record or image file, without its comment lines."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.lstrip().startswith("//")]
+
+
+def write_records(path, records, header=()):
     with open(path, "w") as out:
+        write_header(out, header)
         for word in records:
             out.write(f"{word:0{RECORD_DIGITS}x}\n")
 
 
 def read_records(path):
-    return [int(line, 16) for line in pathlib.Path(path).read_text().split()]
+    return [int(line, 16) for line in data_lines(path)]
 
 
-def write_memory(path, beats):
+def write_memory(path, beats, header=()):
     with open(path, "w") as out:
+        write_header(out, header)
         for address in sorted(beats):
             data = int.from_bytes(bytes(beats[address]), "little")
             out.write(f"{(address << 256) | data:0{MEMORY_DIGITS}x}\n")
@@ -96,7 +109,7 @@ def write_memory(path, beats):
 
 def read_memory(path):
     beats = {}
-    for line in pathlib.Path(path).read_text().split():
+    for line in data_lines(path):
         word = int(line, 16)
         if word == MEMORY_END:
             break

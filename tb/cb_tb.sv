@@ -10,17 +10,17 @@ module cb_tb;
   // --------------------------------------------------------------------------
   // Record kinds and limits
   // --------------------------------------------------------------------------
-  localparam logic [7:0] KIND_END           = 8'd0;
-  localparam logic [7:0] KIND_QUAD          = 8'd1;
-  localparam logic [7:0] KIND_REG_WRITE     = 8'd2;
-  localparam logic [7:0] KIND_REG_READ      = 8'd3;
-  localparam logic [7:0] KIND_REG_READ_MAX  = 8'd4;
-  localparam logic [7:0] KIND_IDLE          = 8'd5;
-  localparam logic [7:0] KIND_WAIT_IDLE     = 8'd6;
-  localparam logic [7:0] KIND_RESET         = 8'd7;
-  localparam logic [7:0] KIND_MEASURE_START = 8'd8;
-  localparam logic [7:0] KIND_MEASURE_END   = 8'd9;
-  localparam logic [7:0] KIND_MEM_MODE      = 8'd10;
+  localparam logic [7:0] KIND_END            = 8'd0;
+  localparam logic [7:0] KIND_QUAD           = 8'd1;
+  localparam logic [7:0] KIND_REG_WRITE      = 8'd2;
+  localparam logic [7:0] KIND_REG_READ       = 8'd3;
+  localparam logic [7:0] KIND_REG_READ_RANGE = 8'd4;
+  localparam logic [7:0] KIND_IDLE           = 8'd5;
+  localparam logic [7:0] KIND_WAIT_IDLE      = 8'd6;
+  localparam logic [7:0] KIND_RESET          = 8'd7;
+  localparam logic [7:0] KIND_MEASURE_START  = 8'd8;
+  localparam logic [7:0] KIND_MEASURE_END    = 8'd9;
+  localparam logic [7:0] KIND_MEM_MODE       = 8'd10;
 
   // A REG_WRITE with flags[1] set offers the QUAD records that follow it on
   // the export port while the write is pending. The write must be acknowledged
@@ -607,11 +607,19 @@ module cb_tb;
         register_read_check(index);
       end
 
-      KIND_REG_READ_MAX: begin
+      // Upper limit in reg_data, lower limit in count
+      KIND_REG_READ_RANGE: begin
         register_access(1'b0, address, 32'd0, value);
-        $display("register %h reads %0d, limit %0d", address, value, data);
+        if (count == 0) begin
+          $display("register %h reads %0d, limit %0d", address, value, data);
+        end else begin
+          $display("register %h reads %0d, limits %0d to %0d", address, value, count, data);
+        end
         if (value > data) begin
           fail($sformatf("register %h reads %0d, above the limit %0d", address, value, data));
+        end
+        if (value < count) begin
+          fail($sformatf("register %h reads %0d, below the limit %0d", address, value, count));
         end
       end
 
