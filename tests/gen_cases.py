@@ -1466,6 +1466,27 @@ def case_latency():
                   unit_colors(generator))
         ways[step] = crowded[WAYS + step]
         case.wait_idle()
+
+    # Lower bound of the latency maxima after a slow fill
+    # Tile 1 of target 2 has never been read, so its quad misses in every
+    # bank, and no bank can write it before the memory has answered the
+    # fill, at least slow_read cycles after the read request. Both maxima
+    # must reach that figure and keep it through the fast hits that follow.
+    slow_read = 60
+    color, fmask, cmask = surface_bases(2)
+    case.configure(2, color, fmask, cmask, 2, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    placed_tile(case, 2, 1, [0, 0])
+    case.mem_mode(0, latency=slow_read)
+    case.write(cb.REG_PERF_CLEAR, 1)
+    case.quad(2, *tile_quad(2, 1, 0), full_coverage(2), unit_colors(generator))
+    case.wait_idle()
+    case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
+    case.mem_mode(0, latency=4)
+    for quad in range(1, 4):
+        case.quad(2, *tile_quad(2, 1, quad), full_coverage(2), unit_colors(generator))
+    case.wait_idle()
+    case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
+    case.read_range(cb.REG_LAT_EXPORT_MAX, 255, slow_read)
     case.finish()
     return case
 
