@@ -1472,7 +1472,9 @@ def case_latency():
     # bank, and no bank can write it before the memory has answered the
     # fill, at least slow_read cycles after the read request. Both maxima
     # must reach that figure and keep it through the fast hits that follow.
-    slow_read = 60
+    # The figures are counted modulo 256, so slow_read is kept low enough
+    # that the quad's fills together stay well below 256 cycles.
+    slow_read = 40
     color, fmask, cmask = surface_bases(2)
     case.configure(2, color, fmask, cmask, 2, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
     placed_tile(case, 2, 1, [0, 0])
