@@ -247,3 +247,59 @@ Four survivors change no output that the testbench can check:
 
 On the build of the check the bench grew from 364,428 to 366,266 clocks.
 The bank's whole mutant check has not yet been run on these groups.
+
+9  Bench at two ways and mutant 100
+===================================
+
+With ``LINES`` at 32 a bank has two ways a set, and the bench's groups that
+fill, hold or evict every way of a set had been written for four. Two runs
+failed on the RTL of commit 6635001:
+
+.. code-block:: text
+
+   fail run/test=evict: FAIL at cycle 60823, record 387: register 008 reads
+   00000004, expected 00000000 under mask 00000004
+   fail run/test=latency: FAIL at cycle 7393, record 347: register 028 reads
+   149, above the limit 12
+
+Neither is an RTL fault. Four tiles of one set no longer fit, so the
+resident-set draws of the evict run missed and read their error beats, and
+the refilled sets 5 and 11 of the latency run missed in the same way. The
+case generator now reads ``CB_LINES`` and ``OP_DEPTH`` from the package and
+takes every count of ways from them, and it picks the tiles of a set from
+the set index of *Sassolungo-CB specification* (section Caches). The
+resident-set, refilled-set, held-way and miss-behind-hits groups were seen
+to fail on hand-made changes of the kind they target, each applied to a
+copy of the repository in the build folder, as the table below gives. The
+dropped dirty line, the split under pressure and the lines cycled through a
+set were not tried on a changed RTL.
+
+=====================================  ==========================================
+Change in ``cb_bank_ctrl.sv``          First failures
+=====================================  ==========================================
+no line is ever marked taken by a      latency: memory mismatch at 0x0008001100
+commit (the refusal of mutant 90)      (set 14), evict: at 0x0104000000 (target 3)
+way 1 of sets 5 and 13 is never a      latency record 335: register 028 reads 63,
+victim                                 evict record 338: STATUS reads 0x4
+=====================================  ==========================================
+
+Mutant 100 inverts the update condition of the bank latency maximum
+(``rtl/cb_bank.sv``, line 498), so the maximum follows the latency of every
+clock that does not raise it and reads about 9 after any idle stretch. The
+latency run now ends with a quad on a tile that was never read, with the
+memory's read latency at 40 cycles. It misses in every bank, so no bank can
+write it sooner, and LAT_BANK_MAX must read at least 40 after it and again
+after three hits on the same lines. LAT_EXPORT_MAX is held to the same lower
+limit. The bench was run with the inverted condition in a copy of the
+repository, and the latency run failed while the nine others passed:
+
+.. code-block:: text
+
+   register 028 reads 9, limits 40 to 255
+   FAIL at cycle 9325, record 372: register 028 reads 9, below the limit 40
+   register 028 reads 9, limits 40 to 255
+   FAIL at cycle 9359, record 378: register 028 reads 9, below the limit 40
+
+On the unchanged RTL the same reads give 78, 78 and 143, and all ten runs
+pass in 340,473 clocks. The bank's mutant check has not been run on this
+bench, and its draw at ``LINES`` = 32 will differ from that of run S5.
