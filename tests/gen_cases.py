@@ -818,8 +818,8 @@ def case_evict():
                           wide_colors(generator))
 
     # One line more than the ways cycled through each set: every quad
-    # re-touches a line evicted a quad earlier, while its write-back can still
-    # be unanswered
+    # re-touches a line evicted a few quads earlier, while its write-back can
+    # still be unanswered
     for _ in range(6):
         for k in range(WAYS + 1):
             case.quad(0, 4 * k, 4 * k, full_coverage(4), unit_colors(generator))
