@@ -2,6 +2,7 @@
   "top": "cb_bank",
   "files": [
     "rtl/cb_pkg.sv",
+    "rtl/cb_clock_gate.sv",
     "rtl/cb_target_cfg.sv",
     "rtl/cb_rf128x64.sv",
     "rtl/cb_fp16_mul.sv",

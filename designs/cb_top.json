@@ -2,6 +2,7 @@
   "top": "cb_top",
   "files": [
     "rtl/cb_pkg.sv",
+    "rtl/cb_clock_gate.sv",
     "rtl/cb_target_cfg.sv",
     "rtl/cb_rf128x64.sv",
     "rtl/cb_rf64x64.sv",

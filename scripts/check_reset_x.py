@@ -16,7 +16,7 @@ import shlex
 import subprocess
 import sys
 
-from gate_models import cell_models, macro_models
+from gate_models import cell_models, macro_models, rtl_cell_models
 
 BENCH = "tests/reset_x/cb_reset_x_tb.sv"
 BENCH_TOP = "cb_reset_x_tb"
@@ -51,7 +51,8 @@ def main():
         kind = "netlist " + " ".join(args.netlist)
     else:
         files, includes = rtl_files(args.rtl)
-        files += [os.path.join(args.rtl, os.path.relpath(path, "rtl")) for path in macro_models()]
+        files += [os.path.join(args.rtl, os.path.relpath(path, "rtl"))
+                  for path in macro_models() + rtl_cell_models()]
         kind = f"RTL in {args.rtl}"
     files.append(BENCH)
 

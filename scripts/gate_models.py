@@ -39,3 +39,9 @@ def cell_models(target):
 
 def macro_models():
     return ["rtl/models/fakeregfile_128x64.v", "rtl/models/fakeregfile_64x64.v"]
+
+
+def rtl_cell_models():
+    """Own models of the kit cells that the RTL instantiates. A netlist run
+    takes the kit's models instead, so these must not join cell_models()."""
+    return ["rtl/models/ICGx1_ASAP7_75t_L.v"]
