@@ -141,7 +141,7 @@ module cb_bank
   // Error responses are recorded by the top, so the bank only drops them
   logic unused_inputs;
 
-  assign unused_inputs = ^{mem_rd_error_q, mem_wr_error_q, scan_en, scan_mode, scan_in};
+  assign unused_inputs = ^{mem_rd_error_q, mem_wr_error_q, scan_mode, scan_in};
   assign scan_out      = 4'b0000;
 
   // --------------------------------------------------------------------------
@@ -150,8 +150,9 @@ module cb_bank
   target_cfg_t cfg [CB_TARGETS];
 
   cb_target_cfg u_cfg (
-    .clk        (clk),
-    .rst_n      (reset_n),
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
     .cfg_valid  (cfg_valid_q),
     .cfg_target (cfg_target_q),
     .cfg_offset (cfg_offset_q),

@@ -102,7 +102,7 @@ module cb_comp
   // The memory tag, read last, error responses and scan inputs are unused
   // here. The top records errors, and the chains are stitched after synthesis.
   logic unused_inputs;
-  assign unused_inputs = ^{mem_rd_tag, mem_rd_last, mem_rd_error, mem_wr_error, scan_en, scan_mode, scan_in};
+  assign unused_inputs = ^{mem_rd_tag, mem_rd_last, mem_rd_error, mem_wr_error, scan_mode, scan_in};
   assign scan_out      = '0;
 
   // --------------------------------------------------------------------------
@@ -111,8 +111,9 @@ module cb_comp
   target_cfg_t cfg [CB_TARGETS];
 
   cb_target_cfg u_cfg (
-    .clk        (clk),
-    .rst_n      (reset_n),
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
     .cfg_valid  (cfg_valid_q),
     .cfg_target (cfg_target_q),
     .cfg_offset (cfg_offset_q),

@@ -8,6 +8,7 @@ module cb_regs
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // Register port
   input  logic                    reg_req,
@@ -253,8 +254,9 @@ module cb_regs
   logic        update;
 
   cb_target_cfg u_target_regs (
-    .clk        (clk),
-    .rst_n      (rst_n),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
     .cfg_valid  (update),
     .cfg_target (op_target),
     .cfg_offset (op_word),

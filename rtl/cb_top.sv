@@ -211,6 +211,7 @@ module cb_top
   cb_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_register_unit_n),
+    .test_enable   (scan_en),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr[11:2]),
