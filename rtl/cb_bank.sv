@@ -173,10 +173,25 @@ module cb_bank
 
   assign source_ready = (source_head != source_tail);
 
-  always_ff @(posedge clk) begin
-    if (src_valid_q) begin
-      source_entry[source_tail[SRC_W-1:0]] <= src_color_q;
+  for (genvar e = 0; e < SRC_DEPTH; e++) begin : g_source
+    logic        entry_clk;
+    logic [63:0] color;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (src_valid_q && source_tail[SRC_W-1:0] == SRC_W'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      color <= src_color_q;
     end
+
+    assign source_entry[e] = color;
+  end
+
+  always_ff @(posedge clk) begin
     source_tail <= source_tail + (SRC_W+1)'(src_valid_q);
     source_head <= source_head + (SRC_W+1)'(source_pop);
     if (!reset_n) begin
@@ -251,6 +266,7 @@ module cb_bank
   ) u_ctrl (
     .clk             (clk),
     .rst_n           (reset_n),
+    .test_enable     (scan_en),
     .cfg             (cfg),
     .op_valid        (op_valid_q),
     .op              (op_q),
@@ -400,6 +416,7 @@ module cb_bank
   ) u_mem (
     .clk             (clk),
     .rst_n           (reset_n),
+    .test_enable     (scan_en),
     .cfg             (cfg),
     .position        (position_q),
     .miss_valid      (miss_valid),

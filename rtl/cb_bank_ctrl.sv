@@ -13,6 +13,7 @@ module cb_bank_ctrl
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  target_cfg_t        cfg [CB_TARGETS],
 
   // Operations after the port flops
@@ -773,14 +774,32 @@ module cb_bank_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_valid) begin
-      entry[write_ptr[PTR_W-2:0]] <= arrival;
-    end
-    if (commit) begin
-      entry[lookup_ptr[PTR_W-2:0]] <= looked_up;
+  // Queue entries
+  // An arrival and a commit can meet in one entry, and the commit wins.
+  for (genvar e = 0; e < OP_DEPTH; e++) begin : g_entry
+    logic   arrive_here;
+    logic   commit_here;
+    logic   entry_clk;
+    entry_t stored;
+
+    assign arrive_here = op_valid && write_ptr[PTR_W-2:0] == (PTR_W-1)'(e);
+    assign commit_here = commit && lookup_ptr[PTR_W-2:0] == (PTR_W-1)'(e);
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive_here || commit_here),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= commit_here ? looked_up : arrival;
     end
 
+    assign entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
     lookup_entry      <= step_lookup ? step_entry : stay_entry;
     lookup_key        <= step_lookup ? {step_entry.op.target, step_entry.op.tile}
                                      : {stay_entry.op.target, stay_entry.op.tile};
@@ -902,12 +921,75 @@ module cb_bank_ctrl
     end
   end
 
+  // Tags and written masks
+  // The two slots of a lookup never fall in one set, so at most one of them
+  // allocates a given line.
+  logic [LINES-1:0] tag_load;
+  logic [26:0]      tag_next [LINES];
+  logic [LINES-1:0] written_load;
+  logic [15:0]      written_next [LINES];
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      automatic logic [3:0]       set = 4'(l / WAYS);
+      automatic logic [WAY_W-1:0] way = WAY_W'(l % WAYS);
+
+      tag_load[l]     = 1'b0;
+      tag_next[l]     = key_slot[0];
+      written_next[l] = line_written[l];
+      written_load[l] = mark_way_hot[way] && mark_set_hot[set];
+      if (written_load[l]) begin
+        written_next[l] = line_written[l] | mark_bits;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (commit && set_hot[s][set] && alloc[s] && victim_hot[s][way]) begin
+          tag_load[l]     = 1'b1;
+          tag_next[l]     = key_slot[s];
+          written_load[l] = 1'b1;
+          written_next[l] = plan.claim_slot[s] ? 16'h0000 : 16'hFFFF;
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LINES; l++) begin : g_line
+    logic        tag_clk;
+    logic        written_clk;
+    logic [26:0] tag;
+    logic [15:0] written;
+
+    cb_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load[l]),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    cb_clock_gate u_written_gate (
+      .clk         (clk),
+      .enable      (written_load[l]),
+      .test_enable (test_enable),
+      .gated_clk   (written_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= tag_next[l];
+    end
+
+    always_ff @(posedge written_clk) begin
+      written <= written_next[l];
+    end
+
+    assign line_tag[l]     = tag;
+    assign line_written[l] = written;
+  end
+
+  // Validity, dirt, holds and busy lines
   always_ff @(posedge clk) begin
     for (int l = 0; l < LINES; l++) begin
       automatic logic [3:0]       set     = 4'(l / WAYS);
       automatic logic [WAY_W-1:0] way     = WAY_W'(l % WAYS);
       automatic logic [4:0]       count   = line_count[l];
-      automatic logic [15:0]      written = line_written[l];
       automatic logic [1:0]       held    = 2'd0;
 
       // The holds of a lookup reach the count a clock late, from flops,
@@ -922,7 +1004,6 @@ module cb_bank_ctrl
 
       if (mark_way_hot[way] && mark_set_hot[set]) begin
         line_dirty[l] <= 1'b1;
-        written       = written | mark_bits;
       end
 
       for (int s = 0; s < 2; s++) begin
@@ -932,16 +1013,12 @@ module cb_bank_ctrl
           end
           if (alloc[s] && victim_hot[s][way]) begin
             line_valid[l] <= 1'b1;
-            line_tag[l]   <= key_slot[s];
             line_dirty[l] <= plan.claim_slot[s];
-            written       = plan.claim_slot[s] ? 16'h0000 : 16'hFFFF;
             line_fill[l]  <= !plan.claim_slot[s];
             line_evict[l] <= victim_dirty[s];
           end
         end
       end
-      line_written[l] <= written;
-
       line_count[l] <= count;
       line_hold[l]  <= held;
 

@@ -12,6 +12,7 @@ module cb_bank_mem
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  target_cfg_t        cfg [CB_TARGETS],
   input  logic [1:0]         position,
 
@@ -308,15 +309,107 @@ module cb_bank_mem
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
+  // Write-back queue entries
+  // The second push of a clock goes to the entry after the first.
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    logic             first;
+    logic             second;
+    logic             entry_clk;
+    logic [26:0]      key;
+    logic [3:0]       set;
+    logic [WAY_W-1:0] way;
+    logic [15:0]      written;
+
+    assign first  = push_valid[0] && push_ptr[1:0] == 2'(q);
+    assign second = push_valid[1] && 2'(push_ptr + 3'd1) == 2'(q);
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first || second),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      key     <= second ? push_key[1] : push_key[0];
+      set     <= second ? push_set[1] : push_set[0];
+      way     <= second ? push_way[1] : push_way[0];
+      written <= second ? push_written[1] : push_written[0];
+    end
+
+    assign queue_key[q]     = key;
+    assign queue_set[q]     = set;
+    assign queue_way[q]     = way;
+    assign queue_written[q] = written;
+  end
+
+  // Eviction buffer
+  for (genvar b = 0; b < 8; b++) begin : g_evict_word
+    logic        word_clk;
+    logic [63:0] data;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture && capture_word == 3'(b)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= clean_word;
+    end
+
+    assign evict_buffer[b] = data;
+  end
+
+  // Fill buffers and their lines
+  for (genvar m = 0; m < 2; m++) begin : g_fill
+    logic             line_clk;
+    logic [26:0]      key;
+    logic [3:0]       set;
+    logic [WAY_W-1:0] way;
+
+    cb_clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (miss_valid[m]),
+      .test_enable (test_enable),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      key <= miss_key[m];
+      set <= miss_set[m];
+      way <= miss_way[m];
+    end
+
+    assign fill_key[m] = key;
+    assign fill_set[m] = set;
+    assign fill_way[m] = way;
+
+    for (genvar b = 0; b < 2; b++) begin : g_beat
+      logic         beat_clk;
+      logic [255:0] data;
+
+      cb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (fill_state[m] == FILL_DATA && mem_rd_valid && mem_rd_tag == 1'(m)
+                      && fill_beat[m] == 1'(b)),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        data <= mem_rd_data;
+      end
+
+      assign fill_buffer[m][b] = data;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    // Write-back queue entries
     for (int p = 0; p < 2; p++) begin
       if (push_valid[p]) begin
-        queue_key[2'(push_ptr + 3'(p))]     <= push_key[p];
-        queue_set[2'(push_ptr + 3'(p))]     <= push_set[p];
-        queue_way[2'(push_ptr + 3'(p))]     <= push_way[p];
-        queue_written[2'(push_ptr + 3'(p))] <= push_written[p];
-        queue_out[2'(push_ptr + 3'(p))]     <= 1'b0;
+        queue_out[2'(push_ptr + 3'(p))] <= 1'b0;
       end
     end
     if (evict_done) begin
@@ -326,9 +419,6 @@ module cb_bank_mem
     // Eviction engine
     capture      <= evict_read_en;
     capture_word <= read_count[2:0];
-    if (capture) begin
-      evict_buffer[capture_word] <= clean_word;
-    end
     case (evict_state)
       EV_IDLE: begin
         read_count <= 4'd0;
@@ -371,7 +461,6 @@ module cb_bank_mem
         end
         FILL_DATA: begin
           if (mem_rd_valid && mem_rd_tag == 1'(m)) begin
-            fill_buffer[m][fill_beat[m]] <= mem_rd_data;
             fill_beat[m]                 <= 1'b1;
             if (mem_rd_last) begin
               fill_state[m] <= FILL_WRITE;
@@ -400,9 +489,6 @@ module cb_bank_mem
     for (int m = 0; m < 2; m++) begin
       if (miss_valid[m]) begin
         fill_state[m] <= FILL_REQUEST;
-        fill_key[m]   <= miss_key[m];
-        fill_set[m]   <= miss_set[m];
-        fill_way[m]   <= miss_way[m];
       end
     end
 
