@@ -167,8 +167,9 @@ module cb_comp
   assign flush      = miss_done || token_send;
 
   cb_comp_queue u_queue (
-    .clk        (clk),
-    .rst_n      (reset_n),
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
     .in_valid   (qd_valid_q),
     .in_desc    (qd_q),
     .head_valid (head_valid),
@@ -214,6 +215,7 @@ module cb_comp
   cb_comp_cache u_cache (
     .clk             (clk),
     .rst_n           (reset_n),
+    .test_enable     (scan_en),
     .cfg             (cfg),
     .lookup_target   (head.target),
     .lookup_tile_x   (head.tile_x),

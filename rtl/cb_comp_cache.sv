@@ -8,6 +8,7 @@ module cb_comp_cache
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  target_cfg_t       cfg [CB_TARGETS],
 
   // FMask tag lookup
@@ -438,6 +439,57 @@ module cb_comp_cache
   assign mem_req_valid = send;
 
   // --------------------------------------------------------------------------
+  // Line tags
+  // --------------------------------------------------------------------------
+  for (genvar l = 0; l < 64; l++) begin : g_cmask_line
+    logic        tag_clk;
+    logic [2:0]  target;
+    logic [19:6] word;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst_n && state == S_CM_FILL_DATA && mem_rd_valid && cur_cline == 6'(l)),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      target <= cur_target;
+      word   <= cur_word[19:6];
+    end
+
+    assign cm_target[l] = target;
+    assign cm_word[l]   = word;
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_fmask_line
+    logic        tag_clk;
+    logic [2:0]  target;
+    logic [11:0] tile_x;
+    logic [11:0] tile_y;
+    logic [23:0] tile;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst_n && state == S_FM_FILL && cur_fline == 3'(l)),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      target <= cur_target;
+      tile_x <= cur_tile_x;
+      tile_y <= cur_tile_y;
+      tile   <= cur_tile;
+    end
+
+    assign fl_target[l] = target;
+    assign fl_tile_x[l] = tile_x;
+    assign fl_tile_y[l] = tile_y;
+    assign fl_tile[l]   = tile;
+  end
+
+  // --------------------------------------------------------------------------
   // Engine
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -563,8 +615,6 @@ module cb_comp_cache
           if (mem_rd_valid) begin
             cm_valid[cur_cline]  <= 1'b1;
             cm_dirty[cur_cline]  <= 1'b0;
-            cm_target[cur_cline] <= cur_target;
-            cm_word[cur_cline]   <= cur_word[19:6];
             state                <= fill_return;
           end
         end
@@ -632,10 +682,6 @@ module cb_comp_cache
         S_FM_FILL: begin
           fl_valid[cur_fline]  <= 1'b1;
           fl_dirty[cur_fline]  <= 1'b0;
-          fl_target[cur_fline] <= cur_target;
-          fl_tile_x[cur_fline] <= cur_tile_x;
-          fl_tile_y[cur_fline] <= cur_tile_y;
-          fl_tile[cur_fline]   <= cur_tile;
           plane                <= '0;
           step                 <= '0;
           beat                 <= '0;

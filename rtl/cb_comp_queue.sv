@@ -8,6 +8,7 @@ module cb_comp_queue
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   input  logic       in_valid,
   input  quad_desc_t in_desc,
@@ -38,10 +39,22 @@ module cb_comp_queue
   assign commit_next = commit_ptr + PTR_W'(commit);
 
   // Entry store
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_ptr[PTR_W-2:0]] <= in_desc;
+  for (genvar e = 0; e < QD_DEPTH; e++) begin : g_entry
+    logic       entry_clk;
+    quad_desc_t stored;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_ptr[PTR_W-2:0] == (PTR_W-1)'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= in_desc;
     end
+
+    assign entry[e] = stored;
   end
 
   // Pointers
