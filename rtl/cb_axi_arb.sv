@@ -8,6 +8,7 @@ module cb_axi_arb
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   // Requesters: 0 compression partition, 1 to 4 banks
   input  logic [4:0]                    req_valid,
@@ -87,10 +88,23 @@ module cb_axi_arb
 
   assign held_next = (held & ~grant) | req_valid;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < REQUESTERS; k++) begin
-      entry_bits[k] <= (entry_bits[k] & ~spread(open[k]))
-                       | (req[k*MSG_W +: MSG_W] & spread(open[k]));
+  for (genvar k = 0; k < REQUESTERS; k++) begin : g_entry
+    for (genvar i = 0; i < SLICES; i++) begin : g_slice
+      logic               slice_clk;
+      logic [SLICE_W-1:0] bits;
+
+      cb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (open[k][i]),
+        .test_enable (test_enable),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        bits <= req[k*MSG_W + i*SLICE_W +: SLICE_W];
+      end
+
+      assign entry_bits[k][i*SLICE_W +: SLICE_W] = bits;
     end
   end
 
@@ -375,14 +389,41 @@ module cb_axi_arb
   assign r_done = r_valid_in && r_last_in;
   assign b_done = b_match;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < REQUESTERS; k++) begin
-      if (issue_ar_q && grant_q[k]) begin
-        read_line[k][chosen.tag] <= chosen.addr[39:5];
+  for (genvar k = 0; k < REQUESTERS; k++) begin : g_lines
+    for (genvar i = 0; i < 2; i++) begin : g_read
+      logic        line_clk;
+      logic [34:0] line;
+
+      cb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue_ar_q && grant_q[k] && chosen.tag == 1'(i)),
+        .test_enable (test_enable),
+        .gated_clk   (line_clk)
+      );
+
+      always_ff @(posedge line_clk) begin
+        line <= chosen.addr[39:5];
       end
-      if (issue_aw_q && grant_q[k]) begin
-        write_line[k][write_tail[k]] <= chosen.addr[39:5];
+
+      assign read_line[k][i] = line;
+    end
+
+    for (genvar i = 0; i < WRITES_OUT; i++) begin : g_write
+      logic        line_clk;
+      logic [34:0] line;
+
+      cb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue_aw_q && grant_q[k] && write_tail[k] == 1'(i)),
+        .test_enable (test_enable),
+        .gated_clk   (line_clk)
+      );
+
+      always_ff @(posedge line_clk) begin
+        line <= chosen.addr[39:5];
       end
+
+      assign write_line[k][i] = line;
     end
   end
 

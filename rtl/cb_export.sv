@@ -8,6 +8,7 @@ module cb_export
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   // Shader export port
   input  logic                          ex_valid,
@@ -169,10 +170,22 @@ module cb_export
   assign pop             = issue_quad && have_skid;
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid[skid_write] <= e0_entry;
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic   entry_clk;
+    entry_t stored;
+
+    cb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && skid_write == 1'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= e0_entry;
     end
+
+    assign skid[e] = stored;
   end
 
   always_ff @(posedge clk) begin

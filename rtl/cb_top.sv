@@ -159,6 +159,7 @@ module cb_top
   cb_export u_export (
     .clk           (clk),
     .rst_n         (rst_export_unit_n),
+    .test_enable   (scan_en),
     .ex_valid      (ex_valid),
     .ready         (ready),
     .ex_color      (ex_color),
@@ -263,8 +264,9 @@ module cb_top
   logic               r_ready;
 
   cb_axi_arb u_axi_arb (
-    .clk        (clk),
-    .rst_n      (rst_arbiter_unit_n),
+    .clk         (clk),
+    .rst_n       (rst_arbiter_unit_n),
+    .test_enable (scan_en),
     .req_valid  (mem_req_valid),
     .req        (mem_req),
     .req_credit (mem_req_credit),
