@@ -15,6 +15,10 @@ set_thread_count $threads
 # Libraries
 # ----------------------------------------------------------------------------
 read_liberty {*}$slow_libs {*}$macro_libs
+
+# The list bars synthesis from building clock gates of its own. The gates
+# that the RTL places through cb_clock_gate stay as placed, and OUT-012
+# counts them; one whose registers nothing reads goes with them.
 set_dont_use -quiet $dont_use
 
 # Each constant output gets a tie cell of its own, so that the scan stitch
