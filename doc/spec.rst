@@ -468,6 +468,68 @@ of the registers' mean. The tree's levels come in steps of 30 to 40 ps, so
 the macros came out 45 to 72 ps early at the slow corner (run R2).
 
 
+4.1  Clock gates
+----------------
+
+A group of registers that shares a load enable and holds at least 8 bits is
+clocked through a clock gate, which takes the place of a multiplexer on each
+of its bits. Every gate is an instance of the wrapper ``cb_clock_gate``
+around the kit's integrated gate ``ICGx1_ASAP7_75t_L``, whose enable latch is
+transparent while the clock is low. Gates are placed in the RTL rather than
+inferred by synthesis, so the netlist holds the same gates as the RTL and the
+equivalence check compares them as cells. Each group has one gate, a generate
+loop places the gates of an array, and the register block behind a gate is
+written without its enable. Synthesis is barred from building gates of its
+own.
+
+The gated groups are listed below.
+
+=========  =====================================  ==============  ============
+Level      Group                                  Bits a gate     Gates
+=========  =====================================  ==============  ============
+all        configuration shadow word of a slot    8 to 32         14 a slot
+cb_bank    source-queue entry                     64              16
+cb_bank    operation-queue entry                  98              8
+cb_bank    line tag and written mask              27 and 16       2 a line
+cb_bank    write-back queue entry                 48              4
+cb_bank    eviction-buffer word                   64              8
+cb_bank    fill line key and fill beat            32 and 256      2 and 4
+cb_comp    descriptor-queue entry                 107             8
+cb_comp    CMask line tag                         17              64
+cb_comp    FMask line tag                         51              8
+cb_top     arbiter request entry slice            37              45
+cb_top     outstanding read and write line        35              20
+cb_top     skid-buffer entry                      359             2
+=========  =====================================  ==============  ============
+
+The format and logic-operation words of a slot hold fewer than 8 bits and
+stay on the free-running clock. The configuration words are the only gated
+registers with a reset. Reset opens their gates and they load zero. The
+pipeline stages load in every clock and are not gated.
+
+The test enable of every gate is the ``scan_en`` input of its level, so in
+``shift`` mode every gate is open and every flop shifts. The equivalence
+check holds ``scan_en`` at 0. A gate's enable must settle before the clock
+edge reaches the gate, which is earlier than at the registers behind it.
+The bank's line tag and mask enables come from the lookup commit, one of its
+latest signals. The four-state reset check runs the RTL with the project's
+own model of the gate (``rtl/models``).
+
+Synthesis (``make synth``) at ``LINES`` = 32 gave the figures below, without
+gates at commit 6635001 and with them at commit c28750b. A gate whose
+registers nothing reads is removed with them, so a bank keeps 56 of its 112
+configuration gates. The top's figures are its own logic.
+
+==========  ==============  ===========  =========  =====  ===============
+Level       Cells without   Cells with   Registers  Gates  Gated registers
+            gates           gates
+==========  ==============  ===========  =========  =====  ===============
+cb_bank     56,762          47,887       11,099     162    6,520
+cb_comp     34,225          26,302       6,840      160    3,896
+cb_top      25,983          18,386       8,686      163    5,322
+==========  ==============  ===========  =========  =====  ===============
+
+
 5  Reset and modes
 ==================
 
