@@ -45,7 +45,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without the driver, because a timing
+# model would count the driver of the clock port into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ============================================================================
