@@ -338,3 +338,204 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
 # Own checks
 # ============================================================================
 include scripts/checks.mk
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Every view for chip integration is written into one folder from the routed
+# levels, with budget files beside the partition views, a manifest, and a
+# report of each view read back by a tool that uses it. A mismatch found in
+# the read-back fails the target once the manifest is written.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_RUN     ?= local
+HANDOFF_COMMIT  := $(shell git describe --always --dirty --abbrev=12)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+HANDOFF_READS   := func_slow func_typical func_fast shift_slow
+
+PARTITION_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+
+# The commit and run that wrote each file, for the manifest
+define handoff_made
+	@for file in $(1); do \
+	  mkdir -p $(HANDOFF_WORK)/made/$$(dirname $${file#$(HANDOFF)/}); \
+	  echo '$(HANDOFF_COMMIT) $(HANDOFF_RUN)' > $(HANDOFF_WORK)/made/$${file#$(HANDOFF)/}; \
+	done
+endef
+
+# $(1) level, $(2) log, $(3) settings, $(4) script
+define handoff_session
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+	@LEVEL=$(1) RESULTS=$(BUILD)/$(1) BUILD=$(BUILD) HANDOFF=$(HANDOFF)/$(1) \
+	  WORK=$(HANDOFF_WORK)/$(1) $(3) $(PNR_RUN) $(4) > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Copies of the flow's results
+# ----------------------------------------------------------------------------
+# $(1) copy, $(2) original
+define handoff_copy
+$(HANDOFF_WORK)/copies/$(notdir $(1)).sum: $(2) FORCE
+	$$(call content_sum,$(2))
+
+$(1): $(HANDOFF_WORK)/copies/$(notdir $(1)).sum
+	@mkdir -p $$(@D)
+	cp $(2) $$@
+	$$(call handoff_made,$$@)
+endef
+
+$(eval $(call handoff_copy,$(HANDOFF)/cb_top/cb_top.gds,$(BUILD)/cb_top/final.gds))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(BUILD)/$(level)/final.spef))))
+$(foreach block,$(PARTITIONS),$(eval \
+  $(call handoff_copy,$(HANDOFF)/$(block)/$(block).lef,$(BUILD)/$(block)/$(block).lef)))
+$(foreach block,$(PARTITIONS),$(eval \
+  $(call handoff_copy,$(HANDOFF)/$(block)/$(block).v,$(BUILD)/$(block)/final.v)))
+$(foreach block,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_copy,$(HANDOFF)/$(block)/$(block)_$(corner).lib,$(BUILD)/$(block)/$(block)_$(corner).lib))))
+
+# ----------------------------------------------------------------------------
+# Top views, one corner a session
+# ----------------------------------------------------------------------------
+# The slow session also writes the abstract and both netlists.
+TOP_LAYOUT_VIEWS := $(addprefix $(HANDOFF)/cb_top/,cb_top.lef cb_top.v cb_top_physical.v)
+
+$(HANDOFF_WORK)/cb_top/views.sum: $(BUILD)/cb_top/final.odb $(BUILD)/cb_top/final.spef \
+  $(PARTITION_VIEWS) FORCE
+	$(call content_sum,$(BUILD)/cb_top/final.odb $(BUILD)/cb_top/final.spef $(PARTITION_VIEWS) \
+	  flow/handoff.tcl scripts/handoff.py $(call STAGE_COMMON,cb_top))
+
+$(HANDOFF)/cb_top/cb_top_%.lib: $(HANDOFF_WORK)/cb_top/views.sum
+	@echo "cb_top handoff $*"
+	$(call handoff_session,cb_top,views_$*,CORNER=$*,flow/handoff.tcl)
+	$(call handoff_made,$@ $(if $(filter slow,$*),$(TOP_LAYOUT_VIEWS)))
+
+$(TOP_LAYOUT_VIEWS): $(HANDOFF)/cb_top/cb_top_slow.lib
+
+# ----------------------------------------------------------------------------
+# Resolved constraints of each level, one mode a session
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) views that its sessions read
+define handoff_constraints
+$(HANDOFF_WORK)/$(1)/sdc.sum: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) FORCE
+	$$(call content_sum,$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(2) \
+	  flow/handoff_sdc.tcl $(call STAGE_COMMON,$(1)))
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/sdc.sum
+	@echo "$(1) handoff $$*"
+	$$(call handoff_session,$(1),sdc_$$*,SIGNOFF_MODE=$$*,flow/handoff_sdc.tcl)
+	$$(call handoff_made,$$@)
+endef
+
+$(eval $(call handoff_constraints,cb_top,$(PARTITION_VIEWS)))
+$(foreach block,$(PARTITIONS),$(eval $(call handoff_constraints,$(block),)))
+
+# ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+TOP_TAPS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/cb_top/taps_$(corner).txt)
+$(TOP_TAPS): $(HANDOFF_WORK)/cb_top/taps_%.txt: $(HANDOFF)/cb_top/cb_top_%.lib
+
+define handoff_budget
+$(1)_BUDGET_INPUTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) $(TOP_TAPS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/clock_latency_$(corner).txt)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/clock_latency_$(corner).txt): \
+  $(BUILD)/$(1)/clock_latency_%.txt: $(BUILD)/$(1)/$(1)_%.lib
+
+$(HANDOFF_WORK)/$(1)/budget.sum: $$($(1)_BUDGET_INPUTS) FORCE
+	$$(call content_sum,$$($(1)_BUDGET_INPUTS) signoff/$(1).toml scripts/handoff.py)
+
+$(HANDOFF)/$(1)/$(1)_budget.txt: $(HANDOFF_WORK)/$(1)/budget.sum
+	python3 scripts/handoff.py budget --level $(1) --config signoff/$(1).toml \
+	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+	  --latency $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(BUILD)/$(1)/clock_latency_$(corner).txt) \
+	  --taps $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/cb_top/taps_$(corner).txt) \
+	  --output $$@
+	$$(call handoff_made,$$@)
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call handoff_budget,$(block))))
+
+# ----------------------------------------------------------------------------
+# Views in the folder
+# ----------------------------------------------------------------------------
+HANDOFF_VIEWS := $(HANDOFF)/cb_top/cb_top.gds $(TOP_LAYOUT_VIEWS) \
+  $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cb_top/cb_top_$(corner).lib) \
+  $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
+  $(foreach block,$(PARTITIONS),$(addprefix $(HANDOFF)/$(block)/$(block),.lef .v _budget.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
+
+# ============================================================================
+# Read-back
+# ============================================================================
+# ----------------------------------------------------------------------------
+# Pins of every abstract against the merged GDS
+# ----------------------------------------------------------------------------
+HANDOFF_LEFS := $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+
+$(HANDOFF_WORK)/readback/pins.sum: $(HANDOFF)/cb_top/cb_top.gds $(HANDOFF_LEFS) FORCE
+	$(call content_sum,$(HANDOFF)/cb_top/cb_top.gds $(HANDOFF_LEFS) scripts/handoff_pins.py)
+
+$(HANDOFF_WORK)/readback/pins.txt: $(HANDOFF_WORK)/readback/pins.sum
+	@echo "handoff pins"
+	@klayout -zz -r scripts/handoff_pins.py -rd tech=$(KLAYOUT_TECH) -rd gds=$(HANDOFF)/cb_top/cb_top.gds \
+	  -rd lefs="$(HANDOFF_LEFS)" -rd report=$@ > $(HANDOFF_WORK)/readback/pins.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/readback/pins.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing through the views and flat, one mode and corner a session
+# ----------------------------------------------------------------------------
+# Flat timing takes each level's netlist and parasitics from the hand-off
+# folder through links named as the flow names them.
+$(HANDOFF_WORK)/readback/timing.sum: $(HANDOFF_VIEWS) FORCE
+	$(call content_sum,$(filter-out %.gds %_physical.v %_budget.txt,$(HANDOFF_VIEWS)) \
+	  flow/handoff_timing.tcl flow/flat_timing.tcl flow/platform.tcl flow/cb_top.cfg.tcl \
+	  constraints/cb_top.sdc)
+
+$(HANDOFF_WORK)/readback/slack_views_%.txt: $(HANDOFF_WORK)/readback/timing.sum
+	@echo "handoff views $*"
+	@SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=views \
+	  HANDOFF=$(HANDOFF) RESULTS=$(@D) $(PNR_RUN) flow/handoff_timing.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(HANDOFF_WORK)/readback/slack_flat_%.txt: $(HANDOFF_WORK)/readback/timing.sum
+	@echo "handoff flat $*"
+	@corner=$(word 2,$(subst _, ,$*)); \
+	for level in $(LEVELS); do \
+	  mkdir -p $(@D)/flat_$$corner/$$level; \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$$level.v $(@D)/flat_$$corner/$$level/final.v; \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_$$corner.spef $(@D)/flat_$$corner/$$level/final.spef; \
+	done; \
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$$corner KIND=flat BUILD=$(@D)/flat_$$corner \
+	  HANDOFF=$(HANDOFF) RESULTS=$(@D) $(PNR_RUN) flow/handoff_timing.tcl > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -20 $(@D)/flat_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Report and manifest
+# ----------------------------------------------------------------------------
+HANDOFF_SLACK := $(foreach read,$(HANDOFF_READS),$(HANDOFF_WORK)/readback/slack_views_$(read).txt \
+  $(HANDOFF_WORK)/readback/slack_flat_$(read).txt)
+
+$(HANDOFF_WORK)/readback/report.sum: $(HANDOFF_WORK)/readback/pins.txt $(HANDOFF_SLACK) FORCE
+	$(call content_sum,$(HANDOFF_WORK)/readback/pins.txt $(HANDOFF_SLACK) \
+	  $(HANDOFF_WORK)/readback/*.log scripts/handoff.py)
+
+$(HANDOFF)/readback.txt: $(HANDOFF_WORK)/readback/report.sum
+	python3 scripts/handoff.py readback --pins $(HANDOFF_WORK)/readback/pins.txt \
+	  --timing $(HANDOFF_WORK)/readback --runs $(HANDOFF_READS) --output $@
+	$(call handoff_made,$@)
+
+$(HANDOFF_WORK)/manifest.sum: $(HANDOFF_VIEWS) $(HANDOFF)/readback.txt FORCE
+	$(call content_sum,$(HANDOFF_VIEWS) $(HANDOFF)/readback.txt scripts/handoff.py)
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/manifest.sum
+	python3 scripts/handoff.py manifest --folder $(HANDOFF) --made $(HANDOFF_WORK)/made --output $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.txt
+	@grep -h -e '^MISMATCH' -e '^READBACK' $(HANDOFF)/readback.txt
+	@grep -q '^READBACK PASS' $(HANDOFF)/readback.txt
