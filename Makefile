@@ -348,11 +348,14 @@ include scripts/checks.mk
 # the read-back fails the target once the manifest is written.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
-HANDOFF_RUN     ?= local
 HANDOFF_COMMIT  := $(shell git describe --always --dirty --abbrev=12)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 HANDOFF_READS   := func_slow func_typical func_fast shift_slow
+
+# The run's name, and level=run for a level whose layout another run made
+HANDOFF_RUN        ?= local
+HANDOFF_LEVEL_RUNS ?=
 
 PARTITION_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
@@ -360,8 +363,11 @@ PARTITION_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef 
 # The commit and run that wrote each file, for the manifest
 define handoff_made
 	@for file in $(1); do \
-	  mkdir -p $(HANDOFF_WORK)/made/$$(dirname $${file#$(HANDOFF)/}); \
-	  echo '$(HANDOFF_COMMIT) $(HANDOFF_RUN)' > $(HANDOFF_WORK)/made/$${file#$(HANDOFF)/}; \
+	  name=$${file#$(HANDOFF)/}; run=$(HANDOFF_RUN); \
+	  case $$name in $(foreach pair,$(HANDOFF_LEVEL_RUNS),$(word 1,$(subst =, ,$(pair)))/*) \
+	    run=$(word 2,$(subst =, ,$(pair)));;) esac; \
+	  mkdir -p $(HANDOFF_WORK)/made/$$(dirname $$name); \
+	  echo "$(HANDOFF_COMMIT) $$run" > $(HANDOFF_WORK)/made/$$name; \
 	done
 endef
 
@@ -539,3 +545,35 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_WORK)/manifest.sum
 handoff: $(HANDOFF)/manifest.txt
 	@grep -h -e '^MISMATCH' -e '^READBACK' $(HANDOFF)/readback.txt
 	@grep -q '^READBACK PASS' $(HANDOFF)/readback.txt
+
+# ----------------------------------------------------------------------------
+# Read-back of bad views
+# ----------------------------------------------------------------------------
+# One pin of the bank's abstract moves 1 um along its edge, and the
+# compression partition's slow timing view asks 50 ps less setup time than
+# its layout. Each alone must fail the read-back.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+.PHONY: handoff-bad
+handoff-bad: $(HANDOFF)/manifest.txt
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/pins $(HANDOFF_BAD)/timing
+	python3 tests/cases/handoff_pin_moved/move_pin.py $(HANDOFF)/cb_bank/cb_bank.lef \
+	  $(HANDOFF_BAD)/pins/cb_bank.lef op_valid 1.0
+	@klayout -zz -r scripts/handoff_pins.py -rd tech=$(KLAYOUT_TECH) -rd gds=$(HANDOFF)/cb_top/cb_top.gds \
+	  -rd lefs="$(HANDOFF_BAD)/pins/cb_bank.lef" -rd report=$(HANDOFF_BAD)/pins/pins.txt \
+	  > $(HANDOFF_BAD)/pins/pins.log 2>&1 || { tail -20 $(HANDOFF_BAD)/pins/pins.log; exit 1; }
+	python3 scripts/handoff.py readback --pins $(HANDOFF_BAD)/pins/pins.txt \
+	  --timing $(HANDOFF_WORK)/readback --runs func_slow --output $(HANDOFF_BAD)/pins/readback.txt
+	$(call expect_failure,grep -q '^READBACK PASS' $(HANDOFF_BAD)/pins/readback.txt,handoff_pin_moved)
+	cp -rs $(abspath $(HANDOFF)) $(HANDOFF_BAD)/views
+	rm $(HANDOFF_BAD)/views/cb_comp/cb_comp_slow.lib
+	python3 tests/cases/handoff_view_optimistic/early_setup.py $(HANDOFF)/cb_comp/cb_comp_slow.lib \
+	  $(HANDOFF_BAD)/views/cb_comp/cb_comp_slow.lib 50
+	@SIGNOFF_MODE=func CORNER=slow KIND=views HANDOFF=$(HANDOFF_BAD)/views RESULTS=$(HANDOFF_BAD)/timing \
+	  $(PNR_RUN) flow/handoff_timing.tcl > $(HANDOFF_BAD)/timing/views_func_slow.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BAD)/timing/views_func_slow.log; exit 1; }
+	cp $(HANDOFF_WORK)/readback/slack_flat_func_slow.txt $(HANDOFF_WORK)/readback/flat_func_slow.log \
+	  $(HANDOFF_BAD)/timing/
+	python3 scripts/handoff.py readback --pins $(HANDOFF_WORK)/readback/pins.txt \
+	  --timing $(HANDOFF_BAD)/timing --runs func_slow --output $(HANDOFF_BAD)/timing/readback.txt
+	$(call expect_failure,grep -q '^READBACK PASS' $(HANDOFF_BAD)/timing/readback.txt,handoff_view_optimistic)

@@ -47,9 +47,16 @@ report_parasitic_annotation
 # Worst slack at each partition copy
 # ============================================================================
 # Paths into a copy end at its port flops in flat timing and at the view's
-# checks otherwise. Paths out of it start inside it either way.
+# checks otherwise. Paths out of it start inside it either way. Only paths
+# between registers count, because the port budgets of the two runs count
+# from different registers: the view run's mean arrival leaves the
+# partitions' registers out.
+set launch  [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+
 proc worst_slack {pins delay} {
-  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+  set paths [find_timing_paths -from $::launch -through $pins -to $::capture \
+    -path_delay $delay -group_path_count 1]
   if {![llength $paths]} {
     return none
   }

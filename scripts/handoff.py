@@ -255,8 +255,9 @@ def budget(arguments):
     out += [title, "=" * len(title), ""]
     periods = ", ".join(f"{period:g} ps in {mode}" for mode, (_, _, _, _, period) in sdcs.items())
     references = sorted(set().union(*(sdc[3] for sdc in sdcs.values())))
-    out += [f"The clock clk has a period of {periods}. Port delays are in ps and count",
-            f"from the clock pin {', '.join(references)},",
+    out += [f"The clock clk has a period of {periods}.",
+            "Port delays are in ps and count from the clock arrival at",
+            f"{', '.join(references)},",
             "the register nearest the mean clock arrival of the routed partition.",
             "Inputs are driven by the cell named and outputs carry the load given.", ""]
     out += table(header, rows)
@@ -270,7 +271,8 @@ def budget(arguments):
                            for key, value in entry.items() if key.endswith("_ns"))
         extras = ", ".join(f"{key} {entry[key]}" for key in ("driver", "load_ff", "against", "modes")
                            if key in entry)
-        out.append(f"Ports {entry['name']}: {bounds}; {extras}.")
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        out.append(f"Ports {', '.join(names)}: {bounds}; {extras}.")
     if misses:
         out.append(f"{len(misses)} ports lie outside these bounds:")
         out += [f"  {miss}" for miss in misses]
