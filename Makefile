@@ -361,10 +361,11 @@ PARTITION_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef 
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 
 # The commit and run that wrote each file, for the manifest
+close_paren := )
 define handoff_made
 	@for file in $(1); do \
 	  name=$${file#$(HANDOFF)/}; run=$(HANDOFF_RUN); \
-	  case $$name in $(foreach pair,$(HANDOFF_LEVEL_RUNS),$(word 1,$(subst =, ,$(pair)))/*) \
+	  case $$name in $(foreach pair,$(HANDOFF_LEVEL_RUNS),$(word 1,$(subst =, ,$(pair)))/*$(close_paren) \
 	    run=$(word 2,$(subst =, ,$(pair)));;) esac; \
 	  mkdir -p $(HANDOFF_WORK)/made/$$(dirname $$name); \
 	  echo "$(HANDOFF_COMMIT) $$run" > $(HANDOFF_WORK)/made/$$name; \
