@@ -98,7 +98,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 # Clock tree and repair at both corners
 # ----------------------------------------------------------------------------
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $(4) FORCE
-	$$(call content_sum,$$< $(4) flow/$(3).tcl $(STAGE_COMMON))
+	$$(call content_sum,$$< $(4) flow/$(3).tcl flow/clock_tree.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call run_stage,$(1),$(3),CORNERS="slow fast")
@@ -119,7 +119,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call run_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call content_sum,$$< flow/eco.tcl $(STAGE_COMMON))
+	$$(call content_sum,$$< flow/eco.tcl flow/clock_tree.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call run_stage,$(1),eco,CORNERS="slow fast")

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_tree.tcl
 load_checkpoint route
 
 set block [ord::get_db_block]
@@ -99,23 +100,12 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_delays] || $slew_mi
   global_route -start_incremental
 
   dict for {tap count} $tap_delays {
-    set input [[$block findInst $tap] findITerm A]
-    set net [$input getNet]
-    lassign [$input getAvgXY] found x y
+    regsub {^htree_tap_} $tap {} name
+    set names {}
     for {set index 0} {$index < $count} {incr index} {
-      regsub {^htree_tap_} $tap {} name
-      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $tap_delay_buffer] \
-        htree_delay_eco_${name}_$index]
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block htree_delay_eco_${name}_${index}_clk]
-      $delayed setSigType CLOCK
-      [$delay findITerm A] connect $net
-      [$delay findITerm Y] connect $delayed
-      set net $delayed
+      lappend names htree_delay_eco_${name}_$index
     }
-    $input disconnect
-    $input connect $net
+    delay_tap [$block findInst $tap] $names
     puts "Tap $tap: $count delay buffers"
   }
 

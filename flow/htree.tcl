@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_tree.tcl
 load_checkpoint place
 
 set db    [ord::get_db]
@@ -250,17 +251,7 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
     if {$latest - $time <= $tap_tolerance} {
       continue
     }
-    set tap_inst [lindex $tap 0]
-    set input [$tap_inst findITerm A]
-    set leg [$input getNet]
-    lassign [$input getAvgXY] found x y
-    set delay [clock_buffer htree_delay_${name}_$round $tap_delay_buffer \
-      [to_microns $x] [to_microns $y]]
-    set net [clock_net htree_delay_${name}_${round}_clk]
-    $input disconnect
-    feed  $delay $leg
-    drive $delay $net
-    $input connect $net
+    delay_tap [lindex $tap 0] htree_delay_${name}_$round
     incr moved
   }
   if {!$moved} {
