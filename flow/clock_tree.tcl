@@ -27,3 +27,27 @@ proc delay_tap {tap names} {
   $input disconnect
   $input connect $net
 }
+
+# ----------------------------------------------------------------------------
+# Closing steps
+# ----------------------------------------------------------------------------
+# The port budgets count from the built tree, so the constraints are read
+# again once it stands.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$::level.sdc
+  estimate_parasitics -placement
+}
+
+# Repair against the built tree at both corners, legalize and save
+proc repair_after_tree {} {
+  estimate_parasitics -placement
+  report_clock_latency
+  repair_design
+  repair_both
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_stage cts
+  save_checkpoint cts
+}

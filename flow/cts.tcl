@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_tree.tcl
 load_checkpoint place
 
 set block [ord::get_db_block]
@@ -35,9 +36,7 @@ foreach iterm $macro_clock_pins {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-estimate_parasitics -placement
+read_constraints_after_tree
 
 # ----------------------------------------------------------------------------
 # Macro clocks

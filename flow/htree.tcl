@@ -224,9 +224,7 @@ dict for {name tap} $taps {
 clock_tree_synthesis -clk_nets $cluster_nets -root_buf $tap_buffer \
   -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-estimate_parasitics -placement
+read_constraints_after_tree
 
 # ----------------------------------------------------------------------------
 # Tap balance

@@ -102,20 +102,6 @@ proc arrival {pin} {
   return ""
 }
 
-# The closing steps of either clock-tree script: repair against the built
-# tree at both corners, legalize and save.
-proc repair_after_tree {} {
-  estimate_parasitics -placement
-  report_clock_latency
-  repair_design
-  repair_both
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
-  report_stage cts
-  save_checkpoint cts
-}
-
 proc report_stage {stage} {
   global results corners
   set report $results/${stage}_timing.rpt
