@@ -359,10 +359,10 @@ if {[dict size $internal] == [llength $synth_blackboxes]} {
 # scan_mode is held by case analysis, so its net carries no transition and
 # repair leaves it alone, though it crosses the die to every partition and
 # reset synchronizer (1 ns of slew in sign-off). It is repaired once with
-# the case released, and then held again as the SDC holds it outside shift.
+# the case released, and the constraints are then read again.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
+read_constraints_after_tree
 
 repair_after_tree
