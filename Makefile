@@ -267,13 +267,17 @@ signoff:
 # ============================================================================
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan
 
+# Shell step that fails where the logs $(1) report a constraint that matches
+# nothing, naming $(2)
+NO_UNMATCHED = if grep -E '$(SDC_UNMATCHED)' $(1); then \
+  echo "$(2): a constraint matches nothing"; exit 1; fi
+
 # The bank through global placement, which fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply
 ci-flow: $(BUILD)/cb_bank/global.odb
 	$(call run_stage,cb_bank,ci_checks,STAGE=global,_global)
-	@if grep -E '$(SDC_UNMATCHED)' $(BUILD)/cb_bank/*.log; then \
-	  echo "cb_bank: a constraint matches nothing"; exit 1; fi
+	@$(call NO_UNMATCHED,$(BUILD)/cb_bank/*.log,cb_bank)
 
 ci-equivalence: $(BUILD)/cb_bank/global.odb
 	@$(MAKE) --no-print-directory equivalence LEVEL=cb_bank STAGE=global

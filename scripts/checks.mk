@@ -198,8 +198,7 @@ check-constraints:
 	@for mode in func shift; do \
 	  SIGNOFF_MODE=$$mode $(CONSTRAINT_CHECK) > $(CHECKS_DIR)/constraints/$$mode.log 2>&1 \
 	    || { tail -20 $(CHECKS_DIR)/constraints/$$mode.log; exit 1; }; \
-	  if grep -E '$(SDC_UNMATCHED)' $(CHECKS_DIR)/constraints/$$mode.log; then \
-	    echo "cb_bank $$mode: a constraint matches nothing"; exit 1; fi; \
+	  $(call NO_UNMATCHED,$(CHECKS_DIR)/constraints/$$mode.log,cb_bank $$mode); \
 	  echo "cb_bank $$mode: every endpoint constrained and clocked"; \
 	done
 
