@@ -32,19 +32,22 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile*]
 # ----------------------------------------------------------------------------
 # Scan control
 # ----------------------------------------------------------------------------
-# scan_mode is static through a test and is held in every mode. A sign-off
-# mode also holds scan_en. The flow reads this file without a mode and leaves
-# scan_en free, so that repair sees the shift paths too.
+# scan_mode is static through a test and is held in every mode.
 set shift [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $shift [get_ports scan_mode]
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis $shift [get_ports scan_en]
-} else {
-  # scan_en changes only between shift and capture at the 10 ns shift
-  # clock, so the flow gives its paths the ten functional cycles that shift
-  # mode gives them.
+
+# Shift mode leaves scan_en free, so that its change between shift and
+# capture is timed at the shift clock into every scan flop and clock gate.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  # The flow reads this file without a mode and times scan_en at the
+  # functional clock. scan_en changes only while clk runs at the 10 ns
+  # shift period (Sassolungo-CB specification, section 5), so its paths
+  # get ten functional cycles, 9,430 ps, which lie within one shift cycle.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   set_multicycle_path 9  -hold  -from [get_ports scan_en]
+} elseif {$mode eq "func"} {
+  # Functional operation holds the scan flops on their data inputs.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

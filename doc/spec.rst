@@ -484,11 +484,18 @@ The slice has two modes, which are constrained separately.
 Mode    Period       Case analysis
 ======  ===========  =========================================
 func    943 ps       ``scan_en`` = 0, ``scan_mode`` = 0
-shift   10 ns        ``scan_en`` = 1, ``scan_mode`` = 1
+shift   10 ns        ``scan_mode`` = 1
 ======  ===========  =========================================
 
 The reset synchronizer is bypassed when ``scan_mode`` is 1, so that the tester
 drives the reset directly.
+
+Capture uses the shift clock as well, so ``scan_en`` changes only while
+``clk`` runs at the 10 ns period. Shift mode leaves ``scan_en`` free, and its
+change between shift and capture is timed in one shift cycle into every scan
+flop and clock gate. The flow's own constraints time it at the functional
+period with a multicycle of ten cycles (9,430 ps), which lies within that
+shift cycle.
 
 
 6  Scan
