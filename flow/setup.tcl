@@ -88,18 +88,15 @@ proc repair_both {} {
   set_dont_use $delay_cells
 }
 
-# Mean of the early and late clock arrival at a pin, at the first corner
-# loaded; empty where no clock arrives.
+# Late rising clock arrival at a pin, empty where no clock arrives. The
+# property takes the latest over the corners loaded, which is the slow
+# corner's in a session of both.
 proc arrival {pin} {
-  set scene {}
-  if {[llength $::corners] > 1} {
-    set scene [list -scene $::corner]
+  set time [get_property [get_pins $pin] arrival_max_rise]
+  if {$time eq "" || abs($time) > 1e6} {
+    return ""
   }
-  with_output_to_variable text {report_arrival {*}$scene -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
+  return $time
 }
 
 proc report_stage {stage} {
