@@ -274,9 +274,11 @@ NO_UNMATCHED = if grep -E '$(SDC_UNMATCHED)' $(1); then \
 
 # The bank through global placement, which fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply
-ci-flow: $(BUILD)/cb_bank/global.odb
+# unconnected supply, and on through its clock tree, which fails on the
+# same constraint checks, an untimed clock gate or a slow clock pin
+ci-flow: $(BUILD)/cb_bank/global.odb $(BUILD)/cb_bank/cts.odb
 	$(call run_stage,cb_bank,ci_checks,STAGE=global,_global)
+	$(call run_stage,cb_bank,ci_checks,STAGE=cts CORNER=typical,_cts)
 	@$(call NO_UNMATCHED,$(BUILD)/cb_bank/*.log,cb_bank)
 
 ci-equivalence: $(BUILD)/cb_bank/global.odb

@@ -1,6 +1,6 @@
 # ============================================================================
 # ci_checks.tcl
-# Constraint, macro and supply checks on a level
+# Constraint, clock, macro and supply checks on a level
 # ============================================================================
 
 source flow/setup.tcl
@@ -23,6 +23,36 @@ with_output_to_variable gaps {
 if {[string trim $gaps] ne ""} {
   puts $gaps
   lappend failures "constraints leave endpoints or clocks open"
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+# Once the tree stands, every register clock pin must switch
+# within the sign-off limit, which is 60 ps for this kit at the typical
+# corner, so a session of that corner checks it on the placement's
+# estimate.
+if {[info exists clock_tree_built] && $corner eq "typical"} {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set clock_slew_limit 60
+  set slow_pins 0
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || abs($slew) > 1e6} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_limit} {
+      incr slow_pins
+    }
+  }
+  puts [format "Clock pin slew at the %s corner: worst %.1f ps, %d pins over %d ps" \
+    $corner $worst $slow_pins $clock_slew_limit]
+  if {$slow_pins} {
+    lappend failures "$slow_pins clock pins switch slower than $clock_slew_limit ps"
+  }
 }
 
 # ----------------------------------------------------------------------------

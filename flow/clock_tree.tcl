@@ -39,15 +39,18 @@ proc read_constraints_after_tree {} {
   estimate_parasitics -placement
 }
 
-# Repair against the built tree at both corners, legalize and save
+# Repair against the built tree at both corners, legalize and save. The
+# cells that the tree scripts made themselves join the supplies here.
 proc repair_after_tree {} {
   estimate_parasitics -placement
   report_clock_latency
   repair_design
   repair_both
+  global_connect
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
   report_stage cts
   save_checkpoint cts
 }
+

@@ -58,7 +58,8 @@ step reset-check-fails make -s check-reset-bad
 # Reference model unit tests
 step model-tests python3 -m pytest -q -p no:cacheprovider tests
 
-# Flow through global placement of the bank, equivalence, floorplan
+# Flow of the bank through global placement and its clock tree,
+# equivalence, floorplan
 step bank-flow make ci-flow
 step bank-equivalence make ci-equivalence
 step floorplan make ci-floorplan

@@ -114,9 +114,10 @@ called for; neither changes its function.
 
 The test command is `make ci`. It runs the lock check; the sign-off
 command's design, bench, coverage and mutant checks; the four-state reset check and its
-failure on a lost reset; the model's unit tests; synthesis and global
-placement of the bank with its equivalence proof; the floorplan check and its
-failure on a flipped macro; and the early sign-off of every level. It needs
+failure on a lost reset; the model's unit tests; synthesis, global
+placement and the clock tree of the bank, with the equivalence proof of its
+placed netlist and the constraint and clock-slew checks of its tree; the
+floorplan check and its failure on a flipped macro; and the early sign-off of every level. It needs
 the tools named in `tools/README.rst`, the installed `signoff` command,
 Verilator, KLayout and Python 3 with pytest (`.ci/run` installs pytest).
 
