@@ -150,8 +150,7 @@ $(BUILD)/$(1)/final_fast.log: $(BUILD)/$(1)/report.sum
 # GDS
 # ----------------------------------------------------------------------------
 $(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/final.odb $(5) FORCE
-	$$(call content_sum,$(BUILD)/$(1)/final.def $(5) flow/stream_gds.py flow/platform.tcl \
-	  $(if $(5),flow/place_blocks.py))
+	$$(call content_sum,$(BUILD)/$(1)/final.def $(5) $(6) flow/stream_gds.py flow/platform.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	@echo "$(1) gds"
@@ -159,8 +158,6 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	  -rd out=$$@ -rd tech=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lefs="$(PLATFORM_LEFS) $(6)" -rd gds="$(PLATFORM_GDS) $(5)" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
-	$(if $(5),@klayout -zz -r flow/place_blocks.py -rd gds=$$@ -rd lefs="$(6)" \
-	  >> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; })
 
 # ----------------------------------------------------------------------------
 # Views for the level above

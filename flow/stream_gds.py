@@ -5,6 +5,7 @@
 # klayout -zz -r flow/stream_gds.py -rd design=TOP -rd def_file=DEF -rd out=GDS
 #   -rd tech=LYT -rd lefs="LEF ..." -rd gds="GDS ..." -rd allow_empty=REGEXP
 
+import os
 import re
 import sys
 
@@ -13,12 +14,20 @@ import pya
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
-# The LEFs are named by full path, because the technology file counts its
-# own from the folder of the DEF and would lose the vias.
+# Every LEF is named by full path, because the reader counts a relative one
+# from the folder of the DEF. A LEF that it misses costs the vias, or a
+# partition its SIZE, and the reader then places a rotated or mirrored
+# partition one outline away, with a warning only.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_paths if not os.path.isfile(path)]
+if missing:
+    print(f"ERROR LEF files not found: {' '.join(missing)}")
+    sys.exit(1)
+
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
