@@ -25,6 +25,27 @@ if {[string trim $gaps] ne ""} {
   lappend failures "constraints leave endpoints or clocks open"
 }
 
+# Each clock gate's enable is timed against the gate's own clock pin, and
+# so is its test enable wherever scan_en is free.
+set gate_pins ENA
+if {![info exists ::env(SIGNOFF_MODE)] || $::env(SIGNOFF_MODE) eq "shift"} {
+  lappend gate_pins SE
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  incr gates
+  foreach name $gate_pins {
+    set slack [get_property [get_pins [$inst getName]/$name] slack_max]
+    if {$slack eq "" || abs($slack) > 1e6} {
+      lappend failures "clock gate [$inst getName]: $name is not timed"
+    }
+  }
+}
+puts "Clock gates: $gates, pins timed: $gate_pins"
+
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------

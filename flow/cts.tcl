@@ -39,6 +39,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 read_constraints_after_tree
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Registers behind a gate are aimed at the mean of the ungated ones.
+set root_net [[$block findBTerm $clock_port] getNet]
+set gates [clock_gates_below $root_net]
+if {[llength $gates]} {
+  set reference [mean_arrival [clock_leaves $root_net 0]]
+  foreach gate $gates {
+    balance_gate $gate $reference
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Macro clocks
 # ----------------------------------------------------------------------------
 # Each macro gets a clock buffer of its own beside its clock pins, so that
@@ -53,20 +68,12 @@ proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
 # Mean arrival at the registers, sampled
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
   set iterm [$block findITerm [get_full_name $pin]]
-  if {[$iterm getNet] ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+  set inst [$iterm getInst]
+  if {[$iterm getNet] ne "NULL" && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
     lappend register_pins $pin
   }
 }
@@ -85,11 +92,12 @@ set macro_goal [expr {$register_mean - $macro_clock_lead}]
 puts [format "Registers clocked at %.1f ps on average; macros are aimed at %.1f ps" \
   $register_mean $macro_goal]
 
-# Leaf nets and their drivers
+# Leaf nets and their drivers. A macro's feed is taken from the ungated
+# tree, since a net behind a clock gate stops with its enable.
 set leaves {}
-foreach pin $register_pins {
-  set net [[$block findITerm [get_full_name $pin]] getNet]
-  if {![dict exists $leaves [$net getName]]} {
+foreach leaf [clock_leaves [[$block findBTerm $clock_port] getNet] 0] {
+  set net [$leaf getNet]
+  if {![[[$leaf getInst] getMaster] isBlock] && ![dict exists $leaves [$net getName]]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set leaves [$net getName] [list $net [$iterm getInst] {*}[$iterm getAvgXY]]

@@ -71,8 +71,9 @@ puts "FLAT $mode $corner [string trim $setup_wns], [string trim $setup_tns],\
 # ============================================================================
 # Tap spread is the range of rising arrivals at the H-tree's tap outputs.
 # Insertion delay and skew are taken over the clock pins of every register
-# in the top and in each partition copy. The macros are left out, because
-# they are clocked early on purpose.
+# in the top and in each partition copy, those behind clock gates included.
+# The macros are left out, because they are clocked early on purpose, and
+# so are the gates themselves.
 proc rise_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
@@ -92,10 +93,42 @@ foreach pin [get_pins htree_tap_*/Y] {
   }
 }
 
+proc is_clock_gate {inst} {
+  expr {[llength [get_pins -quiet [get_full_name $inst]/GCLK]] > 0}
+}
+
+# Register clock pins behind a pin, through buffers and gates
+proc gated_clock_pins {pin} {
+  set found {}
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return {}
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [get_property $load instance]
+    set output [get_pins -quiet [get_full_name $inst]/Y]
+    if {![llength $output]} {
+      set output [get_pins -quiet [get_full_name $inst]/GCLK]
+    }
+    if {[llength $output]} {
+      lappend found {*}[gated_clock_pins $output]
+    } else {
+      lappend found [get_full_name $load]
+    }
+  }
+  return $found
+}
+
 set registers {}
 set unclocked 0
+set gates 0
+set gated {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match fakeregfile* [get_property [get_property $pin instance] ref_name]]} {
+  set inst [get_property $pin instance]
+  if {[string match fakeregfile* [get_property $inst ref_name]]} {
+    continue
+  }
+  if {[is_clock_gate $inst]} {
     continue
   }
   set time [rise_arrival $pin]
@@ -103,6 +136,12 @@ foreach pin [all_registers -clock_pins] {
     incr unclocked
   } else {
     lappend registers $time
+  }
+}
+foreach pin [get_pins -quiet -hierarchical */GCLK] {
+  incr gates
+  foreach load [gated_clock_pins $pin] {
+    dict set gated $load 1
   }
 }
 
@@ -113,6 +152,8 @@ foreach time $registers {
 puts $figures [format "taps %d" [llength $taps]]
 puts $figures [format "registers %d" [llength $registers]]
 puts $figures [format "unclocked_registers %d" $unclocked]
+puts $figures [format "clock_gates %d" $gates]
+puts $figures [format "gated_registers %d" [dict size $gated]]
 if {[llength $taps]} {
   puts $figures [format "tap_spread_ps %.1f" \
     [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]

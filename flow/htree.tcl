@@ -221,10 +221,45 @@ dict for {name tap} $taps {
     lappend cluster_nets [[lindex $tap 1] getName]
   }
 }
-clock_tree_synthesis -clk_nets $cluster_nets -root_buf $tap_buffer \
+
+# A net behind a clock gate gets a tree only when it is listed.
+set gated_nets {}
+foreach net_name $cluster_nets {
+  foreach gate [clock_gates_below [$block findNet $net_name]] {
+    set net [[$gate findITerm GCLK] getNet]
+    lappend gated_nets [$net getName]
+    puts [format "Gate %s: net %s, %d registers" [$gate getName] [$net getName] \
+      [llength [clock_leaves $net 0]]]
+  }
+}
+clock_tree_synthesis -clk_nets [concat $cluster_nets $gated_nets] -root_buf $tap_buffer \
   -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
 read_constraints_after_tree
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Registers behind a gate are aimed at the ungated registers of their tap.
+foreach net_name $cluster_nets {
+  set net [$block findNet $net_name]
+  set gates [clock_gates_below $net]
+  if {![llength $gates]} {
+    continue
+  }
+  set reference [mean_arrival [clock_leaves $net 0]]
+  if {$reference eq ""} {
+    puts "Tap net $net_name: no ungated registers, gates left to the padding"
+    continue
+  }
+  foreach gate $gates {
+    balance_gate $gate $reference
+  }
+}
+if {[llength $gated_nets]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Tap balance
@@ -269,29 +304,12 @@ dict for {name tap} $taps {
 # pin at the slow corner. Every tap's registers, a partition's or a
 # cluster's, are brought to the latest of them by buffers between the tap
 # and its load, one at a time until they agree.
-# Register clock pins below a net, through the buffers of the local tree
-proc leaves {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[leaves [$output getNet]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 proc register_arrival {tap} {
   global block internal
   lassign $tap inst net kind
   set total 0.0
   set count 0
-  set pins  [leaves [$block findNet [$net getName]]]
+  set pins  [clock_leaves [$block findNet [$net getName]]]
   set stride [expr {max(1, [llength $pins] / $::arrival_samples)}]
   for {set index 0} {$index < [llength $pins]} {incr index $stride} {
     set iterm [lindex $pins $index]

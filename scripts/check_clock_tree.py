@@ -58,6 +58,19 @@ def main():
             print(f"clock tree {corner}: {figures.get('unclocked_registers')} registers without a clock")
             failed = True
 
+        # Registers behind clock gates count like any other.
+        for name in ("clock_gates", "gated_registers"):
+            if name not in figures:
+                print(f"clock tree {corner}: {name} missing from {path}")
+                failed = True
+        gates = figures.get("clock_gates", 0)
+        gated = figures.get("gated_registers", 0)
+        if gates and not gated:
+            print(f"clock tree {corner}: {gates:.0f} clock gates, but no register behind them")
+            failed = True
+        print(f"clock tree {corner}: {figures.get('registers', 0):.0f} registers, "
+              f"{gated:.0f} of them behind {gates:.0f} clock gates")
+
         for name, limit in limits.items():
             if name not in figures:
                 print(f"clock tree {corner}: {name} missing from {path}")
