@@ -2,6 +2,30 @@
 # htree.tcl
 # Scripted H-tree of the top and timing repair
 # ============================================================================
+# The tree is found by query on the placed top: the source port of clk and
+# its pin, the die, each partition instance with its clk pin, the
+# placement blockages and the top's clock sinks. Cells and distances come
+# from flow/cb_top.cfg.tcl. The root buffer stands root_drop under the pin
+# and drives the trunk south to the centre buffer, on a bar halfway between
+# the two rows of partition clock pins. The bar ends at a buffer half the
+# pin's x to the west and to the east, and each drives a leg. A leg feeds a
+# tap buffer tap_clearance outside each clock pin on its side, and the
+# taps of the top's register clusters at the leg ends, in the export and
+# AXI strips, and beside the bar ends. A leg end within tap_clearance of a
+# blockage (the monitor's keep-out) moves west until it clears it, and the
+# west leg moves east by the same length, so both legs keep one length.
+#
+# Every cluster net and every net behind a clock gate gets a local tree,
+# and a gate's registers are brought to the ungated ones of its tap. The
+# taps are balanced by delay buffers in front of each early tap, and each
+# tap's load is then padded to the latest registers, the partitions' own
+# latency included. The repair stage on the routed top
+# measures the taps again on extracted wires and adds a delay buffer for
+# each whole tap_delay_step of a tap's gap. A clock pin moved along the
+# north edge needs no change while it stays near the centre, but the legs
+# stand at half its x either side, so a pin well off the centre needs
+# leg_reach taken from the die width. A new outline, slot or keep-out is
+# found by the same queries.
 
 source flow/setup.tcl
 source flow/clock_tree.tcl
