@@ -71,7 +71,7 @@ set clock_max_skew   25
 set clock_cluster    24
 
 # Registers behind a clock gate are brought within gate_tolerance of the
-# ungated ones, by at most gate_steps tree levels or buffers a gate.
+# ungated ones, with at most gate_steps buffers behind a gate.
 set gate_buffer      BUFx4_ASAP7_75t_L
 set gate_tolerance   10
 set gate_steps       6

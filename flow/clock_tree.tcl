@@ -149,23 +149,27 @@ proc mean_arrival {iterms} {
 # The tree builder does not balance the branch behind a gate against the
 # registers beside the gate, so each gate's registers are brought within
 # gate_tolerance of the reference here. A late branch moves its gate's
-# clock pin one tree level up at a time, and an early one gets a buffer
-# behind the gate at a time, up to gate_steps changes a gate.
-proc balance_gate {gate reference} {
+# clock pin one tree level up at a time, as long as that brings it nearer
+# and never above top_net (a tap's own net). An early one then gets up to
+# gate_steps buffers behind the gate, one at a time.
+proc gated_arrival {gate} {
+  mean_arrival [clock_leaves [[$gate findITerm GCLK] getNet]]
+}
+
+proc balance_gate {gate reference {top_net ""}} {
   global gate_tolerance gate_steps gate_buffer
-  set block [ord::get_db_block]
   set name  [$gate getName]
   set clock [$gate findITerm CLK]
-  set time  [mean_arrival [clock_leaves [[$gate findITerm GCLK] getNet]]]
+  set time  [gated_arrival $gate]
   if {$time eq ""} {
     error "no clock arrives behind the gate $name"
   }
   set before $time
   set raised 0
-  set delays 0
-  while {$time - $reference > $gate_tolerance && $raised + $delays < $gate_steps} {
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+  while {$time - $reference > $gate_tolerance} {
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {[$net getName] eq $top_net || $driver eq "NULL"} {
       break
     }
     set upper [input_net [$driver getInst]]
@@ -176,15 +180,24 @@ proc balance_gate {gate reference} {
     $clock disconnect
     $clock connect $upper
     estimate_parasitics -placement
-    set time [mean_arrival [clock_leaves [[$gate findITerm GCLK] getNet]]]
+    set later [gated_arrival $gate]
+    if {abs($later - $reference) >= abs($time - $reference)} {
+      $clock disconnect
+      $clock connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set time $later
     incr raised
   }
+
   regsub -all {[^A-Za-z0-9_]+} $name _ base
-  while {$reference - $time > $gate_tolerance && $raised + $delays < $gate_steps} {
+  set delays 0
+  while {$reference - $time > $gate_tolerance && $delays < $gate_steps} {
     set net [[$gate findITerm GCLK] getNet]
     insert_buffer -net [$net getName] -buffer_cell $gate_buffer -buffer_name gate_delay_$base
     estimate_parasitics -placement
-    set time [mean_arrival [clock_leaves [[$gate findITerm GCLK] getNet]]]
+    set time [gated_arrival $gate]
     incr delays
   }
   puts [format "Gate %s: registers at %.1f ps, %.1f ps after %d levels up and %d buffers (aim %.1f ps)" \

@@ -246,7 +246,9 @@ dict for {name tap} $taps {
   }
 }
 
-# A net behind a clock gate gets a tree only when it is listed.
+# A net behind a clock gate gets a tree only when it is listed. These trees
+# are built first, so that the cluster trees count the delay behind each
+# gate when they balance its clock pin against the registers.
 set gated_nets {}
 foreach net_name $cluster_nets {
   foreach gate [clock_gates_below [$block findNet $net_name]] {
@@ -256,7 +258,11 @@ foreach net_name $cluster_nets {
       [llength [clock_leaves $net 0]]]
   }
 }
-clock_tree_synthesis -clk_nets [concat $cluster_nets $gated_nets] -root_buf $tap_buffer \
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lreverse $gated_nets] -root_buf $tap_buffer \
+    -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
+}
+clock_tree_synthesis -clk_nets $cluster_nets -root_buf $tap_buffer \
   -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
 read_constraints_after_tree
@@ -277,7 +283,7 @@ foreach net_name $cluster_nets {
     continue
   }
   foreach gate $gates {
-    balance_gate $gate $reference
+    balance_gate $gate $reference $net_name
   }
 }
 if {[llength $gated_nets]} {
