@@ -124,7 +124,8 @@ proc input_net {inst} {
   return NULL
 }
 
-# Mean arrival of up to arrival_samples pins, empty where none is clocked
+# Mean arrival over about arrival_samples of the pins, empty where none is
+# clocked
 proc mean_arrival {iterms} {
   set total 0.0
   set count 0
@@ -146,9 +147,9 @@ proc mean_arrival {iterms} {
 # ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
-# The tree builder does not balance the branch behind a gate against the
-# registers beside the gate, so each gate's registers are brought within
-# gate_tolerance of the reference here. A late branch moves its gate's
+# The tree builder balances the branch behind a gate only coarsely against
+# the registers beside the gate, so each gate's registers are brought
+# within gate_tolerance of the reference here. A late branch moves its gate's
 # clock pin one tree level up at a time, as long as that brings it nearer
 # and never above top_net (a tap's own net). An early one then gets up to
 # gate_steps buffers behind the gate, one at a time.
