@@ -46,6 +46,12 @@ R2      cb_top    98c1580    final        +21.7       0          +10.0     0    
 R3      cb_top    98c1580    final        +26.6       0          +10.0     0      0         6,142       second-route.rst
 R4      cb_bank   245b3d3    final        +4.2        0          +9.6      0      0         11,657      third-route.rst
 R4      cb_top    245b3d3    final        +41.6       0          +14.8     1      0         6,080       third-route.rst
+F0      cb_top    6635001    final        +18.5       0          +8.2      1      0         n/a         flow-review.rst
+F1      cb_bank   6635001    final        +22.7       0          +9.4      1      0         n/a         flow-review.rst
+F1      cb_comp   6635001    final        +24.1       0          +8.4      n/a    0         n/a         flow-review.rst
+F1      cb_top    6635001    final        +36.0       0          +8.7      1      0         n/a         flow-review.rst
+G1      cb_top    7743272    clock tree   -0.4        -0.001     -129.7    n/a    n/a       n/a         flow-review.rst
+G2      cb_top    7743272    final        +25.6       0          +13.2     n/a    0         n/a         flow-review.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
