@@ -40,13 +40,34 @@ top setup / hold slow     +18.52 / +32.83 ps      +35.97 / +42.35 ps
 top hold fast             +8.16 ps                +8.70 ps
 ========================  ======================  ======================
 
-Flat timing of F1 reads +22.7 ps of setup and +26.2 ps of hold in func mode
-at the slow corner, and +226.5 and +8.7 ps at the fast one. Shift mode now
-times ``scan_en`` into every scan flop at the 10 ns clock, and reads
-+2,786.6 ps of setup at the slow corner, on ``scan_en`` into bank 2. The
-clock-tree check reads 18.1 ps (slow) and 14.4 ps (fast) of tap spread,
-480.4 ps of mean insertion delay and 67.6 ps of register skew. F0 was not
-timed flat.
+Flat timing in func mode gives the figures below. F0 was timed flat in
+func mode only.
+
+========================  ======================  ======================
+Figure                    F0                      F1
+========================  ======================  ======================
+setup / hold, slow        +18.5 / +26.2 ps        +22.7 / +26.2 ps
+setup / hold, fast        +243.5 / +8.2 ps        +226.5 / +8.7 ps
+tap spread, slow / fast   19.7 / 14.4 ps          18.1 / 14.4 ps
+mean insertion, slow      482.8 ps                480.4 ps
+register skew, slow/fast  58.1 / 44.0 ps          67.6 / 50.5 ps
+========================  ======================  ======================
+
+The register skew grew with the fewer pad buffers, and stays within its
+100 ps. Shift mode now times ``scan_en`` into every scan flop at the 10 ns
+clock, and F1 reads +2,786.6 ps of setup there at the slow corner, on
+``scan_en`` into bank 2.
+
+The sign-off command's sdc, constrained, exceptions and slack checks passed
+on F1's compression partition with the new shift mode, where the worst
+setup path at SS starts at ``scan_en`` (+2.94 ns) and hold is +25.9 ps:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 255 s
+   PASS  exceptions   3 of 3 items passed, 910 s
+   PASS  constrained  19 of 19 items passed, 911 s
+   PASS  sdc          20 of 20 items passed, 912 s
 
 2  Merged GDS
 =============
