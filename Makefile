@@ -98,7 +98,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sum
 # Clock tree and repair at both corners
 # ----------------------------------------------------------------------------
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb $(4) FORCE
-	$$(call content_sum,$$< $(4) flow/$(3).tcl $(STAGE_COMMON))
+	$$(call content_sum,$$< $(4) flow/$(3).tcl flow/clock_tree.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
 	$$(call run_stage,$(1),$(3),CORNERS="slow fast")
@@ -119,7 +119,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call run_stage,$(1),route)
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/route.odb FORCE
-	$$(call content_sum,$$< flow/eco.tcl $(STAGE_COMMON))
+	$$(call content_sum,$$< flow/eco.tcl flow/clock_tree.tcl $(STAGE_COMMON))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
 	$$(call run_stage,$(1),eco,CORNERS="slow fast")
@@ -150,8 +150,7 @@ $(BUILD)/$(1)/final_fast.log: $(BUILD)/$(1)/report.sum
 # GDS
 # ----------------------------------------------------------------------------
 $(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/final.odb $(5) FORCE
-	$$(call content_sum,$(BUILD)/$(1)/final.def $(5) flow/stream_gds.py flow/platform.tcl \
-	  $(if $(5),flow/place_blocks.py))
+	$$(call content_sum,$(BUILD)/$(1)/final.def $(5) $(6) flow/stream_gds.py flow/platform.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	@echo "$(1) gds"
@@ -159,8 +158,6 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 	  -rd out=$$@ -rd tech=$(KLAYOUT_TECH) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -rd lefs="$(PLATFORM_LEFS) $(6)" -rd gds="$(PLATFORM_GDS) $(5)" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
-	$(if $(5),@klayout -zz -r flow/place_blocks.py -rd gds=$$@ -rd lefs="$(6)" \
-	  >> $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; })
 
 # ----------------------------------------------------------------------------
 # Views for the level above
@@ -267,13 +264,19 @@ signoff:
 # ============================================================================
 .PHONY: ci-flow ci-equivalence ci-early ci-floorplan
 
+# Shell step that fails where the logs $(1) report a constraint that matches
+# nothing, naming $(2)
+NO_UNMATCHED = if grep -E '$(SDC_UNMATCHED)' $(1); then \
+  echo "$(2): a constraint matches nothing"; exit 1; fi
+
 # The bank through global placement, which fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply
-ci-flow: $(BUILD)/cb_bank/global.odb
+# unconnected supply, and on through its clock tree, which fails on the
+# same constraint checks, an untimed clock gate or a slow clock pin
+ci-flow: $(BUILD)/cb_bank/global.odb $(BUILD)/cb_bank/cts.odb
 	$(call run_stage,cb_bank,ci_checks,STAGE=global,_global)
-	@if grep -E '$(SDC_UNMATCHED)' $(BUILD)/cb_bank/*.log; then \
-	  echo "cb_bank: a constraint matches nothing"; exit 1; fi
+	$(call run_stage,cb_bank,ci_checks,STAGE=cts CORNER=typical,_cts)
+	@$(call NO_UNMATCHED,$(BUILD)/cb_bank/*.log,cb_bank)
 
 ci-equivalence: $(BUILD)/cb_bank/global.odb
 	@$(MAKE) --no-print-directory equivalence LEVEL=cb_bank STAGE=global

@@ -2,8 +2,33 @@
 # htree.tcl
 # Scripted H-tree of the top and timing repair
 # ============================================================================
+# The tree is found by query on the placed top: the source port of clk and
+# its pin, the die, each partition instance with its clk pin, the
+# placement blockages and the top's clock sinks. Cells and distances come
+# from flow/cb_top.cfg.tcl. The root buffer stands root_drop under the pin
+# and drives the trunk south to the centre buffer, on a bar halfway between
+# the two rows of partition clock pins. The bar ends at a buffer half the
+# pin's x to the west and to the east, and each drives a leg. A leg feeds a
+# tap buffer tap_clearance outside each clock pin on its side, and the
+# taps of the top's register clusters at the leg ends, in the export and
+# AXI strips, and beside the bar ends. A leg end within tap_clearance of a
+# blockage (the monitor's keep-out) moves west until it clears it, and the
+# west leg moves east by the same length, so both legs keep one length.
+#
+# Every cluster net and every net behind a clock gate gets a local tree,
+# and a gate's registers are brought to the ungated ones of its tap. The
+# taps are balanced by delay buffers in front of each early tap, and each
+# tap's load is then padded to the latest registers, the partitions' own
+# latency included. The repair stage on the routed top
+# measures the taps again on extracted wires and adds a delay buffer for
+# each whole tap_delay_step of a tap's gap. A clock pin moved along the
+# north edge needs no change while it stays near the centre, but the legs
+# stand at half its x either side, so a pin well off the centre needs
+# leg_reach taken from the die width. A new outline, slot or keep-out is
+# found by the same queries.
 
 source flow/setup.tcl
+source flow/clock_tree.tcl
 load_checkpoint place
 
 set db    [ord::get_db]
@@ -220,12 +245,51 @@ dict for {name tap} $taps {
     lappend cluster_nets [[lindex $tap 1] getName]
   }
 }
+
+# A net behind a clock gate gets a tree only when it is listed. These trees
+# are built first, so that the cluster trees count the delay behind each
+# gate when they balance its clock pin against the registers.
+set gated_nets {}
+foreach net_name $cluster_nets {
+  foreach gate [clock_gates_below [$block findNet $net_name]] {
+    set net [[$gate findITerm GCLK] getNet]
+    lappend gated_nets [$net getName]
+    puts [format "Gate %s: net %s, %d registers" [$gate getName] [$net getName] \
+      [llength [clock_leaves $net 0]]]
+  }
+}
+if {[llength $gated_nets]} {
+  clock_tree_synthesis -clk_nets [lreverse $gated_nets] -root_buf $tap_buffer \
+    -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
+}
 clock_tree_synthesis -clk_nets $cluster_nets -root_buf $tap_buffer \
   -buf_list $clock_buffers -sink_clustering_size $clock_cluster -max_skew $clock_max_skew
 
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-estimate_parasitics -placement
+read_constraints_after_tree
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Registers behind a gate are aimed at the ungated registers of their tap.
+foreach net_name $cluster_nets {
+  set net [$block findNet $net_name]
+  set gates [clock_gates_below $net]
+  if {![llength $gates]} {
+    continue
+  }
+  set reference [mean_arrival [clock_leaves $net 0]]
+  if {$reference eq ""} {
+    puts "Tap net $net_name: no ungated registers, gates left to the padding"
+    continue
+  }
+  foreach gate $gates {
+    balance_gate $gate $reference $net_name
+  }
+}
+if {[llength $gated_nets]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Tap balance
@@ -250,17 +314,7 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
     if {$latest - $time <= $tap_tolerance} {
       continue
     }
-    set tap_inst [lindex $tap 0]
-    set input [$tap_inst findITerm A]
-    set leg [$input getNet]
-    lassign [$input getAvgXY] found x y
-    set delay [clock_buffer htree_delay_${name}_$round $tap_delay_buffer \
-      [to_microns $x] [to_microns $y]]
-    set net [clock_net htree_delay_${name}_${round}_clk]
-    $input disconnect
-    feed  $delay $leg
-    drive $delay $net
-    $input connect $net
+    delay_tap [lindex $tap 0] htree_delay_${name}_$round
     incr moved
   }
   if {!$moved} {
@@ -280,29 +334,12 @@ dict for {name tap} $taps {
 # pin at the slow corner. Every tap's registers, a partition's or a
 # cluster's, are brought to the latest of them by buffers between the tap
 # and its load, one at a time until they agree.
-# Register clock pins below a net, through the buffers of the local tree
-proc leaves {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set output [[$iterm getInst] findITerm Y]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[leaves [$output getNet]]
-    } else {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
 proc register_arrival {tap} {
   global block internal
   lassign $tap inst net kind
   set total 0.0
   set count 0
-  set pins  [leaves [$block findNet [$net getName]]]
+  set pins  [clock_leaves [$block findNet [$net getName]]]
   set stride [expr {max(1, [llength $pins] / $::arrival_samples)}]
   for {set index 0} {$index < [llength $pins]} {incr index $stride} {
     set iterm [lindex $pins $index]
@@ -370,10 +407,10 @@ if {[dict size $internal] == [llength $synth_blackboxes]} {
 # scan_mode is held by case analysis, so its net carries no transition and
 # repair leaves it alone, though it crosses the die to every partition and
 # reset synchronizer (1 ns of slew in sign-off). It is repaired once with
-# the case released, and then held again as the SDC holds it outside shift.
+# the case released, and the constraints are then read again.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
+read_constraints_after_tree
 
 repair_after_tree
