@@ -105,6 +105,11 @@ S5      245b3d3    cb_top whole run on R4, the first to finish: 26 checks pass
                    (LVS with no short, routing, slack, timing audits, mutants);
                    fails drc (105 V4 spacing markers at partition pin edges);
                    ir (4.92% and 5.22%) and levels open (third-route.rst)
+A1      245b3d3    cb_bank timing audit's path queries timed alone on the R4
+                   layout: 12.2 s from an input port (cb_comp 0.27 s), from
+                   49.4 million stored paths behind the 64-line tag compare;
+                   whole audit about 3.7 h (func) and 4.1 h (shift)
+                   (bank-audit.rst)
 ======  =========  ==============================================================
 
 3  Own checks
