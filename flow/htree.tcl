@@ -331,10 +331,26 @@ dict for {name tap} $taps {
 # Padding to the partitions' latency
 # ----------------------------------------------------------------------------
 # Each partition reports the mean latency of its registers behind its clock
-# pin at the slow corner. Every tap's registers, a partition's or a
-# cluster's, are brought to the latest of them by buffers between the tap
-# and its load, one at a time until they agree.
-proc register_arrival {tap} {
+# pin at each corner. Every tap's registers, a partition's or a cluster's,
+# are brought to the latest of them at the slow corner by buffers between
+# the tap and its load, one at a time until they agree.
+#
+# Registers are compared midway between their early and late arrival, as
+# the port budgets and the flat check count them. The partitions' latency
+# is such a midway figure, while a late arrival at a cluster register
+# carries the late derate on the whole path. Padding late cluster arrivals
+# to it left the clusters about 30 ps ahead of the partitions' registers,
+# which moved the port budgets' reference between the top's own timing
+# and the flat slice.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+proc register_arrival {tap {corner slow}} {
   global block internal
   lassign $tap inst net kind
   set total 0.0
@@ -343,12 +359,12 @@ proc register_arrival {tap} {
   set stride [expr {max(1, [llength $pins] / $::arrival_samples)}]
   for {set index 0} {$index < [llength $pins]} {incr index $stride} {
     set iterm [lindex $pins $index]
-    set time [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    set time [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]
     if {$time eq ""} {
       continue
     }
     if {$kind eq "partition"} {
-      set time [expr {$time + [dict get $internal [[[$iterm getInst] getMaster] getName]]}]
+      set time [expr {$time + [dict get $internal $corner [[[$iterm getInst] getMaster] getName]]}]
     }
     set total [expr {$total + $time}]
     incr count
@@ -358,15 +374,17 @@ proc register_arrival {tap} {
 
 set internal {}
 foreach partition $synth_blackboxes {
-  set file $::env(BUILD)/$partition/clock_latency_slow.txt
-  if {[file exists $file]} {
-    set channel [open $file]
-    dict set internal $partition [string trim [read $channel]]
-    close $channel
+  foreach view_corner $corners {
+    set file $::env(BUILD)/$partition/clock_latency_$view_corner.txt
+    if {[file exists $file]} {
+      set channel [open $file]
+      dict set internal $view_corner $partition [string trim [read $channel]]
+      close $channel
+    }
   }
 }
 
-if {[dict size $internal] == [llength $synth_blackboxes]} {
+if {[dict exists $internal slow] && [dict size [dict get $internal slow]] == [llength $synth_blackboxes]} {
   set loaded {}
   dict for {name tap} $taps {
     if {[lindex $tap 2] eq "partition" || [dict exists $counts $name]} {
@@ -395,8 +413,9 @@ if {[dict size $internal] == [llength $synth_blackboxes]} {
       set gain  [expr {$later - $now}]
       set now   $later
     }
-    puts [format "Tap %-8s registers at %6.1f ps, %6.1f ps after %2d pad buffers" \
-      $name $before [register_arrival $tap] $step]
+    set fast [expr {[dict exists $internal fast] ? [format "%.1f" [register_arrival $tap fast]] : "-"}]
+    puts [format "Tap %-8s registers at %6.1f ps, %6.1f ps after %2d pad buffers (fast %s ps)" \
+      $name $before [register_arrival $tap] $step $fast]
   }
   detailed_placement
 }
