@@ -109,12 +109,17 @@ set clock_max_skew   25
 set clock_cluster    24
 
 # A tap whose output arrives more than tap_tolerance before the latest
-# tap's gets delay buffers in front of it: one a round at the tree stage,
-# and one for each whole tap_delay_step of the gap in the repair stage.
+# tap's gets delay buffers in front of it, one a round at the tree stage.
+# The repair stage times chains of up to tap_chain_limit buffers on the
+# extracted wires, the last of each chain one of tap_trim_buffers, whose
+# delays at the slow corner lie about 3 ps apart.
 set tap_delay_buffer BUFx4_ASAP7_75t_L
 set tap_tolerance    8
 set tap_rounds       4
-set tap_delay_step   18
+set tap_chain_limit  4
+set tap_trim_buffers {
+  BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+}
 
 # A tap's load is padded in steps of one buffer, of about 25 ps each at the
 # slow corner, until its registers arrive within the tolerance of the
