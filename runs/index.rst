@@ -52,6 +52,7 @@ F1      cb_comp   6635001    final        +24.1       0          +8.4      n/a  
 F1      cb_top    6635001    final        +36.0       0          +8.7      1      0         n/a         flow-review.rst
 G1      cb_top    7743272    clock tree   -0.4        -0.001     -129.7    n/a    n/a       n/a         flow-review.rst
 G2      cb_top    7743272    final        +25.6       0          +13.2     n/a    0         n/a         flow-review.rst
+T1      cb_top    c28750b    final        +38.8       0          +14.7     n/a    0         6,032       top-clock.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
@@ -154,3 +155,7 @@ The clock-tree check read 16.8 ps of tap spread, 524.3 ps of mean
 insertion delay and 66.4 ps of register skew at the slow corner. The
 scan-shift check (four chains a partition, 24 through the top) and the
 four-state reset check passed on the new netlists.
+
+On run T1 the clock-tree check read 9.5 ps of tap spread (9.0 ps fast),
+555.0 ps of mean insertion delay and 43.9 ps of register skew (37.5 ps
+fast), and the hold-buffer area check failed on the top at 17.00%.
