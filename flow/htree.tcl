@@ -19,9 +19,9 @@
 # and a gate's registers are brought to the ungated ones of its tap. The
 # taps are balanced by delay buffers in front of each early tap, and each
 # tap's load is then padded to the latest registers, the partitions' own
-# latency included. The repair stage on the routed top
-# measures the taps again on extracted wires and adds a delay buffer for
-# each whole tap_delay_step of a tap's gap. A clock pin moved along the
+# latency included. The repair stage on the routed top measures the taps
+# again on extracted wires and gives each early tap a timed chain of delay
+# buffers. A clock pin moved along the
 # north edge needs no change while it stays near the centre, but the legs
 # stand at half its x either side, so a pin well off the centre needs
 # leg_reach taken from the die width. A new outline, slot or keep-out is
