@@ -3,7 +3,7 @@
 # trim_obstructions.py
 # Partition view's obstructions fitted to its pins
 # ============================================================================
-# python3 flow/trim_obstructions.py VIEW.lef
+# python3 flow/trim_obstructions.py VIEW.lef CUTS.txt
 #
 # The abstract writer keeps a partition's own shapes within 1 um of its
 # edge and closes each layer inside that band with one obstruction. It also
@@ -18,7 +18,12 @@
 # the pins on its layer: taken out whole, the inner obstruction of a layer
 # opened the partition's inner area on that layer to the top's wires.
 #
-# The file is rewritten in place.
+# The writer leaves out cut layers. CUTS.txt lists every cut within the
+# band (layer and corners in microns, one a line), and each becomes an
+# obstruction, so that the top's router keeps its own cuts at the pins
+# clear of them.
+#
+# The view is rewritten in place.
 
 import re
 import sys
@@ -88,11 +93,28 @@ def walk(lines):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: trim_obstructions.py VIEW.lef")
-    path = sys.argv[1]
+    if len(sys.argv) != 3:
+        sys.exit("usage: trim_obstructions.py VIEW.lef CUTS.txt")
+    path, cuts_path = sys.argv[1:]
     with open(path) as handle:
         lines = handle.read().split("\n")
+
+    # Cuts in the edge band, by layer
+    cuts = {}
+    with open(cuts_path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            fields = line.split()
+            try:
+                rect = tuple(Decimal(value) for value in fields[1:])
+            except ArithmeticError:
+                rect = ()
+            if len(rect) != 4 or not (rect[0] < rect[2] and rect[1] < rect[3]):
+                sys.exit(f"trim_obstructions: {cuts_path}:{number}: not a cut: {line.strip()}")
+            cuts.setdefault(fields[0], []).append(rect)
+    if not cuts:
+        sys.exit(f"trim_obstructions: no cut listed in {cuts_path}")
 
     # Pin shapes by layer, indexed by 2 um columns
     pins = {}
@@ -156,16 +178,29 @@ def main():
     if missing:
         sys.exit(f"trim_obstructions: no port found for {sorted(missing)[:5]}")
     inserts = {last_end[name]: shapes for name, shapes in joined.items()}
+    obs_end = None
+    for number, line in enumerate(kept):
+        if line.strip() == "OBS":
+            obs_end = next(index for index in range(number, len(kept))
+                           if kept[index].strip() == "END")
+    if obs_end is None:
+        sys.exit(f"trim_obstructions: no OBS section in {path}")
     for number, line in enumerate(kept):
         for layer, rect in inserts.get(number, []):
             written.append(f"      LAYER {layer} ;")
             written.append("        RECT  %s %s %s %s ;" % rect)
+        if number == obs_end:
+            for layer in sorted(cuts):
+                written.append(f"      LAYER {layer} ;")
+                written.extend("        RECT  %s %s %s %s ;" % rect for rect in cuts[layer])
         written.append(line)
 
     with open(path, "w") as handle:
         handle.write("\n".join(written))
     print(f"Obstructions on pins in the edge band joined to their pins: {dropped}")
     print(f"Inner obstructions cut around pins: {cut}, leaving {added} pieces")
+    for layer in sorted(cuts):
+        print(f"Cuts in the edge band kept as obstructions on {layer}: {len(cuts[layer])}")
 
 
 if __name__ == "__main__":
