@@ -46,11 +46,16 @@ set pin_ver_layer  M5
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set grid_top_layer  M5
-set strap_width     0.12
-set strap_spacing   0.072
-set strap_pitch     5.4
-set strap_offset    1.5
+set grid_top_layer   M5
+set strap_width      0.312
+set strap_spacing    0.096
+set strap_pitch      5.4
+set strap_offset     1.5
+# The grid generator centres the first strap on the offset, so that half a
+# strap lies below the span that the pins keep clear of. At 0.2 um the
+# 0.312 um straps came 0.048 um from five of the compression partition's
+# pins, against 0.072 um.
+set strap_clearance  0.3
 
 # ----------------------------------------------------------------------------
 # Scan
