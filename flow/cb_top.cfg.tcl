@@ -71,14 +71,20 @@ set strap_clearance 0.4
 # ----------------------------------------------------------------------------
 set grid_top_layer M9
 
+# M8 carries no signal, so its straps stand at the pitch of the partitions'
+# supply pins.
 # layer  width  spacing  pitch  offset
 set top_straps {
   M5     0.120  0.072    5.4    1.5
   M6     0.288  0.096    10.8   2.0
   M7     0.544  0.192    10.8   4.0
-  M8     1.600  1.600    43.2   8.0
+  M8     1.600  1.000    5.4    1.0
   M9     1.600  1.600    43.2   8.0
 }
+
+# width  spacing of the M6 pair on each partition's centre line
+set centre_strap     {0.288 0.096}
+set centre_clearance 0.5
 
 # ----------------------------------------------------------------------------
 # Scan

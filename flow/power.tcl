@@ -28,7 +28,55 @@ if {$macro_style eq "slots"} {
   foreach {layer width spacing pitch offset} $top_straps {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
       -pitch $pitch -offset $offset
+    if {$layer eq "M6"} {
+      set m6_pair   [expr {2 * $width + $spacing}]
+      set m6_pitch  $pitch
+      set m6_offset $offset
+    }
   }
+
+  # ----------------------------------------------------------------------------
+  # Partition centre straps
+  # ----------------------------------------------------------------------------
+  # The top's drop analysis takes a partition's current in at the middle of
+  # each of its M5 supply pins, which all lie on the partition's centre line.
+  # One more M6 pair runs along each such line, unless a regular pair
+  # already passes within the clearance of it.
+  lassign $centre_strap centre_width centre_spacing
+  set centre_half [expr {$centre_width + $centre_spacing / 2}]
+  set dbu         [[ord::get_db_block] getDbUnitsPerMicron]
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box    [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set phase  [expr {fmod($centre - $m6_offset, $m6_pitch)}]
+    set gap    [expr {min($phase - $m6_pair, $m6_pitch - $phase) - $centre_half}]
+    if {$gap > $centre_clearance && [lsearch -real $centres $centre] < 0} {
+      lappend centres $centre
+    }
+  }
+
+  # A centre strap runs to the die edge, where a pin of the top on M6 would
+  # short to it: the floorplan keeps pins clear of the regular pitch only.
+  foreach centre $centres {
+    set low  [expr {round(($centre - $centre_half - $centre_clearance) * $dbu)}]
+    set high [expr {round(($centre + $centre_half + $centre_clearance) * $dbu)}]
+    foreach port [[ord::get_db_block] getBTerms] {
+      foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] < $high && [$box yMax] > $low} {
+            error "pin [$port getName] lies on the M6 centre strap at y = $centre um"
+          }
+        }
+      }
+    }
+    add_pdn_stripe -grid core -layer M6 -width $centre_width -spacing $centre_spacing \
+      -pitch $m6_pitch -offset [expr {$centre - $centre_half}] -number_of_straps 1
+  }
+
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
