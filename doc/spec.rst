@@ -562,26 +562,124 @@ cells stay at most 25% of the cells.
 8  Power
 ========
 
+8.1  Budget
+-----------
+
 Each SRAM macro is taken at 3.0 mW for IR analysis, 63 mW for the 21 macros.
-The static drop budget is 3% of the supply at every rail (18.9 mV at 0.63 V).
-Drops at the two levels add, so the budget is shared as 2% (12.6 mV) in the
-top and 1% (6.3 mV) in each partition. A partition's supply pins are on M5 and
-are fed from the top's M6 straps above them.
+The static drop budget is 3% of the supply at every rail. Drops at the two
+levels add, so the budget is shared as 2% in the top and 1% in each
+partition. Drop is analysed at the typical corner's 0.7 V, where 2% is 14 mV
+and 1% is 7 mV.
 
-The drop of each level is measured by the sign-off command with the level
-fed at its own supply pins. A partition is fed over its M5 strap pins (27 a
-rail in a bank, 20 in the compression partition), because the top's M6
-straps cross those straps over their whole length and join them there. The
-top is fed over its M9 straps, at a pitch of 43.2 um, which stand in for
-the bump array above the die. A partition's own drop adds to the top's at
-its pins.
+8.2  Grid
+---------
 
-The top's analysis takes each partition's current in at the middle of each
-of its supply pins. About 3.5 to 4 mA a pin then passes one pair of V5 cuts and
-up to 5.4 um of M6, and the top reads 4.9% on VDD and 5.2% on VSS at the
-banks (run S5), against its 2%. The partitions' supply pins need to carry
-less current each, with more pins a rail or pins on M6 or M7 under the
-top's M8; that change to both partitions' grids is open.
+The grid of each level is given in the table below. Every strap is drawn
+as a VSS and VDD pair, and the pitch is that of one rail.
+
+=========  =====  ==========  ============  ==========  =========================================
+Level      Layer  Width (um)  Spacing (um)  Pitch (um)  Use
+=========  =====  ==========  ============  ==========  =========================================
+partition  M1-M2  0.018                     row         rails
+partition  M5     0.312       0.096         5.4         straps, also the supply pins
+top        M1-M2  0.018                     row         rails
+top        M5     0.120       0.072         5.4         straps in the top's own area
+top        M6     0.288       0.096         10.8        straps over everything, joined to the
+                                                        partitions' pins
+top        M6     0.288       0.096         one pair    on the centre line of each partition row
+top        M7     0.544       0.192         10.8        straps
+top        M8     1.600       1.000         5.4         mesh, above every signal
+top        M9     1.600       1.600         43.2        mesh and supply pins
+=========  =====  ==========  ============  ==========  =========================================
+
+A partition's supply pins are its M5 straps over their whole length. The
+top joins them with V5 at every crossing of its own M6 straps. A crossing
+of a 0.312 um strap with a 0.288 um strap takes five bar cuts of the kit's
+8-cut class, 40 cuts' worth, where the 0.120 um straps of the first layouts
+took two. M8 carries no signal, so its straps are as dense as the
+partitions' straps. M9 keeps the 43.2 um pitch of the bump array that it
+stands in for.
+
+8.3  Entry of a partition's current
+-----------------------------------
+
+The drop of each level is measured by the sign-off command with the level fed
+at its own supply pins. A partition is fed over its M5 strap pins, because
+the top's M6 straps cross them over their whole length. The top is fed over
+its M9 straps. A partition's own drop adds to the top's at its pins.
+
+The top's analysis takes a partition's current in at the middle of each
+supply pin shape, with all of them joined to one node. The pin shapes are
+the straps and, in the view's 1 um edge band, their two ends. The middles
+of the straps lie on the partition's centre line, so the top runs one M6
+pair along the centre line of each partition row. The straps' middles then
+lie 0.192 um from a V5 crossing. In the first layouts the nearest crossing
+was up to 5.4 um away along a 0.120 um strap (21 ohm), and the top read
+4.9% on VDD and 5.2% on VSS (run S5 on layout R4).
+
+The current a strap middle takes is derived in the table below, from the
+largest power measured for each partition (the bank's at ``LINES`` = 64, in
+run S5).
+
+============================  =========  =========
+Quantity                      cb_bank    cb_comp
+============================  =========  =========
+power (mW)                    65.5       57.3
+current a rail (mA)           93.6       81.9
+straps a rail, at 5.4 um      24         20
+current a strap middle (mA)   3.9        4.1
+============================  =========  =========
+
+The resistance of one entry path, from a strap's middle to the M7 straps, is
+given below with the kit's values (M5 0.463 and M6 0.380 ohm a square, V5
+11.8 ohm a cut). Partition straps stand every 5.4 um and M7 straps every
+10.8 um, so the M6 run depends on where a strap lies between two M7 straps.
+In the worst position both straps of a pair lie 2.7 um from one M7 strap
+and 8.1 um from the other.
+
+=================================  ====================================  ============
+Part                               Extent                                Ohm
+=================================  ====================================  ============
+strap, middle to the V5 crossing   0.192 um of 0.312 um M5               0.28
+V5 crossing                        40 cuts                               0.30
+M6 run to the M7 straps            2.7 and 8.1 um of 0.288 um M6, in     2.67
+                                   parallel (worst position)
+total, worst position                                                    3.25
+total, under an M7 strap                                                 0.58
+=================================  ====================================  ============
+
+At the worst position every strap pair splits its current evenly, and 24
+paths of 3.25 ohm in parallel take a bank's 93.6 mA with 12.7 mV. With one
+strap of each pair under an M7 strap, the pair's paths are 0.58 and
+4.14 ohm, and the drop is 4.0 mV. Both estimates leave out the strap ends
+in the edge band and the other crossings along each strap, which carry
+part of the current, and the mesh above M7, which adds to it. At the
+5.4 um pitch the strap and V5 terms take 2.3 mV of a bank. The M6 run is
+what remains, and the denser M8 shortens the M7 run behind it. Section 8.4
+gives the analysed drop.
+
+8.4  Analysed drop
+------------------
+
+The sign-off command's power and drop checks were run on the layouts built
+from the RTL with ``LINES`` = 32, each partition fed at its own supply pins.
+The results are given below, against the budget of each level.
+
+==========  ==========  =========  =========  ==========
+Level       Power (mW)  VDD        VSS        Limit
+==========  ==========  =========  =========  ==========
+cb_bank     43.9        0.54%      0.43%      1%
+cb_comp     57.4        0.79%      0.76%      1%
+cb_top      18.7        0.79%      0.78%      2%
+==========  ==========  =========  =========  ==========
+
+The top's run counts a partition at the power of a whole sign-off run of
+it, and none was made on these layouts, so its row holds the top's own
+cells alone. The same solver with each partition at the power above and
+the top's cells at theirs gives 1.34% on VDD (at ``u_comp``) and 1.38% on
+VSS (at ``u_bank2``). That figure is an estimate until the top's run counts
+the partitions. The partitions' power rests on the register files'
+typical-only model, so every figure here is an estimate.
 
 
 9  Memories
