@@ -998,6 +998,38 @@ def case_evict():
         case.wait_idle()
     case.mem_mode(0, latency=4)
     case.read(cb.REG_STATUS, 0x4)
+
+    # Claims that evict dirty lines, under a full-rate stream
+    # In each set of every bank, the ways first hold dirty lines of target 5.
+    # A quad with no coverage into a fast-cleared tile of target 6 then claims
+    # a way: its pop-only operation needs no line, so it evicts the dirty line
+    # and finishes at once. The tile's other quads follow at one a clock and
+    # hit the claimed line, which must wait until the eviction has read the
+    # old line out. Once they issue, the eviction engine gets the read port
+    # only after the stream, so a quad that went ahead would put its colour
+    # into the evicted tile. The claims of a set come one allocation apart, so
+    # the round-robin pointer gives each of them the next way.
+    color, fmask, cmask = surface_bases(5, high=1)
+    case.configure(5, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    color, fmask, cmask = surface_bases(6, high=1)
+    case.configure(6, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA,
+                   clear=(0.25, 0.5, 0.75, 1.0))
+    owners = [tiles_in_set(5, set_index, WAYS) for set_index in range(16)]
+    for tiles in owners:
+        for tile in tiles:
+            placed_tile(case, 5, tile, [0, 0])
+    case.command(cb.CMD_FAST_CLEAR, 6)
+    case.command(cb.CMD_INVALIDATE)
+    for tiles in owners:
+        for tile in tiles:
+            draw(5, 16, tile, 0, single)
+    case.wait_idle()
+    for set_index in range(16):
+        for tile in tiles_in_set(6, set_index, WAYS):
+            draw(6, 16, tile, 0, 0)
+            for quad in range(1, 16):
+                draw(6, 16, tile, quad, single)
+            case.wait_idle()
     case.finish()
     return case
 
@@ -1405,15 +1437,14 @@ def case_latency():
             draw(0, 12, gap=second_gap)
             case.idle(30)
 
-    # Sets 5 and 11 filled with resident lines, then hits on each
-    # Target 5 puts tiles 0x0F, 0x1E and so on in set 5 of every bank, and
-    # tiles 0x01, 0x10 and so on in set 11, one tile a way. Each set is filled
-    # twice after an INVALIDATE, so a way that stays counted as held after its
-    # first use is missing the second time, and one of the hits below would
-    # miss.
+    # Every set filled with resident lines, then hits on each
+    # Target 5 puts one tile a way in each of the 16 sets of every bank. The
+    # sets are filled twice after an INVALIDATE, so a way that stays counted
+    # as held after its first use is missing the second time, and one of the
+    # hits below would miss.
     color, fmask, cmask = surface_bases(5)
     case.configure(5, color, fmask, cmask, 16, 16, RGBA8, 0, 0, blend=BLEND_ALPHA)
-    full_sets = tiles_in_set(5, 5, WAYS) + tiles_in_set(5, 11, WAYS)
+    full_sets = [tile for set_index in range(16) for tile in tiles_in_set(5, set_index, WAYS)]
     for tile in full_sets:
         placed_tile(case, 5, tile, [0])
     for quad in range(2):
@@ -1486,6 +1517,15 @@ def case_latency():
     case.mem_mode(0, latency=4)
     for quad in range(1, 4):
         case.quad(2, *tile_quad(2, 1, quad), full_coverage(2), unit_colors(generator))
+    case.wait_idle()
+    case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
+
+    # Rising latencies below the maximum
+    # Each pixel of the second quad waits in its bank for the first quad's
+    # write, so every bank sees a latency above the one before it, both far
+    # below the fill's. Neither may replace the maximum.
+    for _ in range(2):
+        case.quad(2, *tile_quad(2, 1, 5), full_coverage(2), unit_colors(generator))
     case.wait_idle()
     case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
     case.read_range(cb.REG_LAT_EXPORT_MAX, 255, slow_read)
