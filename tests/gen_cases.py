@@ -790,6 +790,16 @@ def case_fastclear():
         case.write(register(target, cb.SIZE), 2048 | 1 << 16)
         case.poke_word(case.model.target(target).cmask_base + 8 * 127, 0x4444_4444_4444_4444)
         case.command(cb.CMD_FAST_CLEAR, target)
+
+    # Eliminate over 65 CMask words with no tile cleared
+    # A surface of 1,040 tiles has 65 words, all starting out not cleared, so
+    # the ELIMINATE reads each word once and writes nothing. Word 64 is the
+    # first whose index has bit 6 set.
+    color, fmask, cmask = surface_bases(5, high=1)
+    case.configure(5, color, fmask, cmask, 1040, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    for word in range(65):
+        case.poke_word(cmask + 8 * word, 0x4444_4444_4444_4444)
+    case.command(cb.CMD_ELIMINATE, 5)
     case.finish()
     return case
 
@@ -1458,7 +1468,7 @@ def case_latency():
     case.wait_idle()
     case.read_range(cb.REG_LAT_BANK_MAX, 12)
 
-    # A miss right behind a hit on every way of set 14
+    # A miss right behind a hit on every way of set 14, in every bank
     # Tiles 0x00, 0x11 and so on of target 7 share set 14 of every bank. The
     # miss is offered the way of the last hit, whose hold is not yet counted,
     # and must be refused it for a clock. Each miss replaces the line of the
@@ -1475,27 +1485,64 @@ def case_latency():
     for tile in crowded:
         placed_tile(case, 7, tile, [0])
 
-    # The later tiles are first drawn without pixel 0, so that bank 0 alone
-    # misses on them and does so in the clock after the last hit. The hits
-    # cover pixel 0 alone, so the other banks keep the later tiles.
-    for tile in crowded[:WAYS]:
-        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
-    for tile in crowded[WAYS:]:
-        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1) & ~0xFFFF,
-                  unit_colors(generator))
-    case.wait_idle()
-
-    # A hit on every way, then the miss
-    # ways lists bank 0's lines of the set in the order in which they were
-    # filled. Step k starts its hits at way k, whose line the miss replaces.
-    ways = crowded[:WAYS]
-    for step in range(WAYS):
-        for offset in range(WAYS):
-            case.quad(7, *tile_quad(16, ways[(step + offset) % WAYS], step + 1), 0x1,
+    # Each bank in turn
+    # The later tiles are first drawn without the bank's pixel, so that this
+    # bank alone misses on them and does so in the clock after the last hit.
+    # The hits cover its pixel alone, so the other banks keep the later tiles.
+    # Each pass starts from an INVALIDATE, so every bank fills the set in the
+    # same order.
+    for bank in range(4):
+        pixel = full_coverage(1) & (0xFFFF << (16 * bank))
+        case.command(cb.CMD_INVALIDATE)
+        for tile in crowded[:WAYS]:
+            case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
+        for tile in crowded[WAYS:]:
+            case.quad(7, *tile_quad(16, tile, 0), full_coverage(1) & ~pixel,
                       unit_colors(generator))
-        case.quad(7, *tile_quad(16, crowded[WAYS + step], 0), full_coverage(1),
+        case.wait_idle()
+
+        # A hit on every way, then the miss
+        # ways lists the bank's lines of the set in the order in which they
+        # were filled. Step k starts its hits at way k, whose line the miss
+        # replaces.
+        ways = crowded[:WAYS]
+        for step in range(WAYS):
+            for offset in range(WAYS):
+                case.quad(7, *tile_quad(16, ways[(step + offset) % WAYS], step + 1), pixel,
+                          unit_colors(generator))
+            case.quad(7, *tile_quad(16, crowded[WAYS + step], 0), full_coverage(1),
+                      unit_colors(generator))
+            ways[step] = crowded[WAYS + step]
+            case.wait_idle()
+
+    # A miss right behind a split that holds its destination line
+    # A split of the split tile copies fragment 0 into fragment 1, and its
+    # destination is the fragment-1 line, looked up in the second slot. That
+    # line and the fragment-0 lines of the hit and miss tiles share set 0 of
+    # every bank. A hit, the split and the miss follow each other at one a
+    # clock, so the miss is offered the split's line while its hold is not yet
+    # counted. A quad with no coverage first brings the miss tile's CMask and
+    # FMask into the compression partition, so that the miss is not held
+    # there. A pass makes three allocations in every bank, so each pass puts
+    # the split's line in the other way from the pass before.
+    color, fmask, cmask = surface_bases(3)
+    case.configure(3, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    split_tile = tiles_in_set(3, 0, 1, fragment=1)[0]
+    hit_tile, miss_tile = tiles_in_set(3, 0, 2, skip=(split_tile,))
+    for tile in (split_tile, hit_tile, miss_tile):
+        placed_tile(case, 3, tile, [0, 0])
+    for step in range(4):
+        case.command(cb.CMD_INVALIDATE)
+        case.quad(3, *tile_quad(16, hit_tile, step), full_coverage(2), unit_colors(generator))
+        case.quad(3, *tile_quad(16, split_tile, 2 * step), samples_mask(0),
                   unit_colors(generator))
-        ways[step] = crowded[WAYS + step]
+        case.quad(3, *tile_quad(16, miss_tile, step), 0, unit_colors(generator))
+        case.wait_idle()
+        case.quad(3, *tile_quad(16, hit_tile, step + 4), full_coverage(2),
+                  unit_colors(generator))
+        case.quad(3, *tile_quad(16, split_tile, 2 * step + 1), samples_mask(0),
+                  unit_colors(generator))
+        case.quad(3, *tile_quad(16, miss_tile, step), full_coverage(2), unit_colors(generator))
         case.wait_idle()
 
     # Lower bound of the latency maxima after a slow fill
