@@ -1515,35 +1515,49 @@ def case_latency():
             ways[step] = crowded[WAYS + step]
             case.wait_idle()
 
-    # A miss right behind a split that holds its destination line
+    # A miss right behind a split that holds its destination line, in every set
     # A split of the split tile copies fragment 0 into fragment 1, and its
     # destination is the fragment-1 line, looked up in the second slot. That
-    # line and the fragment-0 lines of the hit and miss tiles share set 0 of
-    # every bank. A hit, the split and the miss follow each other at one a
-    # clock, so the miss is offered the split's line while its hold is not yet
-    # counted. A quad with no coverage first brings the miss tile's CMask and
-    # FMask into the compression partition, so that the miss is not held
-    # there. A pass makes three allocations in every bank, so each pass puts
-    # the split's line in the other way from the pass before.
+    # line and the fragment-0 lines of the hit and miss tiles share one set.
+    # A hit, the split and the miss follow each other at one a clock, so the
+    # miss is offered the split's line while its hold is not yet counted. A
+    # quad with no coverage first brings the miss tile's CMask and FMask into
+    # the compression partition, so that the miss is not held there.
+    # A split's source line lies in the neighbouring set, so even and odd
+    # sets take separate passes. Each set makes three allocations in every
+    # bank, so the sets of a pass put the split's line in alternate ways, and
+    # one allocation more ahead of the second pass of each parity, in a set of
+    # the other parity, swaps them.
     color, fmask, cmask = surface_bases(3)
     case.configure(3, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
-    split_tile = tiles_in_set(3, 0, 1, fragment=1)[0]
-    hit_tile, miss_tile = tiles_in_set(3, 0, 2, skip=(split_tile,))
-    for tile in (split_tile, hit_tile, miss_tile):
+    split_tiles = [tiles_in_set(3, set_index, 1, fragment=1)[0] for set_index in range(16)]
+    meetings = []
+    for set_index in range(16):
+        hit_tile, miss_tile = tiles_in_set(3, set_index, 2, skip=split_tiles)
+        meetings.append((split_tiles[set_index], hit_tile, miss_tile))
+    spares = [tiles_in_set(3, 1 - parity, 3, skip=split_tiles)[2] for parity in range(2)]
+    for tile in split_tiles + [tile for meeting in meetings for tile in meeting[1:]] + spares:
         placed_tile(case, 3, tile, [0, 0])
-    for step in range(4):
-        case.command(cb.CMD_INVALIDATE)
-        case.quad(3, *tile_quad(16, hit_tile, step), full_coverage(2), unit_colors(generator))
-        case.quad(3, *tile_quad(16, split_tile, 2 * step), samples_mask(0),
-                  unit_colors(generator))
-        case.quad(3, *tile_quad(16, miss_tile, step), 0, unit_colors(generator))
-        case.wait_idle()
-        case.quad(3, *tile_quad(16, hit_tile, step + 4), full_coverage(2),
-                  unit_colors(generator))
-        case.quad(3, *tile_quad(16, split_tile, 2 * step + 1), samples_mask(0),
-                  unit_colors(generator))
-        case.quad(3, *tile_quad(16, miss_tile, step), full_coverage(2), unit_colors(generator))
-        case.wait_idle()
+    for parity in range(2):
+        for repeat in range(2):
+            case.command(cb.CMD_INVALIDATE)
+            if repeat:
+                case.quad(3, *tile_quad(16, spares[parity], 0), full_coverage(2),
+                          unit_colors(generator))
+            for split_tile, hit_tile, miss_tile in meetings[parity::2]:
+                case.quad(3, *tile_quad(16, hit_tile, repeat), full_coverage(2),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, split_tile, 2 * repeat), samples_mask(0),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, miss_tile, repeat), 0, unit_colors(generator))
+                case.wait_idle()
+                case.quad(3, *tile_quad(16, hit_tile, repeat + 4), full_coverage(2),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, split_tile, 2 * repeat + 1), samples_mask(0),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, miss_tile, repeat), full_coverage(2),
+                          unit_colors(generator))
+                case.wait_idle()
 
     # Lower bound of the latency maxima after a slow fill
     # Tile 1 of target 2 has never been read, so its quad misses in every
