@@ -17,7 +17,8 @@ SYNTH_RUN      = $(SYNTH) tools/synth.tcl
 # ----------------------------------------------------------------------------
 PNR           := laypnr
 PNR_VERSION   := $(shell laypnr -version 2>/dev/null | head -1)
-PNR_RUN        = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS     := tools/hooks.tcl
+PNR_RUN        = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence
