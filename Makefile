@@ -164,7 +164,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 # ----------------------------------------------------------------------------
 $(BUILD)/$(1)/abstract.sum: $(BUILD)/$(1)/$(VIEW_STAGE).odb FORCE
 	$$(call content_sum,$$< $(if $(filter final,$(VIEW_STAGE)),$(BUILD)/$(1)/final.spef) \
-	  flow/abstract.tcl flow/trim_obstructions.py $(STAGE_COMMON))
+	  flow/abstract.tcl flow/trim_obstructions.py $(PNR_HOOKS) $(STAGE_COMMON))
 
 $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/abstract.sum
 	$$(call run_stage,$(1),abstract,VIEW_STAGE=$(VIEW_STAGE) CORNER=slow,_slow)

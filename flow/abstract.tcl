@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source $::env(PNR_HOOKS)
 
 # The views are timed without the port driver, which a timing model would
 # count into every arc from the clock port. A partition with its tree built
@@ -31,7 +32,7 @@ if {$corner eq "slow"} {
   # writer also lists each pin's own metal as an obstruction, so a script
   # fits the obstructions to the pins.
   set edge_band 1.0
-  write_abstract_lef -edge_detail $edge_band -bloat_factor 0 $results/$level.lef
+  write_edge_abstract $edge_band $results/$level.lef
 
   # The writer leaves out cut layers, so the top's router put its V4 cuts
   # at the pins too close to the partition's own. Every cut within the edge
