@@ -25,23 +25,26 @@ fragments than samples is an EQAA surface, and 16 samples are used only that
 way.
 
 The slice is built as a top level and two kinds of hardened partition, which
-the following table lists with their first cell estimates.
+the following table lists. The planned cell counts are those that synthesis
+measured at ``LINES`` = 32 with clock gates (section 3.8), since every level
+came out far above its first estimate, which the table keeps beside them.
 
-========  ==========================  ======  ===========  ============================================
-Module    Instance                    Placed  Cells        Contents
-========  ==========================  ======  ===========  ============================================
-cb_top    top level                   1       10,000       export stage, register block, AXI arbiter,
-                                                           reset synchronizer
-cb_comp   ``u_comp``                  1       19,000       CMask and FMask caches, fragment allocator,
-                                                           operation sequencer, fast clear and eliminate
-cb_bank   ``u_bank0`` to ``u_bank3``  4       25,000 each  color cache, blend pipe, scoreboard,
-                                                           memory requester
-========  ==========================  ======  ===========  ============================================
+========  ==========================  ======  ==========  ===========  ============================================
+Module    Instance                    Placed  Estimate    Planned      Contents
+========  ==========================  ======  ==========  ===========  ============================================
+cb_top    top level                   1       10,000      18,386       export stage, register block, AXI arbiter,
+                                                                       reset synchronizer
+cb_comp   ``u_comp``                  1       19,000      26,302       CMask and FMask caches, fragment allocator,
+                                                                       operation sequencer, fast clear and eliminate
+cb_bank   ``u_bank0`` to ``u_bank3``  4       25,000      47,887 each  color cache, blend pipe, scoreboard,
+                                                                       memory requester
+========  ==========================  ======  ==========  ===========  ============================================
 
-The slice has about 129,000 placed cells, of which 54,000 are unique, and 21
-macros. The top instantiates the partitions without parameter overrides. Bank
-k serves quad position k (pixel k of every 2x2 quad) and takes k from its strap
-input ``position``.
+The slice has 236,236 synthesized cells, of which 92,575 are unique, and 13
+macros, against the first estimate of 129,000 cells and 21 macros. The top
+instantiates the partitions without parameter overrides. Bank k serves quad
+position k (pixel k of every 2x2 quad) and takes k from its strap input
+``position``.
 
 The sizing parameter ``LINES`` is the number of color-cache lines in a bank
 (``CB_LINES`` in the package). After trial synthesis it may be moved in
@@ -378,24 +381,43 @@ M9 only.
 --------------------------------
 
 The first synthesis came out far above the estimates of section 3.2, as the
-table below gives (run P1 of the run records).
+table below gives (run P1 of the run records, ``LINES`` = 64, no clock
+gates).
 
-==========  ==========  ==========  ===============
-Level       Estimate    Cells       Outline (um)
-==========  ==========  ==========  ===============
-cb_bank     25,000      65,801      136.3 x 136.4
-cb_comp     19,000      42,683      105.8 x 107.5
-cb_top      10,000      38,356      418.5 x 322.1
-==========  ==========  ==========  ===============
+==========  ==========  ==========
+Level       Estimate    Cells
+==========  ==========  ==========
+cb_bank     25,000      65,801
+cb_comp     19,000      42,683
+cb_top      10,000      38,356
+==========  ==========  ==========
 
-The outlines were therefore redone from the synthesized cell areas at 53%
-utilization, keeping the slot grid, the pin sides and the macro pairs. The
-registers alone take half a bank's estimate (tags, written masks, the
-configuration copy, fill and eviction buffers and the queues), so ``LINES``
-at 32 would not bring a bank near 25,000 cells, and ``LINES`` stays 64.
-The bank's macro pair channel and the top's plain channels were widened to
-12 um, which removed the routing markers at the pair channel's mouths and
-most of the top's overflow.
+Section 1 sets ``LINES`` to the value between 32 and 96 that brings a bank
+nearest 25,000 cells. At 64 the tag array was a fifth of the bank, and every
+setting lies above 25,000, so the nearest is 32. The bank synthesized to
+56,762 cells at 32 without clock gates and to 47,887 with them (section
+4.1). The planned sizes are therefore the measured counts, and the slice
+holds 13 macros: two data macros a bank in one mirrored pair, and the five
+macros of the compression partition. This lies within the accepted range
+of two to six data macros a bank.
+
+The outlines were redone from the synthesized cell areas at 53%
+utilization, keeping the slot grid, the pin sides, the macro pairs and the
+12 um channels. The bank's macro pair channel and the top's plain channels
+are 12 um, which removed the routing markers at the pair channel's mouths
+and most of the top's overflow in the first routes. The outlines at
+``LINES`` = 32 with clock gates (RTL of commit c28750b) are given below.
+
+==========  ===========  ==============  ===============  ============
+Level       Cells        Cell area       Outline (um)     Area (um2)
+                         (um2)
+==========  ===========  ==============  ===============  ============
+cb_bank     47,887       7,643           120.20 x 120.42  14,475
+cb_comp     26,302       5,380           95.20 x 107.46   10,230
+cb_top      18,386       3,477           393.44 x 302.67  119,083
+==========  ===========  ==============  ===============  ============
+
+The top's outline stays within the die-area goal of 150,000 um2.
 
 
 3.9  Floorplan after the first routes
@@ -420,8 +442,8 @@ The compression partition's pins use M3     On M5 alone its south edge was short
 and M5.                                     of tracks.
 ==========================================  ======================================
 
-Row 2 with the keep-out is then as wide as row 1, and the die stays
-440.9 x 339.4 um.
+Row 2 with the keep-out is then as wide as row 1. At ``LINES`` = 64 the die
+was 440.9 x 339.4 um, and at 32 it is 393.44 x 302.67 um (section 3.8).
 
 
 4  Clocking
@@ -640,7 +662,7 @@ cells stay at most 25% of the cells.
 8.1  Budget
 -----------
 
-Each SRAM macro is taken at 3.0 mW for IR analysis, 63 mW for the 21 macros.
+Each SRAM macro is taken at 3.0 mW for IR analysis, 39 mW for the 13 macros.
 The static drop budget is 3% of the supply at every rail. Drops at the two
 levels add, so the budget is shared as 2% in the top and 1% in each
 partition. Drop is analysed at the typical corner's 0.7 V, where 2% is 14 mV
@@ -1073,4 +1095,13 @@ function (*Third routes and sign-off*, section 1):
   arrays for memories. The three address stages are now packed arrays, and
   the check passes on the same netlist.
 
-The RTL is frozen again at commit 245b3d3.
+The RTL was frozen again at commit 245b3d3. Two findings of the design
+review (*Sassolungo-CB design review*, section 2, items V1 and V2) then
+changed it:
+
+- commit 6635001: ``LINES`` is 32, the value that section 1's sizing rule
+  gives, and the bench's groups written for four ways run at two.
+- commits 585bb5c to c28750b: the clock-gate wrapper, and gates on the
+  register groups of section 4.1.
+
+The RTL is frozen at commit c28750b.
