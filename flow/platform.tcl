@@ -136,3 +136,4 @@ set macro_clock_lead   40.0
 set delay_cells {
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 }
+set hold_barred {*_ASAP7_75t_R *_ASAP7_75t_SL}

@@ -80,11 +80,18 @@ proc save_checkpoint {stage {with_def 0}} {
 # ----------------------------------------------------------------------------
 # Setup first, then hold with the delay cells freed. Hold repair may not
 # break setup, so a hold miss left behind shows in the report.
+#
+# Hold repair gets the LVT cells alone. Given every flavour, it chose RVT
+# buffers ahead of the delay cells, and the top's tree stage took 555 um2
+# of hold cells where the LVT delay cells took 301 um2 for the same slack.
 proc repair_both {} {
-  global setup_margin hold_margin delay_cells dont_use
+  global setup_margin hold_margin delay_cells dont_use hold_barred
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $delay_cells
+  set_dont_use $hold_barred
   repair_timing -hold -hold_margin $hold_margin
+  unset_dont_use $hold_barred
+  set_dont_use $dont_use
   set_dont_use $delay_cells
 }
 
