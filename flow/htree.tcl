@@ -227,6 +227,162 @@ dict for {name count} $counts {
   puts [format "Cluster %s: %d registers" $name $count]
 }
 
+# ============================================================================
+# Scan chains by cluster
+# ============================================================================
+# The chains were stitched by location before the clusters existed, and a
+# gated register follows its gate's tap wherever it stands. A shift path
+# between two clusters parts from its partner at the bar, and the derates
+# on the two branches below cost it about 30 ps of hold at the fast corner:
+# in run R6, 3,969 of the top's 9,491 hold cells stood on scan inputs. Each
+# chain keeps its flops and its ends, and is reordered cluster by cluster,
+# in its old order within each cluster.
+proc flop_cluster {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+      set net [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  regsub {^htree_tap_(.*)_clk$} [$net getName] {\1}
+}
+
+# Scan flop, port or other driver behind a net, through the buffers that
+# repair put in
+proc scan_source {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [list port $net]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $::scan_masters} {
+      return [list flop $inst]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return [list other $inst]
+    }
+    set net [$input getNet]
+  }
+}
+
+set heads {}
+set next  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {[lindex $source 0] eq "other"} {
+    error "the scan input of [$inst getName] comes from [[lindex $source 1] getName]"
+  } elseif {[lindex $source 0] eq "port"} {
+    lappend heads [list $inst [lindex $source 1]]
+  } else {
+    dict set next [[lindex $source 1] getName] $inst
+  }
+}
+
+set links_before 0
+set links_after  0
+foreach head $heads {
+  lassign $head first port_net
+  set chain [list $first]
+  while {[dict exists $next [[lindex $chain end] getName]]} {
+    lappend chain [dict get $next [[lindex $chain end] getName]]
+  }
+  set groups {}
+  set previous ""
+  foreach inst $chain {
+    set cluster [flop_cluster $inst]
+    if {$previous ne "" && $cluster ne $previous} {
+      incr links_before
+    }
+    set previous $cluster
+    dict lappend groups $cluster $inst
+  }
+  set order [concat {*}[dict values $groups]]
+  incr links_after [expr {[dict size $groups] - 1}]
+
+  # The output buffer of scan_out moves to the new last flop.
+  set output NULL
+  set driver NULL
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {![string match scan_out* [$port getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq [lindex $chain end]} {
+        set output $port
+      } elseif {[$inst findITerm A] ne "NULL"
+          && [scan_source [[$inst findITerm A] getNet]] eq [list flop [lindex $chain end]]} {
+        set output $port
+        set driver [$inst findITerm A]
+      }
+    }
+  }
+  if {$output eq "NULL"} {
+    error "no scan_out follows [[lindex $chain end] getName]"
+  }
+
+  set net $port_net
+  foreach inst $order {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  if {$driver eq "NULL"} {
+    $output disconnect
+    $output connect $net
+  } else {
+    $driver disconnect
+    $driver connect $net
+  }
+}
+
+# Buffers of the old links that now drive nothing go.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [string match htree_* [$inst getName]]
+        || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+}
+puts [format "Scan chains: %d links between clusters before, %d after, %d buffers removed" \
+  $links_before $links_after $removed]
+
 # The H-tree's cells are legalized once and then stay where they are.
 global_connect
 detailed_placement
