@@ -234,17 +234,20 @@ dict for {name count} $counts {
 # gated register follows its gate's tap wherever it stands. A shift path
 # between two clusters parts from its partner at the bar, and the derates
 # on the two branches below cost it about 30 ps of hold at the fast corner:
-# in run R6, 3,969 of the top's 9,491 hold cells stood on scan inputs. Each
-# chain keeps its flops and its ends, and is reordered cluster by cluster,
-# in its old order within each cluster.
-proc flop_cluster {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# in run R6, 3,969 of the top's 9,491 hold cells stood on scan inputs. A
+# path between two gates' branches of one cluster still parts below the
+# tap, and in run R7 such paths took 2,266 hold cells after routing. Each
+# chain keeps its flops and its ends, and is reordered cluster by cluster
+# and, within a cluster, branch by branch, in its old order within each.
+proc flop_branch {inst} {
+  set net    [[$inst findITerm CLK] getNet]
+  set branch [$net getName]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
       set net [[[$iterm getInst] findITerm CLK] getNet]
     }
   }
-  regsub {^htree_tap_(.*)_clk$} [$net getName] {\1}
+  list [regsub {^htree_tap_(.*)_clk$} [$net getName] {\1}] $branch
 }
 
 # Scan flop, port or other driver behind a net, through the buffers that
@@ -302,14 +305,21 @@ foreach head $heads {
   set groups {}
   set previous ""
   foreach inst $chain {
-    set cluster [flop_cluster $inst]
+    lassign [flop_branch $inst] cluster branch
     if {$previous ne "" && $cluster ne $previous} {
       incr links_before
     }
     set previous $cluster
-    dict lappend groups $cluster $inst
+    dict update groups $cluster branches {
+      dict lappend branches $branch $inst
+    }
   }
-  set order [concat {*}[dict values $groups]]
+  set order {}
+  dict for {cluster branches} $groups {
+    dict for {branch insts} $branches {
+      lappend order {*}$insts
+    }
+  }
   incr links_after [expr {[dict size $groups] - 1}]
 
   # The output buffer of scan_out moves to the new last flop.
