@@ -208,3 +208,25 @@ check-constraints-bad:
 	$(call expect_failure,CASE_SDC=$(CONSTRAINT_CASE)/no_clock.sdc SIGNOFF_MODE=func \
 	  $(CONSTRAINT_CHECK) > $(CHECKS_DIR)/constraints_bad/func.log 2>&1,constraints_open)
 
+
+# ============================================================================
+# Clocking figures
+# ============================================================================
+# Figures of the flat routed slice in the functional mode at both corners:
+# taps and partition clock pins, insertion by partition copy and cluster,
+# macro lead, clock gates, crossing paths and hold cells at crossings. It
+# prints and checks no limit, and fails where it finds no tap, no register
+# or no crossing path.
+CLOCK_NOTE_DIR := $(BUILD)/clock_note
+
+.PHONY: clock-note
+clock-note:
+	@for file in $(FLAT_INPUTS); do \
+	  test -f $$file || { echo "clock note: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CLOCK_NOTE_DIR)
+	@for corner in slow fast; do \
+	  SIGNOFF_MODE=func CORNER=$$corner RESULTS=$(CLOCK_NOTE_DIR) BUILD=$(BUILD) \
+	    $(PNR_RUN) scripts/figure_clocking.tcl > $(CLOCK_NOTE_DIR)/clocking_$$corner.log 2>&1 \
+	    || { tail -20 $(CLOCK_NOTE_DIR)/clocking_$$corner.log; exit 1; }; \
+	  cat $(CLOCK_NOTE_DIR)/clocking_func_$$corner.txt; \
+	done
