@@ -53,6 +53,14 @@ F1      cb_top    6635001    final        +36.0       0          +8.7      1    
 G1      cb_top    7743272    clock tree   -0.4        -0.001     -129.7    n/a    n/a       n/a         flow-review.rst
 G2      cb_top    7743272    final        +25.6       0          +13.2     n/a    0         n/a         flow-review.rst
 T1      cb_top    c28750b    final        +38.8       0          +14.7     n/a    0         6,032       top-clock.rst
+R5      cb_bank   c28750b    final        +9.9        0          +7.3      1      0         8,657       top-hold.rst
+R5      cb_comp   c28750b    final        +45.8       0          +8.8      2      0         5,134       top-hold.rst
+R5      cb_top    c28750b    final        +29.5       0          +9.0      1      0         5,867       top-hold.rst
+R6      cb_bank   c28750b    final        +13.7       0          +8.2      1      0         8,594       top-hold.rst
+R6      cb_comp   c28750b    final        +32.5       0          +9.4      2      0         5,083       top-hold.rst
+R6      cb_top    c28750b    final        +8.8        0          +4.1      1      0         5,597       top-hold.rst
+R7      cb_top    c28750b    final        +32.8       0          +13.4     1      0         5,431       top-hold.rst
+R8      cb_top    c28750b    final        +25.9       0          +5.2      1      0         5,340       top-hold.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
