@@ -449,22 +449,24 @@ was 440.9 x 339.4 um, and at 32 it is 393.44 x 302.67 um (section 3.8).
 4  Clocking
 ===========
 
-``clk`` is the only clock. The top's tree is a scripted H-tree. A trunk on M7
-runs from the north pin at x = 150 um over the export strip and the
-compression partition to the centre of the middle channel (about 111 um). An
-H bar on M6 runs along the middle channel to x = 50 um and x = 250 um (the
-column A and C centres), and two legs on M7 run north to the export strip and
-south to the AXI strip. Tap buffers sit in the channels and strips beside each
-partition's clock pin and beside the top's register clusters. The clock pins
-of the compression partition and bank 3 lie at the centre of the bar, and
-their taps are fed back from the bar ends through branches of the same length
-and drive as the others, to keep every tap at one depth.
+``clk`` is the only clock. The top's tree is a scripted H-tree, routed on M6
+and M7. On the outline of section 3.8 (393.44 x 302.67 um) a trunk runs from
+the north pin at x = 196.7 um over the export strip and the compression
+partition to the centre buffer in the middle channel (y = 151.2 um). The H
+bar runs along the middle channel to x = 98.4 um and x = 295.1 um, half the
+pin's x to either side, and each bar end drives a leg that runs north to the
+export strip (y = 290.1 um) and south to the AXI strip (y = 12.4 um). Tap
+buffers sit beside each partition's clock pin and at the six register
+clusters of the top: NW, NE, SW and SE at the leg ends, and W and E beside
+the bar ends. Each top register joins the nearest cluster tap, and a gated
+register follows its gate.
 
-A symmetric second level would place the east leg's southern branch at
-x = 275 um, inside the keep-out. That branch is bent round the north and south
-sides of the keep-out and its halo, and the matching west branch is given the
-same wire length and buffer sizes, so that every tap arrives within 20 ps of
-the others.
+A leg end that falls within the monitor's keep-out and its halo moves west
+until it clears it, and the mirrored leg end moves by the same length, so
+that both legs keep one wire length. On this outline no leg end comes near
+the keep-out. The taps are balanced by delay buffers at the tree stage and
+again on the extracted wires of the routed top, so that every tap arrives
+within 20 ps of the others.
 
 Each partition builds its own tree from its clock pin. The insertion delay is
 budgeted as follows at the slow corner.
@@ -608,8 +610,13 @@ Top-level bits    Chains of
 
 Chains are of similar length within each level. Flops are swapped for scan
 flops after the floorplan and stitched by location after the first global
-placement, within one branch of the clock tree, so that shift paths need few
-hold buffers. The kit's scan flop has only an inverted output, so the stitch
+placement. A partition's tree is built from one pin, so a stitch by location
+keeps neighbours on one branch. The top's registers join their cluster taps
+only at the tree stage, and a gated register follows its gate wherever it
+stands, so there each chain is then reordered cluster by cluster and gate by
+gate, with its flops and ends kept. A shift path between two clusters parts
+from its partner at the H bar and costs about 30 ps of hold at the fast
+corner (*Runs R5 to R8: the top's hold cells*, section 1). The kit's scan flop has only an inverted output, so the stitch
 keeps track of inversion along each chain. Clock gates and synchronizers are
 instantiated only through wrapper modules.
 
