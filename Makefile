@@ -329,13 +329,16 @@ clean-flow:
 # ============================================================================
 # Layout pictures
 # ============================================================================
+# $(1) level, $(2) stage: place or route
+PICTURE = DEF=$(BUILD)/$(1)/$(if $(filter route,$(2)),final,place).def PNG=runs/$(1)_$(2).png \
+  LEFS="$(if $(filter cb_top,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef))" \
+  RESOLUTION=$(if $(filter cb_top,$(1)),0.5,0.4) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1
+
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/final.def)
 	@mkdir -p runs
-	$(foreach level,$(LEVELS),DEF=$(BUILD)/$(level)/place.def PNG=runs/$(level)_place.png \
-	  LEFS="$(if $(filter cb_top,$(level)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef))" \
-	  RESOLUTION=$(if $(filter cb_top,$(level)),0.5,0.4) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(level)/picture.log 2>&1 &&) true
+	$(foreach level,$(LEVELS),$(call PICTURE,$(level),place) && $(call PICTURE,$(level),route) &&) true
 
 # ============================================================================
 # Own checks
