@@ -18,7 +18,7 @@ top's own registers. Each partition builds its own tree from its clock pin,
 and the top's registers are grouped in clusters, each with a local tree
 below its tap. The plan and its budgets are given in *Sassolungo-CB
 specification*, sections 4 and 7. This note describes the tree as it was
-built in run R6 and gives its measured figures.
+built in run R8 and gives its measured figures.
 
 1.1  H-tree
 -----------
@@ -31,15 +31,15 @@ to the east, and drives a leg that runs north to the export strip and south
 to the AXI strip. The trunk, bar and legs are routed on M6 and M7. A leg end
 that falls within 2.5 um of a placement blockage is moved west, and the
 other leg is moved east by the same length, so that both legs keep one
-length. In run R6 the monitor's keep-out lies east of the east leg, and
+length. In run R8 the monitor's keep-out lies east of the east leg, and
 neither leg moved.
 
-The elements of the tree are listed below, with their positions in run R6
+The elements of the tree are listed below, with their positions in run R8
 on the 393.4 x 302.7 um die (from the router's log of the top's tree stage,
 ``make top-cts``).
 
 ==================  ====================  ==============================================
-Element             Cell                  Position in run R6 (um)
+Element             Cell                  Position in run R8 (um)
 ==================  ====================  ==============================================
 clock pin           port                  x = 196.7, y = 302.6
 root buffer         BUFx24_ASAP7_75t_L    4 um below the pin
@@ -76,34 +76,33 @@ tap that is more than 8 ps early a chain of one to four delay buffers,
 timed on those wires.
 
 The taps are listed below with their pad buffers (router's log of ``make
-top-cts``) and their output arrival (``make clock-note``) in run R6. In the
-repair stage of R6, taps u_comp,
-NW, NE, SW, SE and E each gained one ``BUFx6f`` in front, and the spread on
-the top's own wires went from 15.1 ps to 13.1 ps at the slow corner and
-from 4.5 ps to 10.1 ps at the fast corner (router's log of ``make
-top-eco``).
+top-cts``) and their output arrival (``make clock-note``) in run R8. In the
+repair stage of R8, every tap except u_comp gained one delay buffer in
+front (``BUFx2`` to ``BUFx6f``), and the spread on the top's own wires went
+from 26.8 ps to 7.0 ps at the slow corner and from 14.4 ps to 6.3 ps at the
+fast corner (router's log of ``make top-eco``).
 
 =========  =================================  ===========  ============  ============
 Tap        Place                              Pad buffers  Output, slow  Output, fast
                                                            (ps)          (ps)
 =========  =================================  ===========  ============  ============
-u_bank0    beside bank 0's clock pin          0            281.0         178.1
-u_bank1    beside bank 1's clock pin          0            277.1         177.9
-u_bank2    beside bank 2's clock pin          0            281.0         178.2
-u_bank3    beside bank 3's clock pin          0            275.1         176.0
-u_comp     beside the compression pin         3            282.7         182.9
-NW         export strip, west leg             4            285.4         185.7
-NE         export strip, east leg             7            282.1         186.2
-SW         AXI strip, west leg                4            285.2         185.5
-SE         AXI strip, east leg                8            281.6         185.7
-W          west bar end                       3            277.9         176.0
-E          east bar end                       4            288.3         183.7
-spread                                                     13.2          10.2
+u_bank0    beside bank 0's clock pin          0            295.9         186.7
+u_bank1    beside bank 1's clock pin          0            293.4         187.1
+u_bank2    beside bank 2's clock pin          0            295.4         186.4
+u_bank3    beside bank 3's clock pin          0            293.2         186.0
+u_comp     beside the compression pin         2            290.5         187.7
+NW         export strip, west leg             4            289.1         187.9
+NE         export strip, east leg             7            290.2         191.0
+SW         AXI strip, west leg                4            289.7         188.4
+SE         AXI strip, east leg                8            289.0         189.9
+W          west bar end                       3            293.4         184.7
+E          east bar end                       4            292.8         186.4
+spread                                                     6.9           6.3
 =========  =================================  ===========  ============  ============
 
 The compression partition's pad buffers stand between its tap and its
-clock pin, so its pin is clocked at 359.2 ps at the slow corner and
-227.2 ps at the fast corner, while the banks' pins are clocked at their
+clock pin, so its pin is clocked at 342.5 ps at the slow corner and
+217.8 ps at the fast corner, while the banks' pins are clocked at their
 tap's arrival.
 
 1.4  Clock gates
@@ -115,7 +114,7 @@ specification*, section 4.1). The tree builder balances a gate's branch
 only coarsely, so the flow brings every gate's registers within 10 ps of
 the ungated registers of its tap or partition. A late branch moves the
 gate's clock pin up the tree, and an early one gets up to six ``BUFx4``
-buffers behind the gate. Run R6 has 163 gates in the top, 162 in each bank
+buffers behind the gate. Run R8 has 163 gates in the top, 162 in each bank
 and 160 in the compression partition.
 
 
@@ -123,8 +122,12 @@ and 160 in the compression partition.
 ==============
 
 Unless a table names another source, every figure was printed by
-``make clock-note`` on run R6. Run R6 was built from the RTL and flow of
-commit 8698ecc, and all three levels were routed in that run. The figures are read in the router in one session a corner, in the
+``make clock-note`` on run R8. Every level was built from the RTL of commit
+c28750b. In run R8 the top was placed and routed again with the flow of
+commit 8c7db46, which orders the top's scan chains by cluster and then by
+clock gate once the taps are known. The partitions are the layouts of run
+R6 (flow of commit 8698ecc), unchanged since. The figures are read in the
+router in one session a corner, in the
 ``func`` mode, with both partitions' netlists read below their instances
 and each copy's own extracted parasitics, as in the flat timing. The slow
 corner is SS, 0.63 V, 100 C and the fast corner is FF. The constraints
@@ -150,24 +153,26 @@ mean of the group's registers.
 Group      Registers  Top part      Local part    Mean, slow    Mean, fast
                       (ps)          (ps)          (ps)          (ps)
 =========  =========  ============  ============  ============  ============
-u_bank0    11,099     281.0         282.1         563.1         348.8
-u_bank1    11,099     277.1         282.0         559.2         348.5
-u_bank2    11,099     281.0         282.3         563.3         349.1
-u_bank3    11,099     275.1         282.0         557.2         346.6
-u_comp     6,840      359.2         230.5         589.7         366.1
-NW         1,268      285.4         273.0         558.4         348.1
-NE         446        282.1         286.5         568.7         353.0
-SW         1,125      285.2         270.9         556.2         342.6
-SE         94         281.6         290.5         572.1         355.0
-W          4,502      277.9         285.4         563.3         342.2
-E          1,251      288.3         310.3         598.6         365.9
+u_bank0    11,099     295.9         282.1         578.0         357.4
+u_bank1    11,099     293.4         282.0         575.5         357.7
+u_bank2    11,099     295.4         282.2         577.6         357.2
+u_bank3    11,099     293.2         282.0         575.3         356.7
+u_comp     6,840      342.5         230.3         572.8         356.6
+NW         1,268      289.1         271.3         560.4         349.3
+NE         446        290.2         285.5         575.7         357.6
+SW         1,125      289.7         271.7         561.4         346.4
+SE         94         289.0         292.0         581.0         359.9
+W          4,502      293.4         286.5         579.9         352.7
+E          1,251      292.8         300.3         593.1         362.2
 =========  =========  ============  ============  ============  ============
 
 The plan splits the 595 ps into 320 ps in the top and 275 ps in a
-partition. The banks come out at about 280 ps on each side, and the
-compression partition, whose tree is shallower, is padded ahead of its pin.
-Cluster E is the latest group, 35 to 41 ps after the banks at the slow
-corner and 17 to 19 ps after them at the fast corner.
+partition. The banks come out at 293 to 296 ps in the top and 282 ps
+inside, so the top stays 24 to 27 ps under its share while the bank's tree
+is 7 ps over its own. The compression partition, whose tree is shallower,
+is padded ahead of its pin. Cluster E is the latest group at both corners,
+15.1 to 17.8 ps after the banks at the slow corner and 4.5 to 5.5 ps after
+them at the fast corner.
 
 The figures against the specification's limits are given below. The
 limits are set at the slow corner.
@@ -175,16 +180,16 @@ limits are set at the slow corner.
 ====================================  ==============  ============  ============
 Figure                                Limit           Slow (ps)     Fast (ps)
 ====================================  ==============  ============  ============
-tap-to-tap spread                     at most 20 ps   13.2          10.2
-mean insertion delay, 59,922 flops    at most 595 ps  564.9         350.2
-latest register                                       615.0         382.3
-register skew across the hierarchy    at most 100 ps  68.5          47.5
-spread of the group means                             42.5          23.9
+tap-to-tap spread                     at most 20 ps   6.9           6.3
+mean insertion delay, 59,922 flops    at most 595 ps  576.1         356.6
+latest register                                       605.3         376.3
+register skew across the hierarchy    at most 100 ps  53.7          36.2
+spread of the group means                             32.7          15.8
 ====================================  ==============  ============  ============
 
-The flat timing of run R6 in the ``func`` mode (``flow/flat_timing.tcl``,
+The flat timing of run R8 in the ``func`` mode (``flow/flat_timing.tcl``,
 one session a corner, as ``make flat-timing`` runs it) gives the same tap
-spread, mean insertion and skew.
+spread, mean insertion, latest register and skew.
 
 
 4  Budget of a crossing
@@ -194,21 +199,21 @@ Every partition crossing is a short path from a port flop on one side to a
 port flop on the other, so its hold check sees the difference of two
 insertion delays. The plan allows 27.5 ps for the partitions under 5% OCV
 (5% of 275 ps at each end), 20 ps of tap spread and 8 ps of uncertainty,
-55.5 ps in all at the slow corner. The terms as measured are listed below.
-The derate window is a register's late arrival less its early one, as a
-mean over the group. A crossing sees about one window, half of it at each
-end.
+55.5 ps in all at the slow corner. The terms as measured in run R8 are
+listed below. The derate window is a register's late arrival less its
+early one, as a mean over the group. A crossing sees about one window,
+half of it at each end.
 
 ===========================================  ===========  ============  ============
 Term                                         Plan, slow   Slow (ps)     Fast (ps)
                                              (ps)
 ===========================================  ===========  ============  ============
-tap spread                                   20           13.2          10.2
+tap spread                                   20           6.9           6.3
 register skew within a bank copy                          28.1          16.9
 register skew within the compression copy                 25.2          21.1
-derate window, banks                         27.5         76.4 to 77.0  45.6 to 46.0
-derate window, compression partition                      80.6          47.9
-derate window, clusters                                   70.8 to 82.3  42.9 to 48.6
+derate window, banks                         27.5         78.7 to 79.0  46.9 to 47.0
+derate window, compression partition                      78.5          46.7
+derate window, clusters                                   71.5 to 78.6  43.2 to 46.2
 hold uncertainty                             8            8.0           8.0
 ===========================================  ===========  ============  ============
 
@@ -219,27 +224,28 @@ the insertion delay. The common path credit takes back the derate on the
 shared part of the trunk, bar and leg only.
 
 The worst crossing hold path at each corner is broken down below. At the
-slow corner it runs from ``u_bank1`` (``u_mem.mem_req[57]``) into cluster
-E's arbiter entries, and at the fast corner from ``u_bank3``
-(``u_mem.mem_req[64]``) into the arbiter.
+slow corner it runs from ``u_bank2`` (``bank_lat_max[0]``) into the top's
+``u_regs.bank_lat_in[2][0]``, and at the fast corner from ``u_bank3``
+(``u_mem.mem_req[176]``) into the AXI arbiter.
 
 =================================================  ============  ============
 Term                                               Slow (ps)     Fast (ps)
 =================================================  ============  ============
-capture less launch, midway arrivals               56.5          17.6
-derate at the capture register (late less midway)  41.7          24.4
-derate at the launch register (midway less early)  35.8          21.6
-clock skew seen by the check                       133.9         63.5
-common path credit                                 21.7          14.2
+capture less launch, midway arrivals               -5.5          6.1
+derate at the capture register (late less midway)  35.1          23.9
+derate at the launch register (midway less early)  37.1          23.9
+clock skew seen by the check                       66.6          53.9
+common path credit                                 21.5          14.2
 hold uncertainty                                   8.0           8.0
-clock terms against hold                           120.2         57.3
-slack                                              47.9          26.9
+clock terms against hold                           53.1          47.7
+slack                                              52.1          28.5
 =================================================  ============  ============
 
-At the slow corner the crossing uses 120.2 ps of clock terms against the
-plan's 55.5 ps, because cluster E's lateness adds to the tap spread and the
-derate covers both whole branches. Hold repair has covered it, and the
-margin is wider there than at the fast corner.
+At the slow corner the worst crossing uses 53.1 ps of clock terms, within
+the plan's 55.5 ps, although the derate still covers both whole branches.
+Its capture register is clocked 5.5 ps before its launch register, which
+takes back part of the derate. Hold repair has covered both corners, and
+the margin is wider at the slow corner than at the fast corner.
 
 
 5  Crossing paths
@@ -247,33 +253,34 @@ margin is wider there than at the fast corner.
 
 The ten worst hold paths at the fast corner that start in one of
 ``u_bank0`` to ``u_bank3``, ``u_comp`` and the top and end in another are
-listed below. Each runs from a bank's memory request flop into a request
-entry of the AXI arbiter in the top. The clock skew is the capture
-register's late arrival less the launch register's early one.
+listed below. Each runs from a memory request flop of a bank or of the
+compression partition into a request entry of the AXI arbiter in the top.
+The clock skew is the capture register's late arrival less the launch
+register's early one.
 
 ==========  =========  ==========================  ================================================  =========
 Slack (ps)  From       Launch register             Capture register in the top                       Skew (ps)
 ==========  =========  ==========================  ================================================  =========
-26.9        u_bank3    ``u_mem.mem_req[64]``       ``u_axi_arb.g_entry[4].g_slice[1].bits[27]``      63.5
-27.2        u_bank3    ``u_mem.mem_req[127]``      ``u_axi_arb.g_entry[4].g_slice[3].bits[16]``      59.7
-27.4        u_bank3    ``u_mem.mem_req[115]``      ``u_axi_arb.g_entry[4].g_slice[3].bits[4]``       61.8
-27.7        u_bank1    ``u_mem.mem_req[139]``      ``u_axi_arb.g_entry[2].g_slice[3].bits[28]``      53.7
-27.7        u_bank1    ``u_mem.mem_req[288]``      ``u_axi_arb.g_entry[2].g_slice[7].bits[29]``      67.6
-27.8        u_bank1    ``u_mem.mem_req[219]``      ``u_axi_arb.g_entry[2].g_slice[5].bits[34]``      64.7
-27.9        u_bank3    ``u_mem.mem_req[247]``      ``u_axi_arb.g_entry[4].g_slice[6].bits[25]``      70.4
-27.9        u_bank2    ``u_mem.mem_req[251]``      ``u_axi_arb.g_entry[3].g_slice[6].bits[29]``      38.5
-27.9        u_bank3    ``u_mem.mem_req[92]``       ``u_axi_arb.g_entry[4].g_slice[2].bits[18]``      70.0
-27.9        u_bank2    ``u_mem.mem_req[95]``       ``u_axi_arb.g_entry[3].g_slice[2].bits[21]``      38.0
+28.5        u_bank3    ``u_mem.mem_req[176]``      ``u_axi_arb.g_entry[4].g_slice[4].bits[28]``      53.9
+28.5        u_comp     ``u_cache.mem_req[222]``    ``u_axi_arb.g_entry[0].g_slice[6].bits[0]``       49.2
+28.6        u_comp     ``u_cache.mem_req[236]``    ``u_axi_arb.g_entry[0].g_slice[6].bits[14]``      46.4
+28.7        u_comp     ``u_cache.mem_req[184]``    ``u_axi_arb.g_entry[0].g_slice[4].bits[36]``      50.3
+28.8        u_comp     ``u_cache.mem_req[20]``     ``u_axi_arb.g_entry[0].g_slice[0].bits[20]``      51.8
+28.8        u_bank3    ``u_mem.mem_req[218]``      ``u_axi_arb.g_entry[4].g_slice[5].bits[33]``      57.8
+28.8        u_bank2    ``u_mem.mem_req[83]``       ``u_axi_arb.g_entry[3].g_slice[2].bits[9]``       42.7
+28.8        u_bank3    ``u_mem.mem_req[310]``      ``u_axi_arb.g_entry[4].g_slice[8].bits[14]``      63.2
+28.9        u_comp     ``u_cache.mem_req[234]``    ``u_axi_arb.g_entry[0].g_slice[6].bits[12]``      46.4
+29.0        u_comp     ``u_cache.mem_req[218]``    ``u_axi_arb.g_entry[0].g_slice[5].bits[33]``      48.1
 ==========  =========  ==========================  ================================================  =========
 
-The worst crossing setup path at the slow corner has 74.6 ps of slack. It
-runs from the top's ``u_axi_arb.rd_data[100]`` to ``mem_rd_data_q[100]`` in
-``u_bank3``, with the launch clock 72.5 ps later than the capture clock.
+The worst crossing setup path at the slow corner has 93.6 ps of slack. It
+runs from the top's ``u_axi_arb.rd_data[169]`` to ``mem_rd_data_q[169]`` in
+``u_bank2``, with the launch clock 87.9 ps later than the capture clock.
 Crossings are not the tightest paths of the slice. In the flat timing of
-run R6 the worst hold slack is +8.2 ps at the fast corner, inside a bank,
-and +22.7 ps at the slow corner, from the register port input
-``reg_wdata[4]``. The worst
-setup slack is +13.7 ps at the slow corner, inside a bank's blend pipe.
+run R8 (``make flat-timing``) the worst hold slack is +8.2 ps at the fast
+corner, between two configuration words inside a bank, and +13.2 ps at the
+slow corner, from the register port input ``reg_addr[6]``. The worst setup
+slack is +13.7 ps at the slow corner, inside a bank's blend pipe.
 
 
 6  Hold cells at crossings
@@ -285,27 +292,33 @@ crossing when a register that starts a path into it and a register that
 ends a path from it lie in different instances. Of the remaining cells,
 those with a top port at either end of their paths are counted at the
 ports. The table gives the cells of each level, a bank's for each of its
-four copies, in run R6. Areas are in um2 and the share is that of the
+four copies, in run R8. Areas are in um2 and the share is that of the
 level's cell area, macros left out.
 
 ===============  =========  ==========  =========  =========  =========  ======  ========
 Level            Cell area  Hold cells  Hold area  At         Area at    Share   At ports
                                                    crossings  crossings
 ===============  =========  ==========  =========  =========  =========  ======  ========
-``cb_top``       5,596.5    9,491       682.8      1,435      103.4      1.85%   3,246
+``cb_top``       5,339.8    5,863       428.3      1,725      117.2      2.20%   2,940
 ``cb_bank``      8,594.4    3,094       201.2      827        66.3       0.77%   6
 ``cb_comp``      5,083.2    1,760       119.7      732        58.8       1.16%   5
-slice            45,057.3   23,627      1,607.3    5,475      427.4      0.95%   3,275
+slice            44,800.6   19,999      1,352.8    5,765      441.2      0.98%   2,969
 ===============  =========  ==========  =========  =========  =========  ======  ========
 
 The plan estimated about 400 um2 for one ``HB4xp67`` on each of about
-3,900 crossing flops. The crossings take 427.4 um2, 0.95% of the slice's
-cell area, and most hold cells of run R6 are the kit's ``HB1xp67`` to
-``HB4xp67`` delay cells. In the top, the crossings take 103.4 um2 of the
-682.8 um2 of hold cells, the ports take 265.3 um2 and paths between the
-top's own registers take 314.1 um2. The top's hold cells fill 12.2% of its
-cell area against the limit of 10% (``make check-hold-area``), which the
-crossings alone do not cause.
+3,900 crossing flops. The crossings take 441.2 um2, 0.98% of the slice's
+cell area. In the final netlists of run R8, all but 106 of the slice's
+19,999 hold cells are the kit's ``HB1xp67`` to ``HB4xp67`` delay cells. In
+the top, the crossings take 117.2 um2 of the 428.3 um2 of hold cells, the
+ports take 239.7 um2 and paths between the top's own registers take
+71.4 um2.
+
+The top's hold cells fill 8.02% of its cell area, under the limit of 10%
+(``make check-figures``). In run R6 they filled 12.2%, and 314.1 um2 of
+them lay on paths between the top's own registers. The hold cells on scan
+inputs fell from 3,969 in run R6 to 262 in run R8 once the scan chains
+were ordered by cluster and gate (*Runs R5 to R8: the top's hold cells*,
+section 3).
 
 
 7  Useful skew at the macros
@@ -317,8 +330,8 @@ mean of the partition's registers at the slow corner. The specification
 sizes the lead at about 36 ps at the fast corner, from the macros' hold on
 their write inputs (*Sassolungo-CB specification*, section 4). The lead of
 each macro clock pin (``rclk`` and ``wclk``) over the mean of the registers
-of its partition copy is given below. The macros' timing view is typical
-only, so these figures are estimates.
+of its partition copy in run R8 is given below. The macros' timing view is
+typical only, so these figures are estimates.
 
 ==============================  ====  ======================  ======================
 Level                           Pins  Slow, min / mean / max  Fast, min / mean / max
@@ -328,32 +341,32 @@ Level                           Pins  Slow, min / mean / max  Fast, min / mean /
 ``cb_comp``, 5 macros           10    58.7 / 63.3 / 67.0      29.9 / 35.4 / 39.6
 ==============================  ====  ======================  ======================
 
-The lead is set inside the partition, so it is the same in all four bank copies.
-The compression partition's CMask macro and its second FMask macro lead by
-about 30 ps at the fast corner, about 6 ps short of the 36 ps. The flat
-hold check passes at the fast corner (section 5), so the hold cells at
-their inputs cover the rest.
+The lead is set inside the partition, so it is the same in all four bank
+copies and did not change from run R6. The compression partition's CMask
+macro and its second FMask macro lead by about 30 ps at the fast corner,
+about 6 ps short of the 36 ps. The flat hold check passes at the fast
+corner (section 5), so the hold cells at their inputs cover the rest.
 
 
 8  Clock gates and insertion delay
 ==================================
 
 The table below compares the mean arrival of the registers behind a clock
-gate with that of the ungated registers of the same level, and gives how
-far ahead of its registers a gate's own clock pin is clocked. The bank
-copies differ from ``u_bank0`` by less than 0.2 ps in any column.
+gate with that of the ungated registers of the same level in run R8, and
+gives how far ahead of its registers a gate's own clock pin is clocked.
+The bank copies differ from ``u_bank0`` by less than 0.2 ps in any column.
 
 ===========  =====  =========  =========  =============  =============  ===========  ===========
 Level        Gates  Gated      Ungated    Gated less     Gated less     Gate ahead,  Gate ahead,
                     registers  registers  ungated, slow  ungated, fast  slow (ps)    fast (ps)
                                           (ps)           (ps)
 ===========  =====  =========  =========  =============  =============  ===========  ===========
-top          163    5,322      3,364      4.9            3.3            76.5         46.0
-``u_bank0``  162    6,520      4,579      1.8            0.8            84.8         48.4
+top          163    5,322      3,364      5.7            4.2            73.9         44.5
+``u_bank0``  162    6,520      4,579      1.8            0.8            84.8         48.3
 ``u_comp``   160    3,896      2,944      2.6            1.5            71.2         41.2
 ===========  =====  =========  =========  =============  =============  ===========  ===========
 
-The gates add 5 ps or less to the mean insertion delay of their registers,
+The gates add 6 ps or less to the mean insertion delay of their registers,
 within the 10 ps to which the flow balances them. A gate's clock pin is
 clocked 71 to 85 ps before its registers at the slow corner, and its enable
 must settle by then, so the enable path has that much less time than a
@@ -367,14 +380,14 @@ An integrator must keep the conditions below, under which the figures of
 this note were measured.
 
 * ``clk`` is driven as the constraints take it, by ``BUFx2_ASAP7_75t_L`` or
-  a stronger driver. In run R6 the pin sees a slew of 21.1 ps at the slow
+  a stronger driver. In run R8 the pin sees a slew of 21.1 ps at the slow
   corner and 11.5 ps at the fast corner, with a load of 2.7 fF (slow) and
   3.2 fF (fast), which is the root buffer's input and its wire. The
   slowest clock pin inside the slice, a bank macro's ``rclk``, sees 51.3 ps
   at the slow corner.
 * The port budgets count from the mean arrival at the registers, so the
   chip's timing of the slice's ports must include the mean insertion delay
-  of 564.9 ps (slow) and 350.2 ps (fast).
+  of 576.1 ps (slow) and 356.6 ps (fast).
 * The taps are balanced on the routed top at both corners. Any change to
   the top's routing or cells near the tree must be followed by the repair
   stage's tap measurement, and the tap spread must stay at most 20 ps at
@@ -389,10 +402,12 @@ this note were measured.
 10  Not measured
 ================
 
-The ``shift`` mode and the typical corner were not read for this note. The
-crossing search takes the 200 worst paths through the input pins and
-through the output pins of each partition copy, so the ten paths of
-section 5 are the worst among those. The hold cells at crossings count a
-cell where any one path through it crosses, and a cell can also serve paths
-within one level. Hold paths into the macros were not listed apart. The
-sign-off command was not run on run R6.
+The clocking figures were read in the ``func`` mode only. The flat timing
+of run R8 in the ``shift`` mode gives the same tap spread, insertion and
+skew, and hold slacks of +13.2 ps (slow) and +8.2 ps (fast). The typical
+corner was not read. The crossing search takes the 200 worst paths through
+the input pins and through the output pins of each partition copy, so the
+ten paths of section 5 are the worst among those. The hold cells at
+crossings count a cell where any one path through it crosses, and a cell
+can also serve paths within one level. Hold paths into the macros were not
+listed apart. The sign-off command was not run on run R8.
