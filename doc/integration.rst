@@ -28,9 +28,9 @@ interface specification*. The floorplan, clocking and budgets are derived in
 *Sassolungo-CB specification* (sections 3 to 8).
 
 Each figure below names the run that gave it, as listed in *Runs of
-Sassolungo-CB*. Runs up to R4 and S5 were made with ``LINES`` = 64 and
-without clock gates. Where a figure changes with the present design and no
-run has given it yet, the run that will give it is named instead.
+Sassolungo-CB*. Every level of the present layouts was built from the RTL of
+commit c28750b. The partitions are the layouts of run R6, unchanged since,
+and run R8 placed and routed the top again around them.
 
 
 2  Outline and pins
@@ -42,54 +42,65 @@ run has given it yet, the run that will give it is named instead.
 The outline is a landscape rectangle set by the slot grid. Row one holds
 bank 0, the compression partition and bank 1. Row two holds bank 2, the
 top's core slot (67.8 um wide) and bank 3, and leaves 38 um at its east end
-for the keep-out. Slots are separated from each other and from the die edge
-by plain channels of 11.8 um.
+for the keep-out. Within a row the slots are separated from each other and
+from the west edge by plain channels of 11.8 um. The middle channel between
+the rows is 11.88 um high.
 
-The width is the wider of the two rows. The height is the width divided by
-1.3, and it grows if the top's own cells would fill more than 53% of the
-area outside the partitions and the keep-out, or if the two rows, the
-middle channel and two 12 um strips need more. Both are rounded up to the
-placement site (0.054 um) and the row height (0.27 um).
+The width is that of the wider row, which is row two. The height is the
+width divided by 1.3, and it grows if the top's own cells would fill more
+than 53% of the area outside the partitions and the keep-out, or if the two
+rows, the middle channel and two 12 um strips need more. Both are rounded up
+to the placement site (0.054 um) and the row height (0.27 um). On the
+present outline neither condition applies, since the rows, the middle
+channel and the strips take 276.6 um of the 302.67 um height.
 
-The outlines of run R4 are given below. The compression partition's
-layout in that run is the one of run R2.
+The outlines of the present layouts are given below.
 
-=====================  ====================  =============
-Level                  Outline (um)          Area (um2)
-=====================  ====================  =============
-``cb_top`` (die)       440.10 x 338.58       149,009
-``cb_bank``            143.53 x 143.64       20,617
-``cb_comp``            105.73 x 107.46       11,362
-=====================  ====================  =============
+=====================  ====================  =============  =====
+Level                  Outline (um)          Area (um2)     Run
+=====================  ====================  =============  =====
+``cb_top`` (die)       393.44 x 302.67       119,083        R8
+``cb_bank``            120.20 x 120.42       14,475         R6
+``cb_comp``            95.20 x 107.46        10,230         R6
+=====================  ====================  =============  =====
 
-The die area goal is at most 150,000 um2. At ``LINES`` = 32 a bank holds one
-macro pair instead of two, so the bank's outline shrinks and the die with it.
-The next floorplan runs of the bank and then the top give the new figures,
-since the floorplan stage prints the outline of each level.
+The die area stays within the goal of 150,000 um2. The partitions are
+placed as listed below, each position being the south-west corner of the
+instance's outline in the top's DEF of run R8.
+
+===========  ===========  ==========  ==========
+Instance     Orientation  x (um)      y (um)
+===========  ===========  ==========  ==========
+``u_bank0``  R0           11.81       157.14
+``u_comp``   R0           143.86      157.14
+``u_bank1``  MY           250.81      157.14
+``u_bank2``  MX           11.81       24.84
+``u_bank3``  R180         223.40      24.84
+===========  ===========  ==========  ==========
 
 2.2  Pins
 ---------
 
 Every interface has its own edge. The pins by edge are listed below, with
-their span in the placed layout of run R4, measured from the south-west
-corner.
+their span in the routed top of run R8, measured from the south-west corner.
 
 =========  ==============================  =====  ========  ============================
-Edge       Ports                           Pins   Layers    Span in run R4 (um)
+Edge       Ports                           Pins   Layers    Span in run R8 (um)
 =========  ==============================  =====  ========  ============================
-north      ``ex_*``                        610    M5, M7    x = 7.7 to 418.6
-north      ``clk``                         1      M5        x = 220.04, the centre
-south      ``axi_*``                       698    M5, M7    x = 158.9 to 246.4
-west       ``reg_*``, ``rst_n``            80     M4, M6    y = 1.1 to 154.3
-west       ``scan_*``                      50     M4, M6    y = 0.8 to 176.4
+north      ``ex_*``                        610    M5, M7    x = 105.0 to 267.7
+north      ``clk``                         1      M5        x = 196.72, the centre
+south      ``axi_*``                       698    M5, M7    x = 142.7 to 219.6
+west       ``reg_*``, ``rst_n``            80     M4, M6    y = 120.2 to 301.5
+west       ``scan_*``                      50     M4, M6    y = 0.8 to 157.8
 east       none                                             keep-out
 =========  ==============================  =====  ========  ============================
 
-The AXI pins take 36% to 56% of the south edge, under the core slot where
-the arbiter is placed. The placer sets the order of the pins within their
-edge, so positions move with the outline, while sides, spans and layers
-stay. Pins keep 0.4 um clear of the top's supply straps on their layer. The
-supply pins are the M9 straps (section 3).
+The flow holds the AXI pins to 36% to 56% of the south edge, under the core
+slot where the arbiter is placed. The placer sets the order and the spread
+of the pins within their edge (within that span for the AXI pins), so
+positions and spans move with each placement of the top, while sides and
+layers stay. Pins keep 0.4 um clear of the top's supply straps on their
+layer. The supply pins are the M9 straps (section 3).
 
 2.3  Keep-out
 -------------
@@ -105,7 +116,7 @@ halo                         4 um on every side, 38 x 38 um in all
 position                     on the east edge, centre a third of the way up
 blocked                      placement and routing on M1 to M7
 passing over it              the top's M8 and M9 supply straps only
-run R4                       x = 402.10 to 440.10 um, y = 93.86 to 131.86 um
+run R8                       x = 355.44 to 393.44 um, y = 81.89 to 119.89 um
 ===========================  ==============================================
 
 No cell, tap or end cap is placed in the keep-out, and rows that cross it
@@ -119,57 +130,81 @@ end at its west side.
 ---------
 
 The slice has one supply (VDD and VSS), and its timing holds down to
-0.63 V at the slow corner. Partitions
-have rails on M1 and M2 and straps of 0.12 um at a 5.4 um pitch on M5,
-which also carry their supply pins. The top's grid is listed below.
+0.63 V at the slow corner. The grid of both levels is listed below. Every
+strap is drawn as a VSS and VDD pair, and the pitch is that of one rail.
 
-=====  ==================================  ==========  ============  ==========  ===========
-Layer  Use                                 Width (um)  Spacing (um)  Pitch (um)  Offset (um)
-=====  ==================================  ==========  ============  ==========  ===========
-M1     rails                               0.018                     row
-M2     rails                               0.018                     row
-M5     straps in the top's own area        0.120       0.072         5.4         1.5
-M6     straps, crossing the partitions     0.288       0.096         10.8        2.0
-M7     straps                              0.544       0.192         10.8        4.0
-M8     mesh                                1.600       1.600         43.2        8.0
-M9     mesh and supply pins                1.600       1.600         43.2        8.0
-=====  ==================================  ==========  ============  ==========  ===========
+=========  =====  ===================================  ==========  ============  ==========  ===========
+Level      Layer  Use                                  Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=========  =====  ===================================  ==========  ============  ==========  ===========
+partition  M1-M2  rails                                0.018                     row
+partition  M5     straps and supply pins               0.312       0.096         5.4         1.5
+top        M1-M2  rails                                0.018                     row
+top        M5     straps in the top's own area         0.120       0.072         5.4         1.5
+top        M6     straps, crossing the partitions      0.288       0.096         10.8        2.0
+top        M6     pair on a partition's centre line    0.288       0.096         one pair
+top        M7     straps                               0.544       0.192         10.8        4.0
+top        M8     mesh                                 1.600       1.000         5.4         1.0
+top        M9     mesh and supply pins                 1.600       1.600         43.2        8.0
+=========  =====  ===================================  ==========  ============  ==========  ===========
 
 The top's M6 straps cross the partitions' M5 supply straps and join them
-with V5 cuts. Only M8 and M9 pass over the keep-out.
+with V5 cuts at every crossing. The top's drop analysis takes a
+partition's current in at the middle of its straps, which lie on the
+partition's centre line, so one more M6 pair runs along that line unless a
+regular pair already passes close to it (*Sassolungo-CB specification*,
+section 8.3). Run R8 has two such pairs, on the centre line of banks 2 and 3
+and on that of the compression partition. Only M8 and M9 pass over the
+keep-out.
 
 The chip's grid lands on the M9 straps, which are the slice's supply pins.
-They run vertically over the whole height of the die, a VDD and a VSS strap
-3.2 um apart (centre to centre) in every 43.2 um, starting 8.0 um from the
-west edge. Run R4 has ten pairs.
+They run vertically over the whole height of the die, a VSS and a VDD strap
+3.2 um apart (centre to centre) in every 43.2 um, with the first VSS strap
+centred 8.0 um from the west edge. Run R8 has nine pairs. The top's DEF
+also lists the ends of the horizontal M1, M2, M6 and M8 supply shapes at
+the west and east edges as pin shapes, each at most 0.04 um wide. They are
+the edges of the grid's own straps and are not meant as supply entries.
 
 3.2  Drop budget
 ----------------
 
-The specification's static drop budget is 3% of the supply on every rail
-(18.9 mV), counted from the M9 straps to the cells. The drops of the two
-levels add, so the budget is shared between them as below.
+The specification's static drop budget is 3% of the supply on every rail,
+counted from the M9 straps to the cells and analysed at the typical
+corner's 0.7 V (21 mV). The drops of the two levels add, so the budget is
+shared between them. The shares and the estimated drops of *Sassolungo-CB
+specification*, section 8.4, are given below.
 
-===================  ===============  ==========================================
-Level                Budget           Run S5 (layout R4)
-===================  ===============  ==========================================
-top                  2% (12.6 mV)     4.92% on VDD, 5.22% on VSS, open
-each partition       1% (6.3 mV)      within the budget in both partitions
-===================  ===============  ==========================================
+===================  ===============  ==============================================
+Level                Budget           Estimate, VDD / VSS
+===================  ===============  ==============================================
+top                  2% (14 mV)       1.34% (at ``u_comp``) / 1.38% (at ``u_bank2``)
+``cb_bank``          1% (7 mV)        0.54% / 0.43%
+``cb_comp``          1% (7 mV)        0.79% / 0.76%
+===================  ===============  ==============================================
 
 The slice spends the whole 3% inside itself, so none of it is left to the
 chip. The chip's grid must hold the supply at the M9 straps.
 
-The top's drop is open. The analysis takes each partition's current in at
-the middle of its M5 supply pins, and most of the drop arises in the pair
-of V5 cuts and the few microns of M6 behind each pin. More supply pins a
-rail in the partitions, or partition supply pins on M6 or M7, would lower
-it (*Third routes and sign-off*, section 3).
+These figures come from the sign-off command's power and drop checks on
+layouts built from the RTL with ``LINES`` = 32, and no run of *Runs of
+Sassolungo-CB* gives them yet. The top's own check counts a partition only
+at the power of a whole sign-off run of it, so it read 0.79% and 0.78% for
+the top's cells alone. The top's row above is the same solver with each
+partition at the power below. The analysis takes 3.0 mW for each macro,
+39 mW for the 13 macros, and the partitions' power rests on the register
+files' typical-only model, so every figure of this section is an
+estimate. The power used is given below.
 
-The analysis takes 3.0 mW for each macro, 39 mW for the 13 macros. With
-``LINES`` = 64, run S5 took 65.5 mW for a bank and 57.3 mW for the
-compression partition. The whole sign-off runs of the bank and the top at
-``LINES`` = 32 give the new currents and drops.
+=============================  ==========
+Level                          Power (mW)
+=============================  ==========
+``cb_bank``, each copy         43.9
+``cb_comp``                    57.4
+``cb_top``, own cells          18.7
+slice, with four bank copies   251.7
+=============================  ==========
+
+The whole sign-off runs of the partitions on layout R6 and of the top on
+layout R8 are to give the measured power and drop (section 9).
 
 
 4  Clock
@@ -181,31 +216,43 @@ scan shift. Its pin is on M5 at the centre of the north edge.
 The constraints take every input, ``clk`` included, as driven by
 ``BUFx2_ASAP7_75t_L``, so the chip's clock driver at the pin must be at
 least that strong. The pin feeds the root buffer of the top's H-tree
-(``BUFx24_ASAP7_75t_L``) about 4 um inside the edge. The electrical check of
-the sign-off run holds the slew at the pin to the Liberty limits, and it
-passed in run S5. No run has recorded the slew figure at the pin. It is
-read as the transition at the ``clk`` port in the top's routed timing at
-the slow corner.
+(``BUFx24_ASAP7_75t_L``) 4 um inside the edge. The tree and its balance are
+described in *Sassolungo-CB clocking note*, section 1.
 
-The clock figures of run R4 are given below, read by the flat timing run
-across the levels.
+The clock figures of run R8 are given below. They were read in the ``func``
+mode by the flat timing across the levels (``make flat-timing``) and by
+``make clock-note``, and the ``shift`` mode gives the same tree figures. The
+limits apply at the slow corner.
 
-================================  ==============  ====================
-Figure                            Limit           Run R4 (slow / fast)
-================================  ==============  ====================
-mean insertion delay to flops     at most 595 ps  524.3 ps / not read
-tap-to-tap spread                 at most 20 ps   16.8 ps / 15.6 ps
-register skew, whole slice        at most 100 ps  66.4 ps / 45.5 ps
-================================  ==============  ====================
+=============================================  ==============  ==========  ==========
+Figure                                         Limit           Slow (ps)   Fast (ps)
+=============================================  ==============  ==========  ==========
+mean insertion delay, 59,922 registers         at most 595 ps  576.1       356.6
+latest register                                                605.3       376.3
+tap-to-tap spread                              at most 20 ps   6.9         6.3
+register skew, whole slice                     at most 100 ps  53.7        36.2
+slew at the ``clk`` pin                                        21.1        11.5
+=============================================  ==============  ==========  ==========
+
+The load at the ``clk`` pin is the root buffer's input and its wire,
+2.7 fF at the slow corner and 3.2 fF at the fast corner. The electrical
+check of the sign-off command holds the slew at the pin to the Liberty
+limits, and it passed on layout R8 (section 9).
 
 The port budgets of section 7 count from the mean clock arrival at the
-registers, so the chip's timing of the slice's ports must include the
+registers, so the chip's timing of the slice's ports must include the mean
 insertion delay.
 
-With the clock gates, each gated group of flops has one ``ICG`` cell
-between its tap and its flops. The gates add to the insertion delay and
-change the skew. The next route of the top and its flat timing
-(``make flat-timing``) give the new figures.
+Of the 59,922 registers, 35,298 are clocked through the 971 clock gates
+(163 in the top, 162 in each bank and 160 in the compression partition).
+The gates add at most 6 ps to the mean insertion delay of their registers,
+and a gate's clock pin is clocked 71 to 85 ps ahead of its registers at
+the slow corner (*Sassolungo-CB clocking note*, section 8).
+
+The taps were balanced on the extracted wires of the routed top at both
+corners. Any change to the top's routing or cells near the tree must be
+followed by the repair stage's tap measurement, and the tap spread must
+stay at most 20 ps at both corners.
 
 
 5  Reset
@@ -238,8 +285,9 @@ fourth edge                     The partitions leave reset. ``ex_ready``,
 ==============================  ===================================================
 
 ``rst_n`` must therefore be low for at least three rising edges of ``clk``.
-Because the flops behind a clock gate reset synchronously, each gate must be
-open while its level is in reset, and the three edges assume that.
+The configuration words are the only gated registers with a reset, and a
+reset opens their gates, so they load their reset values on the same edges
+(*Sassolungo-CB specification*, section 4.1).
 
 A master may present a quad or a register request from the first cycle
 after release. It is held until ``ex_ready`` or ``reg_ack`` takes it. The L2
@@ -259,31 +307,35 @@ the west edge. ``scan_mode`` is held at 1 for the whole test. ``scan_en`` is
 clock gate, so every flop is clocked while ``scan_en`` is 1. Shift runs at
 100 MHz.
 
-The chains and their lengths in run R4 are listed below.
+The chains and their lengths are listed below, from each level's chain
+report (``scan_chains.rpt`` in its build folder).
 
-================  ====================  =========================
-Top-level bits    Chains of             Flops a chain (run R4)
-================  ====================  =========================
-[3:0]             ``cb_top``            2,170
-[7:4]             ``u_comp``            1,710
-[11:8]            ``u_bank0``           3,239 to 3,240
-[15:12]           ``u_bank1``           3,239 to 3,240
-[19:16]           ``u_bank2``           3,239 to 3,240
-[23:20]           ``u_bank3``           3,239 to 3,240
-================  ====================  =========================
+================  ====================  ====================  =====
+Top-level bits    Chains of             Flops a chain         Run
+================  ====================  ====================  =====
+[3:0]             ``cb_top``            2,170                 R8
+[7:4]             ``u_comp``            1,710                 R6
+[11:8]            ``u_bank0``           2,774 to 2,775        R6
+[15:12]           ``u_bank1``           2,774 to 2,775        R6
+[19:16]           ``u_bank2``           2,774 to 2,775        R6
+[23:20]           ``u_bank3``           2,774 to 2,775        R6
+================  ====================  ====================  =====
 
-The longest chain sets the shift length, 3,240 clocks (32.4 us at 100 MHz)
-in run R4. Run K3 shifted every chain end to end through the routed
-netlists.
+The chains hold every flop of the slice except the six flops of the top's
+reset synchronizers. The longest chain sets the shift length, 2,775 clocks
+(27.75 us at 100 MHz). The top's chains are reordered at the tree stage,
+cluster by cluster and gate by gate, and keep their flops, their ends and
+so their lengths (*Runs R5 to R8: the top's hold cells*, section 2).
 
-The kit's scan flop has an inverted output only, so a chain may invert its
-data. Each level's chain report (``scan_chains.rpt`` in its build folder)
-states for each chain whether its output is inverted. In run R4 three of
-the bank's four chains invert.
+The kit's scan flop has an inverted output only, so a chain of odd length
+inverts its data. Each level's chain report states for each chain whether
+its output is inverted. Three of the bank's four chains (those of 2,775
+flops) invert, and no chain of the top or of the compression partition
+does.
 
-With ``LINES`` = 32 and the clock gates the chains are stitched again. The
-scan stage of the next bank and top runs gives the new lengths, and the
-scan-shift check confirms them.
+The scan-shift check (``make check-scan``) last shifted every chain end to
+end through the routed netlists of run R4 (run K3). It has not been run on
+the netlists of runs R6 and R8.
 
 In shift mode the scan ports have half the shift period outside the slice
 (5 ns on inputs and on outputs). In function mode they have a fifth of the
@@ -314,26 +366,46 @@ Interface       Outside (ps)  Inside, less uncertainty (ps)
 ``scan_*``      189           726
 ==============  ============  ==================================
 
-In run R4 the top's worst routed slack over all its paths, port paths
-included, was +41.6 ps for setup and +41.7 ps for hold at the slow corner,
-and +14.8 ps for hold at the fast corner. The worst port paths of the
-slow-corner report were ``ex_quad_y[10]`` at +43.1 ps and ``reg_addr[4]`` at
-+42.6 ps, and no AXI path was among the worst. The slack and timing audit
-checks of run S5 passed on that layout.
+The top's worst routed slack in run R8 over all its paths, port paths
+included, is given below. It is read in the router's final timing of each
+corner, in the ``func`` mode, with the partitions' Liberty models.
 
-Flat timing across the levels (run R4) gives the margins below.
+=====  ======  ==========  ============================================================
+Check  Corner  Slack (ps)  Worst path
+=====  ======  ==========  ============================================================
+setup  slow    +25.9       ``u_bank1`` chain output ``scan_out[3]`` to port
+                           ``scan_out[15]``
+hold   slow    +15.9       port ``reg_addr[6]`` to ``u_regs.addr_in[6]``
+hold   fast    +5.2        port ``reg_addr[6]`` to ``u_regs.addr_in[6]``
+=====  ======  ==========  ============================================================
+
+The worst setup path crosses the top from bank 1 to the west edge through
+four buffers, against the fifth of the period that the scan outputs have
+in function mode. The register port's inputs hold the smallest hold
+margins, and no path from or to an AXI port is among the ten worst of
+either corner. Of the top's 5,863 hold cells, 2,736 stand behind input
+ports, because an input is timed from the register nearest the mean clock
+arrival without reconvergence credit (*Runs R5 to R8: the top's hold
+cells*, section 4). A run of the sign-off command's slack and electrical
+checks alone on layout R8 passed, with +39.8 ps of setup slack and +5.0 ps
+of hold slack.
+
+Flat timing across the levels of run R8 (``make flat-timing``, each
+partition copy with its own parasitics) gives the margins below.
 
 =========  ========  ===========  ==========
 Mode       Corner    Setup (ps)   Hold (ps)
 =========  ========  ===========  ==========
-func       slow      +4.2         +26.2
-func       fast      +219.1       +9.3
-shift      slow      +3,724.6     +26.2
-shift      fast      +3,842.1     +9.3
+func       slow      +13.7        +13.2
+func       fast      +223.7       +8.2
+shift      slow      +2,291.7     +13.2
+shift      fast      +3,653.9     +8.2
 =========  ========  ===========  ==========
 
-These margins change with ``LINES`` = 32 and the clock gates. The next
-routes of every level and ``make flat-timing`` give the new figures.
+The worst setup path lies inside a bank's blend pipe. The worst hold path
+runs between two configuration words inside a bank at the fast corner, and
+from ``reg_addr[6]`` at the slow corner (*Sassolungo-CB clocking note*,
+section 5).
 
 
 8  Views
@@ -342,25 +414,39 @@ routes of every level and ``make flat-timing`` give the new figures.
 8.1  Hand-off
 -------------
 
-The views that the flow builds are listed below. Paths are relative to the
-build folder.
+``make handoff`` writes every view for chip integration into one folder,
+``build/handoff``, with a subfolder a level. The views are listed below.
 
-=============================  ==========================================  ==============
-View                           File                                        Built by
-=============================  ==========================================  ==============
-GDS, partitions merged         ``cb_top/final.gds``                        ``make gds``
-netlist of each level          ``LEVEL/final.v``                           ``make route``
-parasitics of each level       ``LEVEL/final.spef``                        ``make route``
-constraints, func and shift    ``constraints/cb_top.sdc`` (in the
-                               repository)
-partition LEF                  ``cb_bank/cb_bank.lef``,                    ``make views``
-                               ``cb_comp/cb_comp.lef``
-partition Liberty              ``PARTITION/PARTITION_CORNER.lib``          ``make views``
-=============================  ==========================================  ==============
+==============================  ============================================  ========================
+View                            File                                          Levels
+==============================  ============================================  ========================
+GDS, partitions merged          ``cb_top/cb_top.gds``                         top
+abstract                        ``LEVEL/LEVEL.lef``                           every level
+netlist                         ``LEVEL/LEVEL.v``                             every level
+netlist with physical cells     ``cb_top/cb_top_physical.v``                  top
+parasitics                      ``LEVEL/LEVEL_CORNER.spef``                   every level
+timing model                    ``LEVEL/LEVEL_CORNER.lib``                    every level
+constraints, resolved           ``LEVEL/LEVEL_MODE.sdc`` (``func``,           every level
+                                ``shift``)
+port budgets and clock          ``PARTITION/PARTITION_budget.txt``            partitions
+manifest                        ``manifest.txt``                              all files
+read-back report                ``readback.txt``                              all views
+==============================  ============================================  ========================
 
-The flow builds no LEF or Liberty view of ``cb_top`` itself. Until it does,
-the chip times the slice from the netlists and parasitics of all three
-levels, as ``make flat-timing`` does.
+Each partition's budget file gives its port budgets by port group in both
+modes and the clock arrival at each copy's clock pin at every corner. The
+manifest gives each file's size, checksum, commit and run.
+
+The views are read back before the manifest is written. Every abstract's
+pins are compared with the merged GDS, the hand-off netlists and
+parasitics are timed flat, and the top is timed again with the partitions'
+abstracts and timing models, on the paths between registers through each
+copy's pins. A partition view that shows more than 2 ps more slack than
+the flat run fails the target, as does a pin that does not match. The
+top's own timing model is not read back. ``make handoff-bad`` moves one pin of the bank's
+abstract and makes the compression partition's slow model 50 ps
+optimistic, and each must fail the read-back. Neither target has been run
+on the layouts of runs R6 and R8.
 
 8.2  Corners and derates
 ------------------------
@@ -371,50 +457,76 @@ The views and the timing runs use the corners below.
 Corner     Conditions                  Used for
 =========  ==========================  ======================================
 slow       SS, 0.63 V, 100 C           setup and hold in both modes
-typical    TT, 0.70 V, 25 C            partition Liberty, macro timing
+typical    TT, 0.70 V, 25 C            macro timing, static drop
 fast       FF, 0.77 V, 0 C             hold in both modes
 =========  ==========================  ======================================
 
+Timing models and parasitics files are written for all three corners.
 Cells and nets carry 5% OCV (early 0.95, late 1.05). The register-file
-macros have a typical view only, so their cells carry a 10% derate (early
-0.90, late 1.10), and every figure that rests on them is an estimate.
-Clock uncertainty is 28 ps for setup and 8 ps for hold.
+macros have a typical view only, so they carry a 10% derate (early 0.90,
+late 1.10), and every figure that rests on them is an estimate. Clock
+uncertainty is 28 ps for setup and 8 ps for hold.
 
 8.3  Known limits
 -----------------
 
 The views have the following known limits:
 
-* A partition's Liberty model holds only the arcs between its ports and
-  its port flops. The top's timing with these models leaves out every path
-  inside a partition, which only the partition's own run and flat timing
-  cover.
-* The partition models are written without a port driver, since a model
+* A level's timing model holds only the arcs between its ports and its
+  port flops. Timing with these models leaves out every path inside the
+  level, which only the level's own run and flat timing cover.
+* The timing models are written without a port driver, since a model
   would otherwise count the driver of the clock port into every arc.
 * The partition models see the tied ``position`` inputs of the banks as
   free inputs.
-* The partition LEF describes metal only and carries no cut shapes at the
-  pin edges. The top's router placed V4 cuts next to the partitions' own
-  cuts there, and the DRC of run S5 found 105 V4 spacing markers along the
-  pin edges of the compression partition and bank 1. The fix (the edge
-  band's cuts kept in the views, and a new route of the top) is not made.
-* Each view is written in a session of its own corner.
+* A level's three parasitics files are copies of its one extraction,
+  because one set of RC rules serves every corner.
+* Within 1 um of its edge a partition's abstract keeps the layout's own
+  shapes and lists every via cut there as an obstruction. Without the
+  cuts, the DRC of run S5 found 105 V4 spacing markers where the top's
+  cuts met the partitions' pins. The top's DRC on layout R8 is still to
+  report.
+* The top's abstract leaves the keep-out open on M1 to M7 for the
+  monitor.
+* Each timing model is written in a session of its own corner.
 
 
 9  Status and checks
 ====================
 
-The slice is not signed off. The top's whole sign-off run S5 passed 26
-checks, LVS with no short among them, and failed DRC on the V4 markers of
-section 8.3, with the static drop and the levels check open. The bank's run
-S5 passed 23 checks, and the timing audit behind four of its constraint
-checks did not finish within its time-out. The compression partition's run
-S5 passed. Runs R4 and S5 predate ``LINES`` = 32 and the clock gates.
+The slice is not signed off. The whole sign-off runs on the present
+layouts have not all reported. The state of each is given below.
+
+===========  =====================================  ==============================================
+Level        Sign-off run                           Result
+===========  =====================================  ==============================================
+``cb_bank``  whole run S6 on layout R6              still running, to be reported
+``cb_comp``  whole run S6 on layout R6              still running, to be reported
+``cb_top``   slack and electrical alone, layout R8  pass, setup +39.8 ps, hold +5.0 ps
+``cb_top``   grid, power and lvs alone, layout R8   pass
+``cb_top``   every other check, layout R8           still to report (DRC, static drop and levels
+                                                    among them)
+===========  =====================================  ==============================================
+
+The last whole runs to finish, S5 on the layouts of runs R4 (bank and top)
+and R2 (compression partition), were made with ``LINES`` = 64 and without
+clock gates. Their misses stand in ``signoff/pending`` until the runs above
+replace them.
+
+Of the project's own checks, flat timing and the figures check (``make
+check-figures``) were run on the layouts of runs R6 and R8. Flat timing
+closes in both modes at both corners (section 7), and the figures check
+passes. It reads the SLVT share at 11.14% of a bank's
+cells, 13.04% of the compression partition's and 3.36% of the top's, the
+hold cells at 2.34%, 2.35% and 8.02% of the cell area, the start
+utilization at 51.0% and 45.6%, and the widest plain channel at 11.88 um.
+The scan-shift, reset, constraint and clock-tree checks and the hand-off
+read-back have not been run on these layouts.
 
 The integrator should rerun the checks below on each delivery, from the
 project's root. Each run of the sign-off command on a level needs the
-machine to itself, since the bank's and the top's runs each take over 40 GB
-at their peak.
+machine to itself, since the bank's and the top's runs each took over
+40 GB at their peak in run S5.
 
 ==================================  ============================================  ============================================
 Check                               Command                                       Covers
@@ -432,7 +544,9 @@ scan shift                          ``make check-scan``                         
 reset                               ``make check-reset``                          four-state simulation of the RTL and the
                                                                                   synthesized netlists, no control output
                                                                                   unknown after reset
-own checks on bad inputs            ``make checks-bad``                           each own check fails on its bad input
+hand-off views                      ``make handoff``                              the views of section 8.1, read back
+                                                                                  against the GDS and flat timing
+own checks on bad inputs            ``make checks-bad``, ``make handoff-bad``     each own check fails on its bad input
 ==================================  ============================================  ============================================
 
 The bench's reset run, which asserts ``rst_n`` in mid-cycle during traffic
