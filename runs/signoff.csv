@@ -1,18 +1,18 @@
 name,figure,value
-cb_comp,bench_cycles,12011
+cb_comp,bench_cycles,11691
 cb_comp,bench_quads_per_kcycle,1000
-cb_comp,cell_area_um2,5655.87
-cb_comp,core_area_um2,11362
-cb_comp,die_area_um2,11362
+cb_comp,cell_area_um2,5083.21
+cb_comp,core_area_um2,10230.4
+cb_comp,die_area_um2,10230.4
 cb_comp,excepted_endpoints,0
 cb_comp,exceptions,2
-cb_comp,hold_slack_ns,0.009263
+cb_comp,hold_slack_ns,0.009298
 cb_comp,period_ns,0.943
-cb_comp,power_mw,57.3185
-cb_comp,setup_slack_ns,0.031869
-cb_comp,synth_cells,34220
-cb_comp,timed_endpoints,29778
-cb_comp,wire_length_um,242611
+cb_comp,power_mw,50.9917
+cb_comp,setup_slack_ns,0.039972
+cb_comp,synth_cells,26297
+cb_comp,timed_endpoints,37098
+cb_comp,wire_length_um,221545
 cb_top,bench_cycles,12011
 cb_top,bench_quads_per_kcycle,1000
 cb_top,cell_area_um2,6079.98
