@@ -1,4 +1,18 @@
 name,figure,value
+cb_bank,bench_cycles,11691
+cb_bank,bench_quads_per_kcycle,1000
+cb_bank,cell_area_um2,8594.36
+cb_bank,core_area_um2,14475
+cb_bank,die_area_um2,14475
+cb_bank,excepted_endpoints,0
+cb_bank,exceptions,2
+cb_bank,hold_slack_ns,0.007857
+cb_bank,period_ns,0.943
+cb_bank,power_mw,33.3493
+cb_bank,setup_slack_ns,0.024638
+cb_bank,synth_cells,47885
+cb_bank,timed_endpoints,57211
+cb_bank,wire_length_um,341648
 cb_comp,bench_cycles,11691
 cb_comp,bench_quads_per_kcycle,1000
 cb_comp,cell_area_um2,5083.21
