@@ -134,3 +134,27 @@ Neither change has been built, so the audit time after a fix is not
 measured. The sample is 57 of the bank's 793 timed ports. The queries ran
 alone, not inside the sign-off command, and its checks of constraints,
 loops and coverage of exceptions were not timed.
+5  Run S6
+=========
+
+The bank of run R6 (``LINES`` = 32, clock gates) was signed off in run S6
+with ``patience = 4``. Its timing audit ran both modes at once, each as
+one process at one thread, beside other layout and sign-off work. Each
+mode asked two queries a port, before and after the exceptions, and the
+log of each pass was read at intervals to give the rates below.
+
+=====================================  ==============  ==============
+Figure                                 func            shift
+=====================================  ==============  ==============
+ports of the first pass at 12:58       128             147
+ports of the first pass at 13:33       789             790
+mean rate of the first pass            about 19 a min  about 18 a min
+sign-off checks of the audit           pass            pass
+=====================================  ==============  ==============
+
+The audit finished inside the time-out, and the checks ``sdc``,
+``clocks``, ``constrained`` and ``exceptions`` passed, 8,554 s into the
+whole run (about 2 h 10 min of it in the audit). The halved tag array of
+``LINES`` = 32 and the clock gates brought the rate from about 2 ports a
+minute (run S5 on R4) to about 18. The pipelined tag compare of section 3
+was not built, so the cause found there stays in the design.
