@@ -790,6 +790,16 @@ def case_fastclear():
         case.write(register(target, cb.SIZE), 2048 | 1 << 16)
         case.poke_word(case.model.target(target).cmask_base + 8 * 127, 0x4444_4444_4444_4444)
         case.command(cb.CMD_FAST_CLEAR, target)
+
+    # Eliminate over 65 CMask words with no tile cleared
+    # A surface of 1,040 tiles has 65 words, all starting out not cleared, so
+    # the ELIMINATE reads each word once and writes nothing. Word 64 is the
+    # first whose index has bit 6 set.
+    color, fmask, cmask = surface_bases(5, high=1)
+    case.configure(5, color, fmask, cmask, 1040, 1, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    for word in range(65):
+        case.poke_word(cmask + 8 * word, 0x4444_4444_4444_4444)
+    case.command(cb.CMD_ELIMINATE, 5)
     case.finish()
     return case
 
@@ -998,6 +1008,38 @@ def case_evict():
         case.wait_idle()
     case.mem_mode(0, latency=4)
     case.read(cb.REG_STATUS, 0x4)
+
+    # Claims that evict dirty lines, under a full-rate stream
+    # In each set of every bank, the ways first hold dirty lines of target 5.
+    # A quad with no coverage into a fast-cleared tile of target 6 then claims
+    # a way: its pop-only operation needs no line, so it evicts the dirty line
+    # and finishes at once. The tile's other quads follow at one a clock and
+    # hit the claimed line, which must wait until the eviction has read the
+    # old line out. Once they issue, the eviction engine gets the read port
+    # only after the stream, so a quad that went ahead would put its colour
+    # into the evicted tile. The claims of a set come one allocation apart, so
+    # the round-robin pointer gives each of them the next way.
+    color, fmask, cmask = surface_bases(5, high=1)
+    case.configure(5, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    color, fmask, cmask = surface_bases(6, high=1)
+    case.configure(6, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA,
+                   clear=(0.25, 0.5, 0.75, 1.0))
+    owners = [tiles_in_set(5, set_index, WAYS) for set_index in range(16)]
+    for tiles in owners:
+        for tile in tiles:
+            placed_tile(case, 5, tile, [0, 0])
+    case.command(cb.CMD_FAST_CLEAR, 6)
+    case.command(cb.CMD_INVALIDATE)
+    for tiles in owners:
+        for tile in tiles:
+            draw(5, 16, tile, 0, single)
+    case.wait_idle()
+    for set_index in range(16):
+        for tile in tiles_in_set(6, set_index, WAYS):
+            draw(6, 16, tile, 0, 0)
+            for quad in range(1, 16):
+                draw(6, 16, tile, quad, single)
+            case.wait_idle()
     case.finish()
     return case
 
@@ -1405,15 +1447,14 @@ def case_latency():
             draw(0, 12, gap=second_gap)
             case.idle(30)
 
-    # Sets 5 and 11 filled with resident lines, then hits on each
-    # Target 5 puts tiles 0x0F, 0x1E and so on in set 5 of every bank, and
-    # tiles 0x01, 0x10 and so on in set 11, one tile a way. Each set is filled
-    # twice after an INVALIDATE, so a way that stays counted as held after its
-    # first use is missing the second time, and one of the hits below would
-    # miss.
+    # Every set filled with resident lines, then hits on each
+    # Target 5 puts one tile a way in each of the 16 sets of every bank. The
+    # sets are filled twice after an INVALIDATE, so a way that stays counted
+    # as held after its first use is missing the second time, and one of the
+    # hits below would miss.
     color, fmask, cmask = surface_bases(5)
     case.configure(5, color, fmask, cmask, 16, 16, RGBA8, 0, 0, blend=BLEND_ALPHA)
-    full_sets = tiles_in_set(5, 5, WAYS) + tiles_in_set(5, 11, WAYS)
+    full_sets = [tile for set_index in range(16) for tile in tiles_in_set(5, set_index, WAYS)]
     for tile in full_sets:
         placed_tile(case, 5, tile, [0])
     for quad in range(2):
@@ -1427,7 +1468,7 @@ def case_latency():
     case.wait_idle()
     case.read_range(cb.REG_LAT_BANK_MAX, 12)
 
-    # A miss right behind a hit on every way of set 14
+    # A miss right behind a hit on every way of set 14, in every bank
     # Tiles 0x00, 0x11 and so on of target 7 share set 14 of every bank. The
     # miss is offered the way of the last hit, whose hold is not yet counted,
     # and must be refused it for a clock. Each miss replaces the line of the
@@ -1444,28 +1485,79 @@ def case_latency():
     for tile in crowded:
         placed_tile(case, 7, tile, [0])
 
-    # The later tiles are first drawn without pixel 0, so that bank 0 alone
-    # misses on them and does so in the clock after the last hit. The hits
-    # cover pixel 0 alone, so the other banks keep the later tiles.
-    for tile in crowded[:WAYS]:
-        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
-    for tile in crowded[WAYS:]:
-        case.quad(7, *tile_quad(16, tile, 0), full_coverage(1) & ~0xFFFF,
-                  unit_colors(generator))
-    case.wait_idle()
-
-    # A hit on every way, then the miss
-    # ways lists bank 0's lines of the set in the order in which they were
-    # filled. Step k starts its hits at way k, whose line the miss replaces.
-    ways = crowded[:WAYS]
-    for step in range(WAYS):
-        for offset in range(WAYS):
-            case.quad(7, *tile_quad(16, ways[(step + offset) % WAYS], step + 1), 0x1,
+    # Each bank in turn
+    # The later tiles are first drawn without the bank's pixel, so that this
+    # bank alone misses on them and does so in the clock after the last hit.
+    # The hits cover its pixel alone, so the other banks keep the later tiles.
+    # Each pass starts from an INVALIDATE, so every bank fills the set in the
+    # same order.
+    for bank in range(4):
+        pixel = full_coverage(1) & (0xFFFF << (16 * bank))
+        case.command(cb.CMD_INVALIDATE)
+        for tile in crowded[:WAYS]:
+            case.quad(7, *tile_quad(16, tile, 0), full_coverage(1), unit_colors(generator))
+        for tile in crowded[WAYS:]:
+            case.quad(7, *tile_quad(16, tile, 0), full_coverage(1) & ~pixel,
                       unit_colors(generator))
-        case.quad(7, *tile_quad(16, crowded[WAYS + step], 0), full_coverage(1),
-                  unit_colors(generator))
-        ways[step] = crowded[WAYS + step]
         case.wait_idle()
+
+        # A hit on every way, then the miss
+        # ways lists the bank's lines of the set in the order in which they
+        # were filled. Step k starts its hits at way k, whose line the miss
+        # replaces.
+        ways = crowded[:WAYS]
+        for step in range(WAYS):
+            for offset in range(WAYS):
+                case.quad(7, *tile_quad(16, ways[(step + offset) % WAYS], step + 1), pixel,
+                          unit_colors(generator))
+            case.quad(7, *tile_quad(16, crowded[WAYS + step], 0), full_coverage(1),
+                      unit_colors(generator))
+            ways[step] = crowded[WAYS + step]
+            case.wait_idle()
+
+    # A miss right behind a split that holds its destination line, in every set
+    # A split of the split tile copies fragment 0 into fragment 1, and its
+    # destination is the fragment-1 line, looked up in the second slot. That
+    # line and the fragment-0 lines of the hit and miss tiles share one set.
+    # A hit, the split and the miss follow each other at one a clock, so the
+    # miss is offered the split's line while its hold is not yet counted. A
+    # quad with no coverage first brings the miss tile's CMask and FMask into
+    # the compression partition, so that the miss is not held there.
+    # A split's source line lies in the neighbouring set, so even and odd
+    # sets take separate passes. Each set makes three allocations in every
+    # bank, so the sets of a pass put the split's line in alternate ways, and
+    # one allocation more ahead of the second pass of each parity, in a set of
+    # the other parity, swaps them.
+    color, fmask, cmask = surface_bases(3)
+    case.configure(3, color, fmask, cmask, 16, 16, RGBA8, 1, 1, blend=BLEND_ALPHA)
+    split_tiles = [tiles_in_set(3, set_index, 1, fragment=1)[0] for set_index in range(16)]
+    meetings = []
+    for set_index in range(16):
+        hit_tile, miss_tile = tiles_in_set(3, set_index, 2, skip=split_tiles)
+        meetings.append((split_tiles[set_index], hit_tile, miss_tile))
+    spares = [tiles_in_set(3, 1 - parity, 3, skip=split_tiles)[2] for parity in range(2)]
+    for tile in split_tiles + [tile for meeting in meetings for tile in meeting[1:]] + spares:
+        placed_tile(case, 3, tile, [0, 0])
+    for parity in range(2):
+        for repeat in range(2):
+            case.command(cb.CMD_INVALIDATE)
+            if repeat:
+                case.quad(3, *tile_quad(16, spares[parity], 0), full_coverage(2),
+                          unit_colors(generator))
+            for split_tile, hit_tile, miss_tile in meetings[parity::2]:
+                case.quad(3, *tile_quad(16, hit_tile, repeat), full_coverage(2),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, split_tile, 2 * repeat), samples_mask(0),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, miss_tile, repeat), 0, unit_colors(generator))
+                case.wait_idle()
+                case.quad(3, *tile_quad(16, hit_tile, repeat + 4), full_coverage(2),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, split_tile, 2 * repeat + 1), samples_mask(0),
+                          unit_colors(generator))
+                case.quad(3, *tile_quad(16, miss_tile, repeat), full_coverage(2),
+                          unit_colors(generator))
+                case.wait_idle()
 
     # Lower bound of the latency maxima after a slow fill
     # Tile 1 of target 2 has never been read, so its quad misses in every
@@ -1486,6 +1578,15 @@ def case_latency():
     case.mem_mode(0, latency=4)
     for quad in range(1, 4):
         case.quad(2, *tile_quad(2, 1, quad), full_coverage(2), unit_colors(generator))
+    case.wait_idle()
+    case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
+
+    # Rising latencies below the maximum
+    # Each pixel of the second quad waits in its bank for the first quad's
+    # write, so every bank sees a latency above the one before it, both far
+    # below the fill's. Neither may replace the maximum.
+    for _ in range(2):
+        case.quad(2, *tile_quad(2, 1, 5), full_coverage(2), unit_colors(generator))
     case.wait_idle()
     case.read_range(cb.REG_LAT_BANK_MAX, 255, slow_read)
     case.read_range(cb.REG_LAT_EXPORT_MAX, 255, slow_read)
