@@ -136,9 +136,20 @@ to     = ["u_reset_sync_export.release_n", "u_reset_sync_export.stage",
 modes  = ["func"]
 reason = "rst_n asserts asynchronously and is released through a two-flop synchronizer in each port group"
 
+# In shift mode scan_mode is 1, and each synchronizer's scan bypass takes
+# rst_n straight to its units' resets.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync_export.release_n", "u_reset_sync_export.stage",
+          "u_reset_sync_memory.release_n", "u_reset_sync_memory.stage",
+          "u_reset_sync_register.release_n", "u_reset_sync_register.stage"]
+modes  = ["shift"]
+reason = "the synchronizers keep rst_n at their asynchronous pins in scan mode, and the tester holds rst_n steady through shift and capture"
+
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["rst_arbiter_unit_n", "rst_bank_n", "rst_comp_n", "rst_export_unit_n", "rst_register_unit_n"]
-modes  = ["func"]
-reason = "the synchronizers' scan bypass passes rst_n only while scan_mode is 1; in functional operation scan_mode is 0 and each reset comes from its synchronizer's last stage"
+modes  = ["shift"]
+reason = "the synchronizers' scan bypass passes rst_n straight to the unit resets while scan_mode is 1, so that the tester controls every reset; it holds rst_n steady through shift and capture"
