@@ -227,7 +227,7 @@ the Murphi models are run by ``make model``.
 A read of the first routed implementation (its run records, the
 specification, the constraints, the flow scripts and the layout pictures)
 found the faults below. Each is fixed in the design or the flow, and each
-has a covering run. A covering run marked open is not yet written.
+has a covering run.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ has a covering run. A covering run marked open is not yet written.
      - ``LINES`` is 32: two ways a set, two data macros a bank in one
        mirrored pair, 13 macros in the slice. The bench groups written for
        four ways are written again for two.
-     - open
+     - run R5 (synthesis at 32, specification section 3.8); bench at two ways, 13 of 13 runs pass in sign-off run S6
    * - V2
      - The design has no clock gates. Every register that holds its value
        takes a multiplexer: a bank has 12,305 registers and grew from
@@ -256,7 +256,7 @@ has a covering run. A covering run marked open is not yet written.
      - Register groups that share a load enable are clocked through a clock
        gate wrapper on the kit's integrated clock gate, whose test enable is
        ``scan_en``.
-     - open
+     - runs R5 and R6 (synthesis and placed timing, specification section 4.1); equivalence and power in sign-off run S6
    * - V3
      - Every mode held ``scan_en`` by case analysis, so the change from
        shift to capture on about 13,000 sinks a bank was timed only by the
@@ -264,7 +264,7 @@ has a covering run. A covering run marked open is not yet written.
      - medium
      - In mode ``shift`` ``scan_en`` is free and timed at the 10 ns shift
        clock, together with the clock gates' test enables.
-     - open
+     - flat timing of run R8 in mode ``shift`` (+2,291.7 ps setup, +13.2 ps hold at the slow corner); slack checks of sign-off run S6
    * - V4
      - The sign-off command's timing audit of the bank traced 138 of 796
        ports in its 60-minute time-out, about 20 s a port, where the
@@ -272,7 +272,7 @@ has a covering run. A covering run marked open is not yet written.
      - high
      - The cause is traced port by port and removed where it lies in the
        design; the time-out is set from the measured rate.
-     - open
+     - sign-off run S6 of the bank: the timing audit passes in both modes within ``patience = 4`` (*Run A1: path queries on the bank's layout*, section 5)
    * - V5
      - The top's static drop was 4.92% (VDD) and 5.22% (VSS) against 2%,
        unchanged with 80 bump points a rail: each partition's current
@@ -282,7 +282,7 @@ has a covering run. A covering run marked open is not yet written.
      - The partitions' M5 straps and the top's M6 straps are designed
        together, with every strap a pin along its length and a via array at
        each crossing.
-     - open
+     - sign-off runs S6: 0.64% in the bank and 0.79% in the compression partition against 1%; the top's 1.24% and 1.33% against 2% counts the banks only at their timing views' power (specification, section 8.4), so the top's figure with the banks' own power is open
    * - V6
      - The partition views carried no via cuts, so the top's router placed
        V4 cuts too close to the partitions' own at their pin edges (105
@@ -290,7 +290,7 @@ has a covering run. A covering run marked open is not yet written.
      - medium
      - The views keep the cut shapes of their 1 um edge band as
        obstructions.
-     - open
+     - the views of run R6 carry the edge band's cuts; sign-off run S6 of the top had checked 150 of its DRC windows, with no V4 spacing marker, when it was stopped, so the whole DRC of the top is open
    * - V7
      - Flow scripts held repeated and misplaced code: tap delay insertion in
        two stages, a duplicated closing block of the tree stages, a
@@ -300,16 +300,16 @@ has a covering run. A covering run marked open is not yet written.
      - low
      - Each is written once at the stage where it belongs, and CI runs the
        bank through its clock tree.
-     - open
+     - runs F0 and F1 (*Runs F0, F1, G1 and G2: flow review, scan enable and clock gates*, section 1); CI runs the bank through its clock tree
    * - V8
      - Bank mutant 100 survived: no bench group reads a lower bound of the
        bank latency register.
      - low
      - A directed group reads the register against a lower bound.
-     - open
+     - *Runs M1 and M2: mutants of the RTL*, section 9 (the inverted update condition fails the latency run); section 10 (run M5: the same change, mutant 105 of that draw, fails the latency run's lower-bound read; the bank catches 29 of 30 and 19 of 20)
    * - V9
      - The top's hold-buffer area was 8.3% against 10%, and the bank's
        routed setup slack +4.2 ps.
      - low
      - Watched on the resized layouts, with any change traced to its cause.
-     - open
+     - runs R5 to R8 (*Runs R5 to R8: the top's hold cells*): the top's hold cells from 16.7% to 8.0% by LVT delay cells and scan chains ordered by cluster and gate; the bank's routed setup slack +13.7 ps (run R6)

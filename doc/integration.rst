@@ -494,24 +494,27 @@ The views have the following known limits:
 9  Status and checks
 ====================
 
-The slice is not signed off. The whole sign-off runs on the present
-layouts have not all reported. The state of each is given below.
+The slice is not signed off at every level. The state of each level's
+sign-off on the present layouts is given below.
 
 ===========  =====================================  ==============================================
 Level        Sign-off run                           Result
 ===========  =====================================  ==============================================
-``cb_bank``  whole run S6 on layout R6              still running, to be reported
-``cb_comp``  whole run S6 on layout R6              still running, to be reported
-``cb_top``   slack and electrical alone, layout R8  pass, setup +39.8 ps, hold +5.0 ps
-``cb_top``   grid, power and lvs alone, layout R8   pass
-``cb_top``   every other check, layout R8           still to report (DRC, static drop and levels
-                                                    among them)
+``cb_comp``  whole run S6 on layout R6              SIGNOFF PASS, recorded
+``cb_bank``  whole run S6 on layout R6              27 checks pass, the timing audit among them;
+                                                    record failed on a stale pending row
+``cb_bank``  whole run S7 on layout R6              did not finish
+``cb_top``   whole run S6 on layout R8              stopped after 25 checks had passed; crossings
+                                                    failed on the reset crossings of mode
+                                                    ``shift``; DRC, levels and record not reached
+``cb_top``   crossings alone (run X3), layout R8    pass, with the shift mode's reset crossings
+                                                    listed
 ===========  =====================================  ==============================================
 
-The last whole runs to finish, S5 on the layouts of runs R4 (bank and top)
-and R2 (compression partition), were made with ``LINES`` = 64 and without
-clock gates. Their misses stand in ``signoff/pending`` until the runs above
-replace them.
+The top's run S6 counted the banks only at the power that their timing
+views state, because the bank's run S7 had emptied its results, so its
+static drop of 1.24% (VDD) and 1.33% (VSS) is an estimate. Its DRC had
+checked 150 windows, with no V4 spacing marker, when it was stopped.
 
 Of the project's own checks, flat timing and the figures check (``make
 check-figures``) were run on the layouts of runs R6 and R8. Flat timing
@@ -525,8 +528,8 @@ read-back have not been run on these layouts.
 
 The integrator should rerun the checks below on each delivery, from the
 project's root. Each run of the sign-off command on a level needs the
-machine to itself, since the bank's and the top's runs each took over
-40 GB at their peak in run S5.
+machine to itself. The top's run S6 took 14 GB in its main process, and
+the bank's timing audit takes about 2 h 10 min (run S6).
 
 ==================================  ============================================  ============================================
 Check                               Command                                       Covers

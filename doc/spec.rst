@@ -765,25 +765,25 @@ gives the analysed drop.
 8.4  Analysed drop
 ------------------
 
-The sign-off command's power and drop checks were run on the layouts built
-from the RTL with ``LINES`` = 32, each partition fed at its own supply pins.
-The results are given below, against the budget of each level.
+The sign-off command's power and drop checks of runs S6 on the final
+layouts (partitions of run R6, top of run R8) gave the figures below, each
+partition fed at its own supply pins and the top at its M9 straps.
 
 ==========  ==========  =========  =========  ==========
 Level       Power (mW)  VDD        VSS        Limit
 ==========  ==========  =========  =========  ==========
-cb_bank     43.9        0.54%      0.43%      1%
-cb_comp     57.4        0.79%      0.76%      1%
-cb_top      18.7        0.79%      0.78%      2%
+cb_bank     33.3        0.49%      0.64%      1%
+cb_comp     51.0        0.79%      0.76%      1%
+cb_top                  1.24%      1.33%      2%
 ==========  ==========  =========  =========  ==========
 
-The top's run counts a partition at the power of a whole sign-off run of
-it, and none was made on these layouts, so its row holds the top's own
-cells alone. The same solver with each partition at the power above and
-the top's cells at theirs gives 1.34% on VDD (at ``u_comp``) and 1.38% on
-VSS (at ``u_bank2``). That figure is an estimate until the top's run counts
-the partitions. The partitions' power rests on the register files'
-typical-only model, so every figure here is an estimate.
+The top's run counts each partition copy at the power of that
+partition's own whole run. The compression partition's run S6 had
+finished, while the bank's rerun S7 had emptied its results, so the banks
+were counted only at what their timing views state, and the top's figure
+leaves most of the banks' current out. The compression partition's worst
+drop, 0.79% (5.5 mV), lies at its CMask macro. The partitions' power rests on the register files' typical-only model, so
+every figure here is an estimate.
 
 
 9  Memories

@@ -83,6 +83,16 @@ M2      20a58fd    mutants: 19 of 30 caught over all modules (85% needed), 16 of
                    in control logic (70% needed) (mutants.rst)
 M3      962e742    mutants: 26 of 30 and 18 of 20 caught, both met; bench and
                    coverage pass (mutants.rst)
+M4      b1decf5    cb_bank mutants: 27 of 30 and 17 of 20; survivors 12, 15, 27, 100,
+                   105, 111 (mutants.rst, section 10)
+M5      42697a4    cb_bank mutants: 29 of 30 and 19 of 20; survivors 12 and 100,
+                   which change only latency within its limits
+M6      42697a4    cb_comp mutants: 28 of 30 and 19 of 20; survivors 8, 19, 98
+M7      42697a4    cb_top mutants: 27 of 30 and 15 of 20; eight survivors
+M8      15996ca    cb_top mutants: 27 of 30 and 17 of 20; survivors 0, 4, 25, 92,
+                   95, 109, none of which changes an output but 109 (latency)
+M9      15996ca    cb_comp mutants: 28 of 30 and 20 of 20; survivors 8 and 19,
+                   which change no output
 S2      98c1580    cb_comp whole run: fails gatesim (a case file read while it was
                    regenerated) and mutants, 22 of 30 (second-route.rst)
 S3      98c1580    cb_comp whole run: all pass but record; cb_bank whole run: fails
@@ -125,6 +135,24 @@ A1      245b3d3    cb_bank timing audit's path queries timed alone on the R4
                    49.4 million stored paths behind the 64-line tag compare;
                    whole audit about 3.7 h (func) and 4.1 h (shift)
                    (bank-audit.rst)
+S6      c28750b    cb_comp whole run with --record on its R6 layout: SIGNOFF PASS,
+                   27 checks; mutants 28 of 30 and 19 of 20; static drop 0.79%
+S6      c28750b    cb_bank whole run with --record on its R6 layout: 27 checks
+                   pass, the timing audit in both modes among them (bank-audit.rst,
+                   section 5); record fails on a stale pending row; mutants 27 of
+                   30 and 17 of 20; static drop 0.64%
+S7      c28750b    cb_bank whole run with --record on the same layout, started with
+                   the stale pending rows removed: did not finish in the session;
+                   its results are not recorded
+S6      c28750b    cb_top whole run with --record on its R8 layout, beside the bank's
+                   run S7, stopped at 5,118 s to free the machine: 25 checks pass
+                   (LVS, routing, slack, timing audits, mutants 27 of 30 and 17 of
+                   20, ir at 1.24% and 1.33% with the banks at their views' power);
+                   crossings fails on the reset crossings of mode shift; DRC had
+                   checked 150 of its windows with no V4 spacing marker; levels
+                   and record not reached
+X3      c28750b    cb_top crossings check alone on R8 with the shift mode's reset
+                   crossings listed: 7 of 7 pass
 ======  =========  ==============================================================
 
 3  Own checks
