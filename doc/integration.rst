@@ -494,7 +494,7 @@ The views have the following known limits:
 9  Status and checks
 ====================
 
-The slice is not signed off at every level. The state of each level's
+The partitions are signed off, and the top is not. The state of each level's
 sign-off on the present layouts is given below.
 
 ===========  =====================================  ==============================================
@@ -503,7 +503,7 @@ Level        Sign-off run                           Result
 ``cb_comp``  whole run S6 on layout R6              SIGNOFF PASS, recorded
 ``cb_bank``  whole run S6 on layout R6              27 checks pass, the timing audit among them;
                                                     record failed on a stale pending row
-``cb_bank``  whole run S7 on layout R6              did not finish
+``cb_bank``  whole run S7 on layout R6              SIGNOFF PASS, recorded
 ``cb_top``   whole run S6 on layout R8              stopped after 25 checks had passed; crossings
                                                     failed on the reset crossings of mode
                                                     ``shift``; DRC, levels and record not reached

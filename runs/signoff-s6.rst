@@ -47,10 +47,15 @@ list still held the rows of run S5, whose faults were mended.
            fail pending/*: nothing fails under the pending row cb_bank:record: remove the row
    SIGNOFF FAIL cb_bank (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The rows were removed, and run S7 repeated the whole run at 14:33. It had
-passed its checks up to the static drop and was in the second pass of its
-timing audit when the session's work was committed, and it did not finish.
-The bank's rows in ``runs/signoff.csv`` are those of run S6.
+The rows were removed, and run S7 repeated the whole run at 14:33 on the
+same layout. It passed every check and wrote the same figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  sdc          20 of 20 items passed, 9337 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 4  Top (S6 and X3)
 ==================
@@ -82,6 +87,6 @@ alone passes (run X3):
 5  Not done
 ===========
 
-The bank has no SIGNOFF PASS, the top's whole run did not reach DRC,
+The top's whole run did not reach DRC,
 levels and record, and the top's drop with the banks' own power was not
 measured. No run was made with ``--release``.

@@ -21,7 +21,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-The slice is not yet signed off at every level. The compression partition is signed off (run S6, SIGNOFF PASS, recorded). The bank passed every check in run S6 but its record, which failed on a stale row of `signoff/pending`; its rerun S7 had not finished when this state was committed. The top's whole run S6 was stopped before its DRC, levels and record checks. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8).
+The partitions are signed off and the top is not. The compression partition (run S6) and the bank (run S7) say SIGNOFF PASS with their figures recorded. The top's whole run S6 was stopped before its DRC, levels and record checks. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8).
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -30,7 +30,7 @@ levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
 partitions are those of run R6 and the top that of run R8, both built from
 the RTL of commit c28750b by the flow of commit 8c7db46 (the partitions' flow is unchanged since commit 8698ecc). The
-figures of this README are those of commit 8c7db46, on which runs R8 and S6 were made (later commits change documents, the bench and the sign-off configuration, not the layouts).
+figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 and S7 ran on those layouts from later commits, which change documents, the bench and the sign-off configuration, not the layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,7 +61,7 @@ figures of this README are those of commit 8c7db46, on which runs R8 and S6 were
 | Static IR drop, partitions, VDD / VSS | at most 1% | 0.49% / 0.64% bank, 0.79% / 0.76% comp | S6 |
 | Static IR drop, top, VDD / VSS | at most 2% | 1.24% / 1.33%, with the banks counted only at their views' power (estimate) | S6 |
 | `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S6 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | 27 checks pass, the timing audit in both modes among them; record failed on a stale pending row, since removed; the rerun S7 did not finish in the session | S6, S7 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (run S6 passed the same checks but failed its record on a stale pending row) | S7 |
 | `cb_top` whole sign-off run | SIGNOFF PASS | not finished: 25 checks pass; crossings failed on the shift mode's reset crossings, listed since and passing alone (X3); DRC, levels and record not reached | S6 |
 
 Synthesis gave 47,887 cells a bank, 26,302 in the compression partition
@@ -72,10 +72,9 @@ R8, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run (the top's drop with the banks' own power, V5, and the top's whole DRC, V6, stay open); every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the compression partition's whole sign-off run (S6, SIGNOFF PASS).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run (the top's drop with the banks' own power, V5, and the top's whole DRC, V6, stay open); every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the whole sign-off runs of the compression partition (S6) and the bank (S7), both SIGNOFF PASS, the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5).
 
 Open, each with its record under `runs/`:
-- the bank's SIGNOFF PASS: run S6 passed all 27 checks, the timing audit in both modes within `patience = 4` among them (*Run A1: path queries on the bank's layout*, section 5), and failed only its record on a stale pending row; the rerun S7 did not finish;
 - the top's whole run: run S6 passed 25 checks and was stopped before DRC, levels and record; its first 150 DRC windows showed no V4 spacing marker (105 in run S5); its crossings check failed on the reset crossings of mode `shift`, which are now listed and pass alone (run X3); its static drop of 1.24% and 1.33% counts the banks only at their views' power, so the drop with the banks' own power is open, and `signoff/pending` lists the levels check;
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
 - the bench takes about 60 s in all, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
