@@ -221,7 +221,7 @@ The plan counted the derate on the partitions' own 275 ps. The check
 derates each end from the point where the two clock paths part, at the
 centre buffer or a bar end, so both ends carry their derate over most of
 the insertion delay. The common path credit takes back the derate on the
-shared part of the trunk, bar and leg only.
+common part of the trunk, bar and leg only.
 
 The worst crossing hold path at each corner is broken down below. At the
 slow corner it runs from ``u_bank2`` (``bank_lat_max[0]``) into the top's
@@ -327,10 +327,10 @@ section 3).
 Each macro has a dedicated clock buffer beside its clock pins, fed from the
 level of the partition's tree that clocks it at least 40 ps ahead of the
 mean of the partition's registers at the slow corner. The specification
-sizes the lead at about 36 ps at the fast corner, from the macros' hold on
-their write inputs (*Sassolungo-CB specification*, section 4). The lead of
-each macro clock pin (``rclk`` and ``wclk``) over the mean of the registers
-of its partition copy in run R8 is given below. The macros' timing view is
+sizes this early clock at about 36 ps at the fast corner, from the macros' hold on
+their write inputs (*Sassolungo-CB specification*, section 4). The table
+below gives how far each macro clock pin (``rclk`` and ``wclk``) is clocked
+ahead of the mean of the registers of its partition copy in run R8. The macros' timing view is
 typical only, so these figures are estimates.
 
 ==============================  ====  ======================  ======================
@@ -341,9 +341,9 @@ Level                           Pins  Slow, min / mean / max  Fast, min / mean /
 ``cb_comp``, 5 macros           10    58.7 / 63.3 / 67.0      29.9 / 35.4 / 39.6
 ==============================  ====  ======================  ======================
 
-The lead is set inside the partition, so it is the same in all four bank
+The early clock is set inside the partition, so it is the same in all four bank
 copies and did not change from run R6. The compression partition's CMask
-macro and its second FMask macro lead by about 30 ps at the fast corner,
+macro and its second FMask macro are clocked about 30 ps early at the fast corner,
 about 6 ps short of the 36 ps. The flat hold check passes at the fast
 corner (section 5), so the hold cells at their inputs cover the rest.
 
