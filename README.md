@@ -101,7 +101,7 @@ installed `signoff` command, Verilator, KLayout and Python 3 with pytest
 | `make bank-report`, `comp-report`, `top-report` | a level through routing, the repair stage on the routed database, and final timing at each corner |
 | `make gds`, `make views` | merged GDS, and the partitions' LEF and Liberty views, one corner a session |
 | `make flat-timing` | timing across the levels with each partition copy's parasitics, in both modes at both corners, with tap spread, insertion delay and skew |
-| `make clock-note` | the clocking note's figures: taps, insertion by partition and cluster, macro lead, clock gates, the worst crossing paths and the hold cells at crossings |
+| `make clock-note` | the clocking note's figures: taps, insertion by partition and cluster, the macros' early clock, clock gates, the worst crossing paths and the hold cells at crossings |
 | `make checks`, `make checks-bad` | the own checks, and each on its bad input |
 | `make handoff`, `make handoff-bad` | the hand-off views with their manifest and read-back, and the read-back on bad views |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks (outside CI) |
