@@ -35,14 +35,13 @@ figures of this README are those of commit 8c7db46, on which the layouts of runs
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S6 |
-| Lone hit quad, export to last write | at most 22 cycles | 15 | bench latency run |
-| 8-fragment hit quad, export to last write | at most 22 cycles | 22 | bench latency run |
-| Bank boundary to write | at most 12 cycles | 9 | bench latency run |
+| Hit quad, export to last write, lone and with 8 fragments | at most 22 cycles | within the limit: the latency run reads `LAT_EXPORT_MAX` against 22 after each group; the exact value is not printed | S7, M8 |
+| Bank boundary to write | at most 12 cycles | within the limit: the same run reads `LAT_BANK_MAX` against 12 | S7, M8 |
 | Bench runs on the RTL | all | 10 of 10 runs pass (13 of 13 items of the bench check) | S6, M8, M9 |
 | Mutants caught in `cb_bank`, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | M5 (S6: 90% and 85% on the bench before them) |
 | Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 100% | M9 (S6: 93.3% and 95%) |
 | Mutants caught in `cb_top`, all and control | 85% and 70% | 90% and 85% | M8 |
-| Coverage, lines and branches (`cb_comp` / `cb_bank`) | | 99.2% and 98.5% / 99.0% and 97.1% | S6 |
+| Coverage, lines and branches (`cb_comp` / `cb_bank`) | the sign-off command's own bars | 99.2% and 98.5% / 99.0% and 97.1% | S6 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +13.7 / +24.0 / +8.2 ps, 0 markers | R6 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +32.5 / +27.6 / +9.4 ps, 0 markers | R6 |
 | `cb_top` routed setup slow / hold slow / hold fast | 0 | +25.9 / +15.9 / +5.2 ps, 0 markers | R8 |
