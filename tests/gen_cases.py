@@ -1544,20 +1544,16 @@ def case_latency():
             if repeat:
                 case.quad(3, *tile_quad(16, spares[parity], 0), full_coverage(2),
                           unit_colors(generator))
+            rounds = [(repeat, 2 * repeat, 0), (repeat + 4, 2 * repeat + 1, full_coverage(2))]
             for split_tile, hit_tile, miss_tile in meetings[parity::2]:
-                case.quad(3, *tile_quad(16, hit_tile, repeat), full_coverage(2),
-                          unit_colors(generator))
-                case.quad(3, *tile_quad(16, split_tile, 2 * repeat), samples_mask(0),
-                          unit_colors(generator))
-                case.quad(3, *tile_quad(16, miss_tile, repeat), 0, unit_colors(generator))
-                case.wait_idle()
-                case.quad(3, *tile_quad(16, hit_tile, repeat + 4), full_coverage(2),
-                          unit_colors(generator))
-                case.quad(3, *tile_quad(16, split_tile, 2 * repeat + 1), samples_mask(0),
-                          unit_colors(generator))
-                case.quad(3, *tile_quad(16, miss_tile, repeat), full_coverage(2),
-                          unit_colors(generator))
-                case.wait_idle()
+                for hit_quad, split_quad, miss_coverage in rounds:
+                    case.quad(3, *tile_quad(16, hit_tile, hit_quad), full_coverage(2),
+                              unit_colors(generator))
+                    case.quad(3, *tile_quad(16, split_tile, split_quad), samples_mask(0),
+                              unit_colors(generator))
+                    case.quad(3, *tile_quad(16, miss_tile, repeat), miss_coverage,
+                              unit_colors(generator))
+                    case.wait_idle()
 
     # Lower bound of the latency maxima after a slow fill
     # Tile 1 of target 2 has never been read, so its quad misses in every
