@@ -329,16 +329,19 @@ clean-flow:
 # ============================================================================
 # Layout pictures
 # ============================================================================
-# $(1) level, $(2) stage: place or route
-PICTURE = DEF=$(BUILD)/$(1)/$(if $(filter route,$(2)),final,place).def PNG=runs/$(1)_$(2).png \
+# $(1) level, $(2) stage: place, route, or tree (the routed layout with its
+# clock nets alone, the README's picture)
+PICTURE = DEF=$(BUILD)/$(1)/$(if $(filter place,$(2)),place,final).def PNG=runs/$(1)_$(2).png \
   LEFS="$(if $(filter cb_top,$(1)),$(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef))" \
-  RESOLUTION=$(if $(filter cb_top,$(1)),0.5,0.4) QT_QPA_PLATFORM=offscreen \
+  RESOLUTION=$(if $(filter tree,$(2)),0.6,$(if $(filter cb_top,$(1)),0.5,0.4)) \
+  NETS=$(if $(filter tree,$(2)),clock,all) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1
 
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/final.def)
 	@mkdir -p runs
 	$(foreach level,$(LEVELS),$(call PICTURE,$(level),place) && $(call PICTURE,$(level),route) &&) true
+	$(call PICTURE,cb_top,tree)
 
 # ============================================================================
 # Own checks

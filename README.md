@@ -11,7 +11,9 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 two-port register-file macros. Register groups that share a load enable are
 clocked through 971 clock gates.
 
-![Routed top level, run R8](runs/cb_top_route.png)
+![Routed top level of run R8 with its clock nets alone: the four banks and the compression partition named, the trunk from the clock pin on the north edge, the bar between the rows of partitions, the legs to each partition's clock pin and the local trees of the top's own registers in the channels; the square at the east edge is the monitor's keep-out](runs/cb_top_tree.png)
+
+The routed top with every signal net is `runs/cb_top_route.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings with their covering runs are in
