@@ -4,7 +4,10 @@
 # Scan shift through every chain of a placed level
 # ============================================================================
 """Shift a pattern through every chain of a placed netlist in scan mode and
-hold each chain's length and inversion to the flow's stitch report.
+hold each chain's length and inversion to the flow's stitch report. The
+bench then drops scan_en for one capture cycle and raises it again, and
+asserts that each change lies in a clock period of at least the 9.43 ns
+that the flow's multicycle on scan_en assumes.
 
     check_scan.py --simulator CMD --work DIR --level cb_top \\
         --netlist TOP.v --netlist BANK.v --netlist COMP.v \\
@@ -46,6 +49,8 @@ def main():
     parser.add_argument("--level", required=True, help="module of the level")
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--chains", action="append", required=True, metavar="NAME=REPORT")
+    parser.add_argument("--capture-half-period", type=float, default=5.0, metavar="NS",
+                        help="half period of clk while scan_en changes (5 ns, the shift clock)")
     args = parser.parse_args()
 
     for path in args.netlist:
@@ -68,6 +73,7 @@ def main():
                   % ", ".join(str(length) for _, length, _ in expected))
         out.write("localparam bit INVERTED [CHAINS] = '{%s};\n"
                   % ", ".join(str(int(inverted)) for _, _, inverted in expected))
+        out.write(f"localparam realtime CAPTURE_HALF_NS = {args.capture_half_period};\n")
 
     files = cell_models(os.path.join(args.work, "cells")) + macro_models() + args.netlist + [BENCH]
     file_list = os.path.join(args.work, "files.f")
@@ -82,6 +88,9 @@ def main():
 
     # One line a chain, named by its owner
     reported = 0
+    scan_en_lines = [line for line in lines if line.startswith("SCAN_EN")]
+    for line in scan_en_lines:
+        print(f"{args.level} {line}")
     for line in lines:
         match = re.match(r"SCAN CHAIN (\d+): (.*)", line)
         if match:
@@ -89,6 +98,7 @@ def main():
             print(f"{args.level} scan_out[{bit}], {expected[bit][0]}: {match.group(2)}")
             reported += 1
     passed = (result.returncode == 0 and PASS_LINE in lines and reported == len(expected)
+              and any(line.startswith("SCAN_EN: 2 changes checked, 0 ") for line in scan_en_lines)
               and not any("SCAN CHECK FAIL" in line for line in lines))
     if not passed:
         if reported == 0:

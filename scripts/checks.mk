@@ -88,13 +88,23 @@ check-scan-top: $(TOP_NET) $(BANK_NET) $(COMP_NET)
 	  --chains u_comp=$(BUILD)/cb_comp/scan_chains.rpt \
 	  $(foreach bank,0 1 2 3,--chains u_bank$(bank)=$(BUILD)/cb_bank/scan_chains.rpt)
 
-# One flop of the bank is shifted past, so its chain is one short.
+# One flop of the bank is shifted past, so its chain is one short; and
+# scan_en changes while clk runs at the functional period, inside the
+# window that the flow's multicycle on scan_en assumes away.
 SCAN_CASE := tests/cases/scan_skipped_flop
 check-scan-bad: $(BANK_NET)
 	python3 $(SCAN_CASE)/skip_flop.py $(BANK_NET) $(CHECKS_DIR)/netlists/cb_bank_skipped.v
 	$(call expect_failure,$(SCAN_CHECK) --work $(CHECKS_DIR)/scan_bad --level cb_bank \
 	  --netlist $(CHECKS_DIR)/netlists/cb_bank_skipped.v \
 	  --chains cb_bank=$(BUILD)/cb_bank/scan_chains.rpt,scan_skipped_flop)
+	@if $(SCAN_CHECK) --work $(CHECKS_DIR)/scan_en_bad --level cb_bank \
+	  --netlist $(BANK_NET) --capture-half-period 0.4715 \
+	  --chains cb_bank=$(BUILD)/cb_bank/scan_chains.rpt > $(CHECKS_DIR)/scan_en_bad.out 2>&1; then \
+	  echo "scan_en_at_functional_clock: the check passed a bad input"; exit 1; \
+	elif grep -q "SCAN_EN FAULT" $(CHECKS_DIR)/scan_en_bad.out; then \
+	  echo "scan_en_at_functional_clock: the check failed on the scan_en assertion, as it must"; \
+	else echo "scan_en_at_functional_clock: the check failed for another cause"; \
+	  tail -20 $(CHECKS_DIR)/scan_en_bad.out; exit 1; fi
 
 # ============================================================================
 # Layout figures

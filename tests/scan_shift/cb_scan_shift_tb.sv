@@ -30,9 +30,45 @@ module cb_scan_shift_tb;
     .scan_out  (scan_out)
   );
 
+  // The shift clock runs at 10 ns. CAPTURE_HALF_NS sets the half period for
+  // the change of scan_en after the shift (5 ns unless a bad input asks for
+  // the functional clock there).
+  realtime half_ns = 5.0;
+
   initial begin
     clk = 1'b0;
-    forever #5 clk = ~clk;
+    forever #(half_ns) clk = ~clk;
+  end
+
+  // --------------------------------------------------------------------------
+  // scan_en against the shift clock
+  // --------------------------------------------------------------------------
+  // The flow's constraints give paths from scan_en ten functional cycles
+  // (9.43 ns), on the ground that scan_en changes only while clk runs at
+  // the 10 ns shift period (Sassolungo-CB specification, section 5). Each
+  // change of scan_en is held to that: the rising edges of clk before and
+  // after it must lie at least 9.43 ns apart.
+  localparam realtime EN_WINDOW_NS = 9.43;
+  realtime last_rise = -1.0;
+  logic    en_changed = 1'b0;
+  int      en_checked = 0;
+  int      en_faults  = 0;
+
+  always @(scan_en) begin
+    if (last_rise >= 0.0) en_changed = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (en_changed) begin
+      en_checked++;
+      if ($realtime - last_rise < EN_WINDOW_NS) begin
+        en_faults++;
+        $display("SCAN_EN FAULT: scan_en changed between rising edges %0.3f ns apart, under the %0.2f ns of the flow's multicycle",
+                 $realtime - last_rise, EN_WINDOW_NS);
+      end
+      en_changed = 1'b0;
+    end
+    last_rise = $realtime;
   end
 
   // --------------------------------------------------------------------------
@@ -90,6 +126,22 @@ module cb_scan_shift_tb;
         end
       end
       scan_in = sent[i];
+    end
+
+    // Capture for one cycle and back to shift, with the clock that the
+    // header gives; the chains' contents are not read after this.
+    @(negedge clk);
+    half_ns = CAPTURE_HALF_NS;
+    @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    @(negedge clk);
+    half_ns = 5.0;
+    @(negedge clk);
+    $display("SCAN_EN: %0d changes checked, %0d under the multicycle's window", en_checked, en_faults);
+    if (en_checked != 2 || en_faults != 0) begin
+      faults++;
     end
 
     // Each chain against its report
