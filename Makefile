@@ -245,17 +245,24 @@ flat-timing: $(FLAT_INPUTS)
 # Sign-off
 # ============================================================================
 # Every level is built to GDS and its views, the sign-off command runs on
-# the partitions and then the top, and the own checks follow. A failure
-# does not stop the later levels; the target fails at the end.
+# the two partitions side by side and then on the top, whose levels check
+# reads the partitions' reports, and the own checks follow. A failure does
+# not stop the later levels; the target fails at the end. SIGNOFF_ARGS
+# passes options to every run: make signoff SIGNOFF_ARGS="--release --record"
+# for a release.
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN   = signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(1).log 2>&1
+SIGNOFF_SAID  = echo "$(1): $$(grep -E '^SIGNOFF ' $(BUILD)/signoff_$(1).log | tail -n 1)"; \
+  grep -qE '^SIGNOFF PASS' $(BUILD)/signoff_$(1).log || status=1
+
 .PHONY: signoff
 signoff:
 	$(MAKE) route gds views
 	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
-	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff_$$level.log | tail -n 1)"; \
-	  grep -qE '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
-	done; \
+	$(foreach level,$(PARTITIONS),( $(call SIGNOFF_RUN,$(level)) ) &) wait; \
+	$(foreach level,$(PARTITIONS),$(call SIGNOFF_SAID,$(level));) \
+	$(call SIGNOFF_RUN,cb_top); \
+	$(call SIGNOFF_SAID,cb_top); \
 	$(MAKE) checks checks-bad || status=1; \
 	exit $$status
 

@@ -105,7 +105,7 @@ installed `signoff` command, Verilator, KLayout and Python 3 with pytest
 | `make clock-note` | the clocking note's figures: taps, insertion by partition and cluster, the macros' early clock, clock gates, the worst crossing paths and the hold cells at crossings |
 | `make checks`, `make checks-bad` | the own checks, and each on its bad input |
 | `make handoff`, `make handoff-bad` | the hand-off views with their manifest and read-back, and the read-back on bad views |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each level, then the own checks (outside CI) |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on the two partitions side by side and then on the top, then the own checks (outside CI); `SIGNOFF_ARGS="--release --record"` passes options to each run |
 | `make model`, `make model-faults` | the Murphi models (Debian's `rumur`), and each on a broken rule |
 | `make pictures` | the layout pictures under `runs/` |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
