@@ -264,7 +264,7 @@ has a covering run.
      - medium
      - In mode ``shift`` ``scan_en`` is free and timed at the 10 ns shift
        clock, together with the clock gates' test enables.
-     - flat timing of run R8 in mode ``shift`` (+2,291.7 ps setup, +13.2 ps hold at the slow corner); slack checks of sign-off run S6
+     - flat timing of run R8 in mode ``shift`` (+2,291.7 ps setup, +13.2 ps hold at the slow corner); slack checks of sign-off run S6; the flow's multicycle asserted in the scan-shift check (run K4)
    * - V4
      - The sign-off command's timing audit of the bank traced 138 of 796
        ports in its 60-minute time-out, about 20 s a port, where the

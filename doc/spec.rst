@@ -587,7 +587,9 @@ Capture uses the shift clock as well, so ``scan_en`` changes only while
 change between shift and capture is timed in one shift cycle into every scan
 flop and clock gate. The flow's own constraints time it at the functional
 period with a multicycle of ten cycles (9,430 ps), which lies within that
-shift cycle.
+shift cycle. The scan-shift check drops ``scan_en`` for one capture cycle
+after the shift and asserts that each change of ``scan_en`` lies between
+rising edges of ``clk`` at least 9,430 ps apart.
 
 
 6  Scan

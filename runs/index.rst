@@ -197,6 +197,16 @@ insertion delay and 66.4 ps of register skew at the slow corner. The
 scan-shift check (four chains a partition, 24 through the top) and the
 four-state reset check passed on the new netlists.
 
+Run K4 repeated the scan-shift check on the routed netlists of runs R6
+(partitions) and R8 (top), with the assertion on ``scan_en`` added: after
+the shift, ``scan_en`` drops for one capture cycle and rises again, and
+each change must lie between rising clock edges at least 9.43 ns apart,
+the window of the flow's multicycle on ``scan_en``. Every chain passed
+(four a partition, 24 through the top, lengths as in the integration
+notes, section 6), and both changes of ``scan_en`` were checked on each
+level. With the functional clock at the changes, the check failed on the
+bank as it must (two changes under the window).
+
 On run T1 the clock-tree check read 9.5 ps of tap spread (9.0 ps fast),
 555.0 ps of mean insertion delay and 43.9 ps of register skew (37.5 ps
 fast), and the hold-buffer area check failed on the top at 17.00%.

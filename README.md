@@ -73,14 +73,13 @@ R8, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run (the top's drop with the banks' own power, V5, and the top's whole DRC, V6, stay open); every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the whole sign-off runs of the compression partition (S6) and the bank (S7), both SIGNOFF PASS, the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run (the top's drop with the banks' own power, V5, and the top's whole DRC, V6, stay open); every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of the compression partition (S6) and the bank (S7), both SIGNOFF PASS, the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5).
 
 Open, each with its record under `runs/`:
 - the top's whole run: run S6 passed 25 checks and was stopped before DRC, levels and record; its first 150 DRC windows showed no V4 spacing marker (105 in run S5); its crossings check failed on the reset crossings of mode `shift`, which are now listed and pass alone (run X3); its static drop of 1.24% and 1.33% counts the banks only at their views' power, so the drop with the banks' own power is open, and `signoff/pending` lists the levels check;
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
 - the bench takes about 60 s in all, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
 - the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
-- the `scan_en` multicycle of the flow's own timing has no testbench assertion; sign-off times `scan_en` in mode `shift` without it;
 - release 1.0: no `--release` run and no tag.
 
 ## Using the repository
