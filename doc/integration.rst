@@ -498,27 +498,22 @@ The views have the following known limits:
 9  Status and checks
 ====================
 
-The partitions are signed off, and the top is not. The state of each level's
-sign-off on the present layouts is given below.
+Every level is signed off. The state of each level's sign-off on the
+present layouts is given below.
 
 ===========  =====================================  ==============================================
 Level        Sign-off run                           Result
 ===========  =====================================  ==============================================
-``cb_comp``  whole run S6 on layout R6              SIGNOFF PASS, recorded
-``cb_bank``  whole run S6 on layout R6              27 checks pass, the timing audit among them;
-                                                    record failed on a stale pending row
-``cb_bank``  whole run S7 on layout R6              SIGNOFF PASS, recorded
-``cb_top``   whole run S6 on layout R8              stopped after 25 checks had passed; crossings
-                                                    failed on the reset crossings of mode
-                                                    ``shift``; DRC, levels and record not reached
-``cb_top``   crossings alone (run X3), layout R8    pass, with the shift mode's reset crossings
-                                                    listed
+``cb_comp``  whole run S8 on layout R6              SIGNOFF PASS, 27 checks, recorded
+``cb_bank``  whole run S8 on layout R6              SIGNOFF PASS, 27 checks, recorded
+``cb_top``   whole run S9 on layout R8              SIGNOFF PASS, 29 checks, levels and DRC of the
+                                                    merged GDS among them, recorded
 ===========  =====================================  ==============================================
 
-The top's run S6 counted the banks only at the power that their timing
-views state, because the bank's run S7 had emptied its results, so its
-static drop of 1.24% (VDD) and 1.33% (VSS) is an estimate. Its DRC had
-checked 150 windows, with no V4 spacing marker, when it was stopped.
+Run S9 counted each partition at its own run's power, 199.4 mW for the
+slice, and read a static drop of 1.25% (VDD) and 1.34% (VSS). The DRC deck
+ran on 248 of the top's 1,240 windows, as the sign-off command samples
+them. No run has used ``--release``.
 
 Of the project's own checks, flat timing and the figures check (``make
 check-figures``) were run on the layouts of runs R6 and R8. Flat timing

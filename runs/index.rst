@@ -153,6 +153,20 @@ S6      c28750b    cb_top whole run with --record on its R8 layout, beside the b
                    and record not reached
 X3      c28750b    cb_top crossings check alone on R8 with the shift mode's reset
                    crossings listed: 7 of 7 pass
+S8      c28750b    cb_comp and cb_bank whole runs with --record, side by side, on
+                   the same layouts: SIGNOFF PASS, 27 checks each, figures as in S6
+                   and S7; the bank's timing audit passing at 6,928 s
+                   (signoff-s8.rst)
+S8      c28750b    cb_top whole run with --record on R8, beside the bank's run S8:
+                   28 checks pass, DRC of the merged GDS on 248 windows among
+                   them; levels fails, as the bank's result was not yet there
+                   when the run read it; the top's rows of runs/signoff.csv
+                   renewed (signoff-s8.rst)
+X4      c28750b    cb_top power and drop checks alone, each partition at its own
+                   run's power: 199.4 mW, 1.25% and 1.34% (signoff-s8.rst)
+S9      c28750b    cb_top whole run with --record on R8, after both partitions' runs
+                   S8: SIGNOFF PASS, 29 checks, levels and DRC among them; static
+                   drop 1.25% and 1.34% at 199.4 mW (signoff-s8.rst)
 ======  =========  ==============================================================
 
 3  Own checks

@@ -27,18 +27,18 @@ cb_comp,setup_slack_ns,0.039972
 cb_comp,synth_cells,26297
 cb_comp,timed_endpoints,37098
 cb_comp,wire_length_um,221545
-cb_top,bench_cycles,12011
+cb_top,bench_cycles,11691
 cb_top,bench_quads_per_kcycle,1000
-cb_top,cell_area_um2,6079.98
-cb_top,core_area_um2,149009
-cb_top,die_area_um2,149009
+cb_top,cell_area_um2,5339.82
+cb_top,core_area_um2,119084
+cb_top,die_area_um2,119084
 cb_top,excepted_endpoints,24
 cb_top,exceptions,4
-cb_top,hold_slack_ns,0.014664
+cb_top,hold_slack_ns,0.00496
 cb_top,max_delays_ns,4.377
 cb_top,period_ns,0.943
-cb_top,power_mw,338.144
-cb_top,setup_slack_ns,0.044383
-cb_top,synth_cells,25978
-cb_top,timed_endpoints,39832
-cb_top,wire_length_um,756086
+cb_top,power_mw,199.426
+cb_top,setup_slack_ns,0.039761
+cb_top,synth_cells,18381
+cb_top,timed_endpoints,48998
+cb_top,wire_length_um,688739

@@ -23,7 +23,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-The partitions are signed off and the top is not. The compression partition (run S6) and the bank (run S7) say SIGNOFF PASS with their figures recorded. The top's whole run S6 was stopped before its DRC, levels and record checks. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8).
+Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is not made: no run has used `--release`, and the whole runs were made on the existing build, not from a clean checkout.
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -32,7 +32,7 @@ levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
 partitions are those of run R6 and the top that of run R8, both built from
 the RTL of commit c28750b by the flow of commit 8c7db46 (the partitions' flow is unchanged since commit 8698ecc). The
-figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 and S7 ran on those layouts from later commits, which change documents, the bench and the sign-off configuration, not the layouts.
+figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,11 +59,11 @@ figures of this README are those of commit 8c7db46, on which the layouts of runs
 | Partition utilization at start, cells over the core less macros | 53% | 51.0% bank, 45.6% comp (routed 61.8% and 57.3%) | R6 |
 | Top channel width | at most 12 um | 11.88 um | R8 |
 | Top die area | at most 150,000 um2 | 119,084 um2 (393.44 x 302.67 um) | R8 |
-| Static IR drop, partitions, VDD / VSS | at most 1% | 0.49% / 0.64% bank, 0.79% / 0.76% comp | S6 |
-| Static IR drop, top, VDD / VSS | at most 2% | 1.24% / 1.33%, with the banks counted only at their views' power (estimate) | S6 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S6 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded (run S6 passed the same checks but failed its record on a stale pending row) | S7 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | not finished: 25 checks pass; crossings failed on the shift mode's reset crossings, listed since and passing alone (X3); DRC, levels and record not reached | S6 |
+| Static IR drop, partitions, VDD / VSS | at most 1% | 0.49% / 0.64% bank, 0.79% / 0.76% comp | S8 |
+| Static IR drop, top, VDD / VSS | at most 2% | 1.25% / 1.34%, each partition at its own run's power (199.4 mW in all) | S9, X4 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S6, S8 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 6,928 s | S7, S8 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded | S9 |
 
 Synthesis gave 47,887 cells a bank, 26,302 in the compression partition
 and 18,386 in the top's own logic, 236,236 in the slice (specification,
@@ -73,14 +73,14 @@ R8, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run (the top's drop with the banks' own power, V5, and the top's whole DRC, V6, stay open); every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of the compression partition (S6) and the bank (S7), both SIGNOFF PASS, the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker.
 
 Open, each with its record under `runs/`:
-- the top's whole run: run S6 passed 25 checks and was stopped before DRC, levels and record; its first 150 DRC windows showed no V4 spacing marker (105 in run S5); its crossings check failed on the reset crossings of mode `shift`, which are now listed and pass alone (run X3); its static drop of 1.24% and 1.33% counts the banks only at their views' power, so the drop with the banks' own power is open, and `signoff/pending` lists the levels check;
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
-- the bench takes about 60 s in all, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
+- the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
 - the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
-- release 1.0: no `--release` run and no tag.
+- release 1.0: no `--release` run, no clean-checkout `make signoff` recorded, and no tag;
+- the sign-off command's DRC samples windows: the top's runs S8 and S9 checked 248 of its 1,240, and the partitions' runs a share of theirs.
 
 ## Using the repository
 
