@@ -334,11 +334,9 @@ flops) invert, and no chain of the top or of the compression partition
 does.
 
 The scan-shift check (``make check-scan``) shifts every chain end to end
-through the routed netlists. It then drops ``scan_en`` for one capture
-cycle and raises it again, and asserts that each change lies between
-rising edges of ``clk`` at least 9.43 ns apart, the window that the flow's
-multicycle on ``scan_en`` assumes. The tester must keep to that window. Run
-K4 passed the check on the netlists of runs R6 and R8, each partition alone
+through the routed netlists, and then asserts the window for changes of
+``scan_en`` that *Sassolungo-CB specification*, section 5, gives. The
+tester must keep to that window. Run K4 passed the check on the netlists of runs R6 and R8, each partition alone
 and the 24 chains through the top.
 
 In shift mode the scan ports have half the shift period outside the slice

@@ -212,10 +212,8 @@ scan-shift check (four chains a partition, 24 through the top) and the
 four-state reset check passed on the new netlists.
 
 Run K4 repeated the scan-shift check on the routed netlists of runs R6
-(partitions) and R8 (top), with the assertion on ``scan_en`` added: after
-the shift, ``scan_en`` drops for one capture cycle and rises again, and
-each change must lie between rising clock edges at least 9.43 ns apart,
-the window of the flow's multicycle on ``scan_en``. Every chain passed
+(partitions) and R8 (top), with the assertion on ``scan_en`` of
+*Sassolungo-CB specification*, section 5, added. Every chain passed
 (four a partition, 24 through the top, lengths as in the integration
 notes, section 6), and both changes of ``scan_en`` were checked on each
 level. With the functional clock at the changes, the check failed on the

@@ -32,17 +32,17 @@ levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
 partitions are those of run R6 and the top that of run R8, both built from
 the RTL of commit c28750b by the flow of commit 8c7db46 (the partitions' flow is unchanged since commit 8698ecc). The
-figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts.
+figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts: the partitions' runs S8 from commit 65af9d4, the top's run S9 and the power run X4 from commit 43138e3, whose sign-off inputs are those of commit 2acb74e; the scan-shift run K4 used the bench and check of commit 65af9d4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S6 |
+| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S6, S9 |
 | Hit quad, export to last write, lone and with 8 fragments | at most 22 cycles | within the limit: the latency run reads `LAT_EXPORT_MAX` against 22 after each group; the exact value is not printed | S7, M8 |
 | Bank boundary to write | at most 12 cycles | within the limit: the same run reads `LAT_BANK_MAX` against 12 | S7, M8 |
 | Bench runs on the RTL | all | 10 of 10 runs pass (13 of 13 items of the bench check) | S6, M8, M9 |
-| Mutants caught in `cb_bank`, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | M5 (S6: 90% and 85% on the bench before them) |
-| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 100% | M9 (S6: 93.3% and 95%) |
-| Mutants caught in `cb_top`, all and control | 85% and 70% | 90% and 85% | M8 |
+| Mutants caught in `cb_bank`, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | M5, S8 (S6: 90% and 85% on the bench before them) |
+| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 100% | M9, S8 (S6: 93.3% and 95%) |
+| Mutants caught in `cb_top`, all and control | 85% and 70% | 90% and 85% | M8, S9 |
 | Coverage, lines and branches (`cb_comp` / `cb_bank`) | the sign-off command's own bars | 99.2% and 98.5% / 99.0% and 97.1% | S6 |
 | `cb_bank` routed setup slow / hold slow / hold fast | 0 | +13.7 / +24.0 / +8.2 ps, 0 markers | R6 |
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +32.5 / +27.6 / +9.4 ps, 0 markers | R6 |
@@ -80,7 +80,9 @@ Open, each with its record under `runs/`:
 - the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
 - the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
 - release 1.0: no `--release` run, no clean-checkout `make signoff` recorded, and no tag;
-- the sign-off command's DRC samples windows: the top's runs S8 and S9 checked 248 of its 1,240, and the partitions' runs a share of theirs.
+- the sign-off command's DRC samples windows: the top's runs S8 and S9 checked 248 of its 1,240, and the partitions' runs a share of theirs;
+- the top's scan chains are stitched twice, by location at global placement and by cluster and gate at the tree stage; one cluster-aware stitch would be the better depth;
+- the reset crossing's targets are listed twice in the top's sign-off configuration, once for each mode.
 
 ## Using the repository
 
