@@ -4,6 +4,9 @@
 # ============================================================================
 
 THREADS ?= 8
+# The simulator's threads in the own checks; unlike THREADS, not part of
+# any stage's sum, so a check run with another count rebuilds no layout
+SIM_THREADS ?= $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
