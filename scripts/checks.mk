@@ -28,7 +28,7 @@ checks-bad: check-reset-bad check-scan-bad check-figures-bad check-clock-tree-ba
 # The RTL always, and the synthesized netlists of all three levels when
 # they are present
 RESET_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
-RESET_CHECK     = THREADS=$(THREADS) python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)"
+RESET_CHECK     = THREADS=$(SIM_THREADS) python3 scripts/check_reset_x.py --simulator "$(SIM_RUN)"
 
 .PHONY: check-reset check-reset-rtl check-reset-synth check-reset-bad
 check-reset: check-reset-rtl check-reset-synth
@@ -63,7 +63,7 @@ $(CHECKS_DIR)/netlists/$(1).v: $(call LAYOUT_DEF,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
-SCAN_CHECK = THREADS=$(THREADS) python3 scripts/check_scan.py --simulator "$(SIM_RUN)"
+SCAN_CHECK = THREADS=$(SIM_THREADS) python3 scripts/check_scan.py --simulator "$(SIM_RUN)"
 BANK_NET  := $(CHECKS_DIR)/netlists/cb_bank.v
 COMP_NET  := $(CHECKS_DIR)/netlists/cb_comp.v
 TOP_NET   := $(CHECKS_DIR)/netlists/cb_top.v
