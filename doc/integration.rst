@@ -486,8 +486,8 @@ The views have the following known limits:
 * Within 1 um of its edge a partition's abstract keeps the layout's own
   shapes and lists every via cut there as an obstruction. Without the
   cuts, the DRC of run S5 found 105 V4 spacing markers where the top's
-  cuts met the partitions' pins. The top's DRC on layout R8 is still to
-  report.
+  cuts met the partitions' pins. With them, the top's DRC in run S9
+  (layout R8) found no judged marker in the 248 windows that it sampled.
 * The top's abstract leaves the keep-out open on M1 to M7 for the
   monitor.
 * Each timing model is written in a session of its own corner.

@@ -23,7 +23,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is not made: no run has used `--release`, and the whole runs were made on the existing build, not from a clean checkout.
+Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). This commit is release 1.0, tagged `v1.0`; its release run S10 (`make signoff` from a clean checkout with `--release --record`) is recorded under `runs/` in the commits after the tag (see *Release 1.0* below).
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -79,10 +79,23 @@ Open, each with its record under `runs/`:
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
 - the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
 - the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
-- release 1.0: no `--release` run, no clean-checkout `make signoff` recorded, and no tag;
 - the sign-off command's DRC samples windows: the top's runs S8 and S9 checked 248 of its 1,240, and the partitions' runs a share of theirs;
 - the top's scan chains are stitched twice, by location at global placement and by cluster and gate at the tree stage; one cluster-aware stitch would be the better depth;
 - the reset crossing's targets are listed twice in the top's sign-off configuration, once for each mode.
+
+## Release 1.0
+
+Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS="--release --record"` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, and then the own checks and their bad inputs. That run is S10; its verdicts, figures and commit are recorded under `runs/` in the commits that follow the tag, which change no input of any stage or check.
+
+Views (`make handoff`, into `build/handoff`, with a manifest of each file's size, checksum, commit and run, and a read-back report; integration notes, section 8.1):
+- the top's GDS with the partitions merged in, its LEF abstract with the pins, the monitor's keep-out and the supply pins, and its netlist with and without physical cells;
+- for every level: the abstract, the netlist, parasitics and a timing model at the slow, typical and fast corners (each model written in a session of its own corner, from constraints without a port driver), and the resolved constraints of modes `func` and `shift`;
+- for each partition: a budget file with its port budgets in both modes and the clock arrival at each copy's clock pin at every corner;
+- the clock tree script `flow/htree.tcl`, the clocking note and the integration notes.
+
+Known limits of the views (integration notes, section 8.3): a level's timing model holds only the arcs between its ports and port flops, so paths inside a level are covered only by its own run and by flat timing; the partition models see the banks' tied `position` inputs as free inputs; one extraction serves all three corners' parasitics; the register-file macros have a typical view only and carry a 10% derate, so figures that rest on them are estimates; the top's abstract leaves the monitor's keep-out open on M1 to M7; the top's own timing model is not read back.
+
+Listed misses that 1.0 goes out with: the open items in the section above (mutant survivors with unproved reasons, the bench over 40 s, the bank's tag compare, the sampled DRC windows, the double scan stitch and the twice-listed crossing entries). Exact latencies are not printed; the latency rows state the limits that the bench asserts. signoff/pending holds no row.
 
 ## Using the repository
 
