@@ -248,7 +248,7 @@ flat-timing: $(FLAT_INPUTS)
 # the two partitions side by side and then on the top, whose levels check
 # reads the partitions' reports, and the own checks follow. A failure does
 # not stop the later levels; the target fails at the end. SIGNOFF_ARGS
-# passes options to every run: make signoff SIGNOFF_ARGS="--release --record"
+# passes options to every run: make signoff SIGNOFF_ARGS=--release
 # for a release.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN   = signoff run signoff/$(1).toml $(SIGNOFF_ARGS) > $(BUILD)/signoff_$(1).log 2>&1

@@ -23,7 +23,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). This commit is release 1.0, tagged `v1.0`; its release run S10 (`make signoff` from a clean checkout with `--release --record`) is recorded under `runs/` in the commits after the tag (see *Release 1.0* below).
+Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). This commit is release 1.0, tagged `v1.0`; its release run S10 (`make signoff` from a clean checkout with `--release`, which compares every recorded figure with `runs/signoff.csv`) is recorded under `runs/` in the commits after the tag (see *Release 1.0* below).
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -85,7 +85,7 @@ Open, each with its record under `runs/`:
 
 ## Release 1.0
 
-Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS="--release --record"` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, and then the own checks and their bad inputs. That run is S10; its verdicts, figures and commit are recorded under `runs/` in the commits that follow the tag, which change no input of any stage or check.
+Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10; its verdicts, figures and commit are recorded under `runs/` in the commits that follow the tag, which change no input of any stage or check.
 
 Views (`make handoff`, into `build/handoff`, with a manifest of each file's size, checksum, commit and run, and a read-back report; integration notes, section 8.1):
 - the top's GDS with the partitions merged in, its LEF abstract with the pins, the monitor's keep-out and the supply pins, and its netlist with and without physical cells;
@@ -119,7 +119,7 @@ installed `signoff` command, Verilator, KLayout and Python 3 with pytest
 | `make clock-note` | the clocking note's figures: taps, insertion by partition and cluster, the macros' early clock, clock gates, the worst crossing paths and the hold cells at crossings |
 | `make checks`, `make checks-bad` | the own checks, and each on its bad input |
 | `make handoff`, `make handoff-bad` | the hand-off views with their manifest and read-back, and the read-back on bad views |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on the two partitions side by side and then on the top, then the own checks (outside CI); `SIGNOFF_ARGS="--release --record"` passes options to each run |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on the two partitions side by side and then on the top, then the own checks (outside CI); `SIGNOFF_ARGS=--release` passes options to each run |
 | `make model`, `make model-faults` | the Murphi models (Debian's `rumur`), and each on a broken rule |
 | `make pictures` | the layout pictures under `runs/` |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
