@@ -170,41 +170,40 @@ the edges of the grid's own straps and are not meant as supply entries.
 The specification's static drop budget is 3% of the supply on every rail,
 counted from the M9 straps to the cells and analysed at the typical
 corner's 0.7 V (21 mV). The drops of the two levels add, so the budget is
-shared between them. The shares and the estimated drops of *Sassolungo-CB
-specification*, section 8.4, are given below.
+shared between them. The shares of *Sassolungo-CB specification*, section
+8.4, and the drops that the sign-off command measured in the release run
+S10 (equal to those of runs S8 and S9) are given below.
 
 ===================  ===============  ==============================================
-Level                Budget           Estimate, VDD / VSS
+Level                Budget           Measured, VDD / VSS (run S10)
 ===================  ===============  ==============================================
-top                  2% (14 mV)       1.34% (at ``u_comp``) / 1.38% (at ``u_bank2``)
-``cb_bank``          1% (7 mV)        0.54% / 0.43%
-``cb_comp``          1% (7 mV)        0.79% / 0.76%
+top                  2% (14 mV)       1.25% / 1.34%, both worst at ``u_comp``
+``cb_bank``          1% (7 mV)        0.49% / 0.64%, at a data macro's clock gate
+``cb_comp``          1% (7 mV)        0.79% / 0.76%, at the CMask macro
 ===================  ===============  ==============================================
 
-The slice spends the whole 3% inside itself, so none of it is left to the
-chip. The chip's grid must hold the supply at the M9 straps.
+On each rail the top's worst drop and the worse partition's add up to a
+bound: 1.25% + 0.79% = 2.04% on VDD and 1.34% + 0.76% = 2.10% on VSS. At
+least 0.90% of the supply, 6.3 mV at 0.7 V, is left to the chip's grid
+above the M9 straps. The
+analysis is static, with ideal supplies at the pin shapes (nine of each
+rail on M9 at the top, on M5 in a partition).
 
-These figures come from the sign-off command's power and drop checks on
-layouts built from the RTL with ``LINES`` = 32, and no run of *Runs of
-Sassolungo-CB* gives them yet. The top's own check counts a partition only
-at the power of a whole sign-off run of it, so it read 0.79% and 0.78% for
-the top's cells alone. The top's row above is the same solver with each
-partition at the power below. The analysis takes 3.0 mW for each macro,
-39 mW for the 13 macros, and the partitions' power rests on the register
-files' typical-only model, so every figure of this section is an
-estimate. The power used is given below.
+The top's check counts each partition at the power of its own whole
+sign-off run. The register files have a typical-only model, so every
+figure of this section is an estimate. The power of run S10, at the
+typical corner on the workload run, is given below.
 
 =============================  ==========
 Level                          Power (mW)
 =============================  ==========
-``cb_bank``, each copy         43.9
-``cb_comp``                    57.4
-``cb_top``, own cells          18.7
-slice, with four bank copies   251.7
+``cb_bank``, each copy         33.35
+``cb_comp``                    50.99
+slice, with four bank copies   199.4
 =============================  ==========
 
-The whole sign-off runs of the partitions on layout R6 and of the top on
-layout R8 are to give the measured power and drop (section 9).
+The top's own cells take the rest, about 15.0 mW (199.4 less four banks
+and the compression partition).
 
 
 4  Clock
@@ -447,8 +446,10 @@ copy's pins. A partition view that shows more than 2 ps more slack than
 the flat run fails the target, as does a pin that does not match. The
 top's own timing model is not read back. ``make handoff-bad`` moves one pin of the bank's
 abstract and makes the compression partition's slow model 50 ps
-optimistic, and each must fail the read-back. Neither target has been run
-on the layouts of runs R6 and R8.
+optimistic, and each must fail the read-back. Both targets ran on the
+build of the release run S10 (layouts R6 and R8): the read-back passed on
+35 files, and both bad views failed it (*Run S10: the release run of 1.0
+from a clean checkout*, section 4).
 
 8.2  Corners and derates
 ------------------------
@@ -496,37 +497,21 @@ The views have the following known limits:
 9  Status and checks
 ====================
 
-Every level is signed off. The state of each level's sign-off on the
-present layouts is given below.
-
-===========  =====================================  ==============================================
-Level        Sign-off run                           Result
-===========  =====================================  ==============================================
-``cb_comp``  whole run S8 on layout R6              SIGNOFF PASS, 27 checks, recorded
-``cb_bank``  whole run S8 on layout R6              SIGNOFF PASS, 27 checks, recorded
-``cb_top``   whole run S9 on layout R8              SIGNOFF PASS, 29 checks, levels and DRC of the
-                                                    merged GDS among them, recorded
-===========  =====================================  ==============================================
-
-Run S9 counted each partition at its own run's power, 199.4 mW for the
-slice, and read a static drop of 1.25% (VDD) and 1.34% (VSS). The DRC deck
-ran on 248 of the top's 1,240 windows, as the sign-off command samples
-them. No run has used ``--release``.
-
-Of the project's own checks, flat timing and the figures check (``make
-check-figures``) were run on the layouts of runs R6 and R8. Flat timing
-closes in both modes at both corners (section 7), and the figures check
-passes. It reads the SLVT share at 11.14% of a bank's
-cells, 13.04% of the compression partition's and 3.36% of the top's, the
-hold cells at 2.34%, 2.35% and 8.02% of the cell area, the start
-utilization at 51.0% and 45.6%, and the widest plain channel at 11.88 um.
-The scan-shift, reset, constraint and clock-tree checks and the hand-off
-read-back have not been run on these layouts.
+Every level is signed off. Release 1.0 (tag ``v1.0``) was built from a
+clean checkout by ``make signoff SIGNOFF_ARGS=--release`` in run S10, and
+the sign-off command said SIGNOFF PASS on each level with the release
+bars, every recorded figure equal to ``runs/signoff.csv``. The same run's
+own checks passed, the scan-shift, reset, constraint, figures and
+clock-tree checks among them, and each failed on its bad input. Its
+verdicts, figures and excerpts are given in *Run S10: the release run of
+1.0 from a clean checkout*; flat timing closes in both modes at both
+corners (section 7). The DRC deck ran on 248 of the top's 1,240 windows,
+as the sign-off command samples them.
 
 The integrator should rerun the checks below on each delivery, from the
 project's root. Each run of the sign-off command on a level needs the
 machine to itself. The top's run S6 took 14 GB in its main process, and
-the bank's timing audit takes about 2 h 10 min (run S6).
+the bank's timing audit took 7,003 s in run S10.
 
 ==================================  ============================================  ============================================
 Check                               Command                                       Covers

@@ -167,6 +167,12 @@ X4      c28750b    cb_top power and drop checks alone, each partition at its own
 S9      c28750b    cb_top whole run with --record on R8, after both partitions' runs
                    S8: SIGNOFF PASS, 29 checks, levels and DRC among them; static
                    drop 1.25% and 1.34% at 199.4 mW (signoff-s8.rst)
+S10     c28750b    release run: make signoff with --release from a clean checkout
+                   of commit dab10bf (tag v1.0); every level rebuilt, final DEF and
+                   netlists byte for byte those of R6 and R8; SIGNOFF PASS on every
+                   level (27, 27 and 29 checks), every recorded figure equal to
+                   runs/signoff.csv; own checks pass and fail on their bad inputs;
+                   hand-off views built and read back (signoff-s10.rst)
 ======  =========  ==============================================================
 
 3  Own checks

@@ -23,7 +23,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). This commit is release 1.0, tagged `v1.0`; its release run S10 (`make signoff` from a clean checkout with `--release`, which compares every recorded figure with `runs/signoff.csv`) is recorded under `runs/` in the commits after the tag (see *Release 1.0* below).
+Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is tagged `v1.0` on commit dab10bf. Its release run S10, `make signoff` from a clean checkout of that commit with `--release` (which compares every recorded figure with `runs/signoff.csv`), rebuilt every level and said SIGNOFF PASS on each: the compression partition and the bank with 27 checks, the top with 29, every recorded figure equal to the record; the own checks passed and each failed on its bad input (`runs/signoff-s10.rst`).
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -32,7 +32,7 @@ levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
 partitions are those of run R6 and the top that of run R8, both built from
 the RTL of commit c28750b by the flow of commit 8c7db46 (the partitions' flow is unchanged since commit 8698ecc). The
-figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts: the partitions' runs S8 from commit 65af9d4, the top's run S9 and the power run X4 from commit 43138e3, whose sign-off inputs are those of commit 2acb74e; the scan-shift run K4 used the bench and check of commit 65af9d4.
+figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts: the partitions' runs S8 from commit 65af9d4, the top's run S9 and the power run X4 from commit 43138e3, whose sign-off inputs are those of commit 2acb74e; the scan-shift run K4 used the bench and check of commit 65af9d4. The release run S10 rebuilt the layouts from a clean checkout of commit dab10bf, and each level's final DEF and netlist came out byte for byte those of runs R6 and R8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,9 +61,9 @@ figures of this README are those of commit 8c7db46, on which the layouts of runs
 | Top die area | at most 150,000 um2 | 119,084 um2 (393.44 x 302.67 um) | R8 |
 | Static IR drop, partitions, VDD / VSS | at most 1% | 0.49% / 0.64% bank, 0.79% / 0.76% comp | S8 |
 | Static IR drop, top, VDD / VSS | at most 2% | 1.25% / 1.34%, each partition at its own run's power (199.4 mW in all) | S9, X4 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S6, S8 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 6,928 s | S7, S8 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded | S9 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; with `--release` from a clean checkout, every figure equal to the record | S6, S8, S10 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 6,928 s; with `--release` from a clean checkout, every figure equal to the record (audit 7,003 s) | S7, S8, S10 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded; with `--release` from a clean checkout, every figure equal to the record | S9, S10 |
 
 Synthesis gave 47,887 cells a bank, 26,302 in the compression partition
 and 18,386 in the top's own logic, 236,236 in the slice (specification,
@@ -73,19 +73,19 @@ R8, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker.
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker; release 1.0, tagged `v1.0` on commit dab10bf, with its clean-checkout release run S10 passing on every level and the hand-off views built and read back from that run's build.
 
 Open, each with its record under `runs/`:
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
-- the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9, over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
+- the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9 (63, 64 and 60 s in run S10, beside other work), over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
 - the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
-- the sign-off command's DRC samples windows: the top's runs S8 and S9 checked 248 of its 1,240, and the partitions' runs a share of theirs;
+- the sign-off command's DRC samples windows: the top's runs S8, S9 and S10 checked 248 of its 1,240, and the partitions' runs a share of theirs;
 - the top's scan chains are stitched twice, by location at global placement and by cluster and gate at the tree stage; one cluster-aware stitch would be the better depth;
 - the reset crossing's targets are listed twice in the top's sign-off configuration, once for each mode.
 
 ## Release 1.0
 
-Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10; its verdicts, figures and commit are recorded under `runs/` in the commits that follow the tag, which change no input of any stage or check.
+Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10, on commit dab10bf (tag `v1.0`): SIGNOFF PASS on every level with `--release`, every recorded figure equal to `runs/signoff.csv`, the own checks passing and each failing on its bad input. `make handoff` and `make handoff-bad` ran on the same build: 35 files with their manifest, the read-back passing, and both bad views failing it (`runs/signoff-s10.rst`). The commits after the tag change documents and run records only.
 
 Views (`make handoff`, into `build/handoff`, with a manifest of each file's size, checksum, commit and run, and a read-back report; integration notes, section 8.1):
 - the top's GDS with the partitions merged in, its LEF abstract with the pins, the monitor's keep-out and the supply pins, and its netlist with and without physical cells;
