@@ -49,8 +49,8 @@ and netlist are byte for byte those of runs R6 and R8 in the project's
 build folder (the same SHA-256).
 
 The lock check is not applicable in this run: the clean checkout lay in
-a folder with no locked limits beside it ("there is no ../shared/lock, so
-nothing was compared"). ``signoff lock``, run in the project's own
+a folder with no locked limits beside it, so the command compared
+nothing. ``signoff lock``, run in the project's own
 checkout on the same commit, passed (0 of 3 locked files missing or
 changed). Frozen, antenna, rebuilt, goals (partitions), faults and levels
 (partitions) had nothing to judge, as in runs S8 and S9.
