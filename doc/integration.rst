@@ -171,7 +171,7 @@ The specification's static drop budget is 3% of the supply on every rail,
 counted from the M9 straps to the cells and analysed at the typical
 corner's 0.7 V (21 mV). The drops of the two levels add, so the budget is
 shared between them. The shares of *Sassolungo-CB specification*, section
-8.4, and the drops that the sign-off command measured in the release run
+8.1, and the drops that the sign-off command measured in the release run
 S10 (equal to those of runs S8 and S9) are given below.
 
 ===================  ===============  ==============================================
@@ -182,12 +182,13 @@ top                  2% (14 mV)       1.25% / 1.34%, both worst at ``u_comp``
 ``cb_comp``          1% (7 mV)        0.79% / 0.76%, at the CMask macro
 ===================  ===============  ==============================================
 
-On each rail the top's worst drop and the worse partition's add up to a
-bound: 1.25% + 0.79% = 2.04% on VDD and 1.34% + 0.76% = 2.10% on VSS. At
-least 0.90% of the supply, 6.3 mV at 0.7 V, is left to the chip's grid
-above the M9 straps. The
-analysis is static, with ideal supplies at the pin shapes (nine of each
-rail on M9 at the top, on M5 in a partition).
+The shares add up to the whole 3%, so the budget leaves none of it to the
+chip. The measured drops leave a margin: on each rail the top's worst drop
+and the worse partition's add up to a bound of 1.25% + 0.79% = 2.04% on
+VDD and 1.34% + 0.76% = 2.10% on VSS, so at least 0.90% of the supply,
+6.3 mV at 0.7 V, is not spent inside the slice. The analysis is static,
+with ideal supplies at the pin shapes (nine of each rail on M9 at the top,
+on M5 in a partition).
 
 The top's check counts each partition at the power of its own whole
 sign-off run. The register files have a typical-only model, so every

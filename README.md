@@ -23,7 +23,7 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is tagged `v1.0` on commit dab10bf. Its release run S10, `make signoff` from a clean checkout of that commit with `--release` (which compares every recorded figure with `runs/signoff.csv`), rebuilt every level and said SIGNOFF PASS on each: the compression partition and the bank with 27 checks, the top with 29, every recorded figure equal to the record; the own checks passed and each failed on its bad input (`runs/signoff-s10.rst`).
+Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is tagged `v1.0` on commit dab10bf, and its release run S10 passed on every level (see *Release 1.0* below).
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
@@ -66,14 +66,14 @@ figures of this README are those of commit 8c7db46, on which the layouts of runs
 | `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded; with `--release` from a clean checkout, every figure equal to the record | S9, S10 |
 
 Synthesis gave 47,887 cells a bank, 26,302 in the compression partition
-and 18,386 in the top's own logic, 236,236 in the slice (specification,
-section 3.8). After routing a bank has 55,456 placed cells, the compression
+and 18,386 in the top's own logic, 236,236 in the slice (runs R6 and R8,
+the same in run S10; specification, section 3.8). After routing a bank has 55,456 placed cells, the compression
 partition 32,022 and the top's own logic 31,805, 285,651 in the slice (run
 R8, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker; release 1.0, tagged `v1.0` on commit dab10bf, with its clean-checkout release run S10 passing on every level and the hand-off views built and read back from that run's build.
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker; release 1.0 (run S10 and the hand-off, *Release 1.0* below).
 
 Open, each with its record under `runs/`:
 - mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
@@ -85,7 +85,7 @@ Open, each with its record under `runs/`:
 
 ## Release 1.0
 
-Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10, on commit dab10bf (tag `v1.0`): SIGNOFF PASS on every level with `--release`, every recorded figure equal to `runs/signoff.csv`, the own checks passing and each failing on its bad input. `make handoff` and `make handoff-bad` ran on the same build: 35 files with their manifest, the read-back passing, and both bad views failing it (`runs/signoff-s10.rst`). The commits after the tag change documents and run records only.
+Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10, on commit dab10bf (tag `v1.0`): SIGNOFF PASS on every level with `--release` (27 checks in each partition, 29 in the top), every recorded figure equal to `runs/signoff.csv`, the own checks passing and each failing on its bad input. `make handoff` and `make handoff-bad` ran on the same build: 35 files with their manifest, the read-back passing, and both bad views failing it (`runs/signoff-s10.rst`). The commits after the tag change documents and run records only.
 
 Views (`make handoff`, into `build/handoff`, with a manifest of each file's size, checksum, commit and run, and a read-back report; integration notes, section 8.1):
 - the top's GDS with the partitions merged in, its LEF abstract with the pins, the monitor's keep-out and the supply pins, and its netlist with and without physical cells;
@@ -127,8 +127,9 @@ installed `signoff` command, Verilator, KLayout and Python 3 with pytest
 
 The tools of each step and their versions are in `tools/README.rst`. The
 sign-off command `signoff` (version 1.6d) is a tool that the project needs
-and does not contain. A whole sign-off run of a level needs most of the
-machine's 48 GB at its peak.
+and does not contain. A whole sign-off run of the top took up to 19.6 GB
+resident (run S9); in run S10 the two partitions' runs and the hand-off
+shared the machine's 48 GB.
 
 ## Repository
 
