@@ -66,7 +66,8 @@
       "+test=regs",
       "+test=reset",
       "+test=latency",
-      "+test=random"
+      "+test=random",
+      "+test=tile_alias"
     ],
     "instance": "dut.u_comp"
   },

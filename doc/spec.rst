@@ -128,8 +128,9 @@ E0 is the clock edge at which the quad is captured in the export port flops.
 Cycle      Level  Work
 =========  =====  =========================================================
 E0         top    capture in the export port flops
-E1         top    FP32 to FP16 conversion, target check, skid buffer,
-                  issue flops to the compression partition and the banks
+E1         top    FP32 to FP16 conversion, target check, tile index, skid
+                  buffer, issue flops to the compression partition and the
+                  banks
 E2         comp   boundary flop of the quad descriptor (the banks capture
                   the source colors in the same cycle)
 E3         comp   CMask tag check and macro address
@@ -1066,6 +1067,9 @@ latency       the latency registers after a lone hit quad and after an
               8-fragment quad, adjacent RGBA8 quads that share words at full
               rate, and a read that meets the write of its word
 random        a random mix of quads, register accesses and commands
+tile_alias    quads that name one tile from different rows, past the
+              target's width and on a target of width 0, with FMask
+              evictions and a flush
 ============  ===============================================================
 
 The sustained throughput is printed as ``FIGURE quads_per_kcycle N``, with

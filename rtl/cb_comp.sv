@@ -218,8 +218,7 @@ module cb_comp
     .test_enable     (scan_en),
     .cfg             (cfg),
     .lookup_target   (head.target),
-    .lookup_tile_x   (head.tile_x),
-    .lookup_tile_y   (head.tile_y),
+    .lookup_tile     (head.tile),
     .lookup_quad     (head.quad),
     .lookup_hit      (lookup_hit),
     .lookup_line     (lookup_line),
@@ -247,8 +246,6 @@ module cb_comp
     .request_kind    (request_kind),
     .request_cmd     (a_desc.cmd),
     .request_target  (a_desc.target),
-    .request_tile_x  (a_desc.tile_x),
-    .request_tile_y  (a_desc.tile_y),
     .request_tile    (a_tile),
     .request_code    (code_old[2:0]),
     .request_done    (request_done),
@@ -267,7 +264,6 @@ module cb_comp
   // --------------------------------------------------------------------------
   // Read stage
   // --------------------------------------------------------------------------
-  logic [11:0]  m_pitch;
   logic [15:0]  m_sample_mask;
   logic [7:0]   m_slot_mask;
   logic         m_opaque_ok;
@@ -334,7 +330,6 @@ module cb_comp
       m_fline       <= lookup_line;
       m_zero        <= lookup_zero;
       m_ffwd        <= head_ffwd;
-      m_pitch       <= cfg[head.target].pitch;
       m_sample_mask <= head_sample_mask;
       m_slot_mask   <= head_slot_mask;
       m_opaque_ok   <= head_opaque_ok;
@@ -358,7 +353,7 @@ module cb_comp
   logic [7:0]   m_avail [4];
   logic [8:0]   m_list [4];
 
-  assign m_tile  = 24'(m_desc.tile_y * m_pitch) + 24'(m_desc.tile_x);
+  assign m_tile  = m_desc.tile;
   assign m_cline = m_tile[9:4] ^ {m_desc.target, 3'b0};
 
   for (genvar p = 0; p < 4; p++) begin : g_scan

@@ -13,8 +13,7 @@ module cb_comp_cache
 
   // FMask tag lookup
   input  logic [2:0]        lookup_target,
-  input  logic [11:0]       lookup_tile_x,
-  input  logic [11:0]       lookup_tile_y,
+  input  logic [23:0]       lookup_tile,
   input  logic [3:0]        lookup_quad,
   output logic              lookup_hit,
   output logic [2:0]        lookup_line,
@@ -50,8 +49,6 @@ module cb_comp_cache
   input  logic [1:0]        request_kind,
   input  logic [2:0]        request_cmd,
   input  logic [2:0]        request_target,
-  input  logic [11:0]       request_tile_x,
-  input  logic [11:0]       request_tile_y,
   input  logic [23:0]       request_tile,
   input  logic [2:0]        request_code,
   output logic              request_done,
@@ -112,20 +109,20 @@ module cb_comp_cache
   logic        fl_valid  [8];
   logic        fl_dirty  [8];
   logic [2:0]  fl_target [8];
-  logic [11:0] fl_tile_x [8];
-  logic [11:0] fl_tile_y [8];
   logic [23:0] fl_tile   [8];
   logic [1:0]  fl_planes [8];
   logic [15:0] fl_zero   [8];
 
   // FMask lookup
+  // A line is found by its target and tile index, so that quads whose
+  // coordinates name the same tile share one line.
   // The zero mask of a fast-cleared tile's pixel stands in for its read.
   always_comb begin
     lookup_hit  = 1'b0;
     lookup_line = 3'd0;
     lookup_zero = 1'b0;
     for (int i = 0; i < 8; i++) begin
-      if (fl_valid[i] && (fl_target[i] == lookup_target) && (fl_tile_x[i] == lookup_tile_x) && (fl_tile_y[i] == lookup_tile_y)) begin
+      if (fl_valid[i] && (fl_target[i] == lookup_target) && (fl_tile[i] == lookup_tile)) begin
         lookup_hit  = 1'b1;
         lookup_line = 3'(i);
         lookup_zero = fl_zero[i][lookup_quad];
@@ -158,8 +155,6 @@ module cb_comp_cache
   logic [19:0] cur_word;
   logic [5:0]  cur_cline;
   logic [2:0]  cur_fline;
-  logic [11:0] cur_tile_x;
-  logic [11:0] cur_tile_y;
   logic [23:0] cur_tile;
   logic [2:0]  cur_code;
   logic [2:0]  plane;
@@ -465,8 +460,6 @@ module cb_comp_cache
   for (genvar l = 0; l < 8; l++) begin : g_fmask_line
     logic        tag_clk;
     logic [2:0]  target;
-    logic [11:0] tile_x;
-    logic [11:0] tile_y;
     logic [23:0] tile;
 
     cb_clock_gate u_gate (
@@ -478,14 +471,10 @@ module cb_comp_cache
 
     always_ff @(posedge tag_clk) begin
       target <= cur_target;
-      tile_x <= cur_tile_x;
-      tile_y <= cur_tile_y;
       tile   <= cur_tile;
     end
 
     assign fl_target[l] = target;
-    assign fl_tile_x[l] = tile_x;
-    assign fl_tile_y[l] = tile_y;
     assign fl_tile[l]   = tile;
   end
 
@@ -531,8 +520,6 @@ module cb_comp_cache
           cur_word   <= request_tile[23:4];
           cur_cline  <= request_tile[9:4] ^ {request_target, 3'b0};
           cur_tile   <= request_tile;
-          cur_tile_x <= request_tile_x;
-          cur_tile_y <= request_tile_y;
           cur_code   <= request_code[2:0];
           cmd_target <= request_target;
           cmd_all    <= (request_cmd == CMD_FLUSH) || (request_cmd == CMD_INVALIDATE);

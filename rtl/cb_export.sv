@@ -22,6 +22,7 @@ module cb_export
   // Register block
   input  logic [7:0]                    cycle,
   input  logic [2*CB_TARGETS-1:0]       formats,
+  input  logic [12*CB_TARGETS-1:0]      pitches,
   input  logic                          hold,
   input  logic                          token_start,
   input  logic [2:0]                    token_cmd,
@@ -101,19 +102,21 @@ module cb_export
   // Quad entry as it waits for issue
   typedef struct packed {
     logic [2:0]   target;
-    logic [11:0]  tile_x;
-    logic [11:0]  tile_y;
+    logic [23:0]  tile;
     logic [3:0]   quad;
     logic [63:0]  coverage;
     logic [7:0]   stamp;
     logic [255:0] color;
   } entry_t;
 
+  // Tile index T = (tile_y x pitch + tile_x) mod 2^24, which names the
+  // quad's tile in the caches and in memory, also for a quad beyond the
+  // target's width. A target register write waits for this stage to empty,
+  // so the pitch cannot change under a quad.
   entry_t e0_entry;
 
   assign e0_entry.target   = e0_target[2:0];
-  assign e0_entry.tile_x   = e0_quad_x[13:2];
-  assign e0_entry.tile_y   = e0_quad_y[13:2];
+  assign e0_entry.tile     = 24'(e0_quad_y[13:2] * pitches[12*e0_target[2:0] +: 12]) + 24'(e0_quad_x[13:2]);
   assign e0_entry.quad     = {e0_quad_y[1:0], e0_quad_x[1:0]};
   assign e0_entry.coverage = e0_coverage;
   assign e0_entry.stamp    = cycle;
@@ -262,8 +265,7 @@ module cb_export
       descriptor.stamp  = cycle;
     end else begin
       descriptor.target   = candidate.target;
-      descriptor.tile_x   = candidate.tile_x;
-      descriptor.tile_y   = candidate.tile_y;
+      descriptor.tile     = candidate.tile;
       descriptor.quad     = candidate.quad;
       descriptor.coverage = candidate.coverage;
       descriptor.stamp    = candidate.stamp;

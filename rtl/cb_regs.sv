@@ -6,47 +6,48 @@
 module cb_regs
   import cb_pkg::*;
 (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    test_enable,
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_enable,
 
   // Register port
-  input  logic                    reg_req,
-  input  logic                    reg_write,
-  input  logic [11:2]             reg_addr,
-  input  logic [31:0]             reg_wdata,
-  output logic                    ack,
-  output logic [31:0]             reg_rdata,
+  input  logic                     reg_req,
+  input  logic                     reg_write,
+  input  logic [11:2]              reg_addr,
+  input  logic [31:0]              reg_wdata,
+  output logic                     ack,
+  output logic [31:0]              reg_rdata,
 
   // Export stage
-  output logic [7:0]              cycle,
-  output logic [2*CB_TARGETS-1:0] formats,
-  output logic                    hold,
-  output logic                    token_start,
-  output logic [2:0]              token_cmd,
-  output logic [2:0]              token_target,
-  input  logic                    token_taken,
-  input  logic                    accept_good,
-  input  logic                    accept_bad,
-  input  logic                    export_empty,
+  output logic [7:0]               cycle,
+  output logic [2*CB_TARGETS-1:0]  formats,
+  output logic [12*CB_TARGETS-1:0] pitches,
+  output logic                     hold,
+  output logic                     token_start,
+  output logic [2:0]               token_cmd,
+  output logic [2:0]               token_target,
+  input  logic                     token_taken,
+  input  logic                     accept_good,
+  input  logic                     accept_bad,
+  input  logic                     export_empty,
 
   // Memory port
-  input  logic                    arb_busy,
-  input  logic                    err_valid,
-  input  logic [39:0]             err_addr,
+  input  logic                     arb_busy,
+  input  logic                     err_valid,
+  input  logic [39:0]              err_addr,
 
   // Bank completion and latency
-  input  logic [3:0]              done_valid,
-  input  logic [3:0]              done_token,
-  input  logic [31:0]             done_stamp,
-  input  logic [31:0]             bank_lat_max,
-  output logic                    perf_clear,
+  input  logic [3:0]               done_valid,
+  input  logic [3:0]               done_token,
+  input  logic [31:0]              done_stamp,
+  input  logic [31:0]              bank_lat_max,
+  output logic                     perf_clear,
 
   // Configuration broadcast
-  output logic                    cfg_valid,
-  output logic [2:0]              cfg_target,
-  output logic [3:0]              cfg_offset,
-  output logic [31:0]             cfg_data
+  output logic                     cfg_valid,
+  output logic [2:0]               cfg_target,
+  output logic [3:0]               cfg_offset,
+  output logic [31:0]              cfg_data
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5CB0_0001;
@@ -267,6 +268,7 @@ module cb_regs
   always_comb begin
     for (int t = 0; t < CB_TARGETS; t++) begin
       formats[2*t +: 2] = target_regs[t].format;
+      pitches[12*t +: 12] = target_regs[t].pitch;
     end
   end
 

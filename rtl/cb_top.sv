@@ -137,24 +137,25 @@ module cb_top
   // --------------------------------------------------------------------------
   // Export stage
   // --------------------------------------------------------------------------
-  logic                    ready;
-  logic [7:0]              cycle;
-  logic [2*CB_TARGETS-1:0] formats;
-  logic                    hold;
-  logic                    token_start;
-  logic [2:0]              token_cmd;
-  logic [2:0]              token_target;
-  logic                    token_taken;
-  logic                    accept_good;
-  logic                    accept_bad;
-  logic                    export_empty;
+  logic                     ready;
+  logic [7:0]               cycle;
+  logic [2*CB_TARGETS-1:0]  formats;
+  logic [12*CB_TARGETS-1:0] pitches;
+  logic                     hold;
+  logic                     token_start;
+  logic [2:0]               token_cmd;
+  logic [2:0]               token_target;
+  logic                     token_taken;
+  logic                     accept_good;
+  logic                     accept_bad;
+  logic                     export_empty;
 
-  logic                    qd_valid;
-  logic [DESC_W-1:0]       qd;
-  logic                    qd_credit;
-  logic [3:0]              src_valid;
-  logic [255:0]            src_color;
-  logic [3:0]              src_credit;
+  logic                     qd_valid;
+  logic [DESC_W-1:0]        qd;
+  logic                     qd_credit;
+  logic [3:0]               src_valid;
+  logic [255:0]             src_color;
+  logic [3:0]               src_credit;
 
   cb_export u_export (
     .clk           (clk),
@@ -169,6 +170,7 @@ module cb_top
     .ex_target     (ex_target),
     .cycle         (cycle),
     .formats       (formats),
+    .pitches       (pitches),
     .hold          (hold),
     .token_start   (token_start),
     .token_cmd     (token_cmd),
@@ -221,6 +223,7 @@ module cb_top
     .reg_rdata     (reg_rdata),
     .cycle         (cycle),
     .formats       (formats),
+    .pitches       (pitches),
     .hold          (hold),
     .token_start   (token_start),
     .token_cmd     (token_cmd),

@@ -1637,6 +1637,68 @@ def case_random():
     return case
 
 
+def case_tile_alias():
+    case = Case("tile_alias", 21)
+    generator = case.random
+
+    # Two quads naming tile 2 from different rows
+    # Quad A lies in tile (0, 1) and quad B in tile (2, 0), past the two-tile
+    # width, so B must find the FMask line that A left dirty. The tiles have
+    # no planes, and their FMask memory holds stale ones, so that a read of
+    # plane 0 for B gives wrong pointers.
+    case.mem_mode(0, latency=2)
+    color, fmask, cmask = surface_bases(0)
+    replace = blend_word(enable=0, src=ZERO, dst=ZERO, src_alpha=ZERO, dst_alpha=ZERO)
+    case.configure(0, color, fmask, cmask, 2, 3, RGBA8, 1, 1, blend=replace)
+    config = case.model.target(0)
+    for tile in range(8):
+        placed_tile(case, 0, tile, [0, 0])
+        case.poke(config.fmask_address(tile), bytes([0xFF]) * 512)
+    assert config.tile_index(0, 1) == config.tile_index(2, 0) == 2
+    case.quad(0, 0, 5, 0x0001_0001_0002_0002, unit_colors(generator))
+    case.quad(0, 10, 0, 0x0001_0000_0003_0003, unit_colors(generator), gap=50)
+    case.command(cb.CMD_FLUSH)
+
+    # Target of width 0
+    # Every row names tile tile_x, and quads 5 and 6 of each tile are drawn
+    # from rows 0 to 5 with overlapping samples. Tiles 0 to 2 start with one
+    # plane and tile 3 starts fast-cleared.
+    color, fmask, cmask = surface_bases(1)
+    case.configure(1, color, fmask, cmask, 0, 4, RGBA8, 2, 2, blend=BLEND_ALPHA,
+                   clear=(0.25, 0.5, 0.75, 1.0))
+    resident_surface(case, 1, range(3), 4, RGBA8, 4, plane_code=1)
+    for step in range(24):
+        if step == 16:
+            case.set_blend(1, BLEND_OFF)
+        tile_x = generator.randrange(4)
+        tile_y = generator.randrange(6)
+        quad = generator.choice((5, 6))
+        case.quad(1, 4 * tile_x + (quad & 3), 4 * tile_y + (quad >> 2),
+                  random_coverage(generator, 4, 0.1), unit_colors(generator))
+    case.command(cb.CMD_FLUSH)
+
+    # Seeded traffic past the width and below the height
+    # Each quad picks one of 12 tiles and then any row that names it, so the
+    # FMask lines of the 12 tiles are evicted and read again. Tiles 9 to 11
+    # start fast-cleared.
+    pitch = 3
+    color, fmask, cmask = surface_bases(2)
+    case.configure(2, color, fmask, cmask, pitch, 2, RGBA8, 3, 2, blend=BLEND_ALPHA)
+    resident_surface(case, 2, range(9), 4, RGBA8, 8, plane_code=2)
+    case.mem_mode(REORDER, latency=8)
+    for _ in range(60):
+        tile = generator.randrange(12)
+        tile_y = generator.randrange(tile // pitch + 1)
+        tile_x = tile - pitch * tile_y
+        quad = generator.choice((0, 5, 10, 15))
+        case.quad(2, 4 * tile_x + (quad & 3), 4 * tile_y + (quad >> 2),
+                  random_coverage(generator, 8), unit_colors(generator),
+                  gap=generator.choice((0, 0, 0, 3)))
+    case.mem_mode(0, latency=4)
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -1651,6 +1713,7 @@ RUNS = {
     "reset": case_reset,
     "latency": case_latency,
     "random": case_random,
+    "tile_alias": case_tile_alias,
 }
 
 
