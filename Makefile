@@ -237,7 +237,7 @@ flat-timing: $(FLAT_INPUTS)
 	  SIGNOFF_MODE=$$mode CORNER=$$corner RESULTS=$(BUILD)/flat BUILD=$(BUILD) \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(BUILD)/flat/flat_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/flat/flat_$${mode}_$$corner.log; exit 1; }; \
-	  grep -h '^FLAT' $(BUILD)/flat/flat_$${mode}_$$corner.log; \
+	  grep -h -e '^FLAT' -e '^RESET' $(BUILD)/flat/flat_$${mode}_$$corner.log; \
 	  grep -v '^tap ' $(BUILD)/flat/clock_$${mode}_$$corner.txt | sed "s/^/CLOCK $$mode $$corner /"; \
 	done; done
 

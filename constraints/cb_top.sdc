@@ -103,12 +103,18 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 # ============================================================================
 # Reset
 # ============================================================================
-# rst_n asserts asynchronously and is released through the synchronizer, so
-# its only timed path ends at the synchronizer's asynchronous pins. The bound
-# leaves the rest of the cycle in which it asserts for the handshake outputs
-# to fall.
+# rst_n asserts asynchronously and is released through the synchronizer.
+# Its fall reaches the synchronizers' asynchronous pins within 0.4 of the
+# period, and the seven handshake outputs fall within the rest of the cycle
+# in which it asserts, so the whole path from rst_n, with the neighbour's
+# port budget, is held to one period.
 set_max_delay [expr {round(0.4 * $period)}] -ignore_clock_latency \
   -from [get_ports rst_n] -to [all_registers -async_pins]
+# The timer follows a clear pin to the flop's output only when asked. In
+# shift mode the synchronizers' scan bypass carries the path.
+set ::sta_preset_clear_arcs_enabled 1
+set handshake_outputs [get_ports {ex_ready reg_ack axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready}]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n] -to $handshake_outputs
 # Release is synchronized, so the synchronizer's removal check carries no
 # meaning for a pin that the neighbour drives without a clock.
 set_false_path -hold -from [get_ports rst_n]

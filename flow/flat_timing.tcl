@@ -66,6 +66,22 @@ with_output_to_variable hold_tns  {report_tns -min -digits 1}
 puts "FLAT $mode $corner [string trim $setup_wns], [string trim $setup_tns],\
 [string trim $hold_wns], [string trim $hold_tns]"
 
+# ----------------------------------------------------------------------------
+# Reset to the handshake outputs
+# ----------------------------------------------------------------------------
+# The fall of each handshake output after rst_n, port to port, and its slack
+# against the reset bound
+foreach port {ex_ready reg_ack axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready} {
+  set ends [find_timing_paths -from [get_ports rst_n] -to [get_ports $port] -path_delay max]
+  if {[llength $ends] == 0} {
+    puts "RESET $mode $corner $port no timed path"
+    exit 1
+  }
+  set end [lindex $ends 0]
+  puts [format "RESET %s %s %s %.1f ps, slack %.1f ps" $mode $corner $port \
+    [get_property [lindex [get_property $end points] end] arrival] [get_property $end slack]]
+}
+
 # ============================================================================
 # Clock
 # ============================================================================
