@@ -251,9 +251,14 @@ east 31.5 um of the top-core slot.
 --------------------
 
 Partitions are sized at 53% utilization from 0.13 um2 a cell. Utilization is
-the standard-cell area over the core area less the macro footprints. A
-128x64 macro is 8.36 x 33.6 um and a 64x64 macro 8.36 x 28 um, with every
-signal pin on the long side. A mirrored pair with an 8 um shared pin channel
+the standard-cell area over the core area less the macro footprints. In the
+layout a footprint is a macro with its placement halo (2 um above and below, 4
+um at the sides in the bank and 2 um in the compression partition), cut to the
+core, and overlapping footprints count once. The floorplan sizes each
+partition from its synthesized cells to 53% at the start of placement, and the
+layout checks hold it there within 0.5 points either way. A 128x64 macro is
+8.36 x 33.6 um and a 64x64 macro 8.36 x 28 um, with every signal pin on the
+long side. For the plan below, a mirrored pair with an 8 um shared pin channel
 is 24.72 um wide, and its footprint is taken 35.6 um deep to include a 2 um
 halo on the logic side.
 

@@ -121,9 +121,26 @@ if {$macro_style eq "slots"} {
   set strip    [expr {($height - $slot_row_height(1) - $slot_row_height(2) - $channel) / 2}]
   set middle_y [expr {$strip + $slot_row_height(2)}]
 } else {
-  # A partition is sized so that cells and macros fill the chosen share of
-  # its core, and stretched where its macro arrangement needs more room.
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  # A partition's cells fill the chosen share of its core less the macro
+  # footprints, each a macro with its halo inside the core. The edge that a
+  # macro stands on cuts its halo on that side: the north edge for pairs,
+  # the west or east edge for columns, and the north edge again for the
+  # first macro of a column. The outline is stretched where the macro
+  # arrangement needs more room.
+  set footprint_area 0.0
+  foreach inst $macros {
+    lassign [master_size $inst] macro_width macro_height
+    if {$macro_style eq "pairs"} {
+      set footprint [expr {($macro_width + 2 * $macro_halo_x) * ($macro_height + $macro_halo)}]
+    } else {
+      set footprint [expr {($macro_width + $macro_halo_x) * ($macro_height + 2 * $macro_halo)}]
+      if {$inst in [list [lindex $column(west) 0] [lindex $column(east) 0]]} {
+        set footprint [expr {$footprint - ($macro_width + $macro_halo_x) * $macro_halo}]
+      }
+    }
+    set footprint_area [expr {$footprint_area + $footprint}]
+  }
+  set core_area [expr {$cell_area / $utilization + $footprint_area}]
   set width  [expr {sqrt($core_area / $aspect_ratio)}]
   set height [expr {$width * $aspect_ratio}]
 
@@ -155,7 +172,11 @@ initialize_floorplan -die_area $die -core_area $core_box -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 lassign $core_box core_x1 core_y1 core_x2 core_y2
-set start_utilization [expr {($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]
+if {$macro_style eq "slots"} {
+  set start_utilization [expr {($cell_area + $macro_area) / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]
+} else {
+  set start_utilization [expr {$cell_area / (($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $footprint_area)}]
+}
 puts [format "Outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100 * $start_utilization}]]
 

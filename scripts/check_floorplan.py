@@ -15,7 +15,7 @@ import os
 import re
 import sys
 
-UTILIZATION_TOLERANCE  = 0.05
+UTILIZATION_TOLERANCE  = 0.005
 CLOCK_PIN_TOLERANCE    = 0.05
 PAIR_CHANNEL_TOLERANCE = 1.0
 CHAIN_BALANCE          = 1.10
@@ -187,24 +187,48 @@ class Report:
 
 
 def check_utilization(design, masters, settings, report):
-    """Cells and macros over the core, as the floorplan sized it."""
+    """Cells over the core less the macro footprints, as the floorplan sized it."""
     x1, y1, x2, y2 = design["die"]
-    used = 0.0
+    halo_x = float(settings.get("macro_halo_x", 0.0))
+    halo_y = float(settings.get("macro_halo", 0.0))
+    cells = 0.0
+    footprints = []
     for component in design["components"].values():
         master = masters.get(component["master"])
         if master is None or master["class"] not in ("CORE", "BLOCK"):
             continue
         if component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
-        width, height = master["size"]
-        used += width * height
-    utilization = used / ((x2 - x1) * (y2 - y1))
+        if master["class"] == "BLOCK":
+            if component["place"] is None:
+                report.fail(f"macro {component['master']} is not placed")
+                continue
+            box = box_of(component, masters)
+            footprints.append([max(x1, box[0] - halo_x), max(y1, box[1] - halo_y),
+                               min(x2, box[2] + halo_x), min(y2, box[3] + halo_y)])
+        else:
+            width, height = master["size"]
+            cells += width * height
+
+    # Union of the footprints over the grid of their edges
+    xs = sorted({box[0] for box in footprints} | {box[2] for box in footprints})
+    ys = sorted({box[1] for box in footprints} | {box[3] for box in footprints})
+    blocked = 0.0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3]
+                   for box in footprints):
+                blocked += (right - left) * (top - bottom)
+
+    if settings.get("macro_style") == "slots":
+        return
+    utilization = cells / ((x2 - x1) * (y2 - y1) - blocked)
     target = float(settings["utilization"])
-    print(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)")
-    if settings.get("macro_style") != "slots":
-        report.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                      f"utilization {100 * utilization:.1f}% is not within "
-                      f"{100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
+    print(f"utilization {100 * utilization:.1f}% (target {100 * target:.0f}% "
+          f"within {100 * UTILIZATION_TOLERANCE:.1f} points)")
+    report.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE + 1e-9,
+                  f"utilization {100 * utilization:.1f}% is not within "
+                  f"{100 * UTILIZATION_TOLERANCE:.1f} points of {100 * target:.0f}%")
 
 
 def check_pins(design, settings, report):

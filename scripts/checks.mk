@@ -112,11 +112,13 @@ check-scan-bad: $(BANK_NET)
 SLVT_LIMIT        := 25
 HOLD_AREA_LIMIT   := 10
 UTILIZATION_LIMIT := 53
+# Points either way (specification, section 3.2)
+UTILIZATION_TOLERANCE := 0.5
 CHANNEL_LIMIT     := 12
 HOLD_PREFIX       := hold
 
 # $(1) script, $(2) DEF, $(3) limit
-FIGURE = BLOCK_LEFS="$(CHECK_LEFS)" DEF=$(2) LIMIT=$(3) HOLD_PREFIX=$(HOLD_PREFIX) \
+FIGURE = BLOCK_LEFS="$(CHECK_LEFS)" DEF=$(2) LIMIT=$(3) TOLERANCE=$(UTILIZATION_TOLERANCE) HOLD_PREFIX=$(HOLD_PREFIX) \
   $(LAYOUT_READ) scripts/$(1).tcl 2>&1 | grep -v -e '^\[INFO' -e '^read ' -e '^generated-by'
 
 .PHONY: check-figures check-slvt check-hold-area check-utilization check-channels
@@ -155,11 +157,26 @@ check-hold-area-bad:
 	  $(CHECKS_DIR)/figures_bad/hold.def
 	$(call expect_failure,$(call FIGURE,figure_hold_area,$(CHECKS_DIR)/figures_bad/hold.def,$(HOLD_AREA_LIMIT)),hold_area_high)
 
+# Both the figure and the floorplan check fail a floorplan with a sixth
+# more cells and one with a sixth more rows than the outline was sized for.
 check-utilization-bad:
 	@mkdir -p $(CHECKS_DIR)/figures_bad
 	python3 tests/cases/utilization_high/add_cells.py $(BUILD)/cb_bank/floorplan.def \
 	  $(CHECKS_DIR)/figures_bad/crowded.def
+	python3 tests/cases/utilization_low/add_rows.py $(BUILD)/cb_bank/floorplan.def \
+	  $(CHECKS_DIR)/figures_bad/roomy.def
 	$(call expect_failure,$(call FIGURE,figure_utilization,$(CHECKS_DIR)/figures_bad/crowded.def,$(UTILIZATION_LIMIT)),utilization_high)
+	$(call expect_failure,$(call FIGURE,figure_utilization,$(CHECKS_DIR)/figures_bad/roomy.def,$(UTILIZATION_LIMIT)),utilization_low)
+	@for case in crowded:utilization_high roomy:utilization_low; do \
+	  if python3 scripts/check_floorplan.py --config flow/cb_bank.cfg.tcl \
+	    --start-def $(CHECKS_DIR)/figures_bad/$${case%%:*}.def --def $(BUILD)/cb_bank/place.def \
+	    > $(CHECKS_DIR)/figures_bad/$${case%%:*}.out 2>&1; then \
+	    echo "$${case#*:}: the floorplan check passed a bad input"; exit 1; \
+	  elif grep -q '^FLOORPLAN FAIL utilization' $(CHECKS_DIR)/figures_bad/$${case%%:*}.out; then \
+	    echo "$${case#*:}: the floorplan check failed on utilization, as it must"; \
+	  else echo "$${case#*:}: the floorplan check failed for another cause"; \
+	    cat $(CHECKS_DIR)/figures_bad/$${case%%:*}.out; exit 1; fi; \
+	done
 
 # u_bank0 moves 3 um west, away from u_comp.
 check-channels-bad:
