@@ -218,8 +218,9 @@ Address  Name                Access  Reset         Fields
 ``busy`` is 1 while any quad or command is in flight. ``bad_target`` and
 ``axi_error`` are sticky until cleared through STATUS_CLEAR. ERR_ADDR holds
 the AxADDR of the transaction that received the first error response (read or
-write) since ``axi_error`` was last clear. QUAD_COUNT counts quads accepted
-with a valid target.
+write) since ``axi_error`` was last clear. Clearing ``axi_error`` leaves
+ERR_ADDR as it is until the next error loads it. QUAD_COUNT counts quads
+accepted with a valid target.
 
 ``busy`` covers the export stage, every accepted quad until its last write, a
 command or register write in progress, and every transfer that the AXI port
@@ -267,6 +268,8 @@ Offset  Name             Fields
 0x34    CONST_HI         FP16 blend constant, B [15:0], A [31:16]
 ======  ===============  =====================================================
 
+A color surface, its FMask and its CMask must lie below 2^40.
+
 The format codes are 0 RGBA8 UNORM, 1 RGBA8 sRGB and 2 RGBA16F. Code 3 is
 reserved and is treated as RGBA8 UNORM. ``samples_log2`` of 1 to 4 gives 2,
 4, 8 or 16 samples and ``fragments_log2`` of 1 to 3 gives 2, 4 or 8
@@ -299,7 +302,9 @@ Code  Name            Effect
                       zero lines. Lines outside the surface are discarded.
                       Zeros are written to the target's CMask words,
                       ceil(width x height / 16) of them, with strobes
-                      limited to the target's words.
+                      limited to the target's words. A tile past the last
+                      word written, drawn since the last FLUSH or
+                      INVALIDATE, is left undefined in memory.
 4     ELIMINATE       For every tile of the target whose CMask is
                       fast-cleared, the clear color packed to the format is
                       written to the fragment-0 lines of all four positions
@@ -314,10 +319,10 @@ the last word with the surface are cleared too. ELIMINATE handles only the
 tiles below width x height and leaves those tiles fast-cleared.
 
 After FLUSH or INVALIDATE, memory holds the image that the quads taken so far
-define. After FAST_CLEAR, every sample of the target reads as its clear color.
-After ELIMINATE, the target's color surface is complete in memory with no
-fast-cleared tile, as *Color and Depth Compression* describes for fast-clear
-eliminate (section Color block).
+define, except the tiles that the FAST_CLEAR row leaves undefined. After FAST_CLEAR, every sample of the target reads as its clear color.
+After ELIMINATE, no tile of the target is fast-cleared, and after a following
+FLUSH or INVALIDATE its color surface is complete in memory. ELIMINATE is the
+fast-clear eliminate of *Color and Depth Compression* (section Color block).
 
 
 5  Arithmetic
@@ -484,7 +489,7 @@ Color compression scheme and Enhanced quality anti-aliasing (EQAA)).
 
 Quads take effect in the order in which they are accepted. The outcome seen
 at the ports is that of the quads taken one at a time in that order, and
-only their latency depends on how closely they follow each other.
+only their timing depends on how closely they follow each other.
 
 7.2  Register writes and commands
 ---------------------------------
@@ -492,8 +497,9 @@ only their latency depends on how closely they follow each other.
 Every register write holds ``ex_ready`` low. ``ex_ready`` falls at the third
 rising edge at which ``reg_req`` is sampled at 1, so quads can still be
 accepted at the first three edges of a request, and they precede the write.
-It rises again at the third edge at which ``reg_req`` is sampled at 0 after
-the acknowledge. A read does not hold ``ex_ready``.
+It rises again at the third edge after the one at which ``reg_ack`` is
+sampled at 1, even if the next request has begun. A read does not hold
+``ex_ready``.
 
 A write to a target register waits until the export stage is empty and every
 quad accepted before it, of every target, has had its last write. If the
@@ -548,8 +554,10 @@ a macro read and write of one word   A color macro read of the word written in
                                      the same clock waits one clock. The
                                      compression partition takes a CMask or
                                      FMask word written in the clock of its read
-                                     from its update register instead. Only
-                                     latency is affected.
+                                     from its update register instead. Data is not
+                                     affected, but the bank loses one clock, so a
+                                     stream at one quad a clock loses one
+                                     acceptance.
 a miss into a set of held lines      The lookup waits until a line of the set
                                      drains. A line held by a queued or
                                      in-flight operation is never evicted.
@@ -599,10 +607,11 @@ a register read and a write of it    The port takes one request at a time, so a
                                      ``reg_ack``, and a later update appears in
                                      the next read. Their order against quads
                                      and responses in flight is free.
-STATUS_CLEAR and an AXI error        An error response transferred at the edge
-                                     before ``reg_ack`` rises, or later, sets
-                                     ``axi_error`` again and loads ERR_ADDR. An
-                                     earlier one is cleared.
+STATUS_CLEAR and an AXI error        If ``reg_ack`` is 1 in clock 6, an error
+                                     response transferred at the edge that begins
+                                     clock 5, or later, sets ``axi_error`` again
+                                     and loads ERR_ADDR. An earlier one is
+                                     cleared.
 STATUS_CLEAR and a bad target        A quad accepted before the write is
                                      cleared, since ``ex_ready`` is low while
                                      the write is pending. A later one sets
@@ -614,7 +623,10 @@ PERF_CLEAR and quads in flight       QUAD_COUNT reads 0 after the acknowledge
                                      again, and that order is free.
 a register request and reset         A request is not taken while the register
                                      block is in reset. It is held until
-                                     ``reg_ack`` takes it after release.
+                                     ``reg_ack`` takes it after release. For a
+                                     request held across reset, clock 0 is the
+                                     clock that begins at the third edge after
+                                     ``rst_n`` rises.
 two AXI writes to one line           Every write of one requester carries one
                                      ID, so the writes complete in issue order
                                      and memory holds the later data. Two

@@ -889,12 +889,13 @@ Bits     Meaning
 [3]      reserved, written 0
 =======  =============================================================
 
-A tile with code ``4'b0000`` is fast-cleared, and every sample of every pixel
-has the target's clear color. A pointer p needs code 0 for p = 0, 1 for p = 1,
-2 for p = 2 or 3, and 3 for p = 4 to 15. An update sets the code to the
-maximum of the old code and the need of every new pointer. The code returns to
-0 only at fast clear and at eliminate. The fast-clear state follows the
-reference document (section Color compression scheme).
+A tile with bit 2 clear is fast-cleared whatever its plane count code, which
+then counts as 0, and every sample of every pixel has the target's clear
+color. A pointer p needs code 0 for p = 0, 1 for p = 1, 2 for p = 2 or 3, and
+3 for p = 4 to 15. An update sets the code to the maximum of the old code and
+the need of every new pointer. The code returns to 0 only at fast clear and at
+eliminate. The fast-clear state follows the reference document (section Color
+compression scheme).
 
 
 11  Fragment allocation
@@ -907,11 +908,11 @@ in order.
 1. If the tile is fast-cleared, every pointer is taken as 0 and every bank's
    operations for the quad carry a claim. The tile's code becomes
    ``4'b0100`` with its plane count.
-2. If C covers all S samples and the target has blending and the logic
-   operation disabled (or the logic operation is COPY) and a write mask of
-   ``4'b1111``, every pointer becomes 0 and the pixel gets one operation from
-   fragment 0 to fragment 0, marked fresh, because the destination is not
-   needed.
+2. If C covers all S samples and the write mask is ``4'b1111``, and if neither
+   blending nor a logic operation is in effect (*Sassolungo-CB interface
+   specification*, section 5.5), or the logic operation in effect is COPY,
+   every pointer becomes 0 and the pixel gets one operation from fragment 0 to
+   fragment 0, marked fresh, because the destination is not needed.
 3. Otherwise each fragment f, in ascending order, whose covered set
    {s : P[s] = f and C[s]} is not empty is handled as follows. If every sample
    that points to f is covered, the pixel gets one operation from f to f.
@@ -920,9 +921,9 @@ in order.
    to g, and the pixel gets one operation from f to g. If no slot is free (EQAA only),
    the covered samples become unknown and no operation is issued.
 4. Covered samples that are unknown get the lowest free slot g, and one fresh
-   operation to g, only if blending and the logic operation are disabled. If
-   no slot is free, or if blending or the logic operation is enabled, they
-   stay unknown, because their destination is unknown.
+   operation to g, only if neither blending nor a logic operation is in
+   effect. If no slot is free, or if blending or a logic operation is in
+   effect, they stay unknown, because their destination is unknown.
 5. Pointers of uncovered samples never change. Samples s >= S are ignored and
    keep pointer 0.
 6. A pixel with no operation gets one that only pops its source color. The

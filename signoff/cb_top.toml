@@ -117,7 +117,7 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "a
           "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
           "axi_awburst", "axi_awcache", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]",
           "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awlock", "axi_awprot", "axi_awsize"]
-reason = "the slice issues only INCR bursts of 32-byte beats, at most four beats long, at 32-byte aligned addresses, with fixed cache, protection and lock attributes; the AXI4 port keeps the full signal set for the L2 slice"
+reason = "the slice issues only INCR bursts of 32-byte beats, one or two beats long, at 32-byte aligned addresses, with fixed cache, protection and lock attributes; the AXI4 port keeps the full signal set for the L2 slice"
 
 [[allow]]
 what   = "unread_input"
