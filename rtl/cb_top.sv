@@ -87,10 +87,9 @@ module cb_top
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
-  // Each port group has its own synchronizer, placed by the AND gates of its
-  // handshake outputs. The logic behind the ports leaves reset a clock after
-  // the last of the three, so no handshake output is still gated when its
-  // logic starts to drive it.
+  // Each port group has its own synchronizer. The logic behind the ports
+  // leaves reset a clock after the last of the three, so no handshake output
+  // is still gated when its logic starts to drive it.
   logic       rst_export_n;
   logic       rst_register_n;
   logic       rst_memory_n;
@@ -325,8 +324,9 @@ module cb_top
   // Handshake outputs
   // --------------------------------------------------------------------------
   // Each is gated by the synchronized reset of its port group, whose
-  // assertion is asynchronous, so that it falls within a gate delay of
-  // rst_n and no transfer completes into logic that is being reset.
+  // assertion is asynchronous, so that it falls in the cycle in which rst_n
+  // asserts and no transfer completes into logic that is being reset. The
+  // constraints bound the path from rst_n.
   assign ex_ready    = ready    && rst_export_n;
   assign reg_ack     = ack      && rst_register_n;
   assign axi_awvalid = aw_valid && rst_memory_n;
