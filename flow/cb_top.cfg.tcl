@@ -155,4 +155,6 @@ set hold_margin   8
 # there are repaired on the routed database.
 set groute_repair 0
 set eco_slew_repair 1
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+set eco_slew_rounds 3
 

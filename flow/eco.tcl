@@ -301,6 +301,71 @@ if {$setup_before < 0 || $hold_before < 0 || [dict size $tap_plan] || $slew_miss
   puts [format "After repair: setup %.1f ps, hold %.1f ps" [worst max] [worst min]]
 }
 
+# ----------------------------------------------------------------------------
+# Drivers over their slew limit after repair
+# ----------------------------------------------------------------------------
+# Hold repair places its delay cells by the driver of the path, so a weak
+# delay cell can end up driving the long wire to the sink, and a partition
+# pin can drive a wire that is too long for its port driver. Each such net
+# gets a buffer at its driver that takes over the loads, and the changed
+# nets are routed again.
+proc slew_nets {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc buffer_driver {net name} {
+  set block  [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "Slew on [$net getName]: driven by a port, left as it is"
+    return
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_slew_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  puts "Slew on [$net getName]: $name at [[$driver getInst] getName]"
+}
+
+# Rerouting can push other nets over, so the pass is repeated up to
+# eco_slew_rounds times.
+if {[info exists eco_slew_repair] && $eco_slew_repair} {
+  set index 0
+  for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+    set nets [slew_nets]
+    if {![llength $nets]} {
+      break
+    }
+    set before [placement_snapshot]
+    foreach net $nets {
+      buffer_driver $net eco_slew_buffer_$index
+      incr index
+    }
+    route_changes $before eco_slew
+    puts [format "After slew buffers, round %d: setup %.1f ps, hold %.1f ps, %d slew misses" \
+      $round [worst max] [worst min] [sta::max_slew_violation_count]]
+  }
+}
+
 if {[dict size $tap_times]} {
   puts "Tap spread after repair [format_times [spreads [tap_times]]] ps ($corners)"
 }
