@@ -151,5 +151,5 @@ reason = "the synchronizers keep rst_n at their asynchronous pins in scan mode, 
 scheme = "other"
 from   = ["rst_n"]
 to     = ["rst_arbiter_unit_n", "rst_bank_n", "rst_comp_n", "rst_export_unit_n", "rst_register_unit_n"]
-modes  = ["shift"]
-reason = "the synchronizers' scan bypass passes rst_n straight to the unit resets while scan_mode is 1, so that the tester controls every reset; it holds rst_n steady through shift and capture"
+modes  = ["func", "shift"]
+reason = "the fall of rst_n reaches the registered unit resets through the synchronizers' asynchronous clear, or through their scan bypass while scan_mode is 1; a unit reset may take it an edge late, which the reset sequence allows since rst_n stays low for at least three edges, and rst_n is released only through the synchronizers in function mode and held steady by the tester through shift and capture"
