@@ -28,9 +28,10 @@ interface specification*. The floorplan, clocking and budgets are derived in
 *Sassolungo-CB specification* (sections 3 to 8).
 
 Each figure below names the run that gave it, as listed in *Runs of
-Sassolungo-CB*. Every level of the present layouts was built from the RTL of
-commit c28750b. The partitions are the layouts of run R6, unchanged since,
-and run R8 placed and routed the top again around them.
+Sassolungo-CB*. The partitions are the layouts of run R10. The top is that
+of run R11, which is the top of run R10 with seven slew buffers added on
+its routed database, so its outline, pins, placement and clock tree are
+those of run R10. Both are built from commit 5dd39f4.
 
 
 2  Outline and pins
@@ -43,8 +44,9 @@ The outline is a landscape rectangle set by the slot grid. Row one holds
 bank 0, the compression partition and bank 1. Row two holds bank 2, the
 top's core slot (67.8 um wide) and bank 3, and leaves 38 um at its east end
 for the keep-out. Within a row the slots are separated from each other and
-from the west edge by plain channels of 11.8 um. The middle channel between
-the rows is 11.88 um high.
+from the west edge by plain channels drawn at 11.8 um, which measure 11.74
+to 11.84 um in run R10 once the partitions are moved onto the track grid.
+The middle channel between the rows is 11.61 um high.
 
 The width is that of the wider row, which is row two. The height is the
 width divided by 1.3, and it grows if the top's own cells would fill more
@@ -52,46 +54,46 @@ than 53% of the area outside the partitions and the keep-out, or if the two
 rows, the middle channel and two 12 um strips need more. Both are rounded up
 to the placement site (0.054 um) and the row height (0.27 um). On the
 present outline neither condition applies, since the rows, the middle
-channel and the strips take 276.6 um of the 302.67 um height.
+channel and the strips take 277.2 um of the 303.48 um height.
 
 The outlines of the present layouts are given below.
 
 =====================  ====================  =============  =====
 Level                  Outline (um)          Area (um2)     Run
 =====================  ====================  =============  =====
-``cb_top`` (die)       393.44 x 302.67       119,083        R8
-``cb_bank``            120.20 x 120.42       14,475         R6
-``cb_comp``            95.20 x 107.46        10,230         R6
+``cb_top`` (die)       394.31 x 303.48       119,665        R10
+``cb_bank``            120.64 x 120.69       14,560         R10
+``cb_comp``            86.67 x 107.46        9,314          R10
 =====================  ====================  =============  =====
 
 The die area stays within the goal of 150,000 um2. The partitions are
 placed as listed below, each position being the south-west corner of the
-instance's outline in the top's DEF of run R8.
+instance's outline in the top's DEF of run R10.
 
 ===========  ===========  ==========  ==========
 Instance     Orientation  x (um)      y (um)
 ===========  ===========  ==========  ==========
-``u_bank0``  R0           11.81       157.14
-``u_comp``   R0           143.86      157.14
-``u_bank1``  MY           250.81      157.14
-``u_bank2``  MX           11.81       24.84
-``u_bank3``  R180         223.40      24.84
+``u_bank0``  R0           11.81       157.41
+``u_comp``   R0           144.29      157.41
+``u_bank1``  MY           242.70      157.41
+``u_bank2``  MX           11.81       25.11
+``u_bank3``  R180         223.84      25.11
 ===========  ===========  ==========  ==========
 
 2.2  Pins
 ---------
 
 Every interface has its own edge. The pins by edge are listed below, with
-their span in the routed top of run R8, measured from the south-west corner.
+their span in the routed top of run R10, measured from the south-west corner.
 
 =========  ==============================  =====  ========  ============================
-Edge       Ports                           Pins   Layers    Span in run R8 (um)
+Edge       Ports                           Pins   Layers    Span in run R10 (um)
 =========  ==============================  =====  ========  ============================
-north      ``ex_*``                        610    M5, M7    x = 105.0 to 267.7
-north      ``clk``                         1      M5        x = 196.72, the centre
+north      ``ex_*``                        610    M5, M7    x = 107.8 to 259.2
+north      ``clk``                         1      M5        x = 197.15, the centre
 south      ``axi_*``                       698    M5, M7    x = 142.7 to 219.6
-west       ``reg_*``, ``rst_n``            80     M4, M6    y = 120.2 to 301.5
-west       ``scan_*``                      50     M4, M6    y = 0.8 to 157.8
+west       ``reg_*``, ``rst_n``            80     M4, M6    y = 122.0 to 302.7
+west       ``scan_*``                      50     M4, M6    y = 0.8 to 158.1
 east       none                                             keep-out
 =========  ==============================  =====  ========  ============================
 
@@ -116,7 +118,7 @@ halo                         4 um on every side, 38 x 38 um in all
 position                     on the east edge, centre a third of the way up
 blocked                      placement and routing on M1 to M7
 passing over it              the top's M8 and M9 supply straps only
-run R8                       x = 355.44 to 393.44 um, y = 81.89 to 119.89 um
+run R10                      x = 356.31 to 394.31 um, y = 82.16 to 120.16 um
 ===========================  ==============================================
 
 No cell, tap or end cap is placed in the keep-out, and rows that cross it
@@ -152,14 +154,14 @@ with V5 cuts at every crossing. The top's drop analysis takes a
 partition's current in at the middle of its straps, which lie on the
 partition's centre line, so one more M6 pair runs along that line unless a
 regular pair already passes close to it (*Sassolungo-CB specification*,
-section 8.3). Run R8 has two such pairs, on the centre line of banks 2 and 3
+section 8.3). Run R10 has two such pairs, on the centre line of banks 2 and 3
 and on that of the compression partition. Only M8 and M9 pass over the
 keep-out.
 
 The chip's grid lands on the M9 straps, which are the slice's supply pins.
 They run vertically over the whole height of the die, a VSS and a VDD strap
 3.2 um apart (centre to centre) in every 43.2 um, with the first VSS strap
-centred 8.0 um from the west edge. Run R8 has nine pairs. The top's DEF
+centred 8.0 um from the west edge. Run R10 has nine pairs. The top's DEF
 also lists the ends of the horizontal M1, M2, M6 and M8 supply shapes at
 the west and east edges as pin shapes, each at most 0.04 um wide. They are
 the edges of the grid's own straps and are not meant as supply entries.
@@ -219,37 +221,37 @@ least that strong. The pin feeds the root buffer of the top's H-tree
 (``BUFx24_ASAP7_75t_L``) 4 um inside the edge. The tree and its balance are
 described in *Sassolungo-CB clocking note*, section 1.
 
-The clock figures of run R8 are given below. They were read in the ``func``
-mode by the flat timing across the levels (``make flat-timing``) and by
-``make clock-note``, and the ``shift`` mode gives the same tree figures. The
-limits apply at the slow corner.
+The clock figures of run R11 are given below. They are read in the
+``func`` mode by the flat timing across the levels (``make flat-timing``),
+and the ``shift`` mode gives the same figures. The limits apply at the slow
+corner.
 
 =============================================  ==============  ==========  ==========
 Figure                                         Limit           Slow (ps)   Fast (ps)
 =============================================  ==============  ==========  ==========
-mean insertion delay, 59,922 registers         at most 595 ps  576.1       356.6
-latest register                                                605.3       376.3
-tap-to-tap spread                              at most 20 ps   6.9         6.3
-register skew, whole slice                     at most 100 ps  53.7        36.2
-slew at the ``clk`` pin                                        21.1        11.5
+mean insertion delay, 59,670 registers         at most 595 ps  559.0       346.1
+latest register                                                602.6       366.0
+tap-to-tap spread                              at most 20 ps   14.6        9.5
+register skew, whole slice                     at most 100 ps  71.1        35.8
 =============================================  ==============  ==========  ==========
 
 The load at the ``clk`` pin is the root buffer's input and its wire,
-2.7 fF at the slow corner and 3.2 fF at the fast corner. The electrical
-check of the sign-off command holds the slew at the pin to the Liberty
-limits, and it passed on layout R8 (section 9).
+2.7 fF at the slow corner and 3.2 fF at the fast corner in run R11, and
+the slew at the pin is 21.1 ps at the slow corner and 11.5 ps at the fast
+corner (*Sassolungo-CB clocking note*, section 9). The electrical check of the sign-off command holds the slew at
+the pin to the Liberty limits, and it passed on layout R8 (section 9).
 
 The port budgets of section 7 count from the mean clock arrival at the
 registers, so the chip's timing of the slice's ports must include the mean
 insertion delay.
 
-Of the 59,922 registers, 35,298 are clocked through the 971 clock gates
+Of the 59,670 registers, 35,106 are clocked through the 971 clock gates
 (163 in the top, 162 in each bank and 160 in the compression partition).
-The gates add at most 6 ps to the mean insertion delay of their registers,
-and a gate's clock pin is clocked 71 to 85 ps ahead of its registers at
-the slow corner (*Sassolungo-CB clocking note*, section 8).
+In run R11 the gates add at most 9.3 ps to the mean insertion delay of
+their registers, and a gate's clock pin is clocked 66 to 77 ps ahead of its
+registers at the slow corner (*Sassolungo-CB clocking note*, section 8).
 
-The taps were balanced on the extracted wires of the routed top at both
+The taps are balanced on the extracted wires of the routed top at both
 corners. Any change to the top's routing or cells near the tree must be
 followed by the repair stage's tap measurement, and the tap spread must
 stay at most 20 ps at both corners.
@@ -268,8 +270,8 @@ Event                           Effect
 ==============================  ===================================================
 ``rst_n`` falls                 The synchronizers clear at once. ``ex_ready``,
                                 ``reg_ack`` and every AXI valid and ready fall
-                                within a gate delay, and every AXI transaction
-                                in progress is abandoned.
+                                within 440.4 ps at the slow corner, and every
+                                AXI transaction in progress is abandoned.
 first edge                      The registered resets of the top's units and of
                                 the partitions are asserted.
 second edge                     The top's flops take their reset values. Each
@@ -288,6 +290,23 @@ fourth edge                     The partitions leave reset. ``ex_ready``,
 The configuration words are the only gated registers with a reset, and a
 reset opens their gates, so they load their reset values on the same edges
 (*Sassolungo-CB specification*, section 4.1).
+
+The constraints hold the whole path from ``rst_n`` to each handshake
+output, together with the neighbour's budget on that port (section 7), to
+one period, and the path from ``rst_n`` to the synchronizers' asynchronous
+pins to 0.4 of the period (377 ps). The latest arrival after ``rst_n``
+falls in each group is given below, from the flat timing of runs R10 and
+R11 in the ``func`` mode. The limit of an output is the period less the
+neighbour's budget.
+
+=====================================  ==========  ==========  ==========
+Path from ``rst_n`` to                 Limit (ps)  Slow (ps)   Fast (ps)
+=====================================  ==========  ==========  ==========
+synchronizers' asynchronous pins       377         103.0       64.7
+``ex_ready``                           443         301.4       178.5
+``reg_ack``                            473         377.4       225.9
+AXI valid and ready (five outputs)     563         440.4       239.3
+=====================================  ==========  ==========  ==========
 
 A master may present a quad or a register request from the first cycle
 after release. It is held until ``ex_ready`` or ``reg_ack`` takes it. The L2
@@ -313,12 +332,12 @@ report (``scan_chains.rpt`` in its build folder).
 ================  ====================  ====================  =====
 Top-level bits    Chains of             Flops a chain         Run
 ================  ====================  ====================  =====
-[3:0]             ``cb_top``            2,170                 R8
-[7:4]             ``u_comp``            1,710                 R6
-[11:8]            ``u_bank0``           2,774 to 2,775        R6
-[15:12]           ``u_bank1``           2,774 to 2,775        R6
-[19:16]           ``u_bank2``           2,774 to 2,775        R6
-[23:20]           ``u_bank3``           2,774 to 2,775        R6
+[3:0]             ``cb_top``            2,170                 R10
+[7:4]             ``u_comp``            1,647                 R10
+[11:8]            ``u_bank0``           2,774 to 2,775        R10
+[15:12]           ``u_bank1``           2,774 to 2,775        R10
+[19:16]           ``u_bank2``           2,774 to 2,775        R10
+[23:20]           ``u_bank3``           2,774 to 2,775        R10
 ================  ====================  ====================  =====
 
 The chains hold every flop of the slice except the six flops of the top's
@@ -330,8 +349,8 @@ so their lengths (*Runs R5 to R8: the top's hold cells*, section 2).
 The kit's scan flop has an inverted output only, so a chain of odd length
 inverts its data. Each level's chain report states for each chain whether
 its output is inverted. Three of the bank's four chains (those of 2,775
-flops) invert, and no chain of the top or of the compression partition
-does.
+flops) and all four chains of the compression partition (1,647 flops)
+invert, and no chain of the top does.
 
 The scan-shift check (``make check-scan``) shifts every chain end to end
 through the routed netlists, and then asserts the window for changes of
@@ -368,46 +387,45 @@ Interface       Outside (ps)  Inside, less uncertainty (ps)
 ``scan_*``      189           726
 ==============  ============  ==================================
 
-The top's worst routed slack in run R8 over all its paths, port paths
+The top's worst routed slack in run R11 over all its paths, port paths
 included, is given below. It is read in the router's final timing of each
 corner, in the ``func`` mode, with the partitions' Liberty models.
 
 =====  ======  ==========  ============================================================
 Check  Corner  Slack (ps)  Worst path
 =====  ======  ==========  ============================================================
-setup  slow    +25.9       ``u_bank1`` chain output ``scan_out[3]`` to port
-                           ``scan_out[15]``
-hold   slow    +15.9       port ``reg_addr[6]`` to ``u_regs.addr_in[6]``
-hold   fast    +5.2        port ``reg_addr[6]`` to ``u_regs.addr_in[6]``
+setup  slow    +36.9       ``u_export.e0_color[397]`` to
+                           ``u_export.src_color[197]``
+hold   slow    +25.4       port ``reg_wdata[15]`` to ``u_regs.wdata_in[15]``
+hold   fast    +13.9       port ``ex_target[2]`` to ``u_export.e0_target[2]``
 =====  ======  ==========  ============================================================
 
-The worst setup path crosses the top from bank 1 to the west edge through
-four buffers, against the fifth of the period that the scan outputs have
-in function mode. The register port's inputs hold the smallest hold
-margins, and no path from or to an AXI port is among the ten worst of
-either corner. Of the top's 5,863 hold cells, 2,736 stand behind input
-ports, because an input is timed from the register nearest the mean clock
-arrival without reconvergence credit (*Runs R5 to R8: the top's hold
-cells*, section 4). A run of the sign-off command's slack and electrical
+The worst setup path runs inside the export stage, through the FP32 to
+FP16 conversion of one color channel. Input ports hold the smallest hold
+margins, the register port's write data at the slow corner and
+``ex_target`` at the fast corner. Apart from the reset paths of section 5,
+no path from or to an AXI port is among the ten worst of either corner.
+Of the top's 6,326 hold cells, 3,634 stand behind input ports, because an
+input is timed from the register nearest the mean clock arrival without
+reconvergence credit (*Runs R5 to R8: the top's hold cells*, section 4). A run of the sign-off command's slack and electrical
 checks alone on layout R8 passed, with +39.8 ps of setup slack and +5.0 ps
 of hold slack.
 
-Flat timing across the levels of run R8 (``make flat-timing``, each
-partition copy with its own parasitics) gives the margins below.
+Flat timing across the levels of runs R10 and R11 (``make flat-timing``,
+each partition copy with its own parasitics) gives the margins below.
 
 =========  ========  ===========  ==========
 Mode       Corner    Setup (ps)   Hold (ps)
 =========  ========  ===========  ==========
-func       slow      +13.7        +13.2
-func       fast      +223.7       +8.2
-shift      slow      +2,291.7     +13.2
-shift      fast      +3,653.9     +8.2
+func       slow      +15.6        +23.1
+func       fast      +220.3       +5.5
+shift      slow      +2,852.6     +23.1
+shift      fast      +3,873.9     +5.5
 =========  ========  ===========  ==========
 
 The worst setup path lies inside a bank's blend pipe. The worst hold path
-runs between two configuration words inside a bank at the fast corner, and
-from ``reg_addr[6]`` at the slow corner (*Sassolungo-CB clocking note*,
-section 5).
+at both corners is a scan link inside a bank, from the memory request
+register ``u_mem.mem_req[319]`` to a bit of a fill buffer.
 
 
 8  Views

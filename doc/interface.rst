@@ -662,9 +662,10 @@ counted in QUAD_COUNT.
 The slice has one clock domain, and ``rst_n`` resets all of it. Reset may be
 asserted at any time, including mid-cycle and mid-traffic:
 
-* ``ex_ready``, ``reg_ack`` and every AXI valid and ready fall within a gate
-  delay of ``rst_n`` falling, because each is gated by the synchronized reset,
-  whose assertion is asynchronous.
+* ``ex_ready``, ``reg_ack`` and every AXI valid and ready fall within one
+  clock period of ``rst_n`` falling, less the outside budget of their port
+  (*Sassolungo-CB integration notes*, section 7), because each is gated by
+  the synchronized reset, whose assertion is asynchronous.
 * No port takes a transfer while the logic behind it is in reset.
 * Every AXI transaction in progress is abandoned, and the L2 port must be
   reset with the slice.

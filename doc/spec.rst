@@ -412,15 +412,16 @@ utilization, keeping the slot grid, the pin sides, the macro pairs and the
 12 um channels. The bank's macro pair channel and the top's plain channels
 are 12 um, which removed the routing markers at the pair channel's mouths
 and most of the top's overflow in the first routes. The outlines at
-``LINES`` = 32 with clock gates (RTL of commit c28750b) are given below.
+``LINES`` = 32 with clock gates (RTL of commit 01fafb4, layouts of runs R10
+and R11) are given below.
 
 ==========  ===========  ==============  ===============  ============
 Level       Cells        Cell area       Outline (um)     Area (um2)
                          (um2)
 ==========  ===========  ==============  ===============  ============
-cb_bank     47,887       7,643           120.20 x 120.42  14,475
-cb_comp     26,302       5,380           95.20 x 107.46   10,230
-cb_top      18,386       3,477           393.44 x 302.67  119,083
+cb_bank     47,887       7,643           120.64 x 120.69  14,560
+cb_comp     25,908       5,274           86.67 x 107.46   9,314
+cb_top      18,817       3,530           394.31 x 303.48  119,665
 ==========  ===========  ==============  ===============  ============
 
 The top's outline stays within the die-area goal of 150,000 um2.
@@ -1123,4 +1124,15 @@ changed it:
 - commits 585bb5c to c28750b: the clock-gate wrapper, and gates on the
   register groups of section 4.1.
 
-The RTL is frozen at commit c28750b.
+The RTL was frozen again at commit c28750b and released as 1.0. A fault
+report then changed it (*Runs R9, R10 and S11: tile index, reset bound,
+start utilization*, section 1):
+
+- commit 902242d: a quad beyond the target's width missed the FMask line of
+  the tile that its index names and filled a second line for it. The export
+  stage now forms the tile index, the quad descriptor carries it in place
+  of the tile coordinates, and the FMask lookup matches it. The bench run
+  ``tile_alias`` fails on the RTL of 1.0 and passes on this one.
+- commit 01fafb4: comments of the top on the reset path.
+
+The RTL is frozen at commit 01fafb4.
