@@ -233,7 +233,7 @@ FLAT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(le
 
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/flat
-	@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow typical fast; do \
 	  SIGNOFF_MODE=$$mode CORNER=$$corner RESULTS=$(BUILD)/flat BUILD=$(BUILD) \
 	    $(PNR_RUN) flow/flat_timing.tcl > $(BUILD)/flat/flat_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/flat/flat_$${mode}_$$corner.log; exit 1; }; \
