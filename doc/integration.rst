@@ -173,39 +173,40 @@ The specification's static drop budget is 3% of the supply on every rail,
 counted from the M9 straps to the cells and analysed at the typical
 corner's 0.7 V (21 mV). The drops of the two levels add, so the budget is
 shared between them. The shares of *Sassolungo-CB specification*, section
-8.1, and the drops that the sign-off command measured in the release run
-S10 (equal to those of runs S8 and S9) are given below.
+8.1, and the drops that the sign-off command measured in run S11 are given
+below.
 
 ===================  ===============  ==============================================
-Level                Budget           Measured, VDD / VSS (run S10)
+Level                Budget           Measured, VDD / VSS (run S11)
 ===================  ===============  ==============================================
-top                  2% (14 mV)       1.25% / 1.34%, both worst at ``u_comp``
-``cb_bank``          1% (7 mV)        0.49% / 0.64%, at a data macro's clock gate
+top                  2% (14 mV)       1.50% / 1.56%, both worst at ``u_comp``
+``cb_bank``          1% (7 mV)        0.62% / 0.70%, the latter at a data macro's
+                                      clock buffer
 ``cb_comp``          1% (7 mV)        0.79% / 0.76%, at the CMask macro
 ===================  ===============  ==============================================
 
 The shares add up to the whole 3%, so the budget leaves none of it to the
 chip. The measured drops leave a margin: on each rail the top's worst drop
-and the worse partition's add up to a bound of 1.25% + 0.79% = 2.04% on
-VDD and 1.34% + 0.76% = 2.10% on VSS, so at least 0.90% of the supply,
-6.3 mV at 0.7 V, is not spent inside the slice. The analysis is static,
+and the worse partition's add up to a bound of 1.50% + 0.79% = 2.29% on
+VDD and 1.56% + 0.76% = 2.32% on VSS, so at least 0.68% of the supply,
+4.8 mV at 0.7 V, is not spent inside the slice. The analysis is static,
 with ideal supplies at the pin shapes (nine of each rail on M9 at the top,
 on M5 in a partition).
 
 The top's check counts each partition at the power of its own whole
 sign-off run. The register files have a typical-only model, so every
-figure of this section is an estimate. The power of run S10, at the
+figure of this section is an estimate. The power of run S11, at the
 typical corner on the workload run, is given below.
 
 =============================  ==========
 Level                          Power (mW)
 =============================  ==========
-``cb_bank``, each copy         33.35
-``cb_comp``                    50.99
-slice, with four bank copies   199.4
+``cb_bank``, each copy         33.13
+``cb_comp``                    50.85
+slice, with four bank copies   198.0
 =============================  ==========
 
-The top's own cells take the rest, about 15.0 mW (199.4 less four banks
+The top's own cells take the rest, about 14.7 mW (198.0 less four banks
 and the compression partition).
 
 
@@ -238,8 +239,9 @@ register skew, whole slice                     at most 100 ps  71.1        35.8
 The load at the ``clk`` pin is the root buffer's input and its wire,
 2.7 fF at the slow corner and 3.2 fF at the fast corner in run R11, and
 the slew at the pin is 21.1 ps at the slow corner and 11.5 ps at the fast
-corner (*Sassolungo-CB clocking note*, section 9). The electrical check of the sign-off command holds the slew at
-the pin to the Liberty limits, and it passed on layout R8 (section 9).
+corner (*Sassolungo-CB clocking note*, section 9). The electrical check of
+the sign-off command holds the slew at the pin to the Liberty limits, and
+it passed in run S11 (section 9).
 
 The port budgets of section 7 count from the mean clock arrival at the
 registers, so the chip's timing of the slice's ports must include the mean
@@ -355,8 +357,9 @@ invert, and no chain of the top does.
 The scan-shift check (``make check-scan``) shifts every chain end to end
 through the routed netlists, and then asserts the window for changes of
 ``scan_en`` that *Sassolungo-CB specification*, section 5, gives. The
-tester must keep to that window. Run K4 passed the check on the netlists of runs R6 and R8, each partition alone
-and the 24 chains through the top.
+tester must keep to that window. Run S11 passed the check on the netlists
+of runs R10 and R11, each partition alone and the 24 chains through the
+top.
 
 In shift mode the scan ports have half the shift period outside the slice
 (5 ns on inputs and on outputs). In function mode they have a fifth of the
@@ -407,9 +410,10 @@ margins, the register port's write data at the slow corner and
 no path from or to an AXI port is among the ten worst of either corner.
 Of the top's 6,326 hold cells, 3,634 stand behind input ports, because an
 input is timed from the register nearest the mean clock arrival without
-reconvergence credit (*Runs R5 to R8: the top's hold cells*, section 4). A run of the sign-off command's slack and electrical
-checks alone on layout R8 passed, with +39.8 ps of setup slack and +5.0 ps
-of hold slack.
+reconvergence credit (*Runs R5 to R8: the top's hold cells*, section 4).
+The sign-off command's slack and electrical checks passed on the top in run
+S11, with +45.2 ps of setup slack and +15.1 ps of hold slack over its
+corners and modes.
 
 Flat timing across the levels of runs R10 and R11 (``make flat-timing``,
 each partition copy with its own parasitics) gives the margins below.
@@ -465,10 +469,12 @@ copy's pins. A partition view that shows more than 2 ps more slack than
 the flat run fails the target, as does a pin that does not match. The
 top's own timing model is not read back. ``make handoff-bad`` moves one pin of the bank's
 abstract and makes the compression partition's slow model 50 ps
-optimistic, and each must fail the read-back. Both targets ran on the
-build of the release run S10 (layouts R6 and R8): the read-back passed on
-35 files, and both bad views failed it (*Run S10: the release run of 1.0
-from a clean checkout*, section 4).
+optimistic, and each must fail the read-back. Both targets ran in run X5,
+on a clean checkout of commit a46b733 whose rebuild gave the layouts of
+runs R10 and R11 byte for byte: the read-back passed on 35 files, every
+partition view within 1.5 ps of flat timing, and both bad views failed it
+(*Runs R9, R10 and S11: tile index, reset bound, start utilization*,
+section 5).
 
 8.2  Corners and derates
 ------------------------
@@ -506,8 +512,8 @@ The views have the following known limits:
 * Within 1 um of its edge a partition's abstract keeps the layout's own
   shapes and lists every via cut there as an obstruction. Without the
   cuts, the DRC of run S5 found 105 V4 spacing markers where the top's
-  cuts met the partitions' pins. With them, the top's DRC in run S9
-  (layout R8) found no judged marker in the 248 windows that it sampled.
+  cuts met the partitions' pins. With them, the top's DRC in run S11
+  (layout R11) found no judged marker in the 248 windows that it sampled.
 * The top's abstract leaves the keep-out open on M1 to M7 for the
   monitor.
 * Each timing model is written in a session of its own corner.

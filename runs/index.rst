@@ -61,6 +61,11 @@ R6      cb_comp   c28750b    final        +32.5       0          +9.4      2    
 R6      cb_top    c28750b    final        +8.8        0          +4.1      1      0         5,597       top-hold.rst
 R7      cb_top    c28750b    final        +32.8       0          +13.4     1      0         5,431       top-hold.rst
 R8      cb_top    c28750b    final        +25.9       0          +5.2      1      0         5,340       top-hold.rst
+R9      cb_comp   n/a        final        -117.0      -5.62      +12.9     n/a    0         5,005       signoff-s11.rst
+R10     cb_bank   902242d    final        +15.6       0          +5.5      2      0         8,514       signoff-s11.rst
+R10     cb_comp   902242d    final        +40.2       0          +9.4      10     0         4,933       signoff-s11.rst
+R10     cb_top    902242d    final        +36.9       0          +13.9     1      0         5,426       signoff-s11.rst
+R11     cb_top    902242d    final        +36.9       0          +13.9     1      0         5,427       signoff-s11.rst
 ======  ========  =========  ===========  ==========  =========  ========  =====  ========  ==========  ======================================
 
 2  Bench and sign-off runs
@@ -173,6 +178,28 @@ S10     c28750b    release run: make signoff with --release from a clean checkou
                    level (27, 27 and 29 checks), every recorded figure equal to
                    runs/signoff.csv; own checks pass and fail on their bad inputs;
                    hand-off views built and read back (signoff-s10.rst)
+B3      902242d    11 of 11 runs pass (14 of 14 items), the new run tile_alias
+                   among them; on the RTL of v1.0 tile_alias fails with 96
+                   mismatches (signoff-s11.rst)
+Q1      01fafb4    cb_top structure, crossings, sdc, constrained and exceptions on
+                   R10: crossings fails on 8 unlisted crossings of mode func, rst_n
+                   to the registered unit resets through the synchronizers' clear
+                   arcs; the others pass; crossings alone with them listed: 7 of 7
+                   pass (signoff-s11.rst)
+Q2      01fafb4    cb_top electrical on R10: fails, 7 pins over the slew limit,
+                   worst 348 ps against 320 ps (signoff-s11.rst)
+Q3      5dd39f4    cb_top crossings, electrical and slack on R11: 7 of 7, 13 of 13
+                   and 42 of 42 pass (signoff-s11.rst)
+S11     01fafb4    make signoff with --record on R10 and R11, with the sign-off
+                   inputs of commit a46b733: SIGNOFF PASS on every level (27, 27
+                   and 29 checks), figures recorded; the bank's timing audit
+                   2,356 s; static drop 1.50% and 1.56% at the top at 198.0 mW;
+                   own checks pass and fail on their bad inputs (signoff-s11.rst)
+X5      01fafb4    clean checkout of commit a46b733: make route gds views gives
+                   the final DEF, netlist and parasitics of R10 and R11 byte for
+                   byte; make handoff: 35 files read back, every view within
+                   1.5 ps of flat timing; make handoff-bad fails both bad views
+                   (signoff-s11.rst)
 ======  =========  ==============================================================
 
 3  Own checks

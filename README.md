@@ -11,7 +11,7 @@ L2 slice. It has three levels: the top `cb_top`, the compression partition
 two-port register-file macros. Register groups that share a load enable are
 clocked through 971 clock gates.
 
-![Routed top level of run R8 with its clock nets alone: the four banks and the compression partition named, the trunk from the clock pin on the north edge, the bar between the rows of partitions, the legs to each partition's clock pin and the local trees of the top's own registers in the channels; the square at the east edge is the monitor's keep-out](runs/cb_top_tree.png)
+![Routed top level of run R11 with its clock nets alone: the four banks and the compression partition named, the trunk from the clock pin on the north edge, the bar between the rows of partitions, the legs to each partition's clock pin and the local trees of the top's own registers in the channels; the square at the east edge is the monitor's keep-out](runs/cb_top_tree.png)
 
 The routed top with every signal net is `runs/cb_top_route.png`.
 
@@ -23,69 +23,69 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. The compression partition and the bank (runs S8) and the top (run S9) say SIGNOFF PASS in whole runs with `--record`, on the same RTL and layouts, and their figures are in `runs/signoff.csv`. Flat timing closes in both modes at both corners, and every own figure meets its target (runs R6 and R8). Release 1.0 is tagged `v1.0` on commit dab10bf, and its release run S10 passed on every level (see *Release 1.0* below).
+Every level is signed off. Run S11, `make signoff SIGNOFF_ARGS=--record` on the layouts and sign-off inputs of commit a46b733 (`runs/signoff-s11.rst`, section 4), says SIGNOFF PASS for the compression partition, the bank and the top, on the RTL of commit 01fafb4 and the layouts of runs R10 (partitions) and R11 (top), and its figures are in `runs/signoff.csv`. Flat timing closes in both modes at every corner, and every own figure meets its target (runs R10, R11 and S11). The layouts and the RTL differ from those of release 1.0 (*Release 1.0 and the hand-off* below) by three mends, each in `runs/signoff-s11.rst`: FMask lines are found by the tile index that the export stage forms, so a quad beyond the target's width shares its tile's line; the path from `rst_n` to the seven handshake outputs has a bound; and the partitions start placement at 53% utilization by the specification's measure.
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
 and fast is FF. Flat figures come from the flat timing run across the
 levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
-partitions are those of run R6 and the top that of run R8, both built from
-the RTL of commit c28750b by the flow of commit 8c7db46 (the partitions' flow is unchanged since commit 8698ecc). The
-figures of this README are those of commit 8c7db46, on which the layouts of runs R6 and R8 were built; the sign-off runs S6 to S9 ran on those layouts from later commits, which change documents, the bench, the own checks and the sign-off configuration, not the layouts: the partitions' runs S8 from commit 65af9d4, the top's run S9 and the power run X4 from commit 43138e3, whose sign-off inputs are those of commit 2acb74e; the scan-shift run K4 used the bench and check of commit 65af9d4. The release run S10 rebuilt the layouts from a clean checkout of commit dab10bf, and each level's final DEF and netlist came out byte for byte those of runs R6 and R8.
+partitions are those of run R10 and the top that of run R11, built from commit 5dd39f4 (its RTL is that of commit 01fafb4); the commits after it change documents, run records and the flat timing's corners, not the layouts. The figures of this README are those of commit a46b733.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S6, S9 |
-| Hit quad, export to last write, lone and with 8 fragments | at most 22 cycles | within the limit: the latency run reads `LAT_EXPORT_MAX` against 22 after each group; the exact value is not printed | S7, M8 |
-| Bank boundary to write | at most 12 cycles | within the limit: the same run reads `LAT_BANK_MAX` against 12 | S7, M8 |
-| Bench runs on the RTL | all | 10 of 10 runs pass (13 of 13 items of the bench check) | S6, M8, M9 |
-| Mutants caught in `cb_bank`, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | M5, S8 (S6: 90% and 85% on the bench before them) |
-| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% and 100% | M9, S8 (S6: 93.3% and 95%) |
-| Mutants caught in `cb_top`, all and control | 85% and 70% | 90% and 85% | M8, S9 |
-| Coverage, lines and branches (`cb_comp` / `cb_bank`) | the sign-off command's own bars | 99.2% and 98.5% / 99.0% and 97.1% | S6 |
-| `cb_bank` routed setup slow / hold slow / hold fast | 0 | +13.7 / +24.0 / +8.2 ps, 0 markers | R6 |
-| `cb_comp` routed setup slow / hold slow / hold fast | 0 | +32.5 / +27.6 / +9.4 ps, 0 markers | R6 |
-| `cb_top` routed setup slow / hold slow / hold fast | 0 | +25.9 / +15.9 / +5.2 ps, 0 markers | R8 |
-| Flat setup / hold, func, slow | 0 | +13.7 / +13.2 ps | R8 |
-| Flat setup / hold, func, fast | 0 | +223.7 / +8.2 ps | R8 |
-| Flat setup / hold, shift, slow | 0 | +2,291.7 / +13.2 ps | R8 |
-| Flat setup / hold, shift, fast | 0 | +3,653.9 / +8.2 ps | R8 |
-| Tap-to-tap spread, slow / fast | at most 20 ps | 6.9 / 6.3 ps | R8 |
-| Mean insertion delay, slow | at most 595 ps | 576.1 ps | R8 |
-| Register skew across the hierarchy, slow / fast | at most 100 ps | 53.7 / 36.2 ps | R8 |
-| SLVT share of cells | at most 25% | 11.1% bank, 13.0% comp, 3.4% top | R8 |
-| Hold-buffer area | under 10% | 2.3% bank, 2.4% comp, 8.0% top | R8 |
-| Partition utilization at start, cells over the core less macros | 53% | 51.0% bank, 45.6% comp (routed 61.8% and 57.3%) | R6 |
-| Top channel width | at most 12 um | 11.88 um | R8 |
-| Top die area | at most 150,000 um2 | 119,084 um2 (393.44 x 302.67 um) | R8 |
-| Static IR drop, partitions, VDD / VSS | at most 1% | 0.49% / 0.64% bank, 0.79% / 0.76% comp | S8 |
-| Static IR drop, top, VDD / VSS | at most 2% | 1.25% / 1.34%, each partition at its own run's power (199.4 mW in all) | S9, X4 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; with `--release` from a clean checkout, every figure equal to the record | S6, S8, S10 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 6,928 s; with `--release` from a clean checkout, every figure equal to the record (audit 7,003 s) | S7, S8, S10 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded; with `--release` from a clean checkout, every figure equal to the record | S9, S10 |
+| Sustained rate, `bench_quads_per_kcycle` | at least 1000 | 1000 | S11 |
+| Hit quad, export to last write, lone and with 8 fragments | at most 22 cycles | within the limit: the latency run reads `LAT_EXPORT_MAX` against 22 after each group; the exact value is not printed | S11 |
+| Bank boundary to write | at most 12 cycles | within the limit: the same run reads `LAT_BANK_MAX` against 12 | S11 |
+| Bench runs on the RTL | all | 11 of 11 runs pass (14 of 14 items of the bench check), `tile_alias` among them | B3, S11 |
+| Mutants caught in `cb_bank`, all and control | 85% and 70% | 96.7% (29 of 30) and 95% (19 of 20) | S11 |
+| Mutants caught in `cb_comp`, all and control | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | S11 |
+| Mutants caught in `cb_top`, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | S11 |
+| Coverage, lines and branches (`cb_comp` / `cb_bank`) | the sign-off command's own bars | 99.2% and 98.5% / 99.0% and 97.1% | S11 |
+| `cb_bank` routed setup slow / hold slow / hold fast | 0 | +15.6 / +13.8 / +5.5 ps, 0 markers | R10 |
+| `cb_comp` routed setup slow / hold slow / hold fast | 0 | +40.2 / +28.4 / +9.4 ps, 0 markers | R10 |
+| `cb_top` routed setup slow / hold slow / hold fast | 0 | +36.9 / +25.4 / +13.9 ps, 0 markers | R11 |
+| Flat setup / hold, func, slow | 0 | +15.6 / +23.1 ps | R11 |
+| Flat setup / hold, func, fast | 0 | +220.3 / +5.5 ps | R11 |
+| Flat setup / hold, shift, slow | 0 | +2,852.6 / +23.1 ps | R11 |
+| Flat setup / hold, shift, fast | 0 | +3,873.9 / +5.5 ps | R11 |
+| `rst_n` to `ex_ready`, `reg_ack`, AXI valid and ready, slow | within the period with the port's outside budget: 443, 473, 563 ps | 301.4, 377.4, 440.4 ps (fast 178.5, 225.9, 239.3 ps) | R11 |
+| Tap-to-tap spread, slow / fast | at most 20 ps | 14.6 / 9.5 ps | R11 |
+| Mean insertion delay, slow | at most 595 ps | 559.0 ps | R11 |
+| Register skew across the hierarchy, slow / fast | at most 100 ps | 71.1 / 35.8 ps | R11 |
+| SLVT share of cells | at most 25% | 14.3% bank, 13.9% comp, 4.7% top | R10, R11 |
+| Hold-buffer area | under 10% | 2.0% bank, 2.5% comp, 8.5% top | R10, R11 |
+| Partition utilization at start, cells over the core less the macro footprints | 53%, within 0.5 points either way | 53.0% bank, 52.9% comp (routed 63.6% and 66.1%) | R10 |
+| Top channel width | at most 12 um | 11.84 um | R11 |
+| Top die area | at most 150,000 um2 | 119,665 um2 (394.31 x 303.48 um) | R11 |
+| Static IR drop, partitions, VDD / VSS | at most 1% | 0.62% / 0.70% bank, 0.79% / 0.76% comp | S11 |
+| Static IR drop, top, VDD / VSS | at most 2% | 1.50% / 1.56%, each partition at its own run's power (198.0 mW in all) | S11 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S11 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 2,356 s | S11 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded | S11 |
 
-Synthesis gave 47,887 cells a bank, 26,302 in the compression partition
-and 18,386 in the top's own logic, 236,236 in the slice (runs R6 and R8,
-the same in run S10; specification, section 3.8). After routing a bank has 55,456 placed cells, the compression
-partition 32,022 and the top's own logic 31,805, 285,651 in the slice (run
-R8, without fill, tap and decap cells).
+Synthesis gave 47,887 cells a bank, 25,908 in the compression partition
+and 18,817 in the top's own logic, 236,273 in the slice (runs R10 and R11;
+specification, section 3.8). After routing a bank has 55,157 placed cells,
+the compression partition 31,360 and the top's own logic 32,563, 284,551 in
+the slice (runs R10 and R11, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; every level routed with no router marker and setup and hold met at both corners; flat timing in both modes at both corners; tap spread, insertion delay and skew; SLVT share, hold-buffer area (the top's from 16.7% to 8.0%, runs R5 to R8), utilization and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run K4, every chain of each level passing on the R6 and R8 netlists); the whole sign-off runs of every level, SIGNOFF PASS in runs S8 (partitions) and S9 (top), the bank's timing audit passing in both modes within `patience = 4` (*Run A1: path queries on the bank's layout*, section 5) and the top's DRC on the merged GDS with no judged marker; release 1.0 (run S10 and the hand-off, *Release 1.0* below).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; FMask lines found by target and tile index, so that quads naming one tile from different rows share its line (bench run `tile_alias`, which fails on the RTL of release 1.0); every level routed with no router marker and setup and hold met at both corners (runs R10 and R11); flat timing in both modes at every corner; the path from `rst_n` to the seven handshake outputs held to the period with the port's outside budget, its fall printed at every corner and mode that sign-off times (runs R11 and S11); tap spread, insertion delay and skew; SLVT share, hold-buffer area, start utilization at 53% by the specification's measure, checked both ways by the figure script and the floorplan check, and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run S11, every chain of each level passing on the R10 and R11 netlists); the whole sign-off run S11 of every level, SIGNOFF PASS with `--record`; the layouts of a clean checkout of commit a46b733 byte for byte those of runs R10 and R11 (run X5).
 
 Open, each with its record under `runs/`:
-- mutants that survive the bench: 12 and 100 in the bank and 109 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
-- the bench takes 48 s (compression partition), 49 s (bank) and 58 s (top) in runs S8 and S9 (63, 64 and 60 s in run S10, beside other work), over the 40 s at which the sign-off command notes that gatesim and mutants slow down;
-- the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3);
-- the sign-off command's DRC samples windows: the top's runs S8, S9 and S10 checked 248 of its 1,240, and the partitions' runs a share of theirs;
+- mutants that survive the bench: 12 and 100 in the bank and 108 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9 and S11, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
+- the bench's time depends on the machine's load: 31.6 to 36.2 s in run S11, under the 40 s at which the sign-off command notes that gatesim and mutants slow down, but 60 to 64 s in run S10 beside other work;
+- the bank's tag compare still keeps an arrival per launching flop, the cause of its slow timing audit (*Run A1: path queries on the bank's layout*, section 3; 2,356 s in run S11);
+- the sign-off command's DRC samples windows: run S11 checked 248 of the top's 1,240, 36 of the bank's 169 and 36 of the compression partition's 99;
 - the top's scan chains are stitched twice, by location at global placement and by cluster and gate at the tree stage; one cluster-aware stitch would be the better depth;
-- the reset crossing's targets are listed twice in the top's sign-off configuration, once for each mode.
+- the reset crossings are listed in three entries of the top's sign-off configuration, the synchronizers' in one for each mode;
+- the clock terms of a crossing at the slow corner are 77.6 ps against the 55.5 ps that the plan budgets, with the crossing's hold slack at +47.0 ps (*Sassolungo-CB clocking note*, section 4); a bank macro is clocked 29.4 ps and two FMask macros 24.4 ps ahead of their registers at the fast corner, under the planned 36 ps, and the hold paths into the macros were not listed, only the flat hold check passing (section 7).
 
-## Release 1.0
+## Release 1.0 and the hand-off
 
-Release 1.0 hands the slice over as a hard block. `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the tag rebuilds every level from the RTL to GDS, runs the sign-off command on both partitions and then on the top, each with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and then the own checks and their bad inputs. That run is S10, on commit dab10bf (tag `v1.0`): SIGNOFF PASS on every level with `--release` (27 checks in each partition, 29 in the top), every recorded figure equal to `runs/signoff.csv`, the own checks passing and each failing on its bad input. `make handoff` and `make handoff-bad` ran on the same build: 35 files with their manifest, the read-back passing, and both bad views failing it (`runs/signoff-s10.rst`). The commits after the tag change documents and run records only.
+Release 1.0 (tag `v1.0`, commit dab10bf) handed the slice over as a hard block. Its release run S10, `make signoff SIGNOFF_ARGS=--release` from a clean checkout, passed on every level with the release bars, which compare every figure with the record in `runs/signoff.csv` (a record is written only by a run of its own, with `--record`), and its hand-off views were built and read back (`runs/signoff-s10.rst`). The three mends above change the RTL, the top's constraints and ECO stage and the partitions' floorplans, so the present layouts are not those of release 1.0, and no release run of them has been made. `make handoff` and `make handoff-bad` ran on a clean checkout of commit a46b733, whose layouts are those of runs R10 and R11 (run X5): 35 files with their manifest, the read-back passing, and both bad views failing it.
 
 Views (`make handoff`, into `build/handoff`, with a manifest of each file's size, checksum, commit and run, and a read-back report; integration notes, section 8.1):
 - the top's GDS with the partitions merged in, its LEF abstract with the pins, the monitor's keep-out and the supply pins, and its netlist with and without physical cells;
@@ -95,7 +95,7 @@ Views (`make handoff`, into `build/handoff`, with a manifest of each file's size
 
 Known limits of the views (integration notes, section 8.3): a level's timing model holds only the arcs between its ports and port flops, so paths inside a level are covered only by its own run and by flat timing; the partition models see the banks' tied `position` inputs as free inputs; one extraction serves all three corners' parasitics; the register-file macros have a typical view only and carry a 10% derate, so figures that rest on them are estimates; the top's abstract leaves the monitor's keep-out open on M1 to M7; the top's own timing model is not read back.
 
-Listed misses that 1.0 goes out with: the open items in the section above (mutant survivors with unproved reasons, the bench over 40 s, the bank's tag compare, the sampled DRC windows, the double scan stitch and the twice-listed crossing entries). Exact latencies are not printed; the latency rows state the limits that the bench asserts. signoff/pending holds no row.
+Listed misses of the present layouts are the open items in the section above. Exact latencies are not printed; the latency rows state the limits that the bench asserts. signoff/pending holds no row.
 
 ## Using the repository
 
@@ -115,7 +115,7 @@ installed `signoff` command, Verilator, KLayout and Python 3 with pytest
 | `make place` | synthesis and placement of every level, results in `build/` |
 | `make bank-report`, `comp-report`, `top-report` | a level through routing, the repair stage on the routed database, and final timing at each corner |
 | `make gds`, `make views` | merged GDS, and the partitions' LEF and Liberty views, one corner a session |
-| `make flat-timing` | timing across the levels with each partition copy's parasitics, in both modes at both corners, with tap spread, insertion delay and skew |
+| `make flat-timing` | timing across the levels with each partition copy's parasitics, in both modes at the slow, typical and fast corners, with tap spread, insertion delay, skew and the fall of each handshake output after `rst_n` |
 | `make clock-note` | the clocking note's figures: taps, insertion by partition and cluster, the macros' early clock, clock gates, the worst crossing paths and the hold cells at crossings |
 | `make checks`, `make checks-bad` | the own checks, and each on its bad input |
 | `make handoff`, `make handoff-bad` | the hand-off views with their manifest and read-back, and the read-back on bad views |
