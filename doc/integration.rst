@@ -522,21 +522,23 @@ The views have the following known limits:
 9  Status and checks
 ====================
 
-Every level is signed off. Release 1.0 (tag ``v1.0``) was built from a
-clean checkout by ``make signoff SIGNOFF_ARGS=--release`` in run S10, and
-the sign-off command said SIGNOFF PASS on each level with the release
-bars, every recorded figure equal to ``runs/signoff.csv``. The same run's
-own checks passed, the scan-shift, reset, constraint, figures and
-clock-tree checks among them, and each failed on its bad input. Its
-verdicts, figures and excerpts are given in *Run S10: the release run of
-1.0 from a clean checkout*; flat timing closes in both modes at both
-corners (section 7). The DRC deck ran on 248 of the top's 1,240 windows,
-as the sign-off command samples them.
+Every level is signed off. Run S11, ``make signoff`` with ``--record`` on
+the layouts of runs R10 and R11, said SIGNOFF PASS on each level and wrote
+their figures to ``runs/signoff.csv``. Run S12, ``make signoff`` from a
+clean checkout of commit d12e7d9, said SIGNOFF PASS on each level again
+with every recorded figure equal. The own checks of both runs passed, the
+scan-shift, reset, constraint, figures and clock-tree checks among them,
+and each failed on its bad input. Their verdicts, figures and excerpts are
+given in *Runs R9, R10 and S11: tile index, reset bound, start
+utilization*; flat timing closes in both modes at every corner (section
+7). The DRC deck ran on 248 of the top's 1,240 windows, as the sign-off
+command samples them. Release 1.0 (tag ``v1.0``, run S10) was built from
+earlier RTL and layouts.
 
 The integrator should rerun the checks below on each delivery, from the
 project's root. Each run of the sign-off command on a level needs the
 machine to itself. The top's run S6 took 14 GB in its main process, and
-the bank's timing audit took 7,003 s in run S10.
+the bank's timing audit took 2,356 s in run S11.
 
 ==================================  ============================================  ============================================
 Check                               Command                                       Covers
@@ -545,8 +547,9 @@ sign-off of each level              ``signoff run signoff/LEVEL.toml``          
                                     (``--out`` names the report folder)           corners, electrical, layout, DRC, LVS,
                                                                                   static drop, the levels below
 flat timing                         ``make flat-timing``                          setup and hold across the levels in both
-                                                                                  modes at both corners, tap spread,
-                                                                                  insertion delay, skew
+                                                                                  modes at three corners, tap spread,
+                                                                                  insertion delay, skew, the reset's fall
+                                                                                  at each handshake output
 clock tree figures                  ``make check-clock-tree``                     tap spread, insertion delay and skew
                                                                                   against their limits
 scan shift                          ``make check-scan``                           every chain shifted end to end through

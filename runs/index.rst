@@ -200,6 +200,10 @@ X5      01fafb4    clean checkout of commit a46b733: make route gds views gives
                    byte; make handoff: 35 files read back, every view within
                    1.5 ps of flat timing; make handoff-bad fails both bad views
                    (signoff-s11.rst)
+S12     01fafb4    make signoff from a clean checkout of commit d12e7d9 on the
+                   build of X5: SIGNOFF PASS on every level (27, 27 and 29 checks),
+                   every recorded figure equal to runs/signoff.csv; own checks
+                   pass and fail on their bad inputs (signoff-s11.rst, section 6)
 ======  =========  ==============================================================
 
 3  Own checks

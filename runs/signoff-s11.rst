@@ -62,8 +62,12 @@ utilization (commit b6cf350)       the floorplan sizes the core so that cells fi
                                    either way (*Sassolungo-CB specification*, section 3.2)
 =================================  ==========================================================
 
-The new bench run fails on the RTL of release 1.0 and passes on commit
-902242d. The lines below are the bench check's, on a copy of the 1.0
+No other check of the compression partition names a tile by its
+coordinates. The forwarding flags and the same-pixel stall compare FMask
+and CMask line numbers, and a line now holds one tile index; fills and
+write-backs address memory by the line's stored index; commands select
+lines by target alone. The new bench run fails on the RTL of release 1.0
+and passes on commit 902242d. The lines below are the bench check's, on a copy of the 1.0
 tree with the new case added, and on this RTL.
 
 .. code-block:: text
@@ -260,3 +264,27 @@ handoff`` and ``make handoff-bad`` then ran on that build: 35 files
 (802 MB) with their manifest, every abstract pin on the merged GDS (796,
 980 and 1,441 pins), every partition view within 1.5 ps of flat timing,
 and both bad views failing the read-back.
+
+6  Run S12 from a clean checkout
+================================
+
+Run S12 is ``make signoff`` without options on a clean checkout of commit
+d12e7d9, which holds the record of run S11, with the build folder of run
+X5 (a clean checkout of commit a46b733, whose stages and sums are those of
+commit d12e7d9, so no stage ran again). It started at 23:49 and ended at
+01:16 (1 h 27 min). Every level said SIGNOFF PASS, and the record check
+found every figure equal to ``runs/signoff.csv``.
+
+=========  ===========================================  ==============================
+Level      Verdict                                      Time
+=========  ===========================================  ==============================
+cb_comp    SIGNOFF PASS, 27 checks, record 16 of 16     15 min
+cb_bank    SIGNOFF PASS, 27 checks, record 16 of 16     39 min (timing audit 2,347 s)
+cb_top     SIGNOFF PASS, 29 checks, record 17 of 17     37 min (DRC 2,239 s)
+=========  ===========================================  ==============================
+
+The lock check was not applicable in the clean checkout, which had no
+locked limits beside it; ``signoff lock`` in the project's checkout
+passed on the same commit. The own checks followed and passed, with the
+figures of section 5, and each failed on its bad input.
+

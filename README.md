@@ -23,14 +23,14 @@ described in `doc/clocking.rst`.
 
 ## Targets and measured results
 
-Every level is signed off. Run S11, `make signoff SIGNOFF_ARGS=--record` on the layouts and sign-off inputs of commit a46b733 (`runs/signoff-s11.rst`, section 4), says SIGNOFF PASS for the compression partition, the bank and the top, on the RTL of commit 01fafb4 and the layouts of runs R10 (partitions) and R11 (top), and its figures are in `runs/signoff.csv`. Flat timing closes in both modes at every corner, and every own figure meets its target (runs R10, R11 and S11). The layouts and the RTL differ from those of release 1.0 (*Release 1.0 and the hand-off* below) by three mends, each in `runs/signoff-s11.rst`: FMask lines are found by the tile index that the export stage forms, so a quad beyond the target's width shares its tile's line; the path from `rst_n` to the seven handshake outputs has a bound; and the partitions start placement at 53% utilization by the specification's measure.
+Every level is signed off. Run S11, `make signoff SIGNOFF_ARGS=--record` on the layouts and sign-off inputs of commit a46b733 (`runs/signoff-s11.rst`, section 4), says SIGNOFF PASS for the compression partition, the bank and the top, on the RTL of commit 01fafb4 and the layouts of runs R10 (partitions) and R11 (top), and its figures are in `runs/signoff.csv`. Run S12, `make signoff` from a clean checkout of commit d12e7d9, said SIGNOFF PASS on every level again with every figure equal to that record. Flat timing closes in both modes at every corner, and every own figure meets its target (runs R10, R11 and S11). The layouts and the RTL differ from those of release 1.0 (*Release 1.0 and the hand-off* below) by three mends, each in `runs/signoff-s11.rst`: FMask lines are found by the tile index that the export stage forms, so a quad beyond the target's width shares its tile's line; the path from `rst_n` to the seven handshake outputs has a bound; and the partitions start placement at 53% utilization by the specification's measure.
 
 Routed figures are read at one corner a session with extracted parasitics,
 5% OCV and 28 ps setup (8 ps hold) uncertainty: slow is SS, 0.63 V, 100 C
 and fast is FF. Flat figures come from the flat timing run across the
 levels, with each partition copy's own parasitics. Each figure names its
 run, and `runs/index.rst` gives the record behind every run. The
-partitions are those of run R10 and the top that of run R11, built from commit 5dd39f4 (its RTL is that of commit 01fafb4); the commits after it change documents, run records and the flat timing's corners, not the layouts. The figures of this README are those of commit a46b733.
+partitions are those of run R10 and the top that of run R11, built from commit 5dd39f4 (its RTL is that of commit 01fafb4); the commits after it change documents, run records and the flat timing's corners, not the layouts. The figures of this README are those of commit a46b733, and run S12 reproduced them on commit d12e7d9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,9 +60,9 @@ partitions are those of run R10 and the top that of run R11, built from commit 5
 | Top die area | at most 150,000 um2 | 119,665 um2 (394.31 x 303.48 um) | R11 |
 | Static IR drop, partitions, VDD / VSS | at most 1% | 0.62% / 0.70% bank, 0.79% / 0.76% comp | S11 |
 | Static IR drop, top, VDD / VSS | at most 2% | 1.50% / 1.56%, each partition at its own run's power (198.0 mW in all) | S11 |
-| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | S11 |
-| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 2,356 s | S11 |
-| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded | S11 |
+| `cb_comp` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; from a clean checkout, every figure equal to the record | S11, S12 |
+| `cb_bank` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded; timing audit 2,356 s; from a clean checkout, every figure equal to the record | S11, S12 |
+| `cb_top` whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, levels and DRC of the merged GDS among them, recorded; from a clean checkout, every figure equal to the record | S11, S12 |
 
 Synthesis gave 47,887 cells a bank, 25,908 in the compression partition
 and 18,817 in the top's own logic, 236,273 in the slice (runs R10 and R11;
@@ -72,7 +72,7 @@ the slice (runs R10 and R11, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; FMask lines found by target and tile index, so that quads naming one tile from different rows share its line (bench run `tile_alias`, which fails on the RTL of release 1.0); every level routed with no router marker and setup and hold met at both corners (runs R10 and R11); flat timing in both modes at every corner; the path from `rst_n` to the seven handshake outputs held to the period with the port's outside budget, its fall printed at every corner and mode that sign-off times (runs R11 and S11); tap spread, insertion delay and skew; SLVT share, hold-buffer area, start utilization at 53% by the specification's measure, checked both ways by the figure script and the floorplan check, and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run S11, every chain of each level passing on the R10 and R11 netlists); the whole sign-off run S11 of every level, SIGNOFF PASS with `--record`; the layouts of a clean checkout of commit a46b733 byte for byte those of runs R10 and R11 (run X5).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; FMask lines found by target and tile index, so that quads naming one tile from different rows share its line (bench run `tile_alias`, which fails on the RTL of release 1.0); every level routed with no router marker and setup and hold met at both corners (runs R10 and R11); flat timing in both modes at every corner; the path from `rst_n` to the seven handshake outputs held to the period with the port's outside budget, its fall printed at every corner and mode that sign-off times (runs R11 and S11); tap spread, insertion delay and skew; SLVT share, hold-buffer area, start utilization at 53% by the specification's measure, checked both ways by the figure script and the floorplan check, and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run S11, every chain of each level passing on the R10 and R11 netlists); the whole sign-off run S11 of every level, SIGNOFF PASS with `--record`, and run S12 from a clean checkout, SIGNOFF PASS with every figure equal to the record; the layouts of a clean checkout of commit a46b733 byte for byte those of runs R10 and R11 (run X5).
 
 Open, each with its record under `runs/`:
 - mutants that survive the bench: 12 and 100 in the bank and 108 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9 and S11, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
