@@ -327,11 +327,9 @@ are ``BUFx2`` and ``BUFx4`` buffers. In the top, the crossings take
 paths between the top's own registers take 57.6 um2.
 
 The top's hold cells fill 8.53% of its cell area, under the limit of 10%
-(``make check-figures``). In run R6 they filled 12.2%, and 314.1 um2 of
-them lay on paths between the top's own registers. The hold cells on scan
-inputs fell from 3,969 in run R6 to 262 in run R8 once the scan chains
-were ordered by cluster and gate (*Runs R5 to R8: the top's hold cells*,
-section 3).
+(``make check-figures``). The scan chains are ordered by cluster and gate,
+which keeps hold cells off the scan inputs (*Runs R5 to R8: the top's hold
+cells*, section 3).
 
 
 7  Useful skew at the macros

@@ -46,8 +46,10 @@ partitions are those of run R10 and the top that of run R11, built from commit 5
 | `cb_comp` routed setup slow / hold slow / hold fast | 0 | +40.2 / +28.4 / +9.4 ps, 0 markers | R10 |
 | `cb_top` routed setup slow / hold slow / hold fast | 0 | +36.9 / +25.4 / +13.9 ps, 0 markers | R11 |
 | Flat setup / hold, func, slow | 0 | +15.6 / +23.1 ps | R11 |
+| Flat setup / hold, func, typical | 0 | +160.6 / +13.5 ps | S11 |
 | Flat setup / hold, func, fast | 0 | +220.3 / +5.5 ps | R11 |
 | Flat setup / hold, shift, slow | 0 | +2,852.6 / +23.1 ps | R11 |
+| Flat setup / hold, shift, typical | 0 | +3,513.7 / +13.5 ps | S11 |
 | Flat setup / hold, shift, fast | 0 | +3,873.9 / +5.5 ps | R11 |
 | `rst_n` to `ex_ready`, `reg_ack`, AXI valid and ready, slow | within the period with the port's outside budget: 443, 473, 563 ps | 301.4, 377.4, 440.4 ps (fast 178.5, 225.9, 239.3 ps) | R11 |
 | Tap-to-tap spread, slow / fast | at most 20 ps | 14.6 / 9.5 ps | R11 |
@@ -72,7 +74,7 @@ the slice (runs R10 and R11, without fill, tap and decap cells).
 
 ## What is closed and what is open
 
-Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; FMask lines found by target and tile index, so that quads naming one tile from different rows share its line (bench run `tile_alias`, which fails on the RTL of release 1.0); every level routed with no router marker and setup and hold met at both corners (runs R10 and R11); flat timing in both modes at every corner; the path from `rst_n` to the seven handshake outputs held to the period with the port's outside budget, its fall printed at every corner and mode that sign-off times (runs R11 and S11); tap spread, insertion delay and skew; SLVT share, hold-buffer area, start utilization at 53% by the specification's measure, checked both ways by the figure script and the floorplan check, and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run S11, every chain of each level passing on the R10 and R11 netlists); the whole sign-off run S11 of every level, SIGNOFF PASS with `--record`, and run S12 from a clean checkout, SIGNOFF PASS with every figure equal to the record; the layouts of a clean checkout of commit a46b733 byte for byte those of runs R10 and R11 (run X5).
+Closed: the specification with the sizing rule's `LINES` = 32, the planned sizes as measured and 13 macros (sections 1 and 3.8); clock gates on every register group that shares a load enable (section 4.1); `scan_en` timed in mode `shift`; the supply grid designed across the partition boundary (section 8); the edge band's cuts in the partition views; the review findings V1 to V9, each with a covering run; FMask lines found by target and tile index, so that quads naming one tile from different rows share its line (bench run `tile_alias`, which fails on the RTL of release 1.0); every level routed with no router marker and setup and hold met at both corners (runs R10 and R11); flat timing in both modes at every corner; the path from `rst_n` to the seven handshake outputs held to the period with the port's outside budget, its fall printed at every corner and mode that sign-off times (runs R11 and S11); tap spread, insertion delay and skew; SLVT share, hold-buffer area, start utilization at 53% by the specification's measure, checked both ways by the figure script and the floorplan check, and channels; the clocking note and the integration notes; the `scan_en` multicycle of the flow's own timing, asserted in the scan-shift check (run S11, every chain of each level passing on the R10 and R11 netlists); the whole sign-off runs S11 and S12 of every level (see above); the layouts of a clean checkout of commit a46b733 byte for byte those of runs R10 and R11 (run X5).
 
 Open, each with its record under `runs/`:
 - mutants that survive the bench: 12 and 100 in the bank and 108 in the top change only latency within its limits, and the comp's 8 and 19 and the top's 0, 4, 25, 92 and 95 change no output (runs M5 to M9 and S11, *Runs M1 and M2: mutants of the RTL*, section 10); these reasons were read from the RTL and are not proved;
@@ -81,7 +83,10 @@ Open, each with its record under `runs/`:
 - the sign-off command's DRC samples windows: run S11 checked 248 of the top's 1,240, 36 of the bank's 169 and 36 of the compression partition's 99;
 - the top's scan chains are stitched twice, by location at global placement and by cluster and gate at the tree stage; one cluster-aware stitch would be the better depth;
 - the reset crossings are listed in three entries of the top's sign-off configuration, the synchronizers' in one for each mode;
-- the clock terms of a crossing at the slow corner are 77.6 ps against the 55.5 ps that the plan budgets, with the crossing's hold slack at +47.0 ps (*Sassolungo-CB clocking note*, section 4); a bank macro is clocked 29.4 ps and two FMask macros 24.4 ps ahead of their registers at the fast corner, under the planned 36 ps, and the hold paths into the macros were not listed, only the flat hold check passing (section 7).
+- the clock terms of a crossing at the slow corner are 77.6 ps against the 55.5 ps that the plan budgets, with the crossing's hold slack at +47.0 ps (*Sassolungo-CB clocking note*, section 4); a bank macro is clocked 29.4 ps and two FMask macros 24.4 ps ahead of their registers at the fast corner, under the planned 36 ps, and the hold paths into the macros were not listed, only the flat hold check passing (section 7);
+- the top's slew buffers are added after hold repair on the routed database, where the hold repair placed weak delay cells by the driver of a long wire; placing those cells by their sink in the repair itself would be the better depth (`runs/signoff-s11.rst`, section 3);
+- the quad descriptor's tile index in place of the tile coordinates has had no design review of its own (`doc/design_review.rst` covers the plan);
+- no release run has been made of the present layouts (*Release 1.0 and the hand-off* below).
 
 ## Release 1.0 and the hand-off
 
